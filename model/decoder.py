@@ -2,6 +2,8 @@
 # decoder.py : bit-exact fixed-point max-log-MAP sub-decoder
 # ---------------------------------------------------------------------------
 
+import pathlib
+import re
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -14,7 +16,7 @@ import qpp
 # Word widths and constants
 # ---------------------------------------------------------------------------
 
-WINDOW          = 20
+PACKAGE         = pathlib.Path(__file__).resolve().parents[1] / "rtl" / "tdec_pkg.sv"
 LLR_BITS        = 6
 APRIORI_BITS    = 9
 METRIC_BITS     = 13
@@ -26,6 +28,17 @@ METRIC_HALF     = 1 << (METRIC_BITS - 1)
 UNLIKELY        = (-2048) & METRIC_MASK
 APRIORI_MIN     = -(1 << (APRIORI_BITS - 1))
 APRIORI_MAX     = (1 << (APRIORI_BITS - 1)) - 1
+
+
+def package_window(path=PACKAGE):
+    """WINDOW as set by its localparam line in the RTL package."""
+    match = re.search(r"^\s*localparam\s+int\s+WINDOW\s*=\s*(\d+)\s*;", path.read_text(), re.MULTILINE)
+    if match is None:
+        raise ValueError(f"no WINDOW localparam in {path}")
+    return int(match.group(1))
+
+
+WINDOW = package_window()
 
 # ---------------------------------------------------------------------------
 # Trellis

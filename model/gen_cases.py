@@ -111,7 +111,9 @@ def crcfail(generator):
     first = transport.sized_transport_block(0, [512], 0, 2, EBN0_CLEAN, generator)
     broken_crc = transport.sized_transport_block(1, [3072, 3072], 0, 2, EBN0_CLEAN, generator,
                                                  note="CRC24A bit inverted", break_tb_crc=True)
-    destroyed = transport.sized_transport_block(2, [1024, 1024], 0, 2, EBN0_CLEAN, generator,
+    # The corrupted block gets budget 3, so its credit request comes well
+    # after its neighbour's donation at every window length.
+    destroyed = transport.sized_transport_block(2, [1024, 1024], 0, [2, 3], EBN0_CLEAN, generator,
                                                 note="block 1 LLRs corrupted")
     transport.corrupt_block(destroyed.blocks[1], generator)
     hopeless = transport.sized_transport_block(3, [1024], 0, 2, EBN0_NOISY, generator,

@@ -8,6 +8,7 @@ TRIPLES        = 3
 BLOCK_START    = 54
 TB_START       = 55
 TAG_SHIFT      = 56
+HEADER_FLAG    = 63
 
 COUNT_SHIFT    = 8
 FILLER_SHIFT   = 14
@@ -17,6 +18,7 @@ BUDGET_SHIFT   = 13
 def descriptor_beats(transport):
     """Header beat, then one beat per code block; tlast goes with the last."""
     header = (transport.tag & 0xFF) | (transport.count << COUNT_SHIFT) | (transport.filler << FILLER_SHIFT)
+    header |= 1 << HEADER_FLAG
     beats = [header]
     for block in transport.blocks:
         beats.append(block.size | (block.budget << BUDGET_SHIFT))

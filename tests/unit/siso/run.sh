@@ -18,7 +18,7 @@ for window in $windows; do
   vectors="$work/vectors_w$window.txt"
   python3 "$here/make_vectors.py" --window "$window" --output "$vectors"
 
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint \
+  ${VERILATOR:-verilator} --binary --timing -j 4 -Wno-fatal -Wno-lint \
     -GWINDOW="$window" --top-module siso_engine_tb \
     -Mdir "$work/obj_w$window" -o siso_engine_tb \
     "$rtl/tdec_pkg.sv" "$rtl/siso_register_file.sv" "$rtl/siso_acs.sv" \

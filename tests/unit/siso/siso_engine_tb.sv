@@ -69,6 +69,7 @@ module siso_engine_tb;
   int expected_ext [$];
   int expected_hd [$];
   int order [$];
+  int feed [$];
 
   int errors;
   int cases;
@@ -100,9 +101,9 @@ module siso_engine_tb;
         in_valid <= 1'b1;
       end else if ((fed < size + 3) && ($urandom_range(999) >= stall)) begin
         in_valid <= 1'b1;
-        in_lsa   <= 9'(lsa[fed]);
-        in_lp    <= 6'(lp[fed]);
-        in_side  <= (fed < size) ? SIDE_BITS'(side[fed]) : SIDE_BITS'($urandom);
+        in_lsa   <= 9'(lsa[feed[fed]]);
+        in_lp    <= 6'(lp[feed[fed]]);
+        in_side  <= (feed[fed] < size) ? SIDE_BITS'(side[feed[fed]]) : SIDE_BITS'($urandom);
       end else begin
         in_valid <= 1'b0;
         in_lsa   <= 9'($urandom);
@@ -169,15 +170,15 @@ module siso_engine_tb;
   // Case sequence
   // -------------------------------------------------------------------------
 
+  // Cycles from the first input step to the last output, inclusive
   function automatic int expected_cycles(int steps);
     int windows;
     int last_length;
+    int last_period;
     windows     = (steps + WINDOW - 1) / WINDOW;
     last_length = steps - (windows - 1) * WINDOW;
-    if (last_length <= WINDOW - 3) begin
-      return steps + 3 * WINDOW + 5;
-    end
-    return steps + WINDOW + 2 * last_length + 11;
+    last_period = (last_length + 3 > WINDOW) ? last_length + 3 : WINDOW;
+    return steps + WINDOW + last_period + 5;
   endfunction
 
   task automatic load_case(int handle);
@@ -189,6 +190,7 @@ module siso_engine_tb;
     expected_ext.delete();
     expected_hd.delete();
     order.delete();
+    feed.delete();
     for (int k = 0; k < size + 3; k++) begin
       if (k < size) begin
         void'($fscanf(handle, "%d %d %d", value[0], value[1], value[2]));
@@ -210,6 +212,14 @@ module siso_engine_tb;
       last = (first + WINDOW < size) ? first + WINDOW - 1 : size - 1;
       for (int k = last; k >= first; k--) begin
         order.push_back(k);
+      end
+      if (last == size - 1) begin
+        for (int k = size + 2; k >= size; k--) begin
+          feed.push_back(k);
+        end
+      end
+      for (int k = last; k >= first; k--) begin
+        feed.push_back(k);
       end
     end
   endtask

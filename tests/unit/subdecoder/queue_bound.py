@@ -6,14 +6,16 @@
 cycle, for the 188 block sizes and window lengths 16 to 24, and reports the
 deepest write queue of each macro.
 
-The engine schedule below follows siso_engine: period p takes input window
-p, acquires over window p - 1, runs forward over p - 2 and backward over
-p - 3, with the last window's drain periods. A result leaves the engine
-OUTPUT_DELAY cycles after its backward step. The feeder presents the store
-read of step k READ_LEAD cycles before the engine takes that step, and the
-result writer presents the write one cycle after the result.
+The engine schedule below follows siso_engine. Steps arrive window by
+window, highest step first, with the last window's three tail steps ahead of
+its data. Period p takes input window p, runs forward over window p - 1 and
+backward over window p - 2; the last input period lasts max(W, Wl + 3), the
+two after it W and Wl. A result leaves the engine OUTPUT_DELAY cycles after
+its backward step. The feeder presents the store read of step k READ_LEAD
+cycles before the engine takes that step, and the result writer presents
+the write one cycle after the result.
 
-    python3 queue_bound.py [--depth N]
+    python3 queue_bound.py [--depth N] [--window W] [--size K]
 
 Exits 1 when a queue would need more than N entries (default 2), which
 matches QUEUE_DEPTH in extrinsic_store.
@@ -38,49 +40,42 @@ STORE_WORDS  = 2048
 # ---------------------------------------------------------------------------
 
 
+def feed_order(size, window):
+    """Steps in the order the feeder issues them, tail steps as K to K+2."""
+    order = []
+    for start in range(0, size, window):
+        end = min(start + window, size)
+        if end == size:
+            order += [size + 2, size + 1, size]
+        order += list(range(end - 1, start - 1, -1))
+    return order
+
+
 def engine_schedule(size, window):
-    """Cycle of each input step and of each data-step result."""
-    running = True
-    last = size <= window
-    phase = 0
-    warm_up = 0
-    offset = 0
-    remaining = size
-    base = 0
+    """Input cycle and result cycle of each data step."""
+    windows = -(-size // window)
+    last_length = size - (windows - 1) * window
     cycle = 0
-    inputs = []
+    input_cycles = []
     results = {}
-    while running:
-        last_length = remaining
-        writer_on = (not last) or phase == 0
-        writer_span = last_length + 3 if last else window
-        if last and phase <= 1:
-            period_end = max(last_length + 2, window - 1)
-        elif last and phase == 3:
-            period_end = last_length - 1
+    for period in range(windows + 2):
+        if period < windows - 1:
+            length, fed = window, window
+        elif period == windows - 1:
+            length, fed = max(window, last_length + 3), last_length + 3
+        elif period == windows:
+            length, fed = window, 0
         else:
-            period_end = window - 1
-        backward_on = warm_up == 3
-        backward_length = last_length if (last and phase == 3) else window
-        if backward_on and offset < backward_length:
-            results[base + backward_length - 1 - offset] = cycle + OUTPUT_DELAY
-        if writer_on and offset < writer_span:
-            inputs.append(cycle)
-        if offset == period_end:
-            offset = 0
-            if warm_up != 3:
-                warm_up += 1
-            if backward_on:
-                base += window
-            if not last:
-                last = remaining <= 2 * window
-                remaining -= window
-            else:
-                running = phase != 3
-                phase += 1
-        else:
-            offset += 1
-        cycle += 1
+            length, fed = last_length, 0
+        backward = period - 2
+        if backward >= 0:
+            backward_length = last_length if backward == windows - 1 else window
+            for offset in range(backward_length):
+                step = backward * window + backward_length - 1 - offset
+                results[step] = cycle + offset + OUTPUT_DELAY
+        input_cycles += [cycle + offset for offset in range(fed)]
+        cycle += length
+    inputs = dict(zip(feed_order(size, window), input_cycles))
     return inputs, results
 
 # ---------------------------------------------------------------------------
@@ -137,21 +132,28 @@ def half_events(size, window, addresses):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--depth", type=int, default=2)
+    parser.add_argument("--window", type=int, nargs="*", default=list(range(16, 25)))
+    parser.add_argument("--size", type=int, nargs="*", default=qpp.BLOCK_SIZES)
     options = parser.parse_args()
 
     worst = (0, None, None)
-    for window in range(16, 25):
+    for window in options.window:
         colliding = 0
-        for size in qpp.BLOCK_SIZES:
+        pushes = {}
+        for size in options.size:
             permutation = qpp.interleaver(size)
             for addresses in (permutation, list(range(size))):
                 reads, writes = half_events(size, window, addresses)
                 collisions, deepest = replay(reads, writes)
                 if addresses is permutation and collisions:
                     colliding += 1
+                    pushes[size] = collisions
+                elif collisions:
+                    print(f"W {window} K {size}: {collisions} collisions in the natural half")
                 if deepest > worst[0]:
                     worst = (deepest, size, window)
-        print(f"W {window}: {colliding} of {len(qpp.BLOCK_SIZES)} sizes collide in the interleaved half")
+        listed = ", ".join(f"K {size} ({count})" for size, count in pushes.items())
+        print(f"W {window}: {colliding} of {len(options.size)} sizes collide in the interleaved half: {listed}")
 
     deepest, size, window = worst
     print(f"deepest write queue: {deepest} entries (K {size}, W {window}); queue depth {options.depth}")

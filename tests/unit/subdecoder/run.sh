@@ -38,7 +38,7 @@ python3 "$here/make_cases.py" "$out/cases" $cases > "$out/cases.log" || { cat "$
 grep -v '^+define' "$out/files.f" > "$out/verilator.f"
 echo "$root/tests/unit/ctl/cells/sg13g2_slgcp_1.sv" >> "$out/verilator.f"
 
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+${VERILATOR:-verilator} --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module tb_subdecoder -Mdir "$out/obj" -o tb_subdecoder -f "$out/verilator.f" \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 

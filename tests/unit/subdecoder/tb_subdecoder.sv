@@ -309,6 +309,32 @@ module tb_subdecoder;
   end
 
   // -------------------------------------------------------------------------
+  // Store write queue and window slots
+  // -------------------------------------------------------------------------
+
+  int queue_pushes = 0;
+  int throttled_cycles = 0;
+  int queue_deepest = 0;
+  int slots_deepest = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      throttled_cycles += int'(dut.u_step_feeder.throttled);
+      queue_pushes += int'(dut.u_extrinsic_store.g_macro[0].queue_push);
+      queue_pushes += int'(dut.u_extrinsic_store.g_macro[1].queue_push);
+      if (int'(dut.u_extrinsic_store.g_macro[0].queue_count) > queue_deepest) begin
+        queue_deepest = int'(dut.u_extrinsic_store.g_macro[0].queue_count);
+      end
+      if (int'(dut.u_extrinsic_store.g_macro[1].queue_count) > queue_deepest) begin
+        queue_deepest = int'(dut.u_extrinsic_store.g_macro[1].queue_count);
+      end
+      if (int'(dut.u_qpp_interleaver.slot_count) > slots_deepest) begin
+        slots_deepest = int'(dut.u_qpp_interleaver.slot_count);
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Sequence
   // -------------------------------------------------------------------------
 
@@ -356,8 +382,14 @@ module tb_subdecoder;
     if (word_index != word_count) begin
       fail($sformatf("%0d hard-decision words, model %0d", word_index, word_count));
     end
-    $display("worst margin to K + 2W + 16 per half: %0d cycles, to 2(K + 2W + 16) per iteration: %0d cycles",
-             worst_half_margin, worst_iteration_margin);
+    if (worst_iteration_margin == 1 << 30) begin
+      $display("worst margin to K + 2W + 16 per half: %0d cycles, no full iteration", worst_half_margin);
+    end else begin
+      $display("worst margin to K + 2W + 16 per half: %0d cycles, to 2(K + 2W + 16) per iteration: %0d cycles",
+               worst_half_margin, worst_iteration_margin);
+    end
+    $display("store write queue: %0d pushes, deepest %0d; window slots: deepest %0d; drain throttle: %0d cycles",
+             queue_pushes, queue_deepest, slots_deepest, throttled_cycles);
     if (errors == 0) begin
       $display("%0d passed, 0 failed", block_count);
       $display("BENCH PASS");
