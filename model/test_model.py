@@ -230,7 +230,7 @@ def test_llr_beat_layout():
     assert (beats[1] >> 24) & 0x3F == 0x3F
     assert (beats[14] >> 36) & 0x3FFFF == 0
     header, entry = streams.descriptor_beats(tb)
-    assert header == 0xA5 | (1 << 8)
+    assert header == 0xA5 | (1 << 8) | (1 << 63)
     assert entry == 40 | (2 << 13)
 
 
