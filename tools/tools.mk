@@ -1,0 +1,55 @@
+# -----------------------------------------------------------------------------
+# tools.mk : command lines of synthesis, layout, simulation and equivalence
+# -----------------------------------------------------------------------------
+
+THREADS      := 4
+KIT_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+SRAM_MACROS  := RM_IHPSG13_1P_2048x64_c2_bm_bist \
+                RM_IHPSG13_2P_1024x32_c2_bm_bist \
+                RM_IHPSG13_1P_512x64_c2_bm_bist  \
+                RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# $(call synthesize,TOP,OUT,SOURCES,BLACKBOXES,SDC)
+synthesize = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SOURCES='$(3)' SYNTH_BLACKBOXES='$(4)' \
+             SYNTH_SDC='$(5)' SYNTH_THREADS=$(THREADS) KIT_DIR='$(KIT_DIR)' SRAM_MACROS='$(SRAM_MACROS)' \
+             gatesyn --run-record $(2)/synth.record tools/synth.tcl > $(2)/synth.log 2>&1
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+# $(call lay_out,SCRIPT,LOG) with the stage's variables in the environment
+lay_out = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+# =============================================================================
+# Simulation
+# =============================================================================
+
+# $(call simulate,DESIGN_JSON,OUT)
+simulate = python3 tools/bench.py --design $(1) --out $(2) --threads $(THREADS)
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+PROVE_SCRIPTS := tools/eqcheck.sh tools/eqcheck_netlist.tcl
+
+# $(call prove,LEVEL,RESULTS_DIR,SOURCES,BLACKBOXES)
+prove = RESULTS_DIR='$(2)' laypnr -exit -no_init -no_splash -threads $(THREADS) \
+            -log $(2)/eqcheck_netlist.log tools/eqcheck_netlist.tcl > /dev/null && \
+        tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(KIT_DIR)' '$(SRAM_MACROS)' $(THREADS)
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# =============================================================================
+# Own checks
+# =============================================================================
+
+# $(check_simulate) : four-state simulation of the own checks; the scripts
+# fill in {top}, {files} and {plusargs}
+check_simulate = poppy sim --threads $(THREADS) -nospecify --top {top} {files} {plusargs}
