@@ -1,0 +1,429 @@
+# -----------------------------------------------------------------------------
+# Makefile : synthesis, layout, checks and sign-off of both levels
+# -----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := all
+
+BUILD  := build
+SUB    := $(BUILD)/tdec_subdecoder
+TOP    := $(BUILD)/tdec_pool
+RTL    := rtl/tdec_pkg.sv $(filter-out rtl/tdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+COMMON := $(sort $(wildcard flow/common/*.tcl))
+MODES  := func bist shift
+
+# The pool is synthesized with the partition as a black box, so the partition
+# is hardened once and placed four times. Synthesis gives the box's outputs
+# 40% of the period and wants its inputs by 60%, which is the partition's own
+# boundary budget, so the pool's netlist needs no view of the partition.
+BLACKBOXES_tdec_subdecoder :=
+BLACKBOXES_tdec_pool       := tdec_subdecoder
+
+# The partition's views, one timing view a corner, feed the pool's layout.
+CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SUB_VIEWS := $(SUB)/tdec_subdecoder.lef $(foreach corner,$(CORNERS),$(SUB)/tdec_subdecoder_$(corner).lib)
+
+STAGE_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=constraints/$*.flow.sdc \
+            PARTITION_DIR=$(SUB)
+
+.PHONY: all FORCE clean
+.PHONY: synth-sub synth-top floorplan-sub floorplan-top scan-sub scan-top grid-sub grid-top
+.PHONY: global-sub global-top stitch-sub stitch-top place-sub place-top views-sub
+.PHONY: ir-top check-floorplan-sub check-floorplan-top pictures
+.PHONY: ci-flow equivalence-sub equivalence-top early bench model signoff versions
+
+all: gds-sub gds-top views
+
+FORCE:
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stage depends on a stamp that holds the checksums of its inputs. The stamp
+# is rewritten only when they differ, so a stage reruns when the content of an
+# input changes and never for its date alone.
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+$(BUILD)/%/synth.sum: $(RTL) constraints/%.func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
+	rm -rf $(@D)/stages $(@D)/hints
+	$(call synthesize,$*,$(@D),$(RTL),$(BLACKBOXES_$*),constraints/$*.func.sdc)
+	grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.rpt
+
+synth-sub: $(SUB)/synth.v
+synth-top: $(TOP)/synth.v
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+$(BUILD)/%/floorplan.sum: $(BUILD)/%/synth.v flow/%/floorplan.tcl constraints/%.flow.sdc \
+                          constraints/%.func.sdc $(COMMON) FORCE
+	$(content_stamp)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sum
+	$(STAGE_ENV) $(call lay_out,flow/$*/floorplan.tcl,$(@D)/floorplan.log)
+
+floorplan-sub: $(SUB)/floorplan.odb
+floorplan-top: $(TOP)/floorplan.odb
+
+# =============================================================================
+# Scan flops
+# =============================================================================
+
+# Scan flops go in before the grid, which the swap does not survive.
+$(BUILD)/%/scan.sum: $(BUILD)/%/floorplan.odb flow/scan_replace.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/scan.sum
+	$(STAGE_ENV) $(call lay_out,flow/scan_replace.tcl,$(@D)/scan.log)
+
+scan-sub: $(SUB)/scan.odb
+scan-top: $(TOP)/scan.odb
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+$(BUILD)/%/grid.sum: $(BUILD)/%/scan.odb flow/%/pdn.tcl $(COMMON) FORCE
+	$(content_stamp)
+
+$(BUILD)/%/grid.odb: $(BUILD)/%/grid.sum
+	$(STAGE_ENV) $(call lay_out,flow/$*/pdn.tcl,$(@D)/grid.log)
+
+grid-sub: $(SUB)/grid.odb
+grid-top: $(TOP)/grid.odb
+
+# The pool's grid carries the current from the taps before any cell is placed.
+$(TOP)/ir.sum: $(TOP)/grid.odb flow/tdec_pool/ir_floorplan.tcl flow/tdec_pool/ir_load.tcl $(SUB_VIEWS) FORCE
+	$(content_stamp)
+
+$(TOP)/ir/VDD_floorplan.csv: $(TOP)/ir.sum
+	LEVEL=tdec_pool RESULTS_DIR=$(TOP) SDC=constraints/tdec_pool.flow.sdc PARTITION_DIR=$(SUB) \
+	  $(call lay_out,flow/tdec_pool/ir_floorplan.tcl,$(TOP)/ir.log)
+
+ir-top: $(TOP)/ir/VDD_floorplan.csv
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+$(BUILD)/%/global.sum: $(BUILD)/%/grid.odb flow/%/place.tcl constraints/%.flow.sdc \
+                       constraints/%.func.sdc $(COMMON) FORCE
+	$(content_stamp)
+
+$(BUILD)/%/global.odb: $(BUILD)/%/global.sum
+	$(STAGE_ENV) $(call lay_out,flow/$*/place.tcl,$(@D)/global.log)
+
+global-sub: $(SUB)/global.odb
+global-top: $(TOP)/global.odb
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+$(BUILD)/%/stitched.sum: $(BUILD)/%/global.odb flow/scan_stitch.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/%/stitched.odb: $(BUILD)/%/stitched.sum
+	$(STAGE_ENV) $(call lay_out,flow/scan_stitch.tcl,$(@D)/stitched.log)
+
+stitch-sub: $(SUB)/stitched.odb
+stitch-top: $(TOP)/stitched.odb
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+$(BUILD)/%/placed.sum: $(BUILD)/%/stitched.odb flow/%/place_detail.tcl constraints/%.flow.sdc \
+                       constraints/%.func.sdc $(COMMON) FORCE
+	$(content_stamp)
+
+$(BUILD)/%/placed.odb: $(BUILD)/%/placed.sum
+	$(STAGE_ENV) $(call lay_out,flow/$*/place_detail.tcl,$(@D)/placed.log)
+
+place-sub: $(SUB)/placed.odb
+place-top: $(TOP)/placed.odb
+
+# =============================================================================
+# Partition views
+# =============================================================================
+
+# Each corner's view is written in a session of its own, since a session
+# with several corners gives every view the slow clock-to-output.
+$(SUB)/views.sum: $(SUB)/placed.odb flow/tdec_subdecoder/abstract.tcl constraints/tdec_subdecoder.flow.sdc \
+                  constraints/tdec_subdecoder.func.sdc $(COMMON) FORCE
+	$(content_stamp)
+
+$(SUB_VIEWS) &: $(SUB)/views.sum
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner LEVEL=tdec_subdecoder RESULTS_DIR=$(SUB) SDC=constraints/tdec_subdecoder.flow.sdc \
+	    $(call lay_out,flow/tdec_subdecoder/abstract.tcl,$(SUB)/views_$$corner.log); \
+	done
+
+views-sub: $(SUB_VIEWS)
+
+# The pool's layout reads the partition as a macro with these views.
+$(TOP)/floorplan.sum $(TOP)/global.sum $(TOP)/placed.sum: $(SUB_VIEWS)
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# The partition through placement, with every mode's constraints read on it
+$(BUILD)/%/checked.sum: $(BUILD)/%/placed.odb flow/check_placed.tcl \
+                        $(foreach mode,$(MODES),constraints/%.$(mode).sdc) FORCE
+	$(content_stamp)
+
+$(BUILD)/%/checked: $(BUILD)/%/checked.sum
+	for mode in $(MODES); do \
+	  MODE=$$mode $(STAGE_ENV) $(call lay_out,flow/check_placed.tcl,$(@D)/check_$$mode.log); \
+	  grep -h '^check_placed' $(@D)/check_$$mode.log; \
+	done
+	touch $@
+
+ci-flow: $(SUB)/checked
+
+# Floorplan and scan targets of each placed level
+$(BUILD)/%/floorplan_checked.sum: $(BUILD)/%/placed.odb scripts/check_floorplan.tcl FORCE
+	$(content_stamp)
+
+$(BUILD)/%/floorplan_checked: $(BUILD)/%/floorplan_checked.sum
+	LEVEL=$* RESULTS_DIR=$(BUILD)/$* $(call lay_out,scripts/check_floorplan.tcl,$(@D)/check_floorplan.log)
+	touch $@
+
+check-floorplan-sub: $(SUB)/floorplan_checked
+check-floorplan-top: $(TOP)/floorplan_checked
+
+# The last netlist of the flow against the RTL, scan held off
+$(BUILD)/%/equivalence.sum: $(BUILD)/%/placed.odb $(BUILD)/%/synth.v $(RTL) $(PROVE_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(BUILD)/%/equivalence.pass: $(BUILD)/%/equivalence.sum
+	$(call prove,$*,$(@D),$(RTL),$(BLACKBOXES_$*))
+	touch $@
+
+equivalence-sub: $(SUB)/equivalence.pass
+equivalence-top: $(TOP)/equivalence.pass
+
+# Each level's constraints and taps before routing
+early: $(SUB)/placed.odb $(TOP)/synth.v
+	signoff run signoff/tdec_subdecoder.toml -j $(THREADS) --early $(SUB)/placed.def --out $(BUILD)/signoff/early_sub
+	signoff run signoff/tdec_pool.toml -j $(THREADS) --early $(TOP)/synth.v --out $(BUILD)/signoff/early_top
+
+# =============================================================================
+# Simulation and model
+# =============================================================================
+
+bench:
+	$(call simulate,designs/tdec_pool.json,$(TOP)/bench)
+
+model:
+	cd model && python3 test_model.py
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The whole sign-off of both levels, the partition first, then the own checks,
+# which read the IR maps of these runs. It runs outside CI.
+signoff: all
+	signoff run signoff/tdec_subdecoder.toml -j $(THREADS)
+	signoff run signoff/tdec_pool.toml -j $(THREADS)
+	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top
+
+# Layout pictures of both placed levels
+pictures: $(SUB)/placed.odb $(TOP)/placed.odb
+	DEF=$(SUB)/placed.def PICTURE=$(SUB)/tdec_subdecoder_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_pictures.tcl > $(SUB)/pictures.log
+	DEF=$(TOP)/placed.def PICTURE=$(TOP)/tdec_pool_placed.png BLOCK_LEF=$(SUB)/tdec_subdecoder.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_pictures.tcl > $(TOP)/pictures.log
+
+versions:
+	$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(SUB) $(TOP) $(BUILD)/signoff
+
+# =============================================================================
+# Own checks
+# =============================================================================
+
+# The scan and flat timing checks read each level's last database; the stage
+# is named here so that they can run on a placed level before routing lands.
+CHECK_STAGE ?= final
+CHECKS      := $(BUILD)/checks
+NETLISTS    := $(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder/netlist.v $(CHECKS)/$(CHECK_STAGE)/tdec_pool/netlist.v
+IR_SUB      ?= $(BUILD)/signoff/tdec_subdecoder/ir
+IR_TOP      ?= $(BUILD)/signoff/tdec_pool/ir
+
+.PHONY: own-checks scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing
+
+own-checks: scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing
+
+$(NETLISTS): $(CHECKS)/$(CHECK_STAGE)/%/netlist.v: $(BUILD)/%/$(CHECK_STAGE).odb checks/scan_netlist.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< OUTPUT_DIR=$(@D) $(call lay_out,checks/scan_netlist.tcl,$(@D)/netlist.log)
+
+# Scan shift through every chain, the top with the partition inside
+scan-shift-sub: $(NETLISTS)
+	CHECK_SIMULATE='$(check_simulate)' python3 checks/scan_shift.py --level tdec_subdecoder \
+	  --work $(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder --chains $(SUB)/scan_chains.tsv
+
+scan-shift-top: $(NETLISTS)
+	CHECK_SIMULATE='$(check_simulate)' python3 checks/scan_shift.py --level tdec_pool \
+	  --work $(CHECKS)/$(CHECK_STAGE)/tdec_pool --chains $(TOP)/scan_chains.tsv \
+	  --partition-work $(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder --partition-chains $(SUB)/scan_chains.tsv
+
+# No unknown control output after reset
+four-state-rtl:
+	CHECK_SIMULATE='$(check_simulate)' python3 checks/four_state.py --view rtl --sources $(RTL) \
+	  --out $(CHECKS)/four_state
+
+four-state-netlist: $(TOP)/synth.v $(SUB)/synth.v
+	CHECK_SIMULATE='$(check_simulate)' python3 checks/four_state.py --view netlist \
+	  --sources $(TOP)/synth.v $(SUB)/synth.v --out $(CHECKS)/four_state
+
+# Insertion, skew and slack across the hierarchy, one session a corner and
+# mode. A session that fails leaves its figures out, which the front end
+# reports, so the loop goes on to the others.
+flat-timing: $(NETLISTS)
+	rm -rf $(CHECKS)/flat_timing
+	mkdir -p $(CHECKS)/flat_timing
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  CORNER=$$corner MODE=$$mode REPORT_DIR=$(CHECKS)/flat_timing \
+	  TOP_NETLIST=$(CHECKS)/$(CHECK_STAGE)/tdec_pool/netlist.v TOP_SPEF=$(TOP)/$(CHECK_STAGE).spef \
+	  PARTITION_NETLIST=$(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder/netlist.v PARTITION_SPEF=$(SUB)/$(CHECK_STAGE).spef \
+	  IR_TOP_DIR=$(IR_TOP) IR_PARTITION_DIR=$(IR_SUB) \
+	    $(call lay_out,checks/flat_timing.tcl,$(CHECKS)/flat_timing/$${mode}_$$corner.log) || true; \
+	done; done
+	python3 checks/flat_timing.py --logs $(CHECKS)/flat_timing
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+.PHONY: cts-sub cts-top route-sub route-top finish-sub finish-top gds-sub gds-top views-top views
+
+$(BUILD)/%/cts.sum: $(BUILD)/%/placed.odb flow/%/cts.tcl constraints/%.flow.sdc constraints/%.func.sdc \
+                    $(COMMON) FORCE
+	$(content_stamp)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.sum
+	$(STAGE_ENV) $(call lay_out,flow/$*/cts.tcl,$(@D)/cts.log)
+
+cts-sub: $(SUB)/cts.odb
+cts-top: $(TOP)/cts.odb
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+$(BUILD)/%/routed.sum: $(BUILD)/%/cts.odb flow/%/route.tcl constraints/%.flow.sdc constraints/%.func.sdc \
+                       $(COMMON) FORCE
+	$(content_stamp)
+
+$(BUILD)/%/routed.odb: $(BUILD)/%/routed.sum
+	$(STAGE_ENV) $(call lay_out,flow/$*/route.tcl,$(@D)/route.log)
+	grep -h 'DRT-0199\|ANT-000' $(@D)/route.log | tail -3
+
+route-sub: $(SUB)/routed.odb
+route-top: $(TOP)/routed.odb
+
+# =============================================================================
+# Final database, netlist, parasitics and constraints
+# =============================================================================
+
+$(BUILD)/%/final.sum: $(BUILD)/%/routed.odb flow/%/finish.tcl constraints/%.flow.sdc constraints/%.func.sdc \
+                      $(COMMON) FORCE
+	$(content_stamp)
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.sdc: \
+  $(BUILD)/%/final.sum
+	$(STAGE_ENV) $(call lay_out,flow/$*/finish.tcl,$(@D)/finish.log)
+	grep -h '^worst slack\|^tns' $(@D)/finish.log
+
+finish-sub: $(SUB)/final.odb
+finish-top: $(TOP)/final.odb
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+# Each level's DEF is merged with the layouts of the cells that it places:
+# the kit's cells and SRAMs, and at the pool the partition's own GDS.
+STREAM_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+KIT_LEFS    := $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+KIT_GDS     := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+               $(foreach macro,$(SRAM_MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+
+STREAM_LEFS_tdec_subdecoder := $(KIT_LEFS)
+STREAM_GDS_tdec_subdecoder  := $(KIT_GDS)
+STREAM_LEFS_tdec_pool       := $(KIT_LEFS) $(SUB)/tdec_subdecoder.lef
+STREAM_GDS_tdec_pool        := $(KIT_GDS) $(SUB)/final.gds
+
+$(TOP)/final.gds: $(SUB)/final.gds $(SUB)/tdec_subdecoder.lef
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/stream_gds.py
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd out_file=$@ -rd tech_file=$(STREAM_TECH) \
+	  -rd lef_files='$(STREAM_LEFS_$*)' -rd gds_files='$(STREAM_GDS_$*)' > $(@D)/gds.log 2>&1
+	tail -1 $(@D)/gds.log
+
+gds-sub: $(SUB)/final.gds
+gds-top: $(TOP)/final.gds
+
+# =============================================================================
+# Routed views
+# =============================================================================
+
+# The pool is laid out against the routed partition, so its views are taken
+# from the final database and its extracted parasitics.
+$(SUB)/views.sum: $(SUB)/final.odb $(SUB)/final.spef flow/common/views.tcl
+$(SUB_VIEWS): export ABSTRACT_STAGE := final
+
+TOP_VIEWS := $(TOP)/tdec_pool.lef $(foreach corner,$(CORNERS),$(TOP)/tdec_pool_$(corner).lib)
+
+$(TOP)/views.sum: $(TOP)/final.odb $(TOP)/final.spef flow/tdec_pool/abstract.tcl constraints/tdec_pool.flow.sdc \
+                  constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
+	$(content_stamp)
+
+$(TOP_VIEWS) &: $(TOP)/views.sum
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner LEVEL=tdec_pool RESULTS_DIR=$(TOP) SDC=constraints/tdec_pool.flow.sdc PARTITION_DIR=$(SUB) \
+	    $(call lay_out,flow/tdec_pool/abstract.tcl,$(TOP)/views_$$corner.log); \
+	done
+
+views-top: $(TOP_VIEWS)
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+VIEWS := $(BUILD)/views
+
+views: $(SUB_VIEWS) $(TOP_VIEWS) \
+       $(foreach level,$(SUB) $(TOP),$(foreach kind,gds v spef sdc,$(level)/final.$(kind)))
+	mkdir -p $(VIEWS)
+	cp $(SUB_VIEWS) $(TOP_VIEWS) $(VIEWS)
+	for level in tdec_subdecoder tdec_pool; do \
+	  for kind in gds v spef sdc; do cp $(BUILD)/$$level/final.$$kind $(VIEWS)/$$level.$$kind; done; \
+	done
+	ls -l $(VIEWS)

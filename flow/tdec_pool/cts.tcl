@@ -1,0 +1,179 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : pool clock trunk to the docks and repair
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/kit.tcl
+source [file dirname [info script]]/../common/clock.tcl
+set_thread_count 4
+
+read_db $::env(RESULTS_DIR)/placed.odb
+source [file dirname [info script]]/../common/corners.tcl
+read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.lib
+read_sdc $::env(SDC)
+
+source [file dirname [info script]]/../common/rc.tcl
+set_routing_layers -signal Metal2-TopMetal1
+source [file dirname [info script]]/../common/layers.tcl
+set_global_routing_layer_adjustment TopMetal1 0.15
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Output port buffers
+# =============================================================================
+
+# Sign-off wants a buffer between each port and the logic. The outputs come
+# straight from registers, and repair has left some inputs with none.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+detailed_placement
+
+# =============================================================================
+# Hub between the docks
+# =============================================================================
+
+# The hub stands on the channel's line in the middle of the strip, between
+# the four docks.
+set partitions [macros_of tdec_subdecoder]
+set south_row  [lmap inst $partitions { expr {[bbox_of $inst y_min] < 100.0 ? $inst : [continue]} }]
+set north_row  [lmap inst $partitions { expr {[bbox_of $inst y_min] > 100.0 ? $inst : [continue]} }]
+set strip_bottom [tcl::mathfunc::max {*}[lmap inst $south_row { bbox_of $inst y_max }]]
+set strip_top    [tcl::mathfunc::min {*}[lmap inst $north_row { bbox_of $inst y_min }]]
+
+lassign [port_location clk] pin_x pin_y
+set hub_net [build_trunk clk [list [list $pin_x [expr {($strip_bottom + $strip_top) / 2}]]] clock_hub sg13g2_buf_16]
+
+# =============================================================================
+# Branches to the docks
+# =============================================================================
+
+# Each row's two docks meet at the channel. One buffer beside them drives
+# both clock pins, and the two row buffers stand at the same distance from
+# the hub.
+set row_index 0
+foreach row [list $south_row $north_row] y [list [expr {$strip_bottom + 6.0}] [expr {$strip_top - 6.0}]] {
+  set pins [lmap inst $row { get_pins [$inst getName]/clk }]
+  set inst [insert_buffer -net $hub_net -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $pin_x $y] \
+              -buffer_name clock_dock_$row_index -net_name clock_dock_$row_index]
+  set inst [$block findInst [get_full_name $inst]]
+  $inst rename clock_dock_$row_index
+  [output_net $inst] rename clock_dock_$row_index
+  incr row_index
+}
+
+# =============================================================================
+# Tree of the pool's own registers
+# =============================================================================
+
+# The pool's registers lie along the whole strip, with the descriptor banks
+# at the west end and the reorder buffer at the east end. Their tree hangs on
+# the hub beside the dock buffers, and the builder balances it to the arrival
+# that the partitions' views give behind their clock pins, so every register
+# of the pool meets the partitions' mean.
+clock_tree_synthesis -clk_nets $hub_net \
+  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -max_skew 0.20 \
+  -apply_ndr none
+
+# The APB domain's clock mux selects pclk in every mode but shift.
+set apb_clock_nets {}
+foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
+  lappend apb_clock_nets [[output_net [$iterm getInst]] getName]
+}
+clock_tree_synthesis -clk_nets $apb_clock_nets \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -max_skew 0.20 \
+  -apply_ndr none
+
+# =============================================================================
+# Trunk up the centre channel
+# =============================================================================
+
+# The clk and pclk pins sit at the centre of the south edge, below the
+# channel between the south partitions, which has no rows. For each clock a
+# root buffer in the south margin drives the channel in one span, and a
+# second buffer at the strip's edge takes it over. Both are held on their
+# sites: the tree builder moves buffers ahead of its root, and the detailed
+# placer clears the south margin's rows, and either would leave the channel's
+# span to the port's driver. The trunks therefore go in after the trees.
+#
+# The margin's partial blockage, meant for port buffers, counts as a full one
+# to the detailed placer. Placement is over, so it is made soft here, which
+# lets the root buffers stand beside the pins.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= [database_units $pin_x] && [$box xMax] >= [database_units $pin_x] && [$box yMin] <= 0} {
+    $blockage setSoft
+  }
+}
+
+set first_row [tcl::mathfunc::min {*}[lmap row [$block getRows] { microns [[$row getBBox] yMin] }]]
+foreach port {clk pclk} prefix {clock_trunk apb_clock_trunk} {
+  set x [lindex [port_location $port] 0]
+  set trunk [list [list $x [expr {$first_row + 4.0}]] [list $x [expr {$strip_bottom + 12.0}]]]
+  build_trunk $port $trunk $prefix sg13g2_buf_16
+  foreach point $trunk index {0 1} {
+    hold_on_site [$block findInst ${prefix}_$index] {*}$point
+  }
+}
+set_dont_touch [get_cells {clock_trunk_* apb_clock_trunk_*}]
+
+estimate_parasitics -placement
+
+# =============================================================================
+# SRAM clock pins
+# =============================================================================
+
+# As in the partition, each macro's clock pins are moved up their branch to
+# 0.05 to 0.2 ns ahead of the registers' mean.
+advance_macro_clock_pins 0.05 0.20
+
+detailed_placement
+estimate_parasitics -placement
+
+# =============================================================================
+# Port budgets on the built tree
+# =============================================================================
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Hold into the macros is repaired with 0.1 ns in hand, twice the margin
+# elsewhere. The kit's SRAMs have needed that much to pass sign-off.
+set_clock_uncertainty -hold 0.10 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "name =~ *CLK"]
+
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_clock_tree_figures $reports/cts_clock.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -digits 3 > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
+
+write_db $::env(RESULTS_DIR)/cts.odb

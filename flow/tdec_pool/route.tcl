@@ -1,0 +1,119 @@
+# -----------------------------------------------------------------------------
+# route.tcl : pool antenna diodes, routing and fill
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/kit.tcl
+source [file dirname [info script]]/../common/clock.tcl
+source [file dirname [info script]]/../common/diodes.tcl
+set_thread_count 8
+
+read_db $::env(RESULTS_DIR)/cts.odb
+source [file dirname [info script]]/../common/corners.tcl
+read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.lib
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+source [file dirname [info script]]/../common/rc.tcl
+set_routing_layers -signal Metal2-TopMetal1
+source [file dirname [info script]]/../common/layers.tcl
+set_global_routing_layer_adjustment TopMetal1 0.15
+set_dont_use $dont_use_cells
+
+# Hold into the macros is repaired with 0.1 ns in hand, as after the tree.
+set_clock_uncertainty -hold 0.10 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "name =~ *CLK"]
+
+set block [ord::get_db_block]
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+# =============================================================================
+# Diodes at the partitions' edges
+# =============================================================================
+
+# The partition's LEF view has no antenna areas, so the router sees neither
+# the gates behind its inputs nor the driver behind its outputs. Every net
+# into a partition gets a diode beside the pin, on the strip's side, and
+# every gate of the pool that a partition drives gets one beside it.
+set strip_middle [microns [lindex [[$block findInst clock_hub_0] getLocation] 1]]
+set count 0
+foreach inst [macros_of tdec_subdecoder] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} { continue }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] valid x y
+      set y [microns $y]
+      set y [expr {$y > $strip_middle ? $y - 6.0 : $y + 6.0}]
+      add_diode $net [microns $x] $y partition_diode_[incr count]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {![$load isInputSignal] || [[$gate getMaster] isBlock]} { continue }
+        lassign [$gate getLocation] x y
+        add_diode $net [microns $x] [microns $y] partition_diode_[incr count]
+      }
+    }
+  }
+}
+puts "route: $count diodes at the partitions' edges"
+global_connect
+detailed_placement
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -congestion_report_file $reports/route_congestion.rpt
+
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/global_route.odb
+
+# =============================================================================
+# Fill and detailed route
+# =============================================================================
+
+# Plain fill only. The kit's decap cells break Metal1 spacing (M1.b).
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+  -output_drc $reports/route_drc.rpt -verbose 1
+
+# =============================================================================
+# Hold on extracted wires
+# =============================================================================
+
+# The port budgets count from the register nearest the mean arrival, which
+# moves by a few tens of ps once the wires are extracted, and hold at the
+# fast corner moves with it. Hold is repaired once more on the extracted
+# wires, and the new buffers are routed in place.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_worst_slack -min
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+  -output_drc $reports/route_drc.rpt -verbose 1
+
+check_antennas -report_file $reports/route_antenna.rpt
+
+write_db  $::env(RESULTS_DIR)/routed.odb
+write_def $::env(RESULTS_DIR)/routed.def

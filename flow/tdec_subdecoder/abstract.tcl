@@ -1,0 +1,80 @@
+# -----------------------------------------------------------------------------
+# abstract.tcl : partition LEF and timing view for the top
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/kit.tcl
+source [file dirname [info script]]/../common/views.tcl
+set_thread_count 4
+
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : $corner}]
+set stage  [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "placed"}]
+
+# Stages after the tree time it as built, with the port budgets taken from
+# the registers' mean arrival.
+if {$stage ni {placed}} { set ::clock_tree_built 1 }
+
+read_db $::env(RESULTS_DIR)/$stage.odb
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}.lib
+foreach master $sram_masters {
+  read_liberty $kit_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
+}
+
+# The SDC's driving cells would be counted into every arc of the view, and
+# the top adds its own drivers, so the view is taken with ideal input edges.
+read_sdc [constraints_without_drivers $::env(SDC) $::env(RESULTS_DIR)/views_$corner.sdc]
+set_input_transition 0 [all_inputs]
+source [file dirname [info script]]/../common/rc.tcl
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Metal1 to Metal5 are closed over the whole outline. TopMetal1 holds only
+# the supply pins, so its closing rectangle is taken out again and the top
+# routes over the partition between the straps.
+set lef_file $::env(RESULTS_DIR)/tdec_subdecoder.lef
+write_abstract_lef -bloat_occupied_layers $lef_file
+
+set channel [open $lef_file]
+set text [read $channel]
+close $channel
+set obstruction [string first "  OBS" $text]
+set pins_part [string range $text 0 [expr {$obstruction - 1}]]
+set obstruction_part [string range $text $obstruction end]
+regsub {\n *LAYER TopMetal1 ;\n( *RECT[^\n]*\n)+} $obstruction_part "\n" obstruction_part
+
+# Every signal pin lies on the south edge. The closed rectangles would cover
+# the pins too, and the top's wires and vias that land on them would short
+# with the obstruction. Along the edge, up to a little above the pins, each
+# layer is closed only between its own pins.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set zone_top 0.0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" && [$bterm getSigType] ne "CLOCK"} { continue }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      lappend windows($layer) [list [expr {[$box xMin] / double($dbu) - 0.4}] [expr {[$box xMax] / double($dbu) + 0.4}]]
+      set zone_top [expr {max($zone_top, [$box yMax] / double($dbu) + 0.6)}]
+    }
+  }
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  if {![regexp "LAYER $layer ;\n *RECT +(\\S+) +(\\S+) +(\\S+) +(\\S+) ;\n" $obstruction_part whole x1 y1 x2 y2]} { continue }
+  set rects [list [format "     RECT  %.3f %.3f %.3f %.3f ;" $x1 $zone_top $x2 $y2]]
+  set left $x1
+  foreach window [lsort -real -index 0 [expr {[info exists windows($layer)] ? $windows($layer) : {}}]] {
+    lassign $window from to
+    if {$from > $left} { lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $left $y1 $from $zone_top] }
+    set left [expr {max($left, $to)}]
+  }
+  if {$left < $x2} { lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" $left $y1 $x2 $zone_top] }
+  set obstruction_part [string map [list $whole "LAYER $layer ;\n[join $rects \n]\n"] $obstruction_part]
+}
+
+set channel [open $lef_file w]
+puts -nonewline $channel $pins_part$obstruction_part
+close $channel
+write_timing_model $::env(RESULTS_DIR)/tdec_subdecoder_${corner}.lib

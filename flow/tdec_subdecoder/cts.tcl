@@ -1,0 +1,139 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : partition clock tree from the dock and repair
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/kit.tcl
+source [file dirname [info script]]/../common/clock.tcl
+set_thread_count 4
+
+read_db $::env(RESULTS_DIR)/placed.odb
+source [file dirname [info script]]/../common/corners.tcl
+read_sdc $::env(SDC)
+
+source [file dirname [info script]]/../common/rc.tcl
+set_routing_layers -signal Metal2-Metal5
+source [file dirname [info script]]/../common/layers.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# Every output comes straight from a register in the dock, and repair has left
+# some inputs with none. Sign-off wants a buffer between each port and the
+# logic, so one is put on every port and kept inside the dock's fence with
+# the boundary registers.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+set dock [$block findRegion dock]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} { continue }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} { $dock addInst [$iterm getInst] }
+  }
+}
+detailed_placement
+
+# =============================================================================
+# Trunk from the dock to the logic band
+# =============================================================================
+
+# The clock enters at the dock in the south-east corner. The engine's
+# registers fill the whole band between the two macro rows, so the trunk
+# climbs the dock to the band's middle and runs west to its centre, where
+# every branch starts at an equal distance from both ends of the band.
+set llr_bottom     [tcl::mathfunc::min {*}[lmap inst [macros_of RM_IHPSG13_1P_2048x64_c2_bm_bist] { bbox_of $inst y_min }]]
+set extrinsic_top  [tcl::mathfunc::max {*}[lmap inst [macros_of RM_IHPSG13_2P_1024x32_c2_bm_bist] { bbox_of $inst y_max }]]
+set die_width      [microns [[$block getDieArea] dx]]
+set hub            [list [expr {$die_width / 2}] [expr {($llr_bottom + $extrinsic_top) / 2}]]
+
+lassign [port_location clk] pin_x pin_y
+set corner_point [list $pin_x [lindex $hub 1]]
+set path         [list [list $pin_x [expr {$pin_y + 8.0}]] $corner_point $hub]
+
+set hub_net [build_trunk clk [points_along $path 260.0] clock_trunk]
+
+# The root buffer stands beside the pin inside the dock's fence.
+$dock addInst [$block findInst clock_trunk_0]
+
+# =============================================================================
+# Clock gates
+# =============================================================================
+
+# Each gate moves to the centre of the registers it drives, so its branch is
+# built outward from the middle of its own load.
+set gated_nets [center_clock_gates $hub_net]
+
+# =============================================================================
+# Tree
+# =============================================================================
+
+set_dont_touch [get_cells clock_trunk_*]
+
+# The gated branches are built first, and the tree from the hub is then built
+# over them, balancing the free registers against the time behind each
+# gate. Skew is bounded to 0.2 ns, since the builder otherwise spends it on
+# timing. That keeps the SRAM pins within their 0.2 ns advance and leaves
+# room in the 0.6 ns aimed at over all four instances.
+set tree_options {-root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.20 -apply_ndr none}
+
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+set_dont_touch [get_cells -of_objects [get_nets $gated_nets] -filter "ref_name =~ sg13g2_buf*"]
+clock_tree_synthesis -clk_nets $hub_net {*}$tree_options
+estimate_parasitics -placement
+
+# =============================================================================
+# SRAM clock pins
+# =============================================================================
+
+# The builder balances the macros' clock pins with the registers. Each is
+# then moved up its branch to arrive 0.05 to 0.2 ns ahead of the registers'
+# mean, so the read paths gain that time from the write and address paths,
+# which have several ns to spare.
+advance_macro_clock_pins 0.05 0.20
+
+detailed_placement
+estimate_parasitics -placement
+
+# =============================================================================
+# Port budgets on the built tree
+# =============================================================================
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Hold into the macros is repaired with 0.1 ns in hand, twice the margin
+# elsewhere. The kit's SRAMs have needed that much to pass sign-off.
+set_clock_uncertainty -hold 0.10 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "name =~ *CLK"]
+
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_clock_tree_figures $reports/cts_clock.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+  -digits 3 > $reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
+
+write_db $::env(RESULTS_DIR)/cts.odb
