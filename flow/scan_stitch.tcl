@@ -21,7 +21,7 @@ set lockup      [$db findMaster sg13g2_dllrq_1]
 set tie_high    [$db findMaster sg13g2_tiehi]
 
 # =============================================================================
-# Helpers
+# Procedures
 # =============================================================================
 
 # Serpentine order over horizontal stripes: west to east in even stripes and
