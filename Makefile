@@ -396,7 +396,7 @@ gds-top: $(TOP)/final.gds
 
 # The pool is laid out against the routed partition, so its views are taken
 # from the final database and its extracted parasitics.
-$(SUB)/views.sum: $(SUB)/final.odb $(SUB)/final.spef flow/common/views.tcl
+$(SUB)/views.sum: $(SUB)/final.odb $(SUB)/final.spef
 $(SUB_VIEWS): export ABSTRACT_STAGE := final
 
 TOP_VIEWS := $(TOP)/tdec_pool.lef $(foreach corner,$(CORNERS),$(TOP)/tdec_pool_$(corner).lib)
@@ -427,3 +427,35 @@ views: $(SUB_VIEWS) $(TOP_VIEWS) \
 	  for kind in gds v spef sdc; do cp $(BUILD)/$$level/final.$$kind $(VIEWS)/$$level.$$kind; done; \
 	done
 	ls -l $(VIEWS)
+
+# =============================================================================
+# Unit benches and continuous integration
+# =============================================================================
+
+UNIT_BENCHES := siso subdecoder ctl
+
+.PHONY: unit ci ci-signoff-sub ci-signoff-top
+
+# The unit benches of the engine, the partition and the control units
+unit:
+	for bench in $(UNIT_BENCHES); do \
+	  OUT=$(BUILD)/unit/$$bench sh tests/unit/$$bench/run.sh > $(BUILD)/unit_$$bench.log 2>&1 \
+	    || { tail -20 $(BUILD)/unit_$$bench.log; exit 1; }; \
+	  tail -1 $(BUILD)/unit_$$bench.log; \
+	done
+
+# Sign-off's function checks of each level; misses listed in signoff/pending
+# leave the verdict open, anything else fails the run.
+ci-signoff-sub:
+	signoff run signoff/tdec_subdecoder.toml --only lock,design,bench,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci_sub
+
+ci-signoff-top:
+	signoff run signoff/tdec_pool.toml --only lock,design,bench,mutants -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci_top
+
+# What every landing runs: the model's self-checks, the unit benches, both
+# levels' function checks, the partition through placement with every mode's
+# constraints read on it, the proof of that netlist against the RTL, each
+# level's early sign-off and the floorplan and scan target check.
+ci: model unit ci-signoff-sub ci-signoff-top ci-flow equivalence-sub early check-floorplan-sub

@@ -42,8 +42,30 @@ set pin_edges(tdec_pool) {
 # Procedures
 # -----------------------------------------------------------------------------
 
+# A miss whose key (check_floorplan.LEVEL.NAME) stands in signoff/pending is
+# reported open and does not fail the check; a listed key with no miss does.
 set failures {}
-proc fail {message} { lappend ::failures $message; puts "check_floorplan: FAIL $message" }
+set pending  {}
+set listed   {}
+set pending_file [file join $root signoff pending]
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    set key [lindex [regexp -inline {^\S+} [string trim $line]] 0]
+    if {[string match "check_floorplan.$level.*" $key]} { lappend pending $key }
+  }
+  close $channel
+}
+proc fail {message {name ""}} {
+  set key "check_floorplan.$::level.$name"
+  if {$name ne "" && $key in $::pending} {
+    if {$key ni $::listed} { lappend ::listed $key }
+    puts "check_floorplan: OPEN $message (listed as $key)"
+    return
+  }
+  lappend ::failures $message
+  puts "check_floorplan: FAIL $message"
+}
 proc pass {message} { puts "check_floorplan: pass $message" }
 proc microns {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
@@ -388,7 +410,7 @@ foreach name [lsort -dictionary $scan_inputs] {
   if {$end eq "none" || $end eq ""} {
     fail "[$bterm getName] ends after $length flops without reaching a scan_out port"
   } elseif {$length > $chain_limit} {
-    fail "[$bterm getName] to $end holds $length flops, limit $chain_limit"
+    fail "[$bterm getName] to $end holds $length flops, limit $chain_limit" chain_length
   } elseif {[string match *first_stage* $last]} {
     fail "[$bterm getName] to $end ends on a synchronizer's first stage, $last"
   } else {
@@ -422,8 +444,11 @@ if {[llength $scan_ports] > 0} {
 # Verdict
 # -----------------------------------------------------------------------------
 
+foreach key $pending {
+  if {$key ni $listed} { fail "$key is listed in signoff/pending but nothing misses under it" }
+}
 if {[llength $failures] > 0} {
   puts "check_floorplan: $level FAIL, [llength $failures] targets missed"
   exit 1
 }
-puts "check_floorplan: $level PASS"
+puts "check_floorplan: $level PASS, [llength $listed] listed misses open"

@@ -170,7 +170,8 @@ proc mean {values} {
 
 # Moves each macro's clock pins up the tree that the builder balanced them
 # in, one buffer at a time, while they stay no more than most ns ahead of the
-# registers' mean. Pins that cannot reach least ns stay where they are.
+# registers' mean. Pins that the builder put further ahead get a buffer of
+# their own in front. Pins that cannot reach least ns stay where they are.
 proc advance_macro_clock_pins {least most} {
   set block [ord::get_db_block]
   set mean_arrival [mean [register_clock_arrivals]]
@@ -180,6 +181,16 @@ proc advance_macro_clock_pins {least most} {
     set kept  [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
     set moved [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq $kept ? $iterm : [continue]} }]
     set advance [expr {$mean_arrival - [get_property $pin arrival_max_rise]}]
+    if {$advance > $most} {
+      lassign [[lindex $moved 0] getAvgXY] valid x y
+      set name [regsub -all {\W} [$inst getName] _]_clock
+      insert_buffer -buffer_cell sg13g2_buf_2 -location [list [microns $x] [microns $y]] \
+        -load_pins [lmap iterm $moved { get_pins [$inst getName]/[[$iterm getMTerm] getName] }] \
+        -buffer_name $name -net_name $name
+      estimate_parasitics -placement
+      set kept [[lindex $moved 0] getNet]
+      set advance [expr {$mean_arrival - [get_property $pin arrival_max_rise]}]
+    }
     while {$advance < $least} {
       set driver ""
       foreach other [$kept getITerms] {

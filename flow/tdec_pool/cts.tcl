@@ -21,7 +21,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # =============================================================================
-# Output port buffers
+# Port buffers
 # =============================================================================
 
 # Sign-off wants a buffer between each port and the logic. The outputs come
@@ -103,13 +103,14 @@ clock_tree_synthesis -clk_nets $apb_clock_nets \
 # placer clears the south margin's rows, and either would leave the channel's
 # span to the port's driver. The trunks therefore go in after the trees.
 #
-# The margin's partial blockage, meant for port buffers, counts as a full one
-# to the detailed placer. Placement is over, so it is made soft here, which
-# lets the root buffers stand beside the pins.
+# The margin's partial blockage, meant to thin the port buffers in global
+# placement, counts as a full one to the detailed placer. Placement is over,
+# so it is taken out here, which lets the root buffers stand beside the pins.
+# A soft partial blockage would not do: it cannot be written to DEF.
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box xMin] <= [database_units $pin_x] && [$box xMax] >= [database_units $pin_x] && [$box yMin] <= 0} {
-    $blockage setSoft
+    odb::dbBlockage_destroy $blockage
   }
 }
 
@@ -131,8 +132,8 @@ estimate_parasitics -placement
 # =============================================================================
 
 # As in the partition, each macro's clock pins are moved up their branch to
-# 0.05 to 0.2 ns ahead of the registers' mean.
-advance_macro_clock_pins 0.05 0.20
+# 0.05 to 0.15 ns ahead of the registers' mean.
+advance_macro_clock_pins 0.05 0.15
 
 detailed_placement
 estimate_parasitics -placement

@@ -31,10 +31,11 @@ file mkdir $reports
 # Diodes at the partitions' edges
 # =============================================================================
 
-# The partition's LEF view has no antenna areas, so the router sees neither
-# the gates behind its inputs nor the driver behind its outputs. Every net
-# into a partition gets a diode beside the pin, on the strip's side, and
-# every gate of the pool that a partition drives gets one beside it.
+# The router judges a partition's nets by the antenna areas of its LEF view,
+# and across such an edge the kit's deck has found violations that the router
+# passed. Every net into a partition gets a diode beside the pin, on the
+# strip's side, and every gate of the pool that a partition drives gets one
+# beside it.
 set strip_middle [microns [lindex [[$block findInst clock_hub_0] getLocation] 1]]
 set count 0
 foreach inst [macros_of tdec_subdecoder] {

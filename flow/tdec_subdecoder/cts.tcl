@@ -89,10 +89,11 @@ estimate_parasitics -placement
 # =============================================================================
 
 # The builder balances the macros' clock pins with the registers. Each is
-# then moved up its branch to arrive 0.05 to 0.2 ns ahead of the registers'
+# then moved up its branch to arrive 0.05 to 0.15 ns ahead of the registers'
 # mean, so the read paths gain that time from the write and address paths,
-# which have several ns to spare.
-advance_macro_clock_pins 0.05 0.20
+# which have several ns to spare. The upper end leaves room for what routing
+# changes under the 0.2 ns allowed.
+advance_macro_clock_pins 0.05 0.15
 
 detailed_placement
 estimate_parasitics -placement

@@ -28,9 +28,9 @@ file mkdir $reports
 # Diodes at the inputs
 # =============================================================================
 
-# The pool's wires reach the gates behind every input pin, and the LEF view
-# carries no antenna area for the pool to see. Each input net gets a diode
-# at its pin inside the dock's fence.
+# The pool's wires reach the gates behind every input pin, and the
+# partition's own check cannot see them. Each input net gets a diode at its
+# pin inside the dock's fence, which covers whatever wire the pool adds.
 set dock [$block findRegion dock]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} { continue }
