@@ -67,6 +67,11 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Register enables become scan clock gates, their test enable tied low until
+# the scan stage moves it to scan_en. At most eight registers share a gate,
+# the kit's fanout limit, and fewer than four do not pay for one.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
+
 # =============================================================================
 # Build
 # =============================================================================
