@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# scan_replace.tcl : swap every flop for its scan twin
+# scan_replace.tcl : scan twins for every flop, test enables on scan_en
 # -----------------------------------------------------------------------------
 
 set_thread_count 4
@@ -66,10 +66,12 @@ foreach inst [$block getInsts] {
 # =============================================================================
 
 # Synthesis maps a register that resets to 1 onto the set-and-reset scan flop
-# with its scan pins tied off, and the clock gate wrapper brings its own test
-# enable. Both get the scan enable; a scan input tied off is freed for the
-# stitch.
-set retied 0
+# with its scan pins tied off, and ties low the test enable of every clock
+# gate that it infers. Both get the scan enable, so that shift clocks every
+# flop, and a scan input tied off is freed for the stitch. The clock gate
+# wrapper brings its test enable on scan_en already.
+set retied_flops 0
+set retied_gates 0
 foreach inst [$block getInsts] {
   set sce [$inst findITerm SCE]
   if {$sce eq "NULL" || [$sce getNet] eq $scan_enable} { continue }
@@ -77,7 +79,11 @@ foreach inst [$block getInsts] {
   $sce connect $scan_enable
   set scd [$inst findITerm SCD]
   if {$scd ne "NULL" && [$scd getNet] ne "NULL"} { $scd disconnect }
-  incr retied
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    incr retied_gates
+  } else {
+    incr retied_flops
+  }
 }
 
 # Tie cells left without a load
@@ -100,7 +106,8 @@ foreach inst [$block getInsts] {
 dict for {plain count} $replaced {
   puts [format "scan_replace: %6d %-16s -> %s" $count $plain [dict get $scan_twin $plain]]
 }
-puts [format "scan_replace: %6d scan pins moved to scan_en" $retied]
+puts [format "scan_replace: %6d flops' scan enable moved to scan_en" $retied_flops]
+puts [format "scan_replace: %6d clock gates' test enable moved to scan_en" $retied_gates]
 
 set left {}
 foreach inst [$block getInsts] {

@@ -125,20 +125,41 @@ proc output_net {inst} {
 }
 
 # =============================================================================
-# Scan cells by clock branch
+# Scan cells by clock root
 # =============================================================================
 
-# A branch is the net at the clock pin before the tree is built: the clock
-# port, a clock gate output or the test clock mux. The synchronizer wrappers
-# name their first flop first_stage.
-set branches [dict create]
+# A chain needs a lock-up latch only where its clock root changes. Clock gates
+# are looked through, since scan_en holds them open in shift and the hold
+# repair after the tree covers the skew between gated branches. The
+# synchronizer wrappers name their first flop first_stage.
+proc clock_root {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return $net }
+    set master [$driver getMaster]
+    if {[$master findMTerm GCLK] ne "NULL"} {
+      set input [$driver findITerm CLK]
+    } elseif {[string match sg13g2_buf_* [$master getName]]} {
+      set input [$driver findITerm A]
+    } else {
+      return $net
+    }
+    if {[$input getNet] eq "NULL"} { return $net }
+    set net [$input getNet]
+  }
+}
+
+set roots [dict create]
+set flop_roots [dict create]
 set first_stages {}
 set flop_count 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm CLK] eq "NULL"} { continue }
   set clock [[$inst findITerm CLK] getNet]
   if {$clock eq "NULL"} { error "scan_stitch: [$inst getName] has no clock" }
-  dict lappend branches [$clock getName] $inst
+  set root [[clock_root $clock] getName]
+  dict lappend roots $root $inst
+  dict set flop_roots $inst $root
   if {[string match *first_stage* [$inst getName]]} { lappend first_stages $inst }
   incr flop_count
 }
@@ -205,11 +226,11 @@ if {$flop_count > $chain_count * $most_flops} {
 # Scan order
 # =============================================================================
 
-# Branches follow each other by the serpentine place of their centre, and
-# flops within a branch by their own place, so a chain leaves each branch
-# once and needs one lock-up latch there.
+# Roots follow each other by the serpentine place of their centre, and flops
+# within a root by their own place, so a chain leaves each root once and
+# needs one lock-up latch there.
 set ranked {}
-dict for {clock insts} $branches {
+dict for {root insts} $roots {
   set x 0
   set y 0
   foreach inst $insts {
@@ -218,11 +239,11 @@ dict for {clock insts} $branches {
     incr y $fy
   }
   set count [llength $insts]
-  lappend ranked [list {*}[serpentine_key [expr {$x / $count}] [expr {$y / $count}]] $clock]
+  lappend ranked [list {*}[serpentine_key [expr {$x / $count}] [expr {$y / $count}]] $root]
 }
 set order {}
 foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $ranked]] {
-  lappend order {*}[order_by_location [dict get $branches [lindex $entry 2]]]
+  lappend order {*}[order_by_location [dict get $roots [lindex $entry 2]]]
 }
 
 # Equal chains, cut from the one order
@@ -234,14 +255,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # A synchronizer's first stage may drive only its second stage and scan
 # inputs that scan_en blocks. Where it would end a chain or feed a lock-up
-# latch, it trades places with the flop before it on the same branch.
-proc clock_of {inst} { [[$inst findITerm CLK] getNet] getName }
+# latch, it trades places with the flop before it on the same root.
+proc root_of {inst} { dict get $::flop_roots $inst }
 
 proc ends_segment {chain position} {
   if {$position == [llength $chain] - 1} { return 1 }
   set here [lindex $chain $position]
   set next [lindex $chain [expr {$position + 1}]]
-  return [expr {[clock_of $here] ne [clock_of $next]}]
+  return [expr {[root_of $here] ne [root_of $next]}]
 }
 
 set fixed {}
@@ -250,11 +271,11 @@ foreach chain $chains {
     set inst [lindex $chain $position]
     if {$inst ni $first_stages || ![ends_segment $chain $position]} { continue }
     set before [expr {$position - 1}]
-    while {$before >= 0 && [clock_of [lindex $chain $before]] eq [clock_of $inst] && [lindex $chain $before] in $first_stages} {
+    while {$before >= 0 && [root_of [lindex $chain $before]] eq [root_of $inst] && [lindex $chain $before] in $first_stages} {
       incr before -1
     }
-    if {$before < 0 || [clock_of [lindex $chain $before]] ne [clock_of $inst]} {
-      error "scan_stitch: first stage [$inst getName] has no flop of its branch to trade places with"
+    if {$before < 0 || [root_of [lindex $chain $before]] ne [root_of $inst]} {
+      error "scan_stitch: first stage [$inst getName] has no flop of its root to trade places with"
     }
     lset chain $position [lindex $chain $before]
     lset chain $before $inst
@@ -275,6 +296,7 @@ foreach row [lsort -integer -index 0 $threaded] {
 }
 
 set latch_count 0
+set gated_passes 0
 foreach chain $chains ports $chain_ports {
   lassign $ports index scan_in scan_out scan_out_driver
 
@@ -287,12 +309,14 @@ foreach chain $chains ports $chain_ports {
 
   set position 0
   set previous_clock ""
+  set previous_root ""
   foreach inst $chain {
     set clock [[$inst findITerm CLK] getNet]
+    set root [root_of $inst]
 
-    # Lock-up latch, open while the last branch's clock is low, so the next
-    # branch captures on the edge after, whatever the skew between the two.
-    if {$previous_clock ne "" && $clock ne $previous_clock} {
+    # Lock-up latch, open while the last root's clock is low, so the next
+    # root captures on the edge after, whatever the skew between the two.
+    if {$previous_root ne "" && $root ne $previous_root} {
       lassign [location $inst] x y
       set latch [new_cell $lockup "scan_lockup_${index}_$latch_count" $x $y]
       set tie   [new_cell $tie_high "scan_lockup_tie_${index}_$latch_count" $x $y]
@@ -305,6 +329,8 @@ foreach chain $chains ports $chain_ports {
       [$latch findITerm Q] connect $previous
       puts $chain_file "$index\t-\tlatch\t[$latch getName]\t[$previous_clock getName]"
       incr latch_count
+    } elseif {$previous_clock ne "" && $clock ne $previous_clock} {
+      incr gated_passes
     }
 
     [$inst findITerm SCD] connect $previous
@@ -315,6 +341,7 @@ foreach chain $chains ports $chain_ports {
     }
     puts $chain_file "$index\t$position\tflop\t[$inst getName]\t[$clock getName]"
     set previous_clock $clock
+    set previous_root $root
     incr position
   }
 
@@ -339,6 +366,7 @@ while {$removed} {
   }
 }
 puts "scan_stitch: $latch_count lock-up latches"
+puts "scan_stitch: $gated_passes passes between clock branches of one root"
 
 # =============================================================================
 # Scan enable tree
