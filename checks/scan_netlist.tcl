@@ -18,10 +18,10 @@ write_verilog $output/netlist.v
 # Clock roots
 # =============================================================================
 
-# The root of a clock pin is the first net above it that no buffer or
-# inverter drives: the clock port, a clock gate, the test clock mux or a
-# partition's pin. The tree built after the stitch adds only buffers and
-# inverters, so the roots are the branches that the chains were cut by.
+# The root of a clock pin is the first net above it that no buffer, inverter
+# or clock gate drives: the clock port, the test clock mux or a partition's
+# pin. The tree built after the stitch adds only buffers and inverters, so
+# the roots are the branches that the chains were cut by.
 proc root_of {net} {
   while {1} {
     set driver ""
@@ -30,8 +30,17 @@ proc root_of {net} {
     }
     if {$driver eq ""} { return [$net getName] }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return [$net getName] }
-    set input [$inst findITerm A]
+    set master [[$inst getMaster] getName]
+
+    # scan_en holds every clock gate open in shift, so a gated branch belongs
+    # to the root of its gate's clock input
+    if {[string match sg13g2_slgcp_* $master]} {
+      set input [$inst findITerm CLK]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set input [$inst findITerm A]
+    } else {
+      return [$net getName]
+    }
     if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [$net getName] }
     set net [$input getNet]
   }
