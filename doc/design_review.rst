@@ -1,0 +1,205 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst : review findings against the plan, and their cover
+   ---------------------------------------------------------------------------
+
+=========================================
+Glenwood-TDEC design review
+=========================================
+
+1. Scope
+========
+
+The plan was read against the requirements by readers who had no part in it.
+Each finding below was shown with a worked case. The plan was corrected for
+every finding before design work started, and each row names the test or run
+that must pass before the finding is closed. A second reading of the corrected
+plan found four more cases, listed in section 3.
+
+2. Findings of the first review
+===============================
+
+The table gives each finding with its failing case, its severity, the fix and
+the test or run that covers it. Test names are runs of the system testbench
+(``+test=NAME``) unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - With ``dec_tready`` registered, a beat held while the MAC interface
+       drops ready is lost or sent twice.
+     - high
+     - ``dec_tready`` drives only the load enable of a two-entry output
+       buffer.
+     - ``backpressure``: random ready, every beat checked once and in order.
+   * - R2
+     - Scan shift through the reset synchronizers and registered test
+       controls clears the domain and corrupts the chains.
+     - high
+     - Clocks, resets, ``scan_en`` and ``test_mode`` fan out unregistered;
+       each reset synchronizer passes its port reset in test mode.
+     - Scan shift simulation through every chain on the final netlists;
+       sign-off crossings in ``shift``.
+   * - R3
+     - The interleaved half read the systematic LLR at pi(k) from the
+       single-port bank: 8,192 accesses in 6,164 cycles at K = 6144.
+     - high
+     - The natural half stores its extrinsic plus the systematic LLR in the
+       two-port store; the interleaved half reads only parity 2 from the
+       bank.
+     - Iteration-time assertion at K = 6144 and K = 40; ``workload``
+       throughput figure.
+   * - R4
+     - A read and a write to the same three-position word of a two-port
+       macro in one cycle (55 of 188 sizes at W = 20) give undefined data.
+     - high
+     - Address compare; the read gets the macro and the write waits in a
+       short queue (see S2). The wrapper asserts in simulation that no
+       same-word access reaches the macro. The store keeps position p in
+       field p[12:11] of word p[10:0], which leaves one same-word meeting
+       over all sizes at W = 16 to 24 (K = 4800 at W = 22) and none at
+       the chosen W = 16.
+     - Wrapper assertion in every run; partition testbench at W = 22 with
+       K = 4800, where the queue engages.
+   * - R5
+     - Reorder space taken at decode start stalled the pool at alternating
+       iteration counts of 3 and 5 (0.394 bits per cycle).
+     - high
+     - Space is allotted at dispatch in code-block order and used when a
+       block drains (refined by S1).
+     - ``mixed`` with its throughput figure; ``heads`` with a 16-iteration
+       and a K = 40 head block.
+   * - R6
+     - Two descriptor banks allowed two transport blocks in flight, so
+       single-block transport blocks left two sub-decoders idle.
+     - high
+     - A bank is freed when its last code block is dispatched; an 8-entry
+       context table indexed by a tag holds the per-transport-block state.
+     - ``single`` with its throughput printed.
+   * - R7
+     - IR drop taken as an average from reset, on a non-filling instance
+       and with the straps as supply pins, hid the virus-power drop.
+     - high
+     - The virus run prints its window; both levels take power over it; the
+       partition's power comes from a filling instance; the twelve taps are
+       the top's only supply pins.
+     - Sign-off power and IR at both levels with the window and sources.
+   * - R8
+     - The grid generator lays TopMetal2 only east to west, leaving the
+       north taps to reach the die centre through thin TopMetal1.
+     - high
+     - The top's grid script draws the north-south TopMetal2 straps and
+       the margin bars as special wires.
+     - IR check of the floorplanned top before placement, and at sign-off.
+   * - R9
+     - An insertion of 5.08 ns at nominal supply reaches 5.18 ns with 2%
+       droop on the tree.
+     - medium
+     - Late-derated insertion held to 5.0 ns at nominal supply; a second
+       figure scales each clock cell by its local drop, held to 5.1 ns.
+     - Flat insertion script at every corner on the final netlists.
+   * - R10
+     - Advancing every SRAM clock by 0.5 ns used up the skew limit.
+     - medium
+     - Skew counts every register and SRAM clock pin; SRAM advance at most
+       0.2 ns; SRAM input hold fixed with delay cells.
+     - Flat skew figure at every corner.
+   * - R11
+     - Utilization set before scan replacement rose from 53% to 64%.
+     - medium
+     - The 53% starting figure is taken on the netlist with scan flops.
+     - Floorplan check in CI on the placed partition.
+   * - R12
+     - A BIST start during traffic overwrote banks and buffers in use.
+     - medium
+     - BIST is accepted only while the pool is idle (refined by S4); MEN
+       and BIST_MEN are held low around every BIST_EN change; pointers
+       are cleared afterwards.
+     - ``bist``: started idle (passes, traffic decodes afterwards) and
+       started busy (PSLVERR, traffic unaffected).
+   * - R13
+     - After a core reset alone, the intake took the rest of an old block as
+       a new one.
+     - medium
+     - LLR beats carry a code-block start flag and a tag; after a reset the
+       intake drops beats until a transport-block start (refined by S3).
+     - ``reset_core`` in mid-block and mid-descriptor.
+   * - R14
+     - The first APB access after a core reset, and after an APB reset, had
+       no defined outcome.
+     - medium
+     - Accesses within four ``pclk`` cycles of the ``rst_n`` release may end
+       with PSLVERR; the slave takes a transfer on PSEL and PENABLE
+       together.
+     - ``reset_core`` and ``reset_apb``, each with an access in the first
+       cycle after the release.
+   * - R15
+     - The throughput figure counted the 24 stripped CRC bits and the
+       start-up time.
+     - medium
+     - ``bench_decoded_bits_per_kcycle`` counts delivered bits over the
+       window in which all four sub-decoders are busy.
+     - ``workload``.
+
+3. Findings of the second review
+================================
+
+The corrected plan was read again against the requirements. The table lists
+the four cases found, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The rule that protects only the oldest undrained block let five fast
+       6144-bit blocks fill the reorder buffer behind a 2048-bit head block,
+       leaving no room for the next oldest block (96 words), so the pool
+       hung.
+     - high
+     - Each code block is given its address range at dispatch, in code-block
+       order. It may drain only when that range ends within 512 words of the
+       oldest unreleased word.
+     - Reorder unit test with that sequence; ``heads``.
+   * - S2
+     - Forwarding the write data to a same-word read gives the engine the
+       new field of the written position, not the old field of the position
+       it reads, because the interleaver never reads the position it writes.
+     - high
+     - The read is given the macro and the colliding write waits in a small
+       queue per macro, emptied in free write cycles and before the half
+       ends. The queue depth is bounded over all 188 sizes.
+     - Wrapper assertion; queue-overflow assertion; queue bound script over
+       all 188 sizes and W = 16 to 24 (depth 1 of 2); partition testbench
+       at W = 22.
+   * - S3
+     - After a core reset in a two-block transport block, the LLR stream
+       restarts on its second code block while the descriptor stream
+       restarts on the next transport block.
+     - medium
+     - Bit 55 of each LLR beat marks a transport-block start. After a reset
+       the intake waits for a transport-block start on both streams,
+       compares the tags and discards the older transport block until they
+       match.
+     - ``reset_core`` with a reset inside a two-block transport block.
+   * - S4
+     - BIST started while a descriptor was part-received passed the idle
+       test and destroyed the descriptor.
+     - medium
+     - A start request first lowers both ``tready`` outputs and is accepted
+       only when the skid buffers and the descriptor store are empty and no
+       packet is part-received; otherwise PSLVERR and normal operation
+       resumes.
+     - ``bist`` with a start while a descriptor is part-received.
