@@ -37,6 +37,15 @@ def awgn_llrs(bits, ebn0_db, generator, erased=None):
     return words.tolist()
 
 
+def full_scale_llrs(bits, erased=None):
+    """Noise-free 6-bit LLRs at the ends of the range, LLR_MAX for a 0 bit
+    and LLR_MIN for a 1 bit. Positions marked in erased get LLR 0."""
+    words = np.where(np.asarray(bits) == 0, LLR_MAX, LLR_MIN).astype(np.int64)
+    if erased is not None:
+        words[np.asarray(erased, dtype=bool)] = 0
+    return words.tolist()
+
+
 def random_llrs(count, generator):
     """Uniform 6-bit LLRs that carry no codeword, for the power-virus run."""
     return generator.integers(LLR_MIN, LLR_MAX + 1, count).tolist()

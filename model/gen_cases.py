@@ -122,6 +122,64 @@ def crcfail(generator):
     return [first, broken_crc, destroyed, hopeless, last]
 
 
+AGREEMENT = (
+    (2048, 4, transport.FULL_SCALE),
+    (1024, 2, EBN0_CLEAN),
+    (3072, 3, transport.FULL_SCALE),
+    (1536, 16, EBN0_CLEAN),
+    (512, 1, EBN0_CLEAN),
+    (6144, 3, transport.FULL_SCALE),
+    (40, 2, transport.FULL_SCALE),
+    (1008, 5, EBN0_CLEAN),
+)
+
+
+def agreement(generator):
+    """Clean blocks whose own CRC never passes, so they stop when the hard
+    decisions of two halves agree.
+
+    Single-block TBs carry an inverted CRC24A, one after another so that
+    each sub-decoder gets some, half of them at full LLR scale to drive the
+    stored values into saturation. The block with budget 1 cannot stop by
+    agreement and ends on its refused request. The last TB passes with a
+    code block whose CRC24B is inverted."""
+    transports = []
+    for tag, (size, budget, ebn0_db) in enumerate(AGREEMENT):
+        transports.append(transport.sized_transport_block(tag, [size], 0, budget, ebn0_db,
+                                                          generator, note="CRC24A bit inverted",
+                                                          break_tb_crc=True))
+    transports.append(transport.sized_transport_block(len(transports), [3072, 3072], 0, 4,
+                                                      EBN0_CLEAN, generator,
+                                                      note="block 1 CRC24B bit inverted",
+                                                      break_block_crc=(1,)))
+    return transports
+
+
+def allsizes(generator):
+    """One single-block TB for each of the 188 sizes, in ascending order.
+
+    An inverted CRC24A makes every block stop by agreement after two
+    iterations, so each size runs an interleaved half. Sizes alternate
+    between full scale and a clean channel."""
+    transports = []
+    for tag, size in enumerate(qpp.BLOCK_SIZES):
+        ebn0_db = transport.FULL_SCALE if tag % 2 == 0 else EBN0_CLEAN
+        transports.append(transport.sized_transport_block(tag, [size], 0, 3, ebn0_db, generator,
+                                                          note="CRC24A bit inverted",
+                                                          break_tb_crc=True))
+    return transports
+
+
+def collision(generator):
+    """Three TBs of four 6144-bit blocks that pass after one iteration.
+
+    Each sub-decoder gets a second block while the first one drains, and
+    the second block's first natural half then writes words that the drain
+    is reading, 2048 positions further on."""
+    return [transport.sized_transport_block(tag, [6144] * 4, 0, 1, EBN0_CLEAN, generator)
+            for tag in range(3)]
+
+
 def mixed(generator):
     """Budgets 5 and 3 alternating in TBs of four 3072-bit blocks."""
     return [transport.sized_transport_block(tag, [3072] * 4, 0, [5, 3, 5, 3], EBN0_MIXED,
@@ -179,6 +237,9 @@ BUILDERS = {
     "smallhead":    (smallhead,    800),
     "reorder_lock": (reorder_lock, 900),
     "resync":       (resync,       1000),
+    "agreement":    (agreement,    1300),
+    "allsizes":     (allsizes,     1400),
+    "collision":    (collision,    1500),
 }
 
 # ---------------------------------------------------------------------------
@@ -454,6 +515,14 @@ def accept(name, outcome):
         return any(plan.grants for plan in plans)
     if name == "crcfail":
         return [bool(ok) for ok in outcome.tb_crc] == [True, False, False, False, True]
+    stops = [(result.stop, result.iterations) for results in outcome.results for result in results]
+    if name == "agreement":
+        return stops == ([("agreement", 2)] * 4 + [("budget", 1)] + [("agreement", 2)] * 3
+                         + [("crc", 1), ("agreement", 2)])
+    if name == "collision":
+        return all(stop == ("crc", 1) for stop in stops)
+    if name == "allsizes":
+        return all(stop == ("agreement", 2) for stop in stops)
     if name == "sizes":
         return sum(plan.passes_at >= 2 for plan in plans) >= len(plans) // 2 and all(
             plan.passes_at >= 2 for plan in plans if plan.size == 4800)

@@ -190,6 +190,25 @@ def test_noisy_decode_converges():
     assert result.crc_ok and result.bits == block.bits
 
 
+def test_agreement_stop():
+    generator = np.random.default_rng(20)
+    tb = transport.sized_transport_block(0, [512], 0, 4, transport.FULL_SCALE, generator,
+                                         break_tb_crc=True)
+    block = tb.blocks[0]
+    assert block.d0 == clean_llrs(encoder.turbo_encode(block.bits)[0])
+    result = decoder.decode_block(block.d0, block.d1, block.d2, 512, 4, True)
+    assert result.stop == "agreement" and result.iterations == 2 and not result.crc_ok
+    assert result.bits == block.bits
+    alone = decoder.decode_block(block.d0, block.d1, block.d2, 512, 1, True)
+    assert alone.stop == "budget" and alone.iterations == 1
+
+    broken = transport.sized_transport_block(1, [512, 512], 0, 3, transport.FULL_SCALE, generator,
+                                             break_block_crc=(1,))
+    results = pool.decode_in_dispatch_order(broken)
+    assert [result.stop for result in results] == ["crc", "agreement"]
+    assert pool.output_beats(broken, results)[1]
+
+
 def test_trace_matches_grants():
     generator = np.random.default_rng(18)
     tb = transport.sized_transport_block(0, [512, 512], 0, [1, 3], 0.8, generator)

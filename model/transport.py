@@ -11,7 +11,8 @@ import crc
 import encoder
 import segment
 
-MAX_TAG = 256
+MAX_TAG    = 256
+FULL_SCALE = None
 
 
 @dataclass
@@ -50,9 +51,17 @@ def _erased_mask(size, filler):
 
 
 def _noisy_block(bits, budget, filler, ebn0_db, generator):
+    """Encoded block over AWGN, or at full scale with no noise when ebn0_db
+    is FULL_SCALE."""
     size = len(bits)
     d0, d1, d2 = encoder.turbo_encode(bits)
     erased = _erased_mask(size, filler)
+    if ebn0_db is FULL_SCALE:
+        return CodeBlock(size, budget,
+                         channel.full_scale_llrs(d0, erased),
+                         channel.full_scale_llrs(d1, erased),
+                         channel.full_scale_llrs(d2),
+                         bits)
     return CodeBlock(size, budget,
                      channel.awgn_llrs(d0, ebn0_db, generator, erased),
                      channel.awgn_llrs(d1, ebn0_db, generator, erased),
@@ -81,13 +90,15 @@ def lte_transport_block(tag, payload_bits, budgets, ebn0_db, generator, note="")
 
 
 def sized_transport_block(tag, sizes, filler, budgets, ebn0_db, generator, note="",
-                          break_tb_crc=False):
+                          break_tb_crc=False, break_block_crc=()):
     """A transport block with chosen code block sizes and filler.
 
     The split need not be the one 36.212 gives for its length; the decoder
     takes any valid size per block. With break_tb_crc one bit of the CRC24A
     is inverted before segmentation, so every code block decodes but the
-    transport block check fails."""
+    transport block check fails. The code blocks listed in break_block_crc
+    get one CRC24B bit inverted, so they never pass their own check while
+    the transport block still does."""
     count = len(sizes)
     block_crc = segment.BLOCK_CRC_BITS if count > 1 else 0
     carried = sum(sizes) - filler - count * block_crc
@@ -107,6 +118,8 @@ def sized_transport_block(tag, sizes, filler, budgets, ebn0_db, generator, note=
         position += take
         if block_crc:
             bits = crc.attach(bits, crc.CRC24B_POLY)
+            if index in break_block_crc:
+                bits[-1] ^= 1
         blocks.append(_noisy_block(bits, budgets[index], head, ebn0_db, generator))
     return TransportBlock(tag, filler, blocks, payload, note)
 
