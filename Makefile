@@ -37,7 +37,7 @@ STAGE_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=con
 .PHONY: ir-top check-floorplan-sub check-floorplan-top pictures
 .PHONY: ci-flow equivalence-sub equivalence-top early bench model signoff versions
 
-all: gds-sub gds-top views
+all: gds-sub gds-top views ir-top
 
 FORCE:
 
@@ -163,27 +163,6 @@ place-sub: $(SUB)/placed.odb
 place-top: $(TOP)/placed.odb
 
 # =============================================================================
-# Partition views
-# =============================================================================
-
-# Each corner's view is written in a session of its own, since a session
-# with several corners gives every view the slow clock-to-output.
-$(SUB)/views.sum: $(SUB)/placed.odb flow/tdec_subdecoder/abstract.tcl constraints/tdec_subdecoder.flow.sdc \
-                  constraints/tdec_subdecoder.func.sdc $(COMMON) FORCE
-	$(content_stamp)
-
-$(SUB_VIEWS) &: $(SUB)/views.sum
-	for corner in $(CORNERS); do \
-	  CORNER=$$corner LEVEL=tdec_subdecoder RESULTS_DIR=$(SUB) SDC=constraints/tdec_subdecoder.flow.sdc \
-	    $(call lay_out,flow/tdec_subdecoder/abstract.tcl,$(SUB)/views_$$corner.log); \
-	done
-
-views-sub: $(SUB_VIEWS)
-
-# The pool's layout reads the partition as a macro with these views.
-$(TOP)/floorplan.sum $(TOP)/global.sum $(TOP)/placed.sum: $(SUB_VIEWS)
-
-# =============================================================================
 # Checks
 # =============================================================================
 
@@ -249,12 +228,19 @@ signoff: all
 	signoff run signoff/tdec_pool.toml -j $(THREADS)
 	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top
 
-# Layout pictures of both placed levels
-pictures: $(SUB)/placed.odb $(TOP)/placed.odb
-	DEF=$(SUB)/placed.def PICTURE=$(SUB)/tdec_subdecoder_placed.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_pictures.tcl > $(SUB)/pictures.log
-	DEF=$(TOP)/placed.def PICTURE=$(TOP)/tdec_pool_placed.png BLOCK_LEF=$(SUB)/tdec_subdecoder.lef \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_pictures.tcl > $(TOP)/pictures.log
+# Routed pictures of both levels and the pool's IR map before placement.
+# The map is a heat map of the layout viewer, which fills it only with the
+# GUI running. Its colour scale ends at the level's limit, 0.8% of 1.08 V.
+pictures: $(SUB)/final.def $(TOP)/final.def $(TOP)/ir/VDD_floorplan.csv
+	DEF=$(SUB)/final.def PICTURE=$(SUB)/tdec_subdecoder_routed.png WIDTH=450 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/routed_pictures.tcl > $(SUB)/pictures.log
+	DEF=$(TOP)/final.def PICTURE=$(TOP)/tdec_pool_routed.png WIDTH=700 BLOCK_LEF=$(SUB)/tdec_subdecoder.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/routed_pictures.tcl > $(TOP)/pictures.log
+	RESULTS_DIR=$(TOP) PARTITION_DIR=$(SUB) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/ir_map.tcl > $(TOP)/ir_map.log
+	for net in VDD VSS; do \
+	  python3 scripts/ir_map_png.py $(TOP)/ir/$${net}_map.csv 8.64 $(TOP)/ir/$${net}_floorplan.png; \
+	done
 
 versions:
 	$(TOOL_VERSIONS)
@@ -342,7 +328,7 @@ $(BUILD)/%/routed.sum: $(BUILD)/%/cts.odb flow/%/route.tcl constraints/%.flow.sd
 
 $(BUILD)/%/routed.odb: $(BUILD)/%/routed.sum
 	$(STAGE_ENV) $(call lay_out,flow/$*/route.tcl,$(@D)/route.log)
-	grep -h 'DRT-0199\|ANT-000' $(@D)/route.log | tail -3
+	grep -ah 'DRT-0199\|ANT-000' $(@D)/route.log | tail -3
 
 route-sub: $(SUB)/routed.odb
 route-top: $(TOP)/routed.odb
@@ -380,10 +366,13 @@ STREAM_GDS_tdec_subdecoder  := $(KIT_GDS)
 STREAM_LEFS_tdec_pool       := $(KIT_LEFS) $(SUB)/tdec_subdecoder.lef
 STREAM_GDS_tdec_pool        := $(KIT_GDS) $(SUB)/final.gds
 
-$(TOP)/final.gds: $(SUB)/final.gds $(SUB)/tdec_subdecoder.lef
+$(BUILD)/%/gds.sum: $(BUILD)/%/final.def flow/common/stream_gds.py FORCE
+	$(content_stamp)
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/stream_gds.py
-	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd out_file=$@ -rd tech_file=$(STREAM_TECH) \
+$(TOP)/gds.sum: $(SUB)/final.gds $(SUB)/tdec_subdecoder.lef
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.sum
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(@D)/final.def -rd out_file=$@ -rd tech_file=$(STREAM_TECH) \
 	  -rd lef_files='$(STREAM_LEFS_$*)' -rd gds_files='$(STREAM_GDS_$*)' > $(@D)/gds.log 2>&1
 	tail -1 $(@D)/gds.log
 
@@ -394,10 +383,26 @@ gds-top: $(TOP)/final.gds
 # Routed views
 # =============================================================================
 
-# The pool is laid out against the routed partition, so its views are taken
-# from the final database and its extracted parasitics.
-$(SUB)/views.sum: $(SUB)/final.odb $(SUB)/final.spef
-$(SUB_VIEWS): export ABSTRACT_STAGE := final
+# Each corner's view is written in a session of its own, since a session
+# with several corners gives every view the slow clock-to-output. The pool is
+# laid out against the routed partition, so the partition's views are taken
+# from its final database and extracted parasitics.
+$(SUB)/views.sum: $(SUB)/final.odb $(SUB)/final.spef flow/tdec_subdecoder/abstract.tcl \
+                  constraints/tdec_subdecoder.flow.sdc constraints/tdec_subdecoder.func.sdc $(COMMON) FORCE
+	$(content_stamp)
+
+$(SUB_VIEWS) &: $(SUB)/views.sum
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner ABSTRACT_STAGE=final LEVEL=tdec_subdecoder RESULTS_DIR=$(SUB) \
+	  SDC=constraints/tdec_subdecoder.flow.sdc \
+	    $(call lay_out,flow/tdec_subdecoder/abstract.tcl,$(SUB)/views_$$corner.log); \
+	done
+
+views-sub: $(SUB_VIEWS)
+
+# The pool's layout reads the partition as a macro with these views.
+$(TOP)/floorplan.sum $(TOP)/global.sum $(TOP)/placed.sum $(TOP)/cts.sum $(TOP)/routed.sum \
+  $(TOP)/final.sum: $(SUB_VIEWS)
 
 TOP_VIEWS := $(TOP)/tdec_pool.lef $(foreach corner,$(CORNERS),$(TOP)/tdec_pool_$(corner).lib)
 

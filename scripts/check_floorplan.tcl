@@ -315,10 +315,11 @@ foreach name [expr {$stage in {floorplan scan} ? {} : {VDD VSS}}] {
 # Scan chains
 # -----------------------------------------------------------------------------
 
-# Chains exist from the stitch on. A chain is followed from its scan_in port through each flop's scan input
-# and data output, across buffers and lock-up latches, to a scan_out port.
-# In the top it passes through each partition from a scan_in pin to the
-# scan_out pin of the same index, whose flops the partition's own check counts.
+# Chains exist from the stitch on. A chain is followed from its scan_in port
+# through each flop's scan input and data output, across buffers, inverters
+# and lock-up latches, to a scan_out port. In the top it passes through each
+# partition from a scan_in pin to the scan_out pin of the same index, whose
+# flops the partition's own check counts.
 proc is_scan_flop {inst} { return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}] }
 
 proc next_links {net} {
@@ -332,7 +333,7 @@ proc next_links {net} {
       lappend links [list flop $inst]
     } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
       lappend links [list block $inst $index]
-    } elseif {[regexp {^sg13g2_(buf|dllrq|dlygate)} $master] && $pin in {A D}} {
+    } elseif {[regexp {^sg13g2_(buf|inv|dllrq|dlygate)} $master] && $pin in {A D}} {
       lappend links [list pass $inst]
     }
   }
@@ -352,8 +353,9 @@ proc output_net {inst pins} {
   return NULL
 }
 
-# The next element of a chain on a net, searched through buffers and
-# lock-up latches, since repair splits a flop's output among several buffers
+# The next element of a chain on a net, searched through buffers, inverters
+# and lock-up latches, since repair splits a flop's output among several
+# buffers or pairs of inverters
 proc chain_step {net depth} {
   set links [next_links $net]
   foreach kind {flop port block} {
@@ -362,7 +364,7 @@ proc chain_step {net depth} {
   }
   if {$depth == 0} { return "" }
   foreach link [lsearch -all -inline -index 0 $links pass] {
-    set output [output_net [lindex $link 1] {X Q}]
+    set output [output_net [lindex $link 1] {X Y Q}]
     if {$output eq "NULL"} { continue }
     set found [chain_step $output [expr {$depth - 1}]]
     if {$found ne ""} { return $found }

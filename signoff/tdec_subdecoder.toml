@@ -83,11 +83,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains, lock-up latches and the scan_en tree are added in layout; the RTL ties scan_out low"
 
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lock-up latches join a scan chain where it crosses from one clock-tree branch to another"
-
 # =============================================================================
 # Structure
 # =============================================================================

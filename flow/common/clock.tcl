@@ -48,17 +48,18 @@ proc output_net {inst} {
 
 # Buffers a clock net at the given points {{x y} ...} in order, each buffer
 # driving the next. The last buffer drives every load of the original net;
-# its output net is returned.
+# its output net is returned. Buffers and nets take different names, since a
+# Verilog netlist cannot hold a cell and a wire of one name.
 proc build_trunk {net_name points prefix {cell sg13g2_buf_8}} {
   set net $net_name
   set k 0
   foreach point $points {
     set inst [insert_buffer -net $net -buffer_cell $cell -location $point \
-                -buffer_name ${prefix}_$k -net_name ${prefix}_$k]
+                -buffer_name ${prefix}_$k -net_name ${prefix}_net_$k]
     set inst [[ord::get_db_block] findInst [get_full_name $inst]]
     $inst rename ${prefix}_$k
-    [output_net $inst] rename ${prefix}_$k
-    set net ${prefix}_$k
+    [output_net $inst] rename ${prefix}_net_$k
+    set net ${prefix}_net_$k
     incr k
   }
   return $net
@@ -118,29 +119,56 @@ proc point_along {path distance} {
 # Clock gates
 # =============================================================================
 
-# Moves every clock gate on the net to the centre of the registers that it
-# drives, and returns the gates' output nets.
-proc center_clock_gates {net_name} {
+# Moves every clock gate that the nets drive to the centre of its loads, and
+# returns the gates' output nets.
+proc center_clock_gates {net_names} {
   set gated {}
-  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
-    set inst [$iterm getInst]
-    if {![string match *lgcp* [[$inst getMaster] getName]]} { continue }
-    set net [output_net $inst]
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} { continue }
-      lassign [[$load getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+  foreach net_name $net_names {
+    foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match *lgcp* [[$inst getMaster] getName]]} { continue }
+      set net [output_net $inst]
+      lassign [load_centre $net] x y
+      $inst setLocation [database_units $x] [database_units $y]
+      $inst setPlacementStatus PLACED
+      lappend gated [$net getName]
     }
-    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-    $inst setPlacementStatus PLACED
-    lappend gated [$net getName]
   }
   return $gated
+}
+
+# Centre of a net's loads in microns, and the half perimeter of their span
+proc load_centre {net} {
+  set xs {}
+  set ys {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} { continue }
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [microns [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]] \
+               [microns [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]] [microns $span]]
+}
+
+# The kit's only clock gate drives about as hard as the smallest buffer, and
+# a gate's registers can lie a few hundred um apart. Every gate that drives
+# more than one register hands them to a buffer at their centre, which keeps
+# the edges at the registers sharp.
+proc buffer_clock_gates {net_names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    if {[llength [$net getITerms]] < 3} { continue }
+    lassign [load_centre $net] x y span
+    set cell [expr {$span > 150.0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    insert_buffer -net $net_name -buffer_cell $cell -location [list $x $y] \
+      -buffer_name clock_gate_buffer_$count -net_name clock_gate_net_$count
+    incr count
+  }
+  puts "clock: $count buffers behind clock gates"
 }
 
 # =============================================================================
@@ -186,7 +214,7 @@ proc advance_macro_clock_pins {least most} {
       set name [regsub -all {\W} [$inst getName] _]_clock
       insert_buffer -buffer_cell sg13g2_buf_2 -location [list [microns $x] [microns $y]] \
         -load_pins [lmap iterm $moved { get_pins [$inst getName]/[[$iterm getMTerm] getName] }] \
-        -buffer_name $name -net_name $name
+        -buffer_name $name -net_name ${name}_net
       estimate_parasitics -placement
       set kept [[lindex $moved 0] getNet]
       set advance [expr {$mean_arrival - [get_property $pin arrival_max_rise]}]

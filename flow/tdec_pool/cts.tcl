@@ -21,15 +21,6 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # =============================================================================
-# Port buffers
-# =============================================================================
-
-# Sign-off wants a buffer between each port and the logic. The outputs come
-# straight from registers, and repair has left some inputs with none.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
-detailed_placement
-
-# =============================================================================
 # Hub between the docks
 # =============================================================================
 
@@ -55,10 +46,10 @@ set row_index 0
 foreach row [list $south_row $north_row] y [list [expr {$strip_bottom + 6.0}] [expr {$strip_top - 6.0}]] {
   set pins [lmap inst $row { get_pins [$inst getName]/clk }]
   set inst [insert_buffer -net $hub_net -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $pin_x $y] \
-              -buffer_name clock_dock_$row_index -net_name clock_dock_$row_index]
+              -buffer_name clock_dock_$row_index -net_name clock_dock_net_$row_index]
   set inst [$block findInst [get_full_name $inst]]
   $inst rename clock_dock_$row_index
-  [output_net $inst] rename clock_dock_$row_index
+  [output_net $inst] rename clock_dock_net_$row_index
   incr row_index
 }
 
@@ -99,21 +90,9 @@ clock_tree_synthesis -clk_nets $apb_clock_nets \
 # channel between the south partitions, which has no rows. For each clock a
 # root buffer in the south margin drives the channel in one span, and a
 # second buffer at the strip's edge takes it over. Both are held on their
-# sites: the tree builder moves buffers ahead of its root, and the detailed
-# placer clears the south margin's rows, and either would leave the channel's
-# span to the port's driver. The trunks therefore go in after the trees.
-#
-# The margin's partial blockage, meant to thin the port buffers in global
-# placement, counts as a full one to the detailed placer. Placement is over,
-# so it is taken out here, which lets the root buffers stand beside the pins.
-# A soft partial blockage would not do: it cannot be written to DEF.
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMin] <= [database_units $pin_x] && [$box xMax] >= [database_units $pin_x] && [$box yMin] <= 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
+# sites, since the tree builder moves buffers ahead of its root and would
+# leave the channel's span to the port's driver. The trunks therefore go in
+# after the trees.
 set first_row [tcl::mathfunc::min {*}[lmap row [$block getRows] { microns [[$row getBBox] yMin] }]]
 foreach port {clk pclk} prefix {clock_trunk apb_clock_trunk} {
   set x [lindex [port_location $port] 0]

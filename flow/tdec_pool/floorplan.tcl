@@ -179,15 +179,15 @@ foreach inst [concat $descriptor_banks $reorder_bank] {
 }
 
 # The edge margins' rows are for port buffers. The north edge has no ports,
-# and the south edge's stretch outside the APB and test pins none.
+# and the south edge's stretch outside the APB and test pins none. The stretch
+# between them is left open, since the detailed placer takes a partial
+# blockage for a full one and would leave the port buffers no site there.
 set centre_x   [expr {$die_width / 2.0}]
 set south_span 600.0
 set north_rows [expr {$die_height - $edge_margin}]
 create_blockage -region "0 $north_rows $die_width $die_height"
 create_blockage -region "0 0 [expr {$centre_x - $south_span}] $edge_margin"
 create_blockage -region "[expr {$centre_x + $south_span}] 0 $die_width $edge_margin"
-create_blockage -region "[expr {$centre_x - $south_span}] 0 [expr {$centre_x + $south_span}] $edge_margin" \
-  -max_density 25
 
 set strip_free [expr {$die_width * $strip_height - $strip_keep_out}]
 puts [format "floorplan: own cells %.0f um2 with scan flops, %.1f%% of the strip outside its macros and halos" \

@@ -244,18 +244,16 @@ foreach name {VDD VSS} {
 # -----------------------------------------------------------------------------
 
 # Vias fill every overlap of a TopMetal2 shape with TopMetal1 of its own net,
-# whether a partition pin, a core strap or a bridge, in tiles of at most
-# 20 um along the overlap.
-set via_rule [$tech findViaGenerateRule viaTop2Array]
-set cut_size    [to_dbu 0.9]
-set cut_space   [to_dbu 1.06]
-set enclosure   [to_dbu 0.5]
-set tile_length [to_dbu 20.0]
-
-proc cut_count {length} {
-  global cut_size cut_space enclosure
-  return [expr {max(0, ($length - 2 * $enclosure - $cut_size) / ($cut_size + $cut_space) + 1)}]
-}
+# whether a partition pin, a core strap, a jumper or a bridge. Every cut lies
+# on one lattice at the cut pitch from the die origin, which puts it on the
+# manufacturing grid and at least the cut spacing from every other cut.
+# Overlaps share lattice points where shapes overlap, so a point that one
+# array has taken is left out of the next.
+set via_rule  [$tech findViaGenerateRule viaTop2Array]
+set cut_size  [to_dbu 0.9]
+set cut_space [to_dbu 1.06]
+set enclosure [to_dbu 0.5]
+set cut_pitch [expr {$cut_size + $cut_space}]
 
 proc via_array {rows columns} {
   global block via_rule tm1 tm2 cut cut_size cut_space enclosure
@@ -281,26 +279,56 @@ proc via_array {rows columns} {
   return $via
 }
 
+# Lattice indices of the cuts that fit, with their enclosure, from low to high
+proc cut_range {low high} {
+  global cut_size enclosure cut_pitch
+  set reach [expr {$cut_size / 2 + $enclosure}]
+  return [list [expr {int(ceil(double($low + $reach) / $cut_pitch))}] \
+               [expr {int(floor(double($high - $reach) / $cut_pitch))}]]
+}
+
+proc add_via_array {name first_column last_column first_row last_row} {
+  global wire cut_pitch taken
+  set via [via_array [expr {$last_row - $first_row + 1}] [expr {$last_column - $first_column + 1}]]
+  odb::dbSBox_create $wire($name) $via [expr {($first_column + $last_column) * $cut_pitch / 2}] \
+    [expr {($first_row + $last_row) * $cut_pitch / 2}] STRIPE
+  for {set j $first_row} {$j <= $last_row} {incr j} {
+    for {set i $first_column} {$i <= $last_column} {incr i} { set taken($name,$i,$j) 1 }
+  }
+}
+
+# Each row of the overlap is split into runs of free lattice points, and a
+# run that repeats in the rows above grows into one array with them.
 proc fill_with_vias {name x1 y1 x2 y2} {
-  global wire tile_length
-  set vertical [expr {($y2 - $y1) >= ($x2 - $x1)}]
-  set length [expr {$vertical ? $y2 - $y1 : $x2 - $x1}]
-  set tiles [expr {max(1, ($length + $tile_length - 1) / $tile_length)}]
-  set step [expr {$length / $tiles}]
+  global taken
+  lassign [cut_range $x1 $x2] first_column last_column
+  lassign [cut_range $y1 $y2] first_row last_row
   set count 0
-  for {set i 0} {$i < $tiles} {incr i} {
-    if {$vertical} {
-      set box [list $x1 [expr {$y1 + $i * $step}] $x2 [expr {$y1 + ($i + 1) * $step}]]
-    } else {
-      set box [list [expr {$x1 + $i * $step}] $y1 [expr {$x1 + ($i + 1) * $step}] $y2]
+  set open {}
+  for {set j $first_row} {$j <= $last_row + 1} {incr j} {
+    set runs {}
+    set start ""
+    for {set i $first_column} {$j <= $last_row && $i <= $last_column + 1} {incr i} {
+      set free [expr {$i <= $last_column && ![info exists taken($name,$i,$j)]}]
+      if {$free && $start eq ""} { set start $i }
+      if {!$free && $start ne ""} {
+        lappend runs [list $start [expr {$i - 1}]]
+        set start ""
+      }
     }
-    lassign $box bx1 by1 bx2 by2
-    set columns [cut_count [expr {$bx2 - $bx1}]]
-    set rows    [cut_count [expr {$by2 - $by1}]]
-    if {$rows < 1 || $columns < 1} { continue }
-    odb::dbSBox_create $wire($name) [via_array $rows $columns] \
-      [expr {($bx1 + $bx2) / 2}] [expr {($by1 + $by2) / 2}] STRIPE
-    incr count
+    set continued {}
+    dict for {run from} $open {
+      if {$run in $runs} {
+        dict set continued $run $from
+      } else {
+        add_via_array $name {*}$run $from [expr {$j - 1}]
+        incr count
+      }
+    }
+    foreach run $runs {
+      if {![dict exists $continued $run]} { dict set continued $run $j }
+    }
+    set open $continued
   }
   return $count
 }
@@ -329,7 +357,7 @@ foreach name {VDD VSS} {
 }
 
 # -----------------------------------------------------------------------------
-# Checks and the first IR map
+# Checks
 # -----------------------------------------------------------------------------
 
 check_power_grid -net VDD -floorplanning
@@ -339,5 +367,5 @@ write_db  $::env(RESULTS_DIR)/grid.odb
 write_def $::env(RESULTS_DIR)/grid.def
 
 set taps_file [open $::env(RESULTS_DIR)/taps.csv w]
-foreach tap $taps { puts $taps_file [join $tap ,] }
+foreach tap $taps { puts $taps_file [format "%s,%.2f,%.2f" {*}$tap] }
 close $taps_file

@@ -18,6 +18,14 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 set_dont_use $dont_use_cells
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# The outputs come straight from registers, so every port gets a buffer of
+# its own beside its pin.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# -----------------------------------------------------------------------------
 # Repair and legalisation
 # -----------------------------------------------------------------------------
 

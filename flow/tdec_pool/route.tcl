@@ -89,7 +89,10 @@ write_db $::env(RESULTS_DIR)/global_route.odb
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+# Signal wires stay off Metal1 beyond the pins. The router takes the SRAMs'
+# Metal1 along their edges for narrow shapes and ran wires 0.19 um from them,
+# where the kit's rule for wide Metal1 (M1.e) wants 0.22 um.
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
   -output_drc $reports/route_drc.rpt -verbose 1
 
 # =============================================================================
@@ -111,7 +114,7 @@ global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
   -output_drc $reports/route_drc.rpt -verbose 1
 
 check_antennas -report_file $reports/route_antenna.rpt

@@ -16,24 +16,7 @@ source [file dirname [info script]]/../common/layers.tcl
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
-
-# =============================================================================
-# Port buffers
-# =============================================================================
-
-# Every output comes straight from a register in the dock, and repair has left
-# some inputs with none. Sign-off wants a buffer between each port and the
-# logic, so one is put on every port and kept inside the dock's fence with
-# the boundary registers.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
-set dock [$block findRegion dock]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} { continue }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} { $dock addInst [$iterm getInst] }
-  }
-}
-detailed_placement
+set dock  [$block findRegion dock]
 
 # =============================================================================
 # Trunk from the dock to the logic band
@@ -62,8 +45,12 @@ $dock addInst [$block findInst clock_trunk_0]
 # =============================================================================
 
 # Each gate moves to the centre of the registers it drives, so its branch is
-# built outward from the middle of its own load.
+# built outward from the middle of its own load. The engine's gate drives the
+# gates that synthesis put in front of register groups, and each of these
+# hands its registers to a buffer.
 set gated_nets [center_clock_gates $hub_net]
+set inner_nets [center_clock_gates $gated_nets]
+buffer_clock_gates $inner_nets
 
 # =============================================================================
 # Tree

@@ -86,7 +86,11 @@ set dock_width [expr {$width - $dock_left}]
 puts [format "floorplan: outline %.2f x %.2f um, logic band %.1f um, dock %.1f x %.1f um" \
   $width $height $band $dock_width $south_strip]
 
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+# The rows stop one row short of the north and south edges. The grid's
+# Metal1 rails and their via stacks to TopMetal1 then stay inside the outline
+# and clear of the pins along the south edge.
+initialize_floorplan -die_area "0 0 $width $height" \
+  -core_area "0 $row_height $width [expr {$height - $row_height}]" -site CoreSite
 source [file dirname [info script]]/../common/tracks.tcl
 
 # -----------------------------------------------------------------------------

@@ -16,6 +16,24 @@ source [file dirname [info script]]/../common/layers.tcl
 set_dont_use $dont_use_cells
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every output comes straight from a register in the dock. Each port gets a
+# buffer of its own, kept in the dock's fence with the boundary registers, so
+# that the pool's wire never loads the logic directly.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+set block [ord::get_db_block]
+set dock  [$block findRegion dock]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} { continue }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} { $dock addInst [$iterm getInst] }
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Repair and legalisation
 # -----------------------------------------------------------------------------
 
