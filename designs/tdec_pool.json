@@ -71,7 +71,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 7,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 7,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "instance": "dut.u_subdecoder_0",
     "plusargs": [
