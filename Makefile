@@ -186,6 +186,7 @@ $(BUILD)/%/floorplan_checked.sum: $(BUILD)/%/placed.odb scripts/check_floorplan.
 
 $(BUILD)/%/floorplan_checked: $(BUILD)/%/floorplan_checked.sum
 	LEVEL=$* RESULTS_DIR=$(BUILD)/$* $(call lay_out,scripts/check_floorplan.tcl,$(@D)/check_floorplan.log)
+	grep -h '^check_floorplan: \(OPEN\|FAIL\)\|^check_floorplan: tdec' $(@D)/check_floorplan.log
 	touch $@
 
 check-floorplan-sub: $(SUB)/floorplan_checked
@@ -452,11 +453,11 @@ unit:
 # Sign-off's function checks of each level; misses listed in signoff/pending
 # leave the verdict open, anything else fails the run.
 ci-signoff-sub:
-	signoff run signoff/tdec_subdecoder.toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/tdec_subdecoder.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci_sub
 
 ci-signoff-top:
-	signoff run signoff/tdec_pool.toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/tdec_pool.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci_top
 
 # What every landing runs: the model's self-checks, the unit benches, both
