@@ -57,6 +57,18 @@ def lockup_results(level, chains, roots):
         previous_root = None
         latch_root = None
         for kind, instance, _ in rows:
+            # A partition that a top chain passes through is checked at its
+            # own level; here it counts as a root of its own, so a top flop
+            # next to it would still need a lock-up latch.
+            if kind == "block":
+                root = f"block {instance}"
+                if previous_root is not None and root != previous_root:
+                    crossings += 1
+                    if latch_root is None:
+                        faults.append(f"no lock-up latch before {instance} ({previous_root} to {root})")
+                previous_root = root
+                latch_root = None
+                continue
             if instance not in roots:
                 faults.append(f"{instance} is not in the netlist")
                 continue
