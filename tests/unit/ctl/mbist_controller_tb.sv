@@ -58,19 +58,19 @@ module mbist_controller_tb;
   logic [63:0] reorder_dout;
 
   sram_sp #(.WORDS(64), .BITS(64)) u_desc0 (
-    .clk (clk), .men (1'b0), .wen (1'b0), .ren (1'b0), .addr ('0), .din ('0), .bm ('0), .dout (desc0_dout),
+    .clk (clk), .rst_n (rst_n), .men (1'b0), .wen (1'b0), .ren (1'b0), .addr ('0), .din ('0), .bm ('0), .dout (desc0_dout),
     .bist_en (bist_en), .bist_men (desc_bist_men), .bist_wen (desc_bist_wen), .bist_ren (desc_bist_ren),
     .bist_addr (desc_bist_addr), .bist_din (desc_bist_din), .bist_bm (desc_bist_bm)
   );
 
   sram_sp #(.WORDS(64), .BITS(64)) u_desc1 (
-    .clk (clk), .men (1'b0), .wen (1'b0), .ren (1'b0), .addr ('0), .din ('0), .bm ('0), .dout (desc1_dout),
+    .clk (clk), .rst_n (rst_n), .men (1'b0), .wen (1'b0), .ren (1'b0), .addr ('0), .din ('0), .bm ('0), .dout (desc1_dout),
     .bist_en (bist_en), .bist_men (desc_bist_men), .bist_wen (desc_bist_wen), .bist_ren (desc_bist_ren),
     .bist_addr (desc_bist_addr), .bist_din (desc_bist_din), .bist_bm (desc_bist_bm)
   );
 
   sram_sp #(.WORDS(512), .BITS(64)) u_reorder (
-    .clk (clk), .men (1'b0), .wen (1'b0), .ren (1'b0), .addr ('0), .din ('0), .bm ('0), .dout (reorder_dout),
+    .clk (clk), .rst_n (rst_n), .men (1'b0), .wen (1'b0), .ren (1'b0), .addr ('0), .din ('0), .bm ('0), .dout (reorder_dout),
     .bist_en (bist_en), .bist_men (reorder_bist_men), .bist_wen (reorder_bist_wen), .bist_ren (reorder_bist_ren),
     .bist_addr (reorder_bist_addr), .bist_din (reorder_bist_din), .bist_bm (reorder_bist_bm)
   );

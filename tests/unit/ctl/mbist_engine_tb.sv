@@ -76,19 +76,19 @@ module mbist_engine_tb;
   logic [31:0] ext1_dout;
 
   sram_sp #(.WORDS(2048), .BITS(64)) u_llr0 (
-    .clk (clk), .men (llr_men), .wen (1'b0), .ren (llr_ren), .addr (llr_addr), .din ('0), .bm ('0), .dout (llr0_dout),
+    .clk (clk), .rst_n (rst_n), .men (llr_men), .wen (1'b0), .ren (llr_ren), .addr (llr_addr), .din ('0), .bm ('0), .dout (llr0_dout),
     .bist_en (bist_en), .bist_men (llr_bist_men), .bist_wen (llr_bist_wen), .bist_ren (llr_bist_ren),
     .bist_addr (llr_bist_addr), .bist_din (llr_bist_din), .bist_bm (llr_bist_bm)
   );
 
   sram_sp #(.WORDS(2048), .BITS(64)) u_llr1 (
-    .clk (clk), .men (llr_men), .wen (1'b0), .ren (llr_ren), .addr (llr_addr), .din ('0), .bm ('0), .dout (llr1_dout),
+    .clk (clk), .rst_n (rst_n), .men (llr_men), .wen (1'b0), .ren (llr_ren), .addr (llr_addr), .din ('0), .bm ('0), .dout (llr1_dout),
     .bist_en (bist_en), .bist_men (llr_bist_men), .bist_wen (llr_bist_wen), .bist_ren (llr_bist_ren),
     .bist_addr (llr_bist_addr), .bist_din (llr_bist_din), .bist_bm (llr_bist_bm)
   );
 
   sram_tp_1024x32 u_ext0 (
-    .clk (clk), .a_men (ext_a_men), .a_wen (1'b0), .a_ren (ext_a_ren), .a_addr (ext_a_addr), .a_dout (ext0_dout),
+    .clk (clk), .rst_n (rst_n), .a_men (ext_a_men), .a_wen (1'b0), .a_ren (ext_a_ren), .a_addr (ext_a_addr), .a_dout (ext0_dout),
     .b_men (ext_b_men), .b_wen (ext_b_wen), .b_addr (ext_b_addr), .b_din ('0), .b_bm ('1),
     .bist_en (bist_en), .a_bist_men (ext_a_bist_men), .a_bist_ren (ext_a_bist_ren), .a_bist_addr (ext_a_bist_addr),
     .b_bist_men (ext_b_bist_men), .b_bist_wen (ext_b_bist_wen), .b_bist_addr (ext_b_bist_addr),
@@ -96,7 +96,7 @@ module mbist_engine_tb;
   );
 
   sram_tp_1024x32 u_ext1 (
-    .clk (clk), .a_men (ext_a_men), .a_wen (1'b0), .a_ren (ext_a_ren), .a_addr (ext_a_addr), .a_dout (ext1_dout),
+    .clk (clk), .rst_n (rst_n), .a_men (ext_a_men), .a_wen (1'b0), .a_ren (ext_a_ren), .a_addr (ext_a_addr), .a_dout (ext1_dout),
     .b_men (ext_b_men), .b_wen (ext_b_wen), .b_addr (ext_b_addr), .b_din ('0), .b_bm ('1),
     .bist_en (bist_en), .a_bist_men (ext_a_bist_men), .a_bist_ren (ext_a_bist_ren), .a_bist_addr (ext_a_bist_addr),
     .b_bist_men (ext_b_bist_men), .b_bist_wen (ext_b_bist_wen), .b_bist_addr (ext_b_bist_addr),
