@@ -119,5 +119,7 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_input_delay {*}$core -max 4.0 [get_ports scan_in*]
 
 # The tester reads scan_out only while shifting, where its 12 ns budget is
-# timed against the 40 ns shift clock.
-set_false_path -to [get_ports scan_out*]
+# timed against the 40 ns shift clock. Outside test the ports carry each
+# chain's last flop, held like scan_in to the stream ports' 4 ns.
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$core -max 4.0 [get_ports scan_out*]
