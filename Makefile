@@ -307,7 +307,7 @@ flat-timing: $(NETLISTS)
 # Clock tree
 # =============================================================================
 
-.PHONY: cts-sub cts-top route-sub route-top finish-sub finish-top gds-sub gds-top views-top views
+.PHONY: cts-sub cts-top route-sub route-top eco-top finish-sub finish-top gds-sub gds-top views-top views
 
 $(BUILD)/%/cts.sum: $(BUILD)/%/placed.odb flow/%/cts.tcl constraints/%.flow.sdc constraints/%.func.sdc \
                     $(COMMON) FORCE
@@ -333,6 +333,24 @@ $(BUILD)/%/routed.odb: $(BUILD)/%/routed.sum
 
 route-sub: $(SUB)/routed.odb
 route-top: $(TOP)/routed.odb
+
+# =============================================================================
+# Pool ECO
+# =============================================================================
+
+# The routed pool is timed once more in shift, where the APB outputs miss
+# hold, and only hold is repaired; finish then reads the ECO's database.
+$(TOP)/eco.sum: $(TOP)/routed.odb flow/tdec_pool/eco.tcl constraints/tdec_pool.shift.sdc $(COMMON) FORCE
+	$(content_stamp)
+
+$(TOP)/eco.odb: $(TOP)/eco.sum
+	LEVEL=tdec_pool RESULTS_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/tdec_pool.flow.sdc PARTITION_DIR=$(SUB) \
+	  $(call lay_out,flow/tdec_pool/eco.tcl,$(TOP)/eco.log)
+	grep -ah '^eco:\|^worst slack min\|DRT-0199\|ANT-000' $(TOP)/eco.log | tail -6
+
+$(TOP)/final.sum: $(TOP)/eco.odb
+
+eco-top: $(TOP)/eco.odb
 
 # =============================================================================
 # Final database, netlist, parasitics and constraints
