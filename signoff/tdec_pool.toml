@@ -45,6 +45,15 @@ input_ns  = [0.0, 4.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 10
 
+# The scan outputs outside test, held like scan_in to the stream ports'
+# budget
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func", "bist"]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
+
 # Every port while shifting, at the tester's budget
 [[timing.port]]
 name      = "dec_*"
@@ -119,6 +128,13 @@ reason = "each reset asserts asynchronously and is released through the two-flop
 scheme = "synchroniser"
 from   = ["u_apb_bridge.link_request", "u_control_registers.link_acknowledge"]
 reason = "the four-phase request and acknowledge of the APB link, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_apb_bridge.*"]
+to     = ["scan_out*"]
+modes  = ["func", "bist"]
+reason = "outside test a scan output shows the last flop of its chain, which can be an APB-domain register; nothing samples scan_out outside shift, where both domains run on clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -114,6 +114,23 @@ estimate_parasitics -placement
 # 0.05 to 0.15 ns ahead of the registers' mean.
 advance_macro_clock_pins 0.05 0.15
 
+# A macro's functional and BIST clock pins are two loads, so a branch that
+# took them on can pass the kit's fanout limit of 8. Such a macro gets a
+# buffer of its own on that branch.
+set block [ord::get_db_block]
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
+  set inst  [$block findInst [get_full_name $cell]]
+  set clock [$inst findITerm A_CLK]
+  set sinks [lmap iterm [[$clock getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $sinks] <= 8} { continue }
+  set pins [lmap iterm $sinks { expr {[$iterm getInst] eq $inst ? [get_pins [get_full_name $cell]/[[$iterm getMTerm] getName]] : [continue]} }]
+  lassign [$clock getAvgXY] valid x y
+  set name [regsub -all {\W} [$inst getName] _]_fanout
+  insert_buffer -buffer_cell sg13g2_buf_2 -location [list [microns $x] [microns $y]] -load_pins $pins \
+    -buffer_name $name -net_name ${name}_net
+  puts "clock: [get_full_name $cell] takes a buffer of its own, [llength $sinks] sinks on its branch"
+}
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -18,6 +18,38 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 set_dont_use $dont_use_cells
 
 # -----------------------------------------------------------------------------
+# Tie cells
+# -----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell behind a buffer tree for all the reset pins
+# held high, and a branch of it ran from the strip down to the south margin
+# on a unit buffer. The tree is taken out, and each load gets a tie cell of
+# its own beside it.
+set block [ord::get_db_block]
+set tie_buffers {}
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend tie_nets [$iterm getNet] }
+    }
+  }
+}
+while {[llength $tie_nets] > 0} {
+  set net [lindex $tie_nets 0]
+  set tie_nets [lrange $tie_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend tie_buffers [$inst getName]
+      lappend tie_nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+remove_buffers [get_cells $tie_buffers]
+repair_tie_fanout -separation 2.0
+
+# -----------------------------------------------------------------------------
 # Port buffers
 # -----------------------------------------------------------------------------
 

@@ -46,8 +46,11 @@ regsub {\n *LAYER TopMetal1 ;\n( *RECT[^\n]*\n)+} $obstruction_part "\n" obstruc
 
 # Every signal pin lies on the south edge. The closed rectangles would cover
 # the pins too, and the top's wires and vias that land on them would short
-# with the obstruction. Along the edge, up to a little above the pins, each
-# layer is closed only between its own pins.
+# with the obstruction. Along the edge, as high as the pins reach, each layer
+# is closed only between its own pins. The opening beside a pin is the
+# layer's minimum spacing, which the partition's own wires of other nets
+# already keep from the pin. Wider openings, or openings above the pins, let
+# the top's wires onto the partition's wires near the edge.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set zone_top 0.0
@@ -56,8 +59,10 @@ foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       set layer [[$box getTechLayer] getName]
-      lappend windows($layer) [list [expr {[$box xMin] / double($dbu) - 0.4}] [expr {[$box xMax] / double($dbu) + 0.4}]]
-      set zone_top [expr {max($zone_top, [$box yMax] / double($dbu) + 0.6)}]
+      set spacing [expr {[[$box getTechLayer] getSpacing] / double($dbu)}]
+      lappend windows($layer) [list [expr {[$box xMin] / double($dbu) - $spacing}] \
+                                    [expr {[$box xMax] / double($dbu) + $spacing}]]
+      set zone_top [expr {max($zone_top, [$box yMax] / double($dbu))}]
     }
   }
 }
