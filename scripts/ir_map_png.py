@@ -35,14 +35,28 @@ def write_png(path, width, height, pixels):
         png.write(chunk(b"IEND", b""))
 
 
+# A sign-off voltage dump lists each cell's supply pin; the drop of a bin is
+# the largest of its pins, against the rail's own voltage (0 for ground).
+def pin_bins(table, rail_volts, step=10.0):
+    worst = {}
+    for line in table:
+        fields = line.strip().split(",")
+        x, y, volts = float(fields[3]), float(fields[4]), float(fields[5])
+        key = (int(x // step), int(y // step))
+        worst[key] = max(worst.get(key, 0.0), abs(rail_volts - volts) * 1000.0)
+    return [(i * step, j * step, (i + 1) * step, (j + 1) * step, value) for (i, j), value in worst.items()]
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: ir_map_png.py DUMP.csv LIMIT_MV OUT.png")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: ir_map_png.py DUMP.csv LIMIT_MV OUT.png [RAIL_V]")
     dump, limit_mv, picture = sys.argv[1], float(sys.argv[2]), sys.argv[3]
 
     bins = []
     with open(dump) as table:
-        next(table)
+        header = next(table)
+        if header.startswith("Instance"):
+            bins = pin_bins(table, float(sys.argv[4]) if len(sys.argv) == 5 else 0.0)
         for line in table:
             x0, y0, x1, y1, value = (float(field) for field in line.split(","))
             bins.append((x0, y0, x1, y1, value))
