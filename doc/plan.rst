@@ -804,6 +804,42 @@ and test signals climb to TopMetal1 in the south margin and cross the south
 partitions between their straps, since the partition's abstract has no
 TopMetal1 obstruction beyond the straps.
 
+7.3 Outline at RTL freeze
+-------------------------
+
+The RTL was frozen after run R06, with WINDOW at 16 and inferred clock
+gates in the partition. Later RTL changes need a reason from a report, a
+review or a failing test. The two made since hold the SRAM wrappers'
+assertions off until reset, each asked for by a gate-level sign-off run,
+and leave the synthesized logic unchanged. The derivations above, taken
+with the synthesized cell areas, give the outline in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Size
+     - Partition
+     - Top
+   * - Cells after synthesis
+     - 21,714 (5,585 registers)
+     - 15,695 own (3,609 registers)
+   * - Outline (um)
+     - 1,609.92 x 1,625.40
+     - 3,282.24 x 3,666.60
+   * - Area
+     - 2.617 mm2
+     - 12.03 mm2
+   * - Logic band or strip height (um)
+     - 563.3
+     - 294.84
+   * - Utilization at start
+     - 53.3%
+     - 52.8%
+
+The die's aspect ratio is 1.12, within the specification's 1.4, and the
+column channel stays at 22.08 um.
+
 8. Clock tree
 =============
 
