@@ -144,7 +144,7 @@ def main():
             partition_roots = read_roots(pathlib.Path(arguments.partition_work) / "clock_roots.tsv")
     except (OSError, ValueError, TypeError) as error:
         results.append((f"scan_shift.{level}.inputs", False, str(error)))
-        return judge("scan_shift", results, arguments.pending)
+        return judge(f"scan_shift.{arguments.level}", results, arguments.pending)
 
     results += lockup_results(level, chains, roots)
 
@@ -160,7 +160,7 @@ def main():
     problem = simulate(arguments, cycles, log)
     if problem:
         results.append((f"scan_shift.{level}.simulation", False, problem))
-        return judge("scan_shift", results, arguments.pending)
+        return judge(f"scan_shift.{arguments.level}", results, arguments.pending)
 
     measured = {}
     for line in log.read_text(errors="replace").splitlines():
@@ -198,7 +198,7 @@ def main():
     results.append((f"scan_shift.{level}.flops", total == scan_flops,
                     f"{total} flops on the chains, {scan_flops} scan flops in the netlist"))
 
-    return judge("scan_shift", results, arguments.pending)
+    return judge(f"scan_shift.{arguments.level}", results, arguments.pending)
 
 
 if __name__ == "__main__":
