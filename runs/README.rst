@@ -1,0 +1,154 @@
+..
+   ---------------------------------------------------------------------------
+   README.rst : table of layout and sign-off runs
+   ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. The table
+gives the layout figures of each; slack is at the slow corner with the late
+derate, hold is the worst over the corners timed, and DRC counts the
+router's markers (or the kit's deck where stated). A dash marks a figure
+that the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 14 10 8 8 10 10 16
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (cells, um2)
+   * - R01
+     - partition testbench
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R02
+     - both, synthesis trials
+     - synthesis
+     - -1.79 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 2,013,903 (W = 20, with macros)
+   * - R03
+     - partition, W = 20
+     - placement
+     - +1.10
+     - 0
+     - -
+     - -
+     - -
+     - 36,607 cells
+   * - R03
+     - top, W = 20
+     - placement
+     - +1.30
+     - 0
+     - -
+     - -
+     - -
+     - 19,644 cells
+   * - R04
+     - partition, W = 20
+     - GDS
+     - +1.16
+     - 0
+     - +0.12
+     - 0
+     - 18, then 0
+     - -
+   * - R04
+     - top, W = 20
+     - GDS
+     - +1.44
+     - 0
+     - +0.10
+     - 0
+     - 362,655 (supply vias)
+     - -
+   * - R06
+     - partition, fce18a9
+     - GDS
+     - +1.03
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 596,629 (cells without macros)
+   * - R06
+     - top, fce18a9
+     - GDS
+     - +1.98
+     - 0
+     - +0.12
+     - 0
+     - 0
+     - 21,886 cells
+   * - R07
+     - partition, fce18a9
+     - sign-off
+     - +1.037
+     - 0
+     - +0.109
+     - 0
+     - 4 (M1.e), then 0
+     - 596,629 (cells without macros)
+   * - R08
+     - top, fce18a9
+     - sign-off
+     - +1.98
+     - 0
+     - -0.610 (shift)
+     - 0
+     - 72 (M2.b, M4.b)
+     - 21,886 cells
+   * - R09
+     - both, flat, fce18a9
+     - own checks
+     - +1.025
+     - 0
+     - -0.777 (shift)
+     - -
+     - -
+     - -
+   * - R10
+     - partition, 6b78a87
+     - sign-off
+     - +1.04
+     - 0
+     - +0.11
+     - 0
+     - 0
+     - 20,834 logic cells
+   * - R10
+     - top, 6b78a87
+     - sign-off (not finished at this record)
+     - +1.20
+     - 0
+     - +0.11 (shift, after ECO)
+     - 0
+     - 0 (router)
+     - 23,786 cells
+   * - R10
+     - both, flat, 6b78a87
+     - own checks
+     - +1.025
+     - 0
+     - +0.100 (fast)
+     - -
+     - -
+     - -
