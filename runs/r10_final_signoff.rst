@@ -39,7 +39,10 @@ electrical (28 of 28, after the tie cells and the macro clock fanout rule),
 corners, slack (69 of 69, after the ECO), bench, rtl, exceptions,
 constrained, clocks, sdc, routing, coverage, power, macros and IR drop. Its
 LVS, DRC, gatesim, mutants, levels and record checks had not finished, so its
-verdict is not part of this record. A scratch re-route with the same
+verdict is not part of this record. The gate-level runs that had ended
+showed every run from random start seed 3 on the synthesized pool stopping
+at 165 ns on the partition RTL's assertion ``backward_without_start`` in the
+interleaver, with the other starts passing; that item is listed as open. A scratch re-route with the same
 partition LEF showed no LVS short, where R08 found 37.
 
 4. Own checks
