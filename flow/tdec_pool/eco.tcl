@@ -15,8 +15,9 @@ read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.
 # mux, whose branch is shorter than the mean arrival that the port budgets
 # count from, so the APB outputs and the APB link's synchronizer inputs miss
 # hold in that mode alone. The routed pool is timed here with the shift
-# constraints, and slew and hold are repaired. Slew is repaired too because
-# setup repair had strung unit buffers behind a tie cell of reset pins.
+# constraints, and slew, load and hold are repaired. Load is repaired too
+# because the routed wire from a partition's scan output to the south edge
+# can pass the partition pin's load limit, which placement only estimates.
 set ::clock_tree_built 1
 read_sdc [regsub {\.flow\.sdc$} $::env(SDC) .shift.sdc]
 
