@@ -203,3 +203,39 @@ the four cases found, in the same form.
        packet is part-received; otherwise PSLVERR and normal operation
        resumes.
      - ``bist`` with a start while a descriptor is part-received.
+
+4. Further findings
+===================
+
+Findings raised after the second review are listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V7
+     - A full iteration takes 2(K + W + max(W, Wl + 3) + 9) cycles, plus
+       8 cycles of control between its halves, against the specification's
+       2(K + W): 12,384 against 12,320 at K = 6144 and 170 against 112 at
+       K = 40, with W = 16.
+     - medium
+     - Not taken into the RTL. Each half was started beside the last two
+       periods of the half before, with a second engine context, the
+       interleaved half started before the stop check and dropped if it
+       passes, and every read of a position still to be written held until
+       its write. This is bit-exact but meets 2(K + W) at 131 of the 188
+       sizes only (12,296 at K = 6144), because a read in the first window
+       can wait up to 70 cycles for a write of the last one. The 57 sizes
+       missed lie from K = 40 to K = 3136, the worst being 238 against 192
+       at K = 80. It would add about 150 flops to the frozen partition. The
+       deviation of section 12.1 of the specification stays open.
+     - ``python3 model/overlap_schedule.py`` over the 188 sizes at W = 16,
+       schedule and data replay (PASS). Unchecked reads change the result
+       at 114 sizes. Its present schedule gives the store read and write
+       cycles of a trace of the partition testbench (cases ``small``,
+       ``large`` and ``mixed``) at W = 16.
