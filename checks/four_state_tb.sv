@@ -25,7 +25,7 @@ module four_state_tb;
   wire [31:0] apb_prdata;
   wire        apb_pready;
   wire        apb_pslverr;
-  wire [19:0] scan_out;
+  wire [23:0] scan_out;
 
   // ===========================================================================
   // Pool with idle inputs
@@ -59,7 +59,7 @@ module four_state_tb;
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (20'd0),
+    .scan_in     (24'd0),
     .scan_out    (scan_out)
   );
 

@@ -15,7 +15,7 @@ from verdict import judge
 
 MOST_FLOPS = 1200
 MOST_BITS  = 8192
-CHAINS     = {"tdec_subdecoder": 4, "tdec_pool": 20}
+CHAINS     = {"tdec_subdecoder": 5, "tdec_pool": 24}
 SRAMS      = ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist",
               "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
               "RM_IHPSG13_1P_core_behavioral_bm_bist", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal"]

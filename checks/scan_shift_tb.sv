@@ -7,9 +7,9 @@
 module scan_shift_tb;
 
 `ifdef SCAN_TOP
-  localparam int CHAINS = 20;
+  localparam int CHAINS = 24;
 `else
-  localparam int CHAINS = 4;
+  localparam int CHAINS = 5;
 `endif
   localparam real PERIOD    = 40.0;
   localparam int  MOST_BITS = 8192;
@@ -65,6 +65,10 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       lfsr[chain] = 32'h1357_9bdf ^ (chain * 32'h0101_0107);
     end
+
+    // The reset synchronizers are off the chains and release their domains
+    // on the second edge with the port reset high. Shift only after that.
+    repeat (3) @(negedge clk);
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);

@@ -71,9 +71,8 @@ set_output_delay {*}$shift -max 12.0 $functional_outputs
 # Resets
 # =============================================================================
 
-# In test mode both resets reach their registers through the synchronizer
-# bypass, still asynchronous to the shift clock. Bound the port to register
-# delay to one shift period.
+# Each port reset reaches only the asynchronous clear of its synchronizer,
+# as in func. Bound the port to register delay to one shift period.
 set_max_delay 40.00 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # The tester holds both resets released while shifting, so the removal check

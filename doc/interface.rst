@@ -182,12 +182,12 @@ block.
      - test mode, unregistered
    * - ``scan_in``
      - in
-     - 20
+     - 24
      - ``clk``
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 20
+     - 24
      - ``clk``
      - scan chain outputs
 
@@ -632,7 +632,7 @@ lists the ports.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
+     - 5
      - scan chains
    * - ``blk_cmd_valid``
      - in

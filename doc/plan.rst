@@ -641,10 +641,11 @@ sign-off limits use.
      - scan shift at 25 MHz, all scan flops clocked from the ``clk`` pin
 
 In test mode the ``pclk`` domain is clocked from ``clk`` through the clock
-multiplexer wrapper, so one shift clock serves all chains. Each reset
-synchronizer then passes its port reset straight through, so a shifted
-pattern never resets a chain. This bypass is a separate crossing in the
-``shift`` constraints.
+multiplexer wrapper, so one shift clock serves all chains. The two stages
+of each reset synchronizer stay off the chains, so a shifted pattern never
+resets a domain. In every mode a port reset asserts at once and is released
+on the second clock edge, and the tester holds both resets released while
+shifting.
 
 7. Floorplan
 ============
@@ -1014,7 +1015,8 @@ power estimates above placed on the partitions and the strip macros, gave
 10. Test
 ========
 
-All registers are scan flops in full scan. Scan flops replace the flops
+All registers but the two stages of each reset synchronizer are scan flops
+in full scan. Scan flops replace the flops
 after the floorplan, and the chains are stitched by location after global
 placement. The table gives the chains and their ports.
 
@@ -1026,14 +1028,14 @@ placement. The table gives the chains and their ports.
      - Chains
      - Ports
    * - ``tdec_subdecoder``
-     - 4
-     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 5
+     - ``scan_in[4:0]``, ``scan_out[4:0]``
    * - ``tdec_pool``, ``u_subdecoder_k``
-     - 4 each
-     - chain j on ``scan_in[4k + j]`` and ``scan_out[4k + j]``
+     - 5 each
+     - chain j on ``scan_in[5k + j]`` and ``scan_out[5k + j]``
    * - ``tdec_pool``, own flops
      - 4
-     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - ``scan_in[23:20]``, ``scan_out[23:20]``
 
 Each chain holds at most 1,200 flops, and no chain ends on the first stage
 of a synchronizer. The chains are ordered by clock root, that is the
@@ -1042,8 +1044,8 @@ passes a lock-up latch only where its root changes. Branches behind clock
 gates belong to their root, because ``scan_en`` holds every gate open while
 shifting. A partition chain runs from a top port through the partition to
 a top port with no top flop on it, so it needs no lock-up latch at the
-partition boundary. At the planned 4,000 flops a partition
-chain holds 1,000 flops, and at the planned 2,500 a top chain holds 625.
+partition boundary. The partition's 5,585 scan flops of run R10 give 1,117 a
+chain, and the top's own 3,605 give 901 or 902.
 
 Clock gates are ``sg13g2_slgcp_1`` cells, either behind the ``clock_gate``
 wrapper in the RTL or inferred by synthesis, and their test enable is
@@ -1058,36 +1060,46 @@ macro.
 11. Sizes and budgets
 =====================
 
-The table gives the planned sizes. Cell counts exclude the macros.
+The table gives the sizes that the design is planned and laid out with.
+They are the counts of synthesis at W = 16 (run R11), with the registers'
+names kept, before scan, clock tree and repair. Cell counts exclude the
+macros.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Level
-     - Cells (estimate)
-     - Flops (estimate)
+     - Cells
+     - Flops
      - Macros
    * - ``tdec_subdecoder``
-     - 16,500
-     - 4,000
+     - 21,659
+     - 5,585
      - 4
    * - ``tdec_pool``, own cells
-     - 13,000
-     - 2,500
+     - 13,213
+     - 3,609
      - 3
    * - Whole design
-     - 79,000
-     - 18,500
+     - 99,849
+     - 25,949
      - 19
 
+The first estimates were 16,500 cells and 4,000 flops for the partition and
+13,000 cells and 2,500 flops for the pool's own logic. The excess lies in
+flip-flop arrays. Of the partition's 5,585 flops the engine holds 3,593:
+1,456 in the alpha window buffer, 1,056 in its three input slots and 568 in
+the LLR output stage. The MBIST engine holds 415, the interleaver 337 and
+the LLR buffer's control 311. In the pool the scheduler holds 960 flops and
+the stream intake 542.
+
 The window length ``WINDOW`` moves the partition's size most, because the
-engine's input slots and alpha buffer are flip-flop arrays of W entries.
-It is set once, at the first synthesis, to the value from 16 to 24 that
-brings the partition nearest 16,500 cells, and the cell counts of that
-synthesis are recorded here and in the run records. By this rule
-``WINDOW`` is 16. The sign-off limits cap each level at twice its
-estimate.
+alpha window buffer and the input slots are flip-flop arrays of W entries.
+It was set once, at the first synthesis, to the value from 16 to 24 that
+brought the partition nearest the 16,500-cell estimate, which is 16, the
+bottom of the range. The sign-off limits cap each level at twice its first
+estimate (33,000 and 26,000 cells).
 
 Placed timing at the slow corner, with scan flops, clock gates, OCV and
 uncertainty in, must come within 5% of the period (0.57 ns) before routing

@@ -24,6 +24,17 @@ if {$scan_enable_port eq "NULL" || [$scan_enable_port getNet] eq "NULL"} {
 }
 set scan_enable [$scan_enable_port getNet]
 
+# The reset synchronizers stay plain flops. On a chain, a shifted 0 in their
+# second stage would reset the whole domain in the middle of a shift.
+set unscanned {*reset_sync.*_stage* *u_apb_reset.*_stage*}
+
+proc is_unscanned {name} {
+  foreach pattern $::unscanned {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 # =============================================================================
 # Plain flops
 # =============================================================================
@@ -34,7 +45,7 @@ set scan_enable [$scan_enable_port getNet]
 set replaced [dict create]
 foreach inst [$block getInsts] {
   set plain [[$inst getMaster] getName]
-  if {![dict exists $scan_twin $plain]} { continue }
+  if {![dict exists $scan_twin $plain] || [is_unscanned [$inst getName]]} { continue }
 
   set name        [$inst getName]
   set region      [$inst getRegion]
@@ -110,11 +121,17 @@ puts [format "scan_replace: %6d flops' scan enable moved to scan_en" $retied_flo
 puts [format "scan_replace: %6d clock gates' test enable moved to scan_en" $retied_gates]
 
 set left {}
+set kept_plain 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*df* [[$inst getMaster] getName]] && [$inst findITerm SCE] eq "NULL"} {
-    lappend left [$inst getName]
+    if {[is_unscanned [$inst getName]]} {
+      incr kept_plain
+    } else {
+      lappend left [$inst getName]
+    }
   }
 }
+puts [format "scan_replace: %6d reset synchronizer flops kept off the chains" $kept_plain]
 if {[llength $left] > 0} {
   error "scan_replace: [llength $left] flops have no scan twin, such as [lindex $left 0]"
 }

@@ -23,8 +23,8 @@ set partition_halo     5.0
 set chain_limit        1200
 set clock_pin_window   25.0
 
-set chain_count(tdec_subdecoder) 4
-set chain_count(tdec_pool)       20
+set chain_count(tdec_subdecoder) 5
+set chain_count(tdec_pool)       24
 
 set orientation(tdec_subdecoder) {
   RM_IHPSG13_1P_2048x64_c2_bm_bist  R0  north

@@ -113,16 +113,9 @@ reason = "lock-up latches join a scan chain where it crosses from one clock-tree
 # =============================================================================
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "in test mode each reset synchronizer passes its port reset straight through, so a shifted pattern never resets a chain; the tester holds both resets released while shifting"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
-modes  = ["func", "bist"]
-reason = "each reset asserts asynchronously and is released through the two-flop synchronizer of its domain"
+reason = "each reset asserts asynchronously and is released through the two-flop synchronizer of its domain, in every mode"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -84,7 +84,6 @@ module apb_link_tb;
   reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
 

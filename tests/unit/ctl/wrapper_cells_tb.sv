@@ -30,7 +30,6 @@ module wrapper_cells_tb;
   logic select;
   logic muxed_clk;
   logic rst_n_in;
-  logic test_mode;
   logic rst_n_out;
   logic d;
   logic q;
@@ -52,7 +51,6 @@ module wrapper_cells_tb;
   reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n_in),
-    .test_mode (test_mode),
     .rst_n_out (rst_n_out)
   );
 
@@ -99,7 +97,6 @@ module wrapper_cells_tb;
     test_enable  = 1'b0;
     select       = 1'b0;
     rst_n_in     = 1'b0;
-    test_mode    = 1'b0;
     d            = 1'b0;
 
     // Reset synchronizer: held, then released after two edges
@@ -118,18 +115,6 @@ module wrapper_cells_tb;
     #0.1;
     check(rst_n_out === 1'b0, "asserted without a clock edge");
     rst_n_in = 1'b1;
-    repeat (2) @(posedge clk);
-    #1;
-
-    // Test-mode bypass follows the port reset in both directions
-    test_mode = 1'b1;
-    rst_n_in = 1'b0;
-    #0.1;
-    check(rst_n_out === 1'b0, "bypass asserts");
-    rst_n_in = 1'b1;
-    #0.1;
-    check(rst_n_out === 1'b1, "bypass releases at once");
-    test_mode = 1'b0;
     repeat (2) @(posedge clk);
     #1;
 

@@ -70,14 +70,14 @@ module tb_subdecoder;
   logic        bist_busy;
   logic [3:0]  bist_pass;
   logic [3:0]  bist_fail;
-  logic [3:0]  scan_out;
+  logic [4:0]  scan_out;
 
   tdec_subdecoder dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (1'b0),
     .scan_en          (1'b0),
-    .scan_in          (4'd0),
+    .scan_in          (5'd0),
     .scan_out         (scan_out),
     .blk_cmd_valid    (blk_cmd_valid),
     .blk_cmd_ready    (blk_cmd_ready),

@@ -47,7 +47,7 @@ module pool_bench;
   logic        apb_pready;
   logic        apb_pslverr;
 
-  logic [19:0] scan_out;
+  logic [23:0] scan_out;
 
   always #5.68 clk = !clk;
   always #10.0 pclk = !pclk;
@@ -80,7 +80,7 @@ module pool_bench;
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (20'd0),
+    .scan_in     (24'd0),
     .scan_out    (scan_out)
   );
 
