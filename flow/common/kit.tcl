@@ -31,3 +31,6 @@ foreach master $sram_masters {
 # Clock gates stay where synthesis put them, and the double-strength reset
 # flop has no scan twin.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Plain fill only. The kit's decap cells break Metal1 spacing (M1.b).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -44,7 +44,7 @@ repair_design
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \

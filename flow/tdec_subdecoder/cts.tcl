@@ -85,43 +85,4 @@ advance_macro_clock_pins 0.05 0.15
 detailed_placement
 estimate_parasitics -placement
 
-# =============================================================================
-# Port budgets on the built tree
-# =============================================================================
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-estimate_parasitics -placement
-
-# =============================================================================
-# Repair
-# =============================================================================
-
-# Hold into the macros is repaired with 0.1 ns in hand, twice the margin
-# elsewhere. The kit's SRAMs have needed that much to pass sign-off.
-set_clock_uncertainty -hold 0.10 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "name =~ *CLK"]
-
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-check_placement -verbose
-
-# =============================================================================
-# Reports
-# =============================================================================
-
-set reports $::env(RESULTS_DIR)/reports
-file mkdir $reports
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
-report_clock_tree_figures $reports/cts_clock.rpt
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $reports/cts_setup.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  -digits 3 > $reports/cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
-
-write_db $::env(RESULTS_DIR)/cts.odb
+source [file dirname [info script]]/../common/cts.tcl
