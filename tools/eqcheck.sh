@@ -24,11 +24,16 @@ for macro in $macros; do
 done
 liberty_list=$(printf "'%s', " $libraries | sed 's/, $//')
 
+# The pool has two clocks and the APB clock multiplexer, which the rule on
+# control pulses can't pair with the inferred clock gates. Its crossings and
+# gates are judged by sign-off, so the rule is off here.
 clocks="'clk'"
 resets="rst_n: 0"
+pool_rules=""
 if [ "$level" = tdec_pool ]; then
   clocks="'clk', 'pclk'"
   resets="rst_n: 0, presetn: 0"
+  pool_rules="control_rule: off"
 fi
 
 # =============================================================================
@@ -84,6 +89,7 @@ coarse_cells: true
 clock: [$clocks]
 reset: {$resets}
 reset_cycles: 2
+$pool_rules
 hints: ['in/hints']
 report_json: 'rtl_synth.json'
 threads: $threads
