@@ -208,10 +208,13 @@ Each partition holds the units in the table.
    * - ``mbist_engine``
      - at-speed march test of the four macros through their BIST ports
 
-The engine clock is gated in the RTL and runs only while a half-iteration
-is in progress. Synthesis turns the partition's register enables into clock
-gates of four to eight registers each, most of them behind the engine's
-gate. The top has no clock gate.
+The engine clock is gated in the RTL and runs while a half-iteration is in
+progress and while the core is in reset. The enable is set in reset so that
+the engine's registers take their reset on a clock edge, as the registers on
+``clk`` do, even where the synchronized reset starts low and their
+asynchronous clears see no falling edge in simulation. Synthesis turns the
+partition's register enables into clock gates of four to eight registers
+each, most of them behind the engine's gate. The top has no clock gate.
 
 3.3 Engine schedule
 -------------------
@@ -811,8 +814,12 @@ The RTL was frozen after run R06, with WINDOW at 16 and inferred clock
 gates in the partition. Later RTL changes need a reason from a report, a
 review or a failing test. The two made since hold the SRAM wrappers'
 assertions off until reset, each asked for by a gate-level sign-off run,
-and leave the synthesized logic unchanged. The derivations above, taken
-with the synthesized cell areas, give the outline in the table.
+and leave the synthesized logic unchanged. A third, asked for by the pool's
+gate-level run from one random start, sets the engine clock enable in reset
+(section 3.2). It changes the reset value of one register, and the partition
+then synthesizes to 22,668 cells in the same outline. The derivations above,
+taken with the synthesized cell areas at freeze, give the outline in the
+table.
 
 .. list-table::
    :header-rows: 1
