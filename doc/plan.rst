@@ -214,7 +214,8 @@ the engine's registers take their reset on a clock edge, as the registers on
 ``clk`` do, even where the synchronized reset starts low and their
 asynchronous clears see no falling edge in simulation. Synthesis turns the
 partition's register enables into clock gates of four to eight registers
-each, most of them behind the engine's gate. The top has no clock gate.
+each, most of them behind the engine's gate. The top's own register
+enables get such gates in the same way.
 
 3.3 Engine schedule
 -------------------
