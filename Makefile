@@ -402,17 +402,44 @@ gds-top: $(TOP)/final.gds
 # Routed views
 # =============================================================================
 
+# Each level's parasitics are handed over at three RC corners. The kit's
+# maximum and minimum extraction rules lie 11% in capacitance and 12% in
+# resistance either side of its nominal rules, in total over the partition's
+# nets. Its outer rule sets differ from the flow's nominal rules in their
+# coupling model, so the flow's nominal extraction is scaled by those figures
+# instead, through the units in the SPEF header. Each timing corner is paired
+# with the RC corner that moves it the same way.
+RC_CORNERS   := max nom min
+RC_UNITS_max := 1.11 1.12
+RC_UNITS_nom := 1 1
+RC_UNITS_min := 0.89 0.88
+VIEW_CORNERS := slow_1p08V_125C:max typ_1p20V_25C:nom fast_1p32V_m40C:min
+
+# $(call scale_spef,FROM,TO,CAPACITANCE RESISTANCE)
+scale_spef = sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(word 1,$(3)) PF/' -e 's/^\*R_UNIT 1 OHM$$/*R_UNIT $(word 2,$(3)) OHM/' \
+               $(1) > $(2); \
+             grep -qx '\*C_UNIT $(word 1,$(3)) PF' $(2) && grep -qx '\*R_UNIT $(word 2,$(3)) OHM' $(2) \
+               || { echo "$(1) has no unit header of 1 PF and 1 OHM to scale" >&2; exit 1; };
+
+# A rule that writes several files is named by one of them in every
+# prerequisite list, since make runs it again for each further one that it
+# meets: the finish stage by its database and the corner parasitics by the
+# maximum.
+$(BUILD)/%/final_max.spef $(BUILD)/%/final_nom.spef $(BUILD)/%/final_min.spef: $(BUILD)/%/final.odb
+	$(foreach rc,$(RC_CORNERS),$(call scale_spef,$(@D)/final.spef,$(@D)/final_$(rc).spef,$(RC_UNITS_$(rc))))
+
 # Each corner's view is written in a session of its own, since a session
 # with several corners gives every view the slow clock-to-output. The pool is
 # laid out against the routed partition, so the partition's views are taken
 # from its final database and extracted parasitics.
-$(SUB)/views.sum: $(SUB)/final.odb $(SUB)/final.spef flow/tdec_subdecoder/abstract.tcl \
+$(SUB)/views.sum: $(SUB)/final.odb $(SUB)/final_max.spef flow/tdec_subdecoder/abstract.tcl \
                   constraints/tdec_subdecoder.flow.sdc constraints/tdec_subdecoder.func.sdc $(COMMON) FORCE
 	$(content_stamp)
 
 $(SUB_VIEWS) &: $(SUB)/views.sum
-	for corner in $(CORNERS); do \
-	  CORNER=$$corner ABSTRACT_STAGE=final LEVEL=tdec_subdecoder RESULTS_DIR=$(SUB) \
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%:*}; rc=$${pair#*:}; \
+	  CORNER=$$corner ABSTRACT_STAGE=final LEVEL=tdec_subdecoder RESULTS_DIR=$(SUB) SPEF=$(SUB)/final_$$rc.spef \
 	  SDC=constraints/tdec_subdecoder.flow.sdc \
 	    $(call lay_out,flow/tdec_subdecoder/abstract.tcl,$(SUB)/views_$$corner.log); \
 	done
@@ -425,13 +452,15 @@ $(TOP)/floorplan.sum $(TOP)/global.sum $(TOP)/placed.sum $(TOP)/cts.sum $(TOP)/r
 
 TOP_VIEWS := $(TOP)/tdec_pool.lef $(foreach corner,$(CORNERS),$(TOP)/tdec_pool_$(corner).lib)
 
-$(TOP)/views.sum: $(TOP)/final.odb $(TOP)/final.spef flow/tdec_pool/abstract.tcl constraints/tdec_pool.flow.sdc \
-                  constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
+$(TOP)/views.sum: $(TOP)/final.odb $(TOP)/final_max.spef flow/tdec_pool/abstract.tcl \
+                  constraints/tdec_pool.flow.sdc constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
 	$(content_stamp)
 
 $(TOP_VIEWS) &: $(TOP)/views.sum
-	for corner in $(CORNERS); do \
-	  CORNER=$$corner LEVEL=tdec_pool RESULTS_DIR=$(TOP) SDC=constraints/tdec_pool.flow.sdc PARTITION_DIR=$(SUB) \
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%:*}; rc=$${pair#*:}; \
+	  CORNER=$$corner LEVEL=tdec_pool RESULTS_DIR=$(TOP) SPEF=$(TOP)/final_$$rc.spef SDC=constraints/tdec_pool.flow.sdc \
+	  PARTITION_DIR=$(SUB) \
 	    $(call lay_out,flow/tdec_pool/abstract.tcl,$(TOP)/views_$$corner.log); \
 	done
 
@@ -441,14 +470,19 @@ views-top: $(TOP_VIEWS)
 # Hand-off views
 # =============================================================================
 
-VIEWS := $(BUILD)/views
+VIEWS  := $(BUILD)/views
+LEVELS := tdec_subdecoder tdec_pool
 
 views: $(SUB_VIEWS) $(TOP_VIEWS) \
-       $(foreach level,$(SUB) $(TOP),$(foreach kind,gds v spef sdc,$(level)/final.$(kind)))
+       $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final_max.spef)
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(SUB_VIEWS) $(TOP_VIEWS) $(VIEWS)
-	for level in tdec_subdecoder tdec_pool; do \
-	  for kind in gds v spef sdc; do cp $(BUILD)/$$level/final.$$kind $(VIEWS)/$$level.$$kind; done; \
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/final.gds $(VIEWS)/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(VIEWS)/$$level.v; \
+	  cp $(BUILD)/$$level/final.sdc $(VIEWS)/$$level.sdc; \
+	  for rc in $(RC_CORNERS); do cp $(BUILD)/$$level/final_$$rc.spef $(VIEWS)/$${level}_$$rc.spef; done; \
 	done
 	ls -l $(VIEWS)
 

@@ -21,7 +21,7 @@ read_liberty $::env(PARTITION_DIR)/tdec_subdecoder_${corner}.lib
 read_sdc [constraints_without_drivers $::env(SDC) $::env(RESULTS_DIR)/views_$corner.sdc]
 set_input_transition 0 [all_inputs]
 source [file dirname [info script]]/../common/rc.tcl
-read_spef $::env(RESULTS_DIR)/final.spef
+read_spef $::env(SPEF)
 
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/tdec_pool.lef
 write_timing_model $::env(RESULTS_DIR)/tdec_pool_${corner}.lib

@@ -24,7 +24,11 @@ foreach master $sram_masters {
 read_sdc [constraints_without_drivers $::env(SDC) $::env(RESULTS_DIR)/views_$corner.sdc]
 set_input_transition 0 [all_inputs]
 source [file dirname [info script]]/../common/rc.tcl
-if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+
+# The routed views take the extraction of the corner's own RC rules.
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} elseif {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement
