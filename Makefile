@@ -423,8 +423,8 @@ scale_spef = sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(word 1,$(3)) PF/' -e 's/^\*R_U
 
 # A rule that writes several files is named by one of them in every
 # prerequisite list, since make runs it again for each further one that it
-# meets: the finish stage by its database and the corner parasitics by the
-# maximum.
+# meets: the finish stage by its database, the corner parasitics by the
+# maximum and the mode constraints by the functional ones.
 $(BUILD)/%/final_max.spef $(BUILD)/%/final_nom.spef $(BUILD)/%/final_min.spef: $(BUILD)/%/final.odb
 	$(foreach rc,$(RC_CORNERS),$(call scale_spef,$(@D)/final.spef,$(@D)/final_$(rc).spef,$(RC_UNITS_$(rc))))
 
@@ -466,6 +466,20 @@ $(TOP_VIEWS) &: $(TOP)/views.sum
 
 views-top: $(TOP_VIEWS)
 
+# Each mode's constraints, with the port budgets written against the routed
+# tree, so that they read without the sign-off helper
+$(BUILD)/%/constraints.sum: $(BUILD)/%/final.odb flow/mode_constraints.tcl \
+                            $(foreach mode,$(MODES),constraints/%.$(mode).sdc) $(COMMON) FORCE
+	$(content_stamp)
+
+$(TOP)/constraints.sum: $(SUB_VIEWS)
+
+$(BUILD)/%/final_func.sdc $(BUILD)/%/final_bist.sdc $(BUILD)/%/final_shift.sdc: $(BUILD)/%/constraints.sum
+	for mode in $(MODES); do \
+	  MODE=$$mode LEVEL=$* RESULTS_DIR=$(@D) PARTITION_DIR=$(SUB) OUTPUT=$(@D)/final_$$mode.sdc \
+	    $(call lay_out,flow/mode_constraints.tcl,$(@D)/constraints_$$mode.log); \
+	done
+
 # =============================================================================
 # Hand-off views
 # =============================================================================
@@ -473,16 +487,28 @@ views-top: $(TOP_VIEWS)
 VIEWS  := $(BUILD)/views
 LEVELS := tdec_subdecoder tdec_pool
 
+# IR maps of both levels and both rails after the grid work, and the pool's
+# before it. Any other map in doc/images is handed over as well.
+IR_MAPS := $(sort $(foreach level,$(LEVELS),$(foreach rail,vdd vss,doc/images/$(level)_ir_after_$(rail).png)) \
+                  $(foreach rail,vdd vss,doc/images/tdec_pool_ir_before_$(rail).png) \
+                  $(wildcard doc/images/*_ir_*.png))
+
 views: $(SUB_VIEWS) $(TOP_VIEWS) \
-       $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final_max.spef)
+       $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.odb \
+         $(BUILD)/$(level)/final_max.spef $(BUILD)/$(level)/final_func.sdc)
+	missing=0; \
+	for map in $(IR_MAPS); do \
+	  if [ ! -f $$map ]; then echo "views: IR map $$map is missing" >&2; missing=1; fi; \
+	done; \
+	[ $$missing -eq 0 ]
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(SUB_VIEWS) $(TOP_VIEWS) $(VIEWS)
+	cp $(SUB_VIEWS) $(TOP_VIEWS) $(IR_MAPS) $(VIEWS)
 	for level in $(LEVELS); do \
 	  cp $(BUILD)/$$level/final.gds $(VIEWS)/$$level.gds; \
 	  cp $(BUILD)/$$level/final.v $(VIEWS)/$$level.v; \
-	  cp $(BUILD)/$$level/final.sdc $(VIEWS)/$$level.sdc; \
 	  for rc in $(RC_CORNERS); do cp $(BUILD)/$$level/final_$$rc.spef $(VIEWS)/$${level}_$$rc.spef; done; \
+	  for mode in $(MODES); do cp $(BUILD)/$$level/final_$$mode.sdc $(VIEWS)/$${level}_$$mode.sdc; done; \
 	done
 	ls -l $(VIEWS)
 
