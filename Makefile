@@ -513,6 +513,33 @@ views: $(SUB_VIEWS) $(TOP_VIEWS) \
 	ls -l $(VIEWS)
 
 # =============================================================================
+# Timing views against flat timing
+# =============================================================================
+
+# The pool is timed at each corner once with the partition's timing view and
+# once flat, both netlists with their parasitics of the corner's RC rules,
+# and the slack of every path across the partition boundary is compared. A
+# session that fails leaves its table out, which the front end reports.
+MODEL_TIMING := $(BUILD)/checks/model_timing
+
+.PHONY: model-timing
+
+model-timing: $(SUB_VIEWS) $(SUB)/final_max.spef $(TOP)/final_max.spef
+	rm -rf $(MODEL_TIMING)
+	mkdir -p $(MODEL_TIMING)
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%:*}; rc=$${pair#*:}; \
+	  for view in model flat; do \
+	    CORNER=$$corner VIEW=$$view OUTPUT=$(MODEL_TIMING)/$${view}_$$corner.tsv \
+	    TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final_$$rc.spef \
+	    PARTITION_NETLIST=$(SUB)/final.v PARTITION_SPEF=$(SUB)/final_$$rc.spef \
+	    PARTITION_LEF=$(SUB)/tdec_subdecoder.lef PARTITION_LIB=$(SUB)/tdec_subdecoder_$$corner.lib \
+	      $(call lay_out,checks/model_timing.tcl,$(MODEL_TIMING)/$${view}_$$corner.log) || true; \
+	  done; \
+	done
+	python3 checks/model_timing.py --dir $(MODEL_TIMING)
+
+# =============================================================================
 # Unit benches and continuous integration
 # =============================================================================
 
