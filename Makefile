@@ -518,13 +518,14 @@ views: $(SUB_VIEWS) $(TOP_VIEWS) \
 
 # The pool is timed at each corner once with the partition's timing view and
 # once flat, both netlists with their parasitics of the corner's RC rules,
-# and the slack of every path across the partition boundary is compared. A
-# session that fails leaves its table out, which the front end reports.
+# and the slack of every path across the partition boundary is compared.
+# The pool's own view is compared the same way on its ports. A session that
+# fails leaves its table out, which the front end reports.
 MODEL_TIMING := $(BUILD)/checks/model_timing
 
 .PHONY: model-timing
 
-model-timing: $(SUB_VIEWS) $(SUB)/final_max.spef $(TOP)/final_max.spef
+model-timing: $(SUB_VIEWS) $(TOP_VIEWS) $(SUB)/final_max.spef $(TOP)/final_max.spef
 	rm -rf $(MODEL_TIMING)
 	mkdir -p $(MODEL_TIMING)
 	for pair in $(VIEW_CORNERS); do \
@@ -535,6 +536,11 @@ model-timing: $(SUB_VIEWS) $(SUB)/final_max.spef $(TOP)/final_max.spef
 	    PARTITION_NETLIST=$(SUB)/final.v PARTITION_SPEF=$(SUB)/final_$$rc.spef \
 	    PARTITION_LEF=$(SUB)/tdec_subdecoder.lef PARTITION_LIB=$(SUB)/tdec_subdecoder_$$corner.lib \
 	      $(call lay_out,checks/model_timing.tcl,$(MODEL_TIMING)/$${view}_$$corner.log) || true; \
+	    CORNER=$$corner VIEW=$$view OUTPUT=$(MODEL_TIMING)/pool_$${view}_$$corner.tsv \
+	    TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final_$$rc.spef \
+	    PARTITION_NETLIST=$(SUB)/final.v PARTITION_SPEF=$(SUB)/final_$$rc.spef \
+	    POOL_LEF=$(TOP)/tdec_pool.lef POOL_LIB=$(TOP)/tdec_pool_$$corner.lib \
+	      $(call lay_out,checks/pool_view_timing.tcl,$(MODEL_TIMING)/pool_$${view}_$$corner.log) || true; \
 	  done; \
 	done
 	python3 checks/model_timing.py --dir $(MODEL_TIMING)

@@ -17,6 +17,9 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 # view's tables.
 TOLERANCE_NS = 0.005
 
+# The partition's pins against the pool's registers, and the pool's ports
+LEVELS = [("tdec_subdecoder", "", "model_timing."), ("tdec_pool", "pool_", "model_timing.pool.")]
+
 ERROR   = re.compile(r"^model_timing\.error=(.*)$")
 ARRIVAL = re.compile(r"^model_timing\.arrival=(\w+) registers=(\d+) early=(\S+) mean=(\S+) late=(\S+)$")
 
@@ -72,47 +75,52 @@ def main():
     arrivals = []
     for corner in arguments.corners:
         short = corner.split("_")[0]
-        tables = {}
-        for view in ("model", "flat"):
-            errors = log_errors(folder / f"{view}_{corner}.log")
-            path = folder / f"{view}_{corner}.tsv"
-            if not errors and not path.exists():
-                errors = [f"{path} does not exist"]
-            for error in errors:
-                results.append((f"model_timing.run.{view}.{short}", False, error))
-            if not errors:
-                tables[view] = read_table(path)
-        if len(tables) < 2:
-            continue
+        flat_log = folder / f"flat_{corner}.log"
+        if flat_log.exists():
+            for line in flat_log.read_text(errors="replace").splitlines():
+                if match := ARRIVAL.match(line):
+                    arrivals.append((short,) + match.groups())
 
-        for line in (folder / f"flat_{corner}.log").read_text(errors="replace").splitlines():
-            if match := ARRIVAL.match(line):
-                arrivals.append((short,) + match.groups())
+        for level, prefix, key_prefix in LEVELS:
+            tables = {}
+            for view in ("model", "flat"):
+                name = f"{prefix}{view}_{corner}"
+                errors = log_errors(folder / f"{name}.log")
+                path = folder / f"{name}.tsv"
+                if not errors and not path.exists():
+                    errors = [f"{path} does not exist"]
+                for error in errors:
+                    results.append((f"{key_prefix}run.{view}.{short}", False, error))
+                if not errors:
+                    tables[view] = read_table(path)
+            if len(tables) < 2:
+                continue
 
-        for direction in ("input", "output"):
-            for check in ("setup", "hold"):
-                key = f"model_timing.{check}.{direction}.{short}"
-                pairs, missing = compare(tables["model"], tables["flat"], direction, check)
-                if not pairs:
-                    results.append((key, False, "no boundary path timed"))
-                    continue
-                differences = [(model - flat, pin) for pin, model, flat in pairs]
-                optimism, optimistic_pin = max(differences)
-                pessimism, pessimistic_pin = min(differences)
-                worst_model = min(model for _, model, _ in pairs)
-                worst_flat = min(flat for _, _, flat in pairs)
-                table.append((short, direction, check, len(pairs), worst_model, worst_flat, pessimism, optimism))
-                results.append((key, optimism <= TOLERANCE_NS,
-                                f"{len(pairs)} pins, model - flat {pessimism:+.3f} to {optimism:+.3f} ns, "
-                                f"most optimistic at {optimistic_pin}"))
-                results.append((f"{key}.timed", not missing,
-                                f"{len(missing)} pins timed in one view only"
-                                + (f", first {missing[0]}" if missing else "")))
+            for direction in ("input", "output"):
+                for check in ("setup", "hold"):
+                    key = f"{key_prefix}{check}.{direction}.{short}"
+                    pairs, missing = compare(tables["model"], tables["flat"], direction, check)
+                    if not pairs:
+                        results.append((key, False, "no path timed"))
+                        continue
+                    differences = [(model - flat, pin) for pin, model, flat in pairs]
+                    optimism, optimistic_pin = max(differences)
+                    pessimism, pessimistic_pin = min(differences)
+                    worst_model = min(model for _, model, _ in pairs)
+                    worst_flat = min(flat for _, _, flat in pairs)
+                    table.append((level, short, direction, check, len(pairs), worst_model, worst_flat,
+                                  pessimism, optimism))
+                    results.append((key, optimism <= TOLERANCE_NS,
+                                    f"{len(pairs)} pins, model - flat {pessimism:+.3f} to {optimism:+.3f} ns, "
+                                    f"most optimistic at {optimistic_pin}"))
+                    results.append((f"{key}.timed", not missing,
+                                    f"{len(missing)} pins timed in one view only"
+                                    + (f", first {missing[0]}" if missing else "")))
 
-    print(f"{'corner':6} {'pins':7} {'check':5} {'paths':>5} {'model':>8} {'flat':>8} "
+    print(f"{'level':16} {'corner':6} {'pins':7} {'check':5} {'paths':>5} {'model':>8} {'flat':>8} "
           f"{'diff min':>9} {'diff max':>9}")
-    for short, direction, check, count, worst_model, worst_flat, pessimism, optimism in table:
-        print(f"{short:6} {direction:7} {check:5} {count:5d} {worst_model:8.3f} {worst_flat:8.3f} "
+    for level, short, direction, check, count, worst_model, worst_flat, pessimism, optimism in table:
+        print(f"{level:16} {short:6} {direction:7} {check:5} {count:5d} {worst_model:8.3f} {worst_flat:8.3f} "
               f"{pessimism:+9.3f} {optimism:+9.3f}")
     for short, label, count, early, mean, late in arrivals:
         print(f"arrival {short:4} {label:10} {count:>5} registers  early {early}  mean {mean}  late {late} ns")
