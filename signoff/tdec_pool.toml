@@ -167,6 +167,13 @@ VSS = [
   ["TopMetal2",  2620.32,     9.00],
 ]
 
+# Each partition copy is counted at the power of the partition's own run on
+# the virus window (32.06 mW). With the partition's run open or partial, the
+# pool's power run counted every copy at zero (16.32 mW in all, 144.56 mW
+# with this entry), so its IR drop left out the partitions' current.
+[power]
+macro_mw.tdec_subdecoder = 32.06
+
 [[allow]]
 what   = "unread_input"
 names  = ["llr_tdata[54]"]
