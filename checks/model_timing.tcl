@@ -143,6 +143,20 @@ proc arrivals {label cells} {
 set is_register {}
 foreach cell [all_registers -edge_triggered] { dict set is_register [get_full_name $cell] 1 }
 
+# The port budgets count from the mean over the pool's own registers on clk,
+# the macros left out.
+set own {}
+foreach cell $pool_registers {
+  if {![get_property $cell is_memory]} { dict set own [get_full_name $cell] $cell }
+}
+set own_clk {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  if {[lmap clock [get_property $pin clocks] { get_full_name $clock }] ne "clk"} { continue }
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $own $name]} { lappend own_clk [dict get $own $name] }
+}
+arrivals pool $own_clk
+
 foreach {label ports} {descriptor desc_t*  llr llr_t*  decoded dec_t*} {
   set inputs  [get_ports -filter "direction == input" $ports]
   set outputs [get_ports -filter "direction == output" $ports]
