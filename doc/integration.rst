@@ -1,179 +1,951 @@
 ..
    ---------------------------------------------------------------------------
-   integration.rst : notes for placing the pool in the chip
+   integration.rst : datasheet for placing the pool in the chip
    ---------------------------------------------------------------------------
 
 =========================================
-Glenwood-TDEC integration notes
+Glenwood-TDEC integration datasheet
 =========================================
 
 1. Design
 =========
 
 Glenwood-TDEC is delivered as one hard block, ``tdec_pool``, which contains
-four placed copies of the hard partition ``tdec_subdecoder``. It sits
-between the HARQ combiner to the west and the MAC interface to the east, and
-it is controlled over APB from the south. The block is built in IHP SG13G2
-for 88 MHz at the slow corner (1.08 V, 125 C). Its ports, stream formats and
+four placed copies of the hard partition ``tdec_subdecoder``
+(``u_subdecoder_0`` to ``u_subdecoder_3``). It sits between the HARQ
+combiner to the west and the MAC interface to the east, and it is
+controlled over APB from the south. The block is built in IHP SG13G2 for
+88 MHz at the slow corner (1.08 V, 125 C). Its ports, stream formats and
 registers are specified in the Glenwood-TDEC interface specification, and
 its floorplan, clock tree and power grid in the Glenwood-TDEC
 specification, sections 7 to 9.
 
-At the planned cell area the block is 3,282.24 um wide and 3,254.58 um
-high. The width is fixed by the macros, and the height follows the final
-netlist (Glenwood-TDEC specification, section 7.2). The block uses all
-metal layers up to TopMetal2, so no chip wire may cross it.
+Figures measured on the layout come from the build of commit d0dce83
+(``make views`` and ``make model-timing``). They will change with the final
+run, and each table that holds them names the command that refreshes it.
+Figures that rest on the kit's SRAM models are marked as estimates where
+those models are abstract (section 10).
 
-2. Clocks and resets
-====================
+2. Outline and pins
+===================
 
-The core clock enters at ``clk`` in the centre of the south edge. It must be
-the same clock that runs the HARQ combiner and the MAC interface, because
-the stream budgets of section 3 assume that both neighbours balance their
-clock trees to this block's mean clock arrival. The insertion delay from the
-``clk`` pin to any register or macro clock pin is at most 5.0 ns at the slow
-corner and nominal supply, and at most 5.1 ns with the supply drop of the
-final IR map at 1.25 times the power-virus power. The measured mean arrival
-is given in the run record of the sign-off run and is the figure to balance
-to.
+2.1 Outline
+-----------
 
-The APB clock ``pclk`` (50 MHz) is asynchronous to ``clk`` and needs no
-relation to it. Both resets, ``rst_n`` and ``presetn``, may be asserted
-asynchronously and are released through synchronizers inside the block, so
-the chip need not synchronize them. Each may be used alone, and the other
-domain keeps running. After a core reset the block realigns the two input
-streams to the HARQ combiner by itself, using the descriptor header flag,
-the transport-block start flag and the tags (interface specification,
-section 5.3), so the combiner needs no reset or restart of its own.
+The block is a rectangle of 3,282.24 um by 3,666.60 um (12.03 mm2), with
+its origin at the lower left corner. The width is fixed by the macros and
+the height follows the netlist at RTL freeze (Glenwood-TDEC specification,
+section 7.3). Signals use Metal1 to TopMetal1, and TopMetal2 carries only
+the supply. The LEF obstructs every layer from Metal1 to TopMetal2 over the
+whole outline, so no chip wire may cross the block, and the chip grid
+connects only at the twelve taps of section 5.
 
-3. Port budgets
-===============
+2.2 Pin map
+-----------
 
-The table gives the external delay of each interface, counted from the mean
-clock arrival at this block's registers. A neighbour's register that
-launches into an input has the input delay for its clock-to-output and its
-wire to the pin. A neighbour's register that captures an output needs the
-output delay for its wire and its setup. The figures hold at the slow
-corner, and hold checks use 0 ns at both ends.
+Every signal pin is a rectangle 0.20 um wide and 0.72 um deep at the die
+edge, and the pins of one interface are spread over the layers given. The
+table gives the span
+of each interface along its edge, as x for the south edge and y for the
+west and east edges. The exact position of each pin is in the LEF, and the
+spans can move by a few tracks between builds (build d0dce83, ``make
+views``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 10 12 12 12 26
+   :widths: 24 8 8 20 40
+
+   * - Ports
+     - Bits
+     - Edge
+     - Layers
+     - Span (um)
+   * - ``desc_tdata``, ``desc_tvalid``, ``desc_tlast``, ``desc_tready``
+     - 67
+     - west
+     - Metal3, Metal5
+     - y 1,753.92 to 1,910.16
+   * - ``llr_tdata``, ``llr_tvalid``, ``llr_tlast``, ``llr_tready``
+     - 67
+     - west
+     - Metal3, Metal5
+     - y 1,695.96 to 1,925.28
+   * - ``dec_tdata``, ``dec_tvalid``, ``dec_tlast``, ``dec_tuser``,
+       ``dec_tready``
+     - 44
+     - east
+     - Metal3, Metal5
+     - y 1,710.24 to 1,832.88
+   * - ``apb_paddr``, ``apb_pwdata``, ``apb_pwrite``
+     - 45
+     - south
+     - Metal2, Metal4
+     - x 1,163.52 to 1,725.12
+   * - ``apb_prdata``
+     - 32
+     - south
+     - Metal2, Metal4
+     - x 1,815.36 to 1,995.84
+   * - ``apb_psel``, ``apb_penable``, ``apb_pready``, ``apb_pslverr``
+     - 4
+     - south
+     - Metal2
+     - x 2,044.80 to 2,056.32
+   * - ``scan_in``, ``scan_out``
+     - 20 + 20
+     - south
+     - Metal2, Metal4
+     - x 1,041.60 to 1,826.88
+   * - ``clk``
+     - 1
+     - south
+     - Metal4
+     - x 1,641.12
+   * - ``scan_en``, ``test_mode``
+     - 2
+     - south
+     - Metal2
+     - x 1,619.52 and 1,788.48
+   * - ``pclk``, ``presetn``, ``rst_n``
+     - 3
+     - south
+     - Metal2
+     - x 1,927.68, 2,009.28 and 2,019.84
+
+The scan ports grow to 24 bits each in this round (section 7.2), which
+adds eight pins on the south edge. Their places come with the next build.
+
+3. Clock
+========
+
+3.1 Clock pin
+-------------
+
+The core clock enters at ``clk``, a Metal4 pin at the centre of the south
+edge (x = 1,641.12 um), with 20 um kept free on either side. It must be the
+clock that runs the HARQ combiner and the MAC interface, because the port
+budgets of section 4 count from this block's mean clock arrival and assume
+that both neighbours balance their trees to it. Inside the block a trunk
+climbs the column channel to a hub in the middle of the die, which drives
+the four partition clock pins and the pool's own registers. The APB clock
+``pclk`` (50 MHz) is asynchronous to ``clk`` and needs no relation to it.
+
+3.2 Insertion at the stream registers
+-------------------------------------
+
+The table gives the clock arrival from the ``clk`` pin at the registers
+that take the stream inputs and drive the stream outputs, with the 5% early
+and late derates applied. The early and late columns give the earliest and
+latest arrival over the registers, and the mean is the average of the
+midpoint between early and late of each register. The port budgets count
+from that mean over all of the pool's own registers on ``clk``, which is
+the first row of each corner, and the HARQ combiner and the MAC interface
+balance their trees to it. The stream registers lie within 35 ps of it at
+every corner. Each corner is timed flat with its own RC corner
+(section 8.2), and the arrival includes the delay of the ``sg13g2_buf_2``
+that the constraints put on ``clk``. The figures come from build d0dce83
+(``make model-timing``, the lines starting with ``arrival``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 12 12 12
+
+   * - Registers
+     - Corner
+     - Count
+     - Early (ns)
+     - Mean (ns)
+     - Late (ns)
+   * - all pool registers on ``clk``
+     - slow
+     - 3,467
+     - 3.090
+     - 3.458
+     - 3.748
+   * - ``desc_*`` registers
+     - slow
+     - 67
+     - 3.216
+     - 3.426
+     - 3.643
+   * - ``llr_*`` registers
+     - slow
+     - 66
+     - 3.224
+     - 3.433
+     - 3.647
+   * - ``dec_*`` registers
+     - slow
+     - 86
+     - 3.255
+     - 3.462
+     - 3.668
+   * - all pool registers on ``clk``
+     - typical
+     - 3,467
+     - 1.912
+     - 2.111
+     - 2.285
+   * - ``desc_*`` registers
+     - typical
+     - 67
+     - 1.963
+     - 2.094
+     - 2.229
+   * - ``llr_*`` registers
+     - typical
+     - 66
+     - 1.965
+     - 2.096
+     - 2.229
+   * - ``dec_*`` registers
+     - typical
+     - 86
+     - 1.984
+     - 2.113
+     - 2.241
+   * - all pool registers on ``clk``
+     - fast
+     - 3,467
+     - 1.240
+     - 1.342
+     - 1.449
+   * - ``desc_*`` registers
+     - fast
+     - 67
+     - 1.253
+     - 1.339
+     - 1.425
+   * - ``llr_*`` registers
+     - fast
+     - 66
+     - 1.248
+     - 1.335
+     - 1.425
+   * - ``dec_*`` registers
+     - fast
+     - 86
+     - 1.262
+     - 1.346
+     - 1.430
+
+3.3 Insertion cap and droop allowance
+-------------------------------------
+
+The insertion delay from the ``clk`` pin to any register or SRAM clock pin,
+through the partitions, is capped at 5.1 ns at the slow corner. Buffer delay
+follows supply drop almost one for one, and the cap keeps 2% for droop on
+the tree, so the block holds its late-derated slow-corner insertion to
+5.1 / 1.02 = 5.0 ns at nominal supply, and 0.1 ns is left for droop. The
+droop meant here is the static drop inside the block, from the taps to the
+cells, within the budget of section 5.3. Drop of the chip grid ahead of the
+taps is not part of it, and it stretches this block's tree as much as the
+chip's own.
+
+The table gives the figures of build d0dce83 at the slow corner, from the
+flat timing of both levels with the nominal extraction (``make
+own-checks``, flat timing). The droop figure scales the delay of each clock
+cell by its local drop on both rails at 1.25 times the virus power, from
+the IR maps of section 5.3, and is an estimate (section 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Measured (ns)
+     - Limit (ns)
+   * - Largest insertion, nominal supply
+     - 3.582
+     - 5.0
+   * - Largest insertion, each clock cell at its drop
+     - 3.603
+     - 5.1
+   * - Skew over the registers and SRAM clock pins of the four partitions
+     - 0.262
+     - 0.8
+
+4. Port budgets
+===============
+
+The table gives the external delay of each interface in each mode, counted
+from the mean arrival of the clock named at the block's own registers
+(section 3.2 gives it for ``clk``). A
+neighbour's register that launches into an input has the input delay for
+its clock-to-output and its wire to the pin, and a neighbour's register
+that captures an output needs the output delay for its wire and its setup.
+Every input is assumed to be driven by ``sg13g2_buf_2`` and every minimum
+delay is 0 ns, so hold is checked with no help from the outside. The modes
+are set by ``test_mode`` and ``scan_en`` (section 7.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 14 14 10
 
    * - Ports
      - Edge
-     - Input (ns)
-     - Output (ns)
+     - Clock
+     - ``func``, ``bist`` (ns)
+     - ``shift`` (ns)
      - Load (fF)
-     - Notes
    * - ``desc_*``, ``llr_*``
      - west
+     - ``clk``
      - 4.0
-     - 4.0
+     - 12.0
      - 10
-     - adjacent HARQ combiner
    * - ``dec_*``
      - east
+     - ``clk``
      - 5.7
-     - 5.7
+     - 12.0
      - 20
-     - MAC interface, farther away
    * - ``apb_*``
      - south
+     - ``pclk`` (``clk`` in ``shift``)
      - 9.0
-     - 9.0
+     - 12.0
      - 10
-     - counted on ``pclk``
    * - ``scan_in``, ``scan_out``
      - south
-     - 12.0
+     - ``clk``
+     - 4.0
      - 12.0
      - 10
-     - ``shift`` mode only
 
-Each input is assumed to be driven by ``sg13g2_buf_2``. The inputs are
-registered at the pins and the outputs leave from registers. The one
-exception is ``dec_tready``, which drives only the load enable of the output
-buffer, so its path inside the block stays short. The clocks, resets,
-``scan_en`` and ``test_mode`` are not timed as data ports.
+The core clock period is 11.36 ns in ``func`` and ``bist`` and 40 ns in
+``shift``, and ``pclk`` is 20 ns. Outside ``shift`` the scan ports are held
+still by the tester and are timed to the stream budget only so that no path
+is left open. The inputs are registered at the pins and the outputs leave
+from registers, except ``dec_tready``, which drives only the load enable of
+the output buffer. The clocks, the resets, ``scan_en`` and ``test_mode``
+are not timed as data ports. Both resets are bounded to one core period
+from the pin to every synchronizer (40 ns in ``shift``).
 
-4. Supply
+5. Supply
 =========
 
-The block's only supply pins are twelve tap shapes on TopMetal2, six per
-rail. Three of each rail lie on the north edge and three on the south edge,
-at about one sixth, one half and five sixths of the width. The chip grid
-must connect to all twelve. The first estimate of the block's power during
-the power-virus load is about 150 mW, that is about 29 mA per tap at 1.25
-times that load (an estimate, before any netlist). The specification's
-limit of 2% static drop per rail is counted from the taps, so the chip
-grid's own drop up to the taps comes on top of it.
+5.1 Taps
+--------
 
-5. Test
-=======
+The block's only supply pins are twelve 18 um square tap shapes on
+TopMetal2, six per rail, three on the north edge and three on the south
+edge near one sixth, one half and five sixths of the width. Each tap
+touches the die edge, so the chip grid reaches it on TopMetal2 from outside
+the outline, and it must connect to all twelve.
+
+5.2 Current under the virus load
+--------------------------------
+
+Over the window of the testbench's power-virus run, in which all four
+engines are mid-block and the next blocks fill the other banks, the block
+draws 144.56 mW at the slow corner: 16.32 mW in the pool's own logic and
+32.06 mW in each partition, taken from the partition's own power run on the
+same window. That is 133.8 mA per rail at 1.0 times the virus power and
+167.3 mA at the 1.25 times that the IR limit is set at. These are estimates
+(section 10) from build d0dce83, and they change with the final run
+(sign-off's ``power`` and ``ir`` checks of both levels, then
+``scripts/tap_currents.py`` on the pool's IR dump).
+
+The table gives the centre of each tap and the current through it, from
+the static solution of the pool's grid with the chip grid taken as ideal at
+the taps. The taps of a rail do not share its current evenly, and the north
+VSS taps carry 27 to 31 mA at 1.0 times against about 16 mA at the south
+ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 18 22 22
+
+   * - Tap
+     - Rail
+     - x (um)
+     - y (um)
+     - 1.0 x virus (mA)
+     - 1.25 x virus (mA)
+   * - N1
+     - VDD
+     - 457.92
+     - 3,657.60
+     - 22.12
+     - 27.65
+   * - N2
+     - VSS
+     - 539.52
+     - 3,657.60
+     - 30.48
+     - 38.10
+   * - N3
+     - VDD
+     - 1,600.32
+     - 3,657.60
+     - 21.92
+     - 27.41
+   * - N4
+     - VSS
+     - 1,681.92
+     - 3,657.60
+     - 27.62
+     - 34.52
+   * - N5
+     - VDD
+     - 2,661.12
+     - 3,657.60
+     - 25.15
+     - 31.44
+   * - N6
+     - VSS
+     - 2,742.72
+     - 3,657.60
+     - 26.63
+     - 33.29
+   * - S1
+     - VSS
+     - 498.72
+     - 9.00
+     - 16.22
+     - 20.28
+   * - S2
+     - VDD
+     - 580.32
+     - 9.00
+     - 21.70
+     - 27.12
+   * - S3
+     - VSS
+     - 1,559.52
+     - 9.00
+     - 16.56
+     - 20.70
+   * - S4
+     - VDD
+     - 1,641.12
+     - 9.00
+     - 20.65
+     - 25.81
+   * - S5
+     - VSS
+     - 2,620.32
+     - 9.00
+     - 16.33
+     - 20.42
+   * - S6
+     - VDD
+     - 2,701.92
+     - 9.00
+     - 22.30
+     - 27.88
+   * - all six
+     - VDD
+     -
+     -
+     - 133.84
+     - 167.31
+   * - all six
+     - VSS
+     -
+     -
+     - 133.85
+     - 167.31
+
+5.3 IR budget
+-------------
+
+The specification allows 2% static drop per rail at 1.25 times the
+power-virus power, and this budget runs from the taps to the cells. It is
+shared as 1.0% for the pool's own metal, from the taps to the partition pins
+and the pool's cells, and 1.0% inside each partition, which is 0.8% of each
+at 1.0 times the virus power. The chip grid's own drop up to the taps is not
+part of it and comes on top, so the chip must budget its grid to the taps
+separately and add both when it sets the supply at the cells.
+
+The table gives the worst static drop of each level at 1.0 times the virus
+power in build d0dce83, from sign-off's ``ir`` check of each level with the
+partitions counted at their own power. These are estimates (section 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+   * - ``tdec_pool``, taps to cells and partition pins
+     - 3.89 mV, 0.36%
+     - 2.52 mV, 0.23%
+     - 0.8%
+   * - ``tdec_subdecoder``, pins to cells
+     - 0.70 mV, 0.06%
+     - 0.65 mV, 0.06%
+     - 0.8%
+   * - Sum at 1.25 times
+     - 5.74 mV, 0.53%
+     - 3.96 mV, 0.37%
+     - 2.0%
+
+6. Resets and start-up
+======================
+
+Each clock domain has an active-low reset: ``rst_n`` for the ``clk``
+domain, which takes the pool's own logic and the four partitions, and
+``presetn`` for the ``pclk`` domain, which is the APB slave. In every mode
+each reset is asserted asynchronously and released through a two-stage
+synchronizer, so its release takes effect after two rising edges of the
+domain's clock. The synchronizers have no test-mode bypass, and their flops
+are on no scan chain. The chip need not synchronize either reset, and each
+may be used alone while the other domain keeps running. The outcome of each
+reset alone is given in the Glenwood-TDEC interface specification,
+section 5. The build of section 1 still has the test-mode bypass, which
+this round removes.
+
+The table gives the rules of each domain at start-up and at every later
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Domain
+     - Rule
+   * - ``clk``, ``rst_n``
+     - The clock may run or stop while ``rst_n`` is low. After the release
+       ``desc_tready`` and ``llr_tready`` rise within four ``clk`` cycles,
+       and ``dec_tvalid`` stays low until a decoded block is ready. The
+       intake realigns the two input streams to one transport block by
+       itself (interface specification, section 5.3), so the HARQ
+       combiner needs no reset of its own. A core reset during memory
+       BIST stops the test and clears its results.
+   * - ``pclk``, ``presetn``
+     - After the release the slave holds the first access with
+       ``apb_pready`` low until the core's acknowledge has been low for 32
+       ``pclk`` cycles, about 40 wait states, and then completes it. This
+       holds for a ``clk`` of at least 12.5 MHz at a 50 MHz ``pclk``.
+   * - Power-up
+     - Both resets must be asserted while the supply comes up. Each may be
+       released before or after its clock starts, and the release takes
+       effect on the second edge of that clock after both. The two may be
+       released in either order.
+   * - ``shift``
+     - With ``test_mode`` at 1 the ``pclk`` domain runs on ``clk``, so its
+       release also takes two ``clk`` edges. Both resets must be released,
+       and two ``clk`` edges given with ``test_mode`` at 1, before the
+       first shift, and both must stay released while shifting and
+       capturing. A reset asserted during test clears the registers of its
+       domain.
+
+7. Test interface
+=================
+
+7.1 Ports and modes
+-------------------
 
 The table gives the test ports and how each mode sets them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 78
 
    * - Port
      - Use
    * - ``test_mode``
      - 0 in functional use and BIST. 1 in scan shift and capture, which
-       clocks the APB domain from ``clk`` and passes both resets straight
-       through their synchronizers.
+       clocks the APB domain from ``clk`` through the block's clock
+       multiplexer.
    * - ``scan_en``
-     - 1 to shift, 0 to capture and in functional use.
-   * - ``scan_in[19:0]``, ``scan_out[19:0]``
-     - 20 chains of at most 1,200 flops each. Bits 4k to 4k + 3 carry the
-       four chains of ``u_subdecoder_k``, and bits 16 to 19 the four chains
-       of the top logic.
+     - 1 to shift, 0 to capture and in functional use. It holds every
+       clock gate open while shifting.
+   * - ``scan_in``, ``scan_out``
+     - chain inputs and outputs, timed at 12 ns against the 40 ns shift
+       clock
    * - ``clk``
-     - shift clock, 25 MHz.
+     - shift and capture clock, 25 MHz
 
-Both resets must be held released while shifting. Memory BIST needs no
-test port. It is started by a write to the ``BIST_CTRL`` register while
-the pool is idle, runs at the core clock and reports one pass and one fail
-bit per macro (interface specification, section 6).
+7.2 Scan chains
+---------------
 
-6. Hand-off views
+Every register but the reset synchronizers' flops is a scan flop in full
+scan. In the build of section 1 the block brings out 20 chains: bits
+4k to 4k + 3 carry the four chains of ``u_subdecoder_k`` and bits 16 to 19
+the four chains of the pool's own logic. The partition chains hold 1,394
+to 1,397 flops each and the pool's chains 901 to 903. This round widens
+the ports to ``scan_in[23:0]`` and ``scan_out[23:0]``, 24 chains with five
+in each partition and four in the pool's own logic, which brings a
+partition chain to about 1,117 flops and within the plan's 1,200. The bit
+of each chain then follows the interface specification, section 2.1. A
+full load at 25 MHz takes the longest chain times 40 ns, about 45 us.
+
+7.3 Memory BIST
+---------------
+
+Memory BIST needs no test port. It is started by writing 1 to
+``BIST_CTRL[0]`` (0x008) over APB while the pool is idle, and the start is
+refused with ``apb_pslverr`` otherwise. The march runs at the core clock
+and takes about 143,400 ``clk`` cycles, 1.63 ms at 88 MHz. ``STATUS[1]``
+(0x004) is high while it runs and ``STATUS[2]`` is set at its end, when
+``BIST_PASS`` (0x00C) and ``BIST_FAIL`` (0x010) hold one bit per macro.
+The start rules and the bit order are given in the interface
+specification, section 6.
+
+8. Hand-off views
 =================
 
-The block is handed over as views of both levels, the partition
-``tdec_subdecoder`` and the top ``tdec_pool``. ``make views`` builds them
-from a clean checkout, running the flow of both levels as far as it needs
-to, and copies them to ``build/views/``. The table lists the files, where
-LEVEL is the level's name.
+8.1 Files
+---------
+
+``make views`` builds the views of both levels from a clean checkout,
+running the flow as far as it needs to, and copies them to
+``build/views/``. It stops with a message naming any IR map that is
+missing. The table lists the files, where LEVEL is ``tdec_subdecoder`` or
+``tdec_pool``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 50
+   :widths: 12 40 48
 
    * - View
      - File
      - Content
    * - GDS
      - ``LEVEL.gds``
-     - final layout, the top with the partition's layout merged in
+     - final layout, the pool with the partition's layout merged in
    * - LEF
      - ``LEVEL.lef``
-     - abstract with pins, obstructions and supply pins
+     - abstract with signal pins, obstructions and supply pins
    * - Liberty
      - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_typ_1p20V_25C.lib``,
        ``LEVEL_fast_1p32V_m40C.lib``
-     - timing model at each corner
+     - timing model at each corner, each written in a session of its own
+       with only that corner loaded
    * - Netlist
      - ``LEVEL.v``
-     - final netlist with scan
+     - final netlist with scan, the pool with the partition as a cell
    * - SPEF
-     - ``LEVEL.spef``
-     - parasitics extracted from the final routing
+     - ``LEVEL_max.spef``, ``LEVEL_nom.spef``, ``LEVEL_min.spef``
+     - parasitics of the final routing at each RC corner
    * - SDC
-     - ``LEVEL.sdc``
-     - ``func`` constraints, with the port budgets resolved against the
-       routed tree's mean clock arrival
+     - ``LEVEL_func.sdc``, ``LEVEL_bist.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, with the port budgets written against
+       the routed tree's mean arrival
+   * - IR maps
+     - ``LEVEL_ir_after_vdd.png``, ``LEVEL_ir_after_vss.png``,
+       ``tdec_pool_ir_before_vdd.png``, ``tdec_pool_ir_before_vss.png``
+     - static drop of each rail at 1.0 times virus power after the grid
+       work, and the floorplanned pool's under the plan's first estimate
 
-The constraints of the ``bist`` and ``shift`` modes stand in the
-repository's ``constraints/`` folder.
+The pool's maps after the grid work must come from an IR run that counts
+each partition at its own power, as sign-off's configuration of the pool
+does from commit 4296d84. Runs before it counted the partitions at zero.
+
+8.2 Corners
+-----------
+
+Each timing corner is characterized with the RC corner that moves it the
+same way, as sign-off times it. The nominal parasitics are the extraction
+of the flow's own rules. The kit's maximum and minimum rule sets lie 11% in
+capacitance and 12% in resistance either side of its nominal set, so the
+outer SPEF files are the nominal extraction with their units scaled by
+those figures. The table gives the pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 12 16 30
+
+   * - Liberty corner
+     - Supply
+     - Cells
+     - SRAMs
+     - SPEF, capacitance and resistance
+   * - ``slow_1p08V_125C``
+     - 1.08 V
+     - 125 C
+     - 125 C
+     - ``max``, 1.11 and 1.12
+   * - ``typ_1p20V_25C``
+     - 1.20 V
+     - 25 C
+     - 25 C
+     - ``nom``, 1.0
+   * - ``fast_1p32V_m40C``
+     - 1.32 V
+     - -40 C
+     - -55 C
+     - ``min``, 0.89 and 0.88
+
+The views of both levels are written with ideal input edges and no driving
+cell, since the level above drives the pins with its own cells. The views
+are taken with ``scan_en`` free, so they hold the scan paths too, and a
+timer warns where the level above ties ``scan_en``. The clock-to-output of
+each fast view is the fast one. At the smallest load it is 1.38 ns at the
+partition's ``hd_valid`` against 3.64 ns in the slow view, and 1.60 ns at
+the pool's ``dec_tvalid`` against 4.14 ns.
+
+9. Timing views against flat timing
+===================================
+
+``make model-timing`` checks the timing views of both levels against the
+layout they stand for. At each corner it times the pool once with the
+partition's Liberty and LEF, and once flat with both netlists and their
+parasitics of the corner's RC rules (``read_spef -path`` for each copy).
+For every partition pin it takes the worst path from a register of the
+pool's own logic into the pin, or from the pin to such a register, and
+compares the slack of the two sessions. A view that reads any such path
+more than 5 ps better than flat timing fails the check.
+
+The first table gives the partition's result for build d0dce83 in the
+``func`` mode. Paths
+counts pins over the four instances, the slack columns give the worst
+boundary slack of each session, and the last two columns the range of the
+view's slack less the flat slack over all pins. A positive difference
+would be optimism.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 10 14 14 14 14
+
+   * - Corner
+     - Pins
+     - Check
+     - Paths
+     - View (ns)
+     - Flat (ns)
+     - Least difference (ns)
+     - Largest difference (ns)
+   * - slow
+     - inputs
+     - setup
+     - 392
+     - 3.237
+     - 3.239
+     - -0.002
+     - 0.000
+   * - slow
+     - inputs
+     - hold
+     - 392
+     - 1.107
+     - 1.107
+     - 0.000
+     - 0.000
+   * - slow
+     - outputs
+     - setup
+     - 368
+     - 3.358
+     - 3.358
+     - -0.003
+     - +0.002
+   * - slow
+     - outputs
+     - hold
+     - 368
+     - 1.048
+     - 1.049
+     - -0.003
+     - 0.000
+   * - typical
+     - inputs
+     - setup
+     - 392
+     - 6.226
+     - 6.226
+     - 0.000
+     - 0.000
+   * - typical
+     - inputs
+     - hold
+     - 392
+     - 0.622
+     - 0.622
+     - 0.000
+     - 0.000
+   * - typical
+     - outputs
+     - setup
+     - 368
+     - 6.374
+     - 6.374
+     - -0.001
+     - +0.001
+   * - typical
+     - outputs
+     - hold
+     - 368
+     - 0.618
+     - 0.618
+     - -0.002
+     - 0.000
+   * - fast
+     - inputs
+     - setup
+     - 392
+     - 7.935
+     - 7.935
+     - 0.000
+     - 0.000
+   * - fast
+     - inputs
+     - hold
+     - 392
+     - 0.332
+     - 0.332
+     - 0.000
+     - 0.000
+   * - fast
+     - outputs
+     - setup
+     - 368
+     - 8.059
+     - 8.059
+     - -0.001
+     - +0.001
+   * - fast
+     - outputs
+     - hold
+     - 368
+     - 0.403
+     - 0.404
+     - -0.001
+     - 0.000
+
+No view is optimistic by more than 2 ps on any boundary path. The 22 pins
+of each partition that the table leaves out have no path to or from a pool
+register in this mode: the scan ports, ``scan_en``, ``test_mode`` and the
+upper six bits of ``blk_done_seq`` and ``iter_req_seq``, which the pool does
+not read. The views of earlier builds were written on the nominal
+extraction at every corner, and against flat timing at the paired RC
+corners they read slow-corner output setup up to 201 ps, slow-corner input
+hold up to 81 ps and fast-corner output hold up to 64 ps better than the
+layout. That fault and its fix are recorded in run R11.
+
+The pool's own views are checked the same way on its ports. The view is
+placed alone in a socket with the pool's ports, and both sessions take the
+same plain constraints, every port delay 0 ns from the edge at its clock
+pin, because the port budgets' reference register exists only in the flat
+netlist. The slack figures of this table therefore compare the two sessions
+and are not the block's margins. The input ``llr_tdata[54]`` is not read
+and has no path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 10 14 14 14 14
+
+   * - Corner
+     - Ports
+     - Check
+     - Paths
+     - View (ns)
+     - Flat (ns)
+     - Least difference (ns)
+     - Largest difference (ns)
+   * - slow
+     - inputs
+     - setup
+     - 179
+     - 11.608
+     - 11.607
+     - 0.000
+     - +0.002
+   * - slow
+     - inputs
+     - hold
+     - 179
+     - -2.791
+     - -2.789
+     - -0.002
+     - 0.000
+   * - slow
+     - outputs
+     - setup
+     - 79
+     - 6.562
+     - 6.564
+     - -0.005
+     - -0.002
+   * - slow
+     - outputs
+     - hold
+     - 79
+     - 3.113
+     - 3.111
+     - -0.002
+     - +0.002
+   * - typical
+     - inputs
+     - setup
+     - 179
+     - 11.475
+     - 11.473
+     - 0.000
+     - +0.001
+   * - typical
+     - inputs
+     - hold
+     - 179
+     - -1.727
+     - -1.726
+     - -0.001
+     - 0.000
+   * - typical
+     - outputs
+     - setup
+     - 79
+     - 8.445
+     - 8.446
+     - -0.003
+     - -0.001
+   * - typical
+     - outputs
+     - hold
+     - 79
+     - 1.919
+     - 1.919
+     - -0.001
+     - +0.001
+   * - fast
+     - inputs
+     - setup
+     - 179
+     - 11.403
+     - 11.402
+     - 0.000
+     - +0.001
+   * - fast
+     - inputs
+     - hold
+     - 179
+     - -1.116
+     - -1.115
+     - -0.001
+     - 0.000
+   * - fast
+     - outputs
+     - setup
+     - 79
+     - 9.516
+     - 9.517
+     - -0.002
+     - -0.001
+   * - fast
+     - outputs
+     - hold
+     - 79
+     - 1.246
+     - 1.246
+     - -0.001
+     - +0.001
+
+10. Figures on the kit's SRAM models
+====================================
+
+The kit gives each of the four SRAM macros a Liberty view at all three
+corners, so no timing figure here rests on a typical-only model. The fast
+views of the macros are characterized at -55 C while the cells' fast corner
+is -40 C, so fast-corner hold into and out of the macros is taken at two
+temperatures. The macros' Liberty gives their power as one energy for each kind of access
+at each corner, with no dependence on slew or load, and their LEF is an
+abstract that shows the supply pins but not the array's own grid. The
+virus power and currents of section 5.2 and the IR maps therefore rest on
+abstract SRAM models and are estimates, and so is any drop inside a macro.
+The read access times quoted in the specification (9.0 ns for the 2048x64
+macro) are the kit's slow-corner figures.
