@@ -152,3 +152,21 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R11
+     - top, d0dce83
+     - GDS and views
+     - +1.96
+     - 0
+     - +0.10 (shift, after ECO)
+     - 0
+     - 0 (router)
+     - -
+   * - R11
+     - both, views against flat, d0dce83
+     - own check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
