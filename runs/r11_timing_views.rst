@@ -134,7 +134,46 @@ are the following.
 The R10 views were timed against the same flat sessions, on the pool of
 this run, since the partition's layout and netlist are the same in both.
 
-4. Not checked
+4. Pool power at the taps
+=========================
+
+The integration notes needed the current through each tap, so sign-off's
+``power`` and ``ir`` checks ran on both levels of this build with
+``--only``. The pool's power run counted the four partitions at zero, with
+the note "the power of tdec_subdecoder is only what Liberty and
+power.macro_mw state, if anything", since the partition's own run is not a
+passing one. The pool's configuration now counts each copy at the
+partition's 32.06 mW (commit 4296d84). The table gives the figures at 1.0
+times the virus power before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Partitions at zero
+     - Partitions at 32.06 mW
+   * - Pool power
+     - 16.32 mW
+     - 144.56 mW
+   * - Current per rail
+     - 15.1 mA
+     - 133.8 mA
+   * - Pool drop, VDD
+     - 0.897 mV, 0.083%
+     - 3.89 mV, 0.36%
+   * - Pool drop, VSS
+     - 0.66 mV, 0.061%
+     - 2.52 mV, 0.23%
+   * - Flat insertion with droop, slow
+     - not run
+     - 3.603 ns (3.582 ns without)
+
+The partition's own drop is 0.699 mV on VDD and 0.651 mV on VSS. The pool's
+IR maps after the grid work and the droop figure of R10 were made with the
+partitions at zero, and have to be made again.
+
+5. Not checked
 ==============
 
 Only the ``func`` mode was compared at all three corners. The ``shift``
