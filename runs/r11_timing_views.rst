@@ -1,11 +1,11 @@
 ..
    ---------------------------------------------------------------------------
-   r11_timing_views.rst : partition timing views against flat timing
+   r11_timing_views.rst : timing views against flat timing, tap currents
    ---------------------------------------------------------------------------
 
-=========================================
-R11 Partition timing views against flat
-=========================================
+==============================================
+R11 Timing views against flat, tap currents
+==============================================
 
 1. Run
 ======
@@ -141,8 +141,8 @@ The integration notes needed the current through each tap, so sign-off's
 ``power`` and ``ir`` checks ran on both levels of this build with
 ``--only``. The pool's power run counted the four partitions at zero, with
 the note "the power of tdec_subdecoder is only what Liberty and
-power.macro_mw state, if anything", since the partition's own run is not a
-passing one. The pool's configuration now counts each copy at the
+power.macro_mw state, if anything", while the partition's own run of this
+build was a partial one and that of R10 was open. The pool's configuration now counts each copy at the
 partition's 32.06 mW (commit 4296d84). The table gives the figures at 1.0
 times the virus power before and after.
 
