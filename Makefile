@@ -224,10 +224,17 @@ model:
 
 # The whole sign-off of both levels, the partition first, then the own checks,
 # which read the IR maps of these runs. It runs outside CI.
+# Every part runs even where one before it fails, so one run shows all the
+# misses. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS   ?=
+
 signoff: all
-	signoff run signoff/tdec_subdecoder.toml -j $(THREADS)
-	signoff run signoff/tdec_pool.toml -j $(THREADS)
-	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top
+	status=0; \
+	signoff run signoff/tdec_subdecoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tdec_pool.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top || status=1; \
+	exit $$status
 
 # Routed pictures of both levels and the pool's IR map before placement.
 # The map is a heat map of the layout viewer, which fills it only with the

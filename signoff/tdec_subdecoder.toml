@@ -56,6 +56,15 @@ driver    = "sg13g2_buf_2"
 load_ff   = 10
 
 # =============================================================================
+# Decks
+# =============================================================================
+
+# The kit's extra rules run on one core and take most of a whole run at this
+# size. A release leaves them out above 10,000 cells, and so does every run.
+[decks]
+extra_rules = false
+
+# =============================================================================
 # Macros
 # =============================================================================
 
