@@ -456,11 +456,12 @@ views: $(SUB_VIEWS) $(TOP_VIEWS) \
 # Unit benches and continuous integration
 # =============================================================================
 
-UNIT_BENCHES := siso subdecoder ctl
+UNIT_BENCHES := siso subdecoder ctl bist_fault
 
 .PHONY: unit ci ci-signoff-sub ci-signoff-top
 
-# The unit benches of the engine, the partition and the control units
+# The unit benches of the engine, the partition and the control units, and
+# the pool's memory BIST with a stuck read bit on each macro kind
 unit:
 	for bench in $(UNIT_BENCHES); do \
 	  OUT=$(BUILD)/unit/$$bench sh tests/unit/$$bench/run.sh > $(BUILD)/unit_$$bench.log 2>&1 \
