@@ -34,6 +34,7 @@ EBN0_CLEAN    = 7.0
 EBN0_SINGLE   = 2.0
 EBN0_SIZES    = 4.5
 EBN0_NOISY    = -2.0
+EBN0_TAIL     = 1.0
 
 # ---------------------------------------------------------------------------
 # Case builders
@@ -180,6 +181,56 @@ def collision(generator):
             for tag in range(3)]
 
 
+TAIL_BLOCKS = ((40, False), (104, True), (208, False), (56, True),
+               (40, True), (104, False), (152, True), (80, False))
+TAIL_BUDGET = 8
+
+
+def with_tail(block, tail):
+    """A copy of a block with its twelve tail LLRs replaced, given in the
+    order of d-index K to K + 3 and streams d0, d1, d2 within each."""
+    streams = [list(block.d0), list(block.d1), list(block.d2)]
+    for index, value in enumerate(tail):
+        streams[index % 3][block.size + index // 3] = value
+    return transport.CodeBlock(block.size, block.budget, *streams, block.bits)
+
+
+def misplaced_tails(block):
+    """The block with its tail LLRs zeroed, with the two encoders' tails
+    swapped, and with each encoder's three tail steps in reverse order."""
+    streams = (block.d0, block.d1, block.d2)
+    tail = [streams[index % 3][block.size + index // 3] for index in range(12)]
+    reversed_steps = tail[4:6] + tail[2:4] + tail[0:2] + tail[10:12] + tail[8:10] + tail[6:8]
+    return [with_tail(block, [0] * 12), with_tail(block, tail[6:] + tail[:6]),
+            with_tail(block, reversed_steps)]
+
+
+def block_outcome(block, crc24a):
+    result = decoder.decode_block(block.d0, block.d1, block.d2, block.size, block.budget, crc24a)
+    return result.iterations, result.stop, result.crc_ok
+
+
+def tail(generator):
+    """Single-block TBs of short sizes whose iteration count, stop reason or
+    CRC result changes with each of the misplaced tails above.
+
+    A block is sent again with new noise until every misplaced tail changes
+    its outcome, so each block checks that the tail LLRs reach the right
+    trellis steps of the right encoder. Half the TBs carry an inverted
+    CRC24A, so that they stop by agreement or at their budget."""
+    transports = []
+    for tag, (size, broken) in enumerate(TAIL_BLOCKS):
+        note = "decided by its tail, CRC24A bit inverted" if broken else "decided by its tail"
+        tb = transport.sized_transport_block(tag, [size], 0, TAIL_BUDGET, EBN0_TAIL, generator,
+                                             note=note, break_tb_crc=broken)
+        outcome = block_outcome(tb.blocks[0], True)
+        while any(block_outcome(variant, True) == outcome for variant in misplaced_tails(tb.blocks[0])):
+            transport.resend(tb, 0, EBN0_TAIL, generator)
+            outcome = block_outcome(tb.blocks[0], True)
+        transports.append(tb)
+    return transports
+
+
 def mixed(generator):
     """Budgets 5 and 3 alternating in TBs of four 3072-bit blocks."""
     return [transport.sized_transport_block(tag, [3072] * 4, 0, [5, 3, 5, 3], EBN0_MIXED,
@@ -240,6 +291,7 @@ BUILDERS = {
     "agreement":    (agreement,    1300),
     "allsizes":     (allsizes,     1400),
     "collision":    (collision,    1500),
+    "tail":         (tail,         1600),
 }
 
 # ---------------------------------------------------------------------------
@@ -302,6 +354,9 @@ def dispatch_order_ends(tb, traces):
 # ---------------------------------------------------------------------------
 
 
+STOP_CODES = {"crc": 0, "agreement": 1, "budget": 2}
+
+
 def write_hex(path, words, digits):
     lines = [HEADER] + [f"{word:0{digits}x}" for word in words]
     path.write_text("\n".join(lines) + "\n")
@@ -314,6 +369,7 @@ def write_case(name, seed, transports, outcome):
     desc_words = []
     llr_words = []
     out_words = []
+    result_words = []
     tb_rows = []
     cb_rows = []
     for number, tb in enumerate(transports):
@@ -327,6 +383,8 @@ def write_case(name, seed, transports, outcome):
             block_first = len(llr_words)
             llr_words.extend(streams.llr_beats(tb, index))
             result = outcome.results[number][index]
+            result_words.append((STOP_CODES[result.stop] << 6) | (int(result.crc_ok) << 5)
+                                | result.iterations)
             end_beat = out_first + (ends[index] - 1) // pool.OUTPUT_BITS
             cb_rows.append((number, tb.tag, index, block.size, tb.filler if index == 0 else 0,
                             block.budget, result.iterations, int(result.crc_ok),
@@ -341,6 +399,7 @@ def write_case(name, seed, transports, outcome):
     write_hex(folder / "desc.hex", desc_words, 16)
     write_hex(folder / "llr.hex", llr_words, 16)
     write_hex(folder / "out.hex", out_words, 11)
+    write_hex(folder / "results.hex", result_words, 2)
 
     (folder / "tbs.txt").write_text("".join(" ".join(str(v) for v in row) + "\n" for row in tb_rows))
     (folder / "blocks.txt").write_text("".join(" ".join(str(v) for v in row) + "\n" for row in cb_rows))
