@@ -10,6 +10,7 @@ import types
 
 import numpy as np
 
+import channel
 import decoder
 import encoder
 import pool
@@ -231,6 +232,78 @@ def tail(generator):
     return transports
 
 
+SATURATION_BLOCKS = ((1024, False), (1024, True), (512, True), (2048, False),
+                     (512, False), (1024, True))
+SATURATION_FLIPS  = 0.15
+SATURATION_BUDGET = 8
+
+
+def flip_to_extremes(block, generator, fraction):
+    """Moves a random part of a block's full-scale LLRs to the opposite
+    extreme, so that +31 and -32 both stand for right and wrong bits."""
+    for stream in (block.d0, block.d1, block.d2):
+        for index in np.nonzero(generator.random(len(stream)) < fraction)[0]:
+            stream[index] = channel.LLR_MAX if stream[index] == channel.LLR_MIN else channel.LLR_MIN
+
+
+def saturation_counts(block, crc24a):
+    """Values beyond the 9-bit range before saturation, at the low and the
+    high end, over the halves that the block runs: the a-priori sum Lsa of
+    the natural half, the scaled extrinsic of both halves and the stored
+    value V."""
+    size = block.size
+    iterations = block_outcome(block, crc24a)[0]
+    systematic = decoder.systematic_input(block.d0, size, 0)
+    tail_1, tail_2 = encoder.tail_pairs(block.d0, block.d1, block.d2, size)
+    permutation = np.array(qpp.interleaver(size))
+    counts = {name: [0, 0] for name in ("lsa", "extrinsic", "stored")}
+
+    def count(name, values):
+        counts[name][0] += int((values < decoder.APRIORI_MIN).sum())
+        counts[name][1] += int((values > decoder.APRIORI_MAX).sum())
+
+    apriori = np.zeros(size, dtype=np.int64)
+    for number in range(1, iterations + 1):
+        count("lsa", systematic + apriori)
+        lsa = decoder.sat9(systematic + apriori)
+        llr = decoder.half(lsa, block.d1[:size], tail_1)[0]
+        extrinsic = (3 * (llr - lsa)) >> 2
+        count("extrinsic", extrinsic)
+        count("stored", systematic + decoder.sat9(extrinsic))
+        if number == iterations:
+            break
+        lsa = decoder.sat9(systematic + decoder.sat9(extrinsic))[permutation]
+        llr = decoder.half(lsa, block.d2[:size], tail_2)[0]
+        extrinsic = (3 * (llr - lsa)) >> 2
+        count("extrinsic", extrinsic)
+        apriori = np.zeros(size, dtype=np.int64)
+        apriori[permutation] = decoder.sat9(extrinsic)
+    return counts
+
+
+def saturation(generator):
+    """Single-block TBs of noise-free LLRs at both extremes, with 15% of
+    them moved to the wrong extreme.
+
+    A block is drawn again until its a-priori sums, extrinsic values and
+    stored values all run past both ends of the 9-bit range, so each block
+    checks the three saturations at both signs. Half the TBs carry an inverted CRC24A and stop by agreement
+    or at their budget, the others stop on their CRC."""
+    transports = []
+    for tag, (size, broken) in enumerate(SATURATION_BLOCKS):
+        note = "LLRs at both extremes, CRC24A bit inverted" if broken else "LLRs at both extremes"
+        while True:
+            tb = transport.sized_transport_block(tag, [size], 0, SATURATION_BUDGET,
+                                                 transport.FULL_SCALE, generator, note=note,
+                                                 break_tb_crc=broken)
+            flip_to_extremes(tb.blocks[0], generator, SATURATION_FLIPS)
+            counts = saturation_counts(tb.blocks[0], True)
+            if all(low and high for low, high in counts.values()):
+                break
+        transports.append(tb)
+    return transports
+
+
 def mixed(generator):
     """Budgets 5 and 3 alternating in TBs of four 3072-bit blocks."""
     return [transport.sized_transport_block(tag, [3072] * 4, 0, [5, 3, 5, 3], EBN0_MIXED,
@@ -292,6 +365,7 @@ BUILDERS = {
     "allsizes":     (allsizes,     1400),
     "collision":    (collision,    1500),
     "tail":         (tail,         1600),
+    "saturation":   (saturation,   1700),
 }
 
 # ---------------------------------------------------------------------------
