@@ -183,7 +183,9 @@ the four cases found, in the same form.
        ends. The queue depth is bounded over all 188 sizes.
      - Wrapper assertion; queue-overflow assertion; queue bound script over
        all 188 sizes and W = 16 to 24 (depth 1 of 2); partition testbench
-       at W = 22.
+       at W = 22; the collision case of ``mixed`` at W = 16, where the
+       drain of a 6144-bit block meets the next block's first natural half
+       2048 positions further on.
    * - S3
      - After a core reset in a two-block transport block, the LLR stream
        restarts on its second code block while the descriptor stream

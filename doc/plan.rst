@@ -1210,17 +1210,28 @@ or fail line. The table gives its runs.
      - sizes from 40 to 6144 with filler, one transport block at a time with
        its latency checked
    * - ``crcfail``
-     - a failing CRC24A with passing CRC24B, a block that never converges
+     - a failing CRC24A with passing CRC24B, a block that never converges,
+       blocks whose outcome is decided by their tail LLRs, and blocks of
+       LLRs at both extremes that saturate every 9-bit value at both ends
    * - ``apb``
      - all registers, unmapped addresses, read-only writes, back-to-back
        transfers
    * - ``bist``
-     - started idle (passes, traffic correct after it), started busy and
-       with a part-received descriptor or code block (refused, traffic
-       unaffected)
+     - started idle (passes in 2048 x 10 x 7 cycles within 1%, traffic
+       correct after it), started busy and with a part-received descriptor
+       or code block (refused, traffic unaffected)
 
 Most runs drive ``dec_tready`` at random and leave random gaps in the
-input streams, and every output beat is checked once and in order.
+input streams, and every output beat is checked once and in order. At the
+beat that ends each code block, its iteration count and CRC result are
+compared with the model's, together with the stop reason that the model
+gives.
+
+The ``bist`` run is repeated outside sign-off with one read data bit of a
+macro held at 1 while BIST runs, once for each macro kind, and must then
+report that macro's fail bit and no other. These runs force a signal inside
+the design, which the sign-off testbench may not do, so ``make unit`` runs
+them.
 
 Assertions active in all runs check that no two-port macro sees a read and
 a write of one word in a cycle and that no macro is accessed around a

@@ -152,3 +152,12 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R11
+     - both, 735e78c
+     - function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
