@@ -816,7 +816,7 @@ not read. The views of earlier builds were written on the nominal
 extraction at every corner, and against flat timing at the paired RC
 corners they read slow-corner output setup up to 201 ps, slow-corner input
 hold up to 81 ps and fast-corner output hold up to 64 ps better than the
-layout. That fault and its fix are recorded in run R11.
+layout. That fault and its fix are recorded in run R12.
 
 The pool's own views are checked the same way on its ports. The view is
 placed alone in a socket with the pool's ports, and both sessions take the

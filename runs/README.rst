@@ -153,6 +153,15 @@ that the run did not reach.
      - -
      - -
    * - R11
+     - both, 735e78c
+     - function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R12
      - top, d0dce83
      - GDS and views
      - +1.96
@@ -161,7 +170,7 @@ that the run did not reach.
      - 0
      - 0 (router)
      - -
-   * - R11
+   * - R12
      - both, views against flat, d0dce83
      - own check
      - -

@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   r11_timing_views.rst : timing views against flat timing, tap currents
+   r12_timing_views.rst : timing views against flat timing, tap currents
    ---------------------------------------------------------------------------
 
 ==============================================
-R11 Timing views against flat, tap currents
+R12 Timing views against flat, tap currents
 ==============================================
 
 1. Run
@@ -56,7 +56,7 @@ negative figure means that the view is pessimistic on every pin.
      - Pins
      - Check
      - R10 views (ns)
-     - R11 views (ns)
+     - R12 views (ns)
    * - slow
      - inputs
      - setup
@@ -118,7 +118,7 @@ negative figure means that the view is pessimistic on every pin.
      - +0.064
      - 0.000
 
-The check passes all 24 items after the fix. The lines of the R11 views
+The check passes all 24 items after the fix. The lines of the R12 views
 are the following.
 
 ::
