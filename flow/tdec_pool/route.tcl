@@ -5,7 +5,7 @@
 source [file dirname [info script]]/../common/kit.tcl
 source [file dirname [info script]]/../common/clock.tcl
 source [file dirname [info script]]/../common/diodes.tcl
-set_thread_count 8
+set_thread_count 4
 
 read_db $::env(RESULTS_DIR)/cts.odb
 source [file dirname [info script]]/../common/corners.tcl
