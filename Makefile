@@ -36,6 +36,7 @@ STAGE_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=con
 .PHONY: global-sub global-top stitch-sub stitch-top place-sub place-top views-sub
 .PHONY: ir-top check-floorplan-sub check-floorplan-top pictures
 .PHONY: ci-flow equivalence-sub equivalence-top early bench model signoff versions
+.PHONY: partition-designs power-by-instance
 
 all: gds-sub gds-top views ir-top
 
@@ -241,6 +242,27 @@ pictures: $(SUB)/final.def $(TOP)/final.def $(TOP)/ir/VDD_floorplan.csv
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/ir_map.tcl > $(TOP)/ir_map.log
 	for net in VDD VSS; do \
 	  python3 scripts/ir_map_png.py $(TOP)/ir/$${net}_map.csv 8.64 $(TOP)/ir/$${net}_floorplan.png; \
+	done
+
+# Power and IR drop of the partition with each instance's activity. The
+# partition's design file names the bench instance whose activity counts, and
+# a copy of it for each instance is taken with -D design_file. Each run has a
+# folder of its own.
+INSTANCES         := 0 1 2 3
+PARTITION_DESIGNS := $(foreach index,$(INSTANCES),$(BUILD)/designs/tdec_subdecoder_$(index).json)
+
+$(PARTITION_DESIGNS): $(BUILD)/designs/tdec_subdecoder_%.json: designs/tdec_subdecoder.json
+	@mkdir -p $(@D)
+	sed 's/"dut\.u_subdecoder_[0-9]"/"dut.u_subdecoder_$*"/' $< > $@
+	grep -q '"instance": "dut.u_subdecoder_$*"' $@
+
+partition-designs: $(PARTITION_DESIGNS)
+
+power-by-instance: $(PARTITION_DESIGNS)
+	for index in $(INSTANCES); do \
+	  signoff run signoff/tdec_subdecoder.toml -j $(THREADS) --only power,ir \
+	    -D design_file=$(BUILD)/designs/tdec_subdecoder_$$index.json \
+	    --out $(BUILD)/signoff/tdec_subdecoder_u$$index | grep '^PASS\|^FAIL\|^ERROR\|drop/\|total:'; \
 	done
 
 versions:

@@ -3,7 +3,14 @@
 # -----------------------------------------------------------------------------
 
 include = "signoff/tdec_subdecoder.limits.toml"
-design  = "designs/tdec_subdecoder.json"
+design  = "$design_file"
+
+# The partition's power and IR drop come from the bench instance that the
+# design file names, u_subdecoder_0, which draws the most of the four (run
+# R11). make partition-designs writes a copy of the file for each instance,
+# and -D design_file=PATH signs off with that one.
+[vars]
+design_file = "designs/tdec_subdecoder.json"
 
 [files]
 synth = "build/tdec_subdecoder/synth.v"
