@@ -94,6 +94,17 @@ gds  = "build/tdec_subdecoder/final.gds"
 lib  = { slow = "build/tdec_subdecoder/tdec_subdecoder_slow_1p08V_125C.lib", typical = "build/tdec_subdecoder/tdec_subdecoder_typ_1p20V_25C.lib", fast = "build/tdec_subdecoder/tdec_subdecoder_fast_1p32V_m40C.lib" }
 
 # =============================================================================
+# Partition power
+# =============================================================================
+
+# The power check counts a hardened block by its Liberty and this entry alone,
+# and the partition's Liberty carries no power, so without it the four copies
+# draw no current in the IR check. Each copy draws the partition's sign-off
+# power on u_subdecoder_0, the instance with the most (run R11).
+[power]
+macro_mw.tdec_subdecoder = 32.06
+
+# =============================================================================
 # Scan
 # =============================================================================
 
