@@ -36,7 +36,7 @@ STAGE_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=con
 .PHONY: global-sub global-top stitch-sub stitch-top place-sub place-top views-sub
 .PHONY: ir-top check-floorplan-sub check-floorplan-top pictures
 .PHONY: ci-flow equivalence-sub equivalence-top early bench model signoff versions
-.PHONY: partition-designs power-by-instance
+.PHONY: partition-designs power-by-instance ir-maps grid-cost
 
 all: gds-sub gds-top views ir-top
 
@@ -264,6 +264,27 @@ power-by-instance: $(PARTITION_DESIGNS)
 	    -D design_file=$(BUILD)/designs/tdec_subdecoder_$$index.json \
 	    --out $(BUILD)/signoff/tdec_subdecoder_u$$index | grep '^PASS\|^FAIL\|^ERROR\|drop/\|total:'; \
 	done
+
+# IR drop maps of both levels at 1.25 times the virus power, both rails, from
+# the ir folders of two sign-off runs, before and after a grid change, on one
+# colour scale a level. Each level's limit there is 1.0% of 1.08 V.
+IR_MAP_LEFS_SUB := $(foreach macro,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,\
+                     --lef $(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
+IR_MAP_LEFS_TOP := $(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+                     --lef $(KIT_DIR)/sg13g2_sram/lef/$(macro).lef) --lef $(SUB)/tdec_subdecoder.lef
+
+ir-maps:
+	python3 scripts/ir_drop_map.py --level tdec_subdecoder --state before=$(IR_BEFORE_SUB) --state after=$(IR_SUB) \
+	  --def $(SUB)/final.def $(IR_MAP_LEFS_SUB) --limit-mv 10.8 --bin 10 \
+	  --out doc/images/tdec_subdecoder_ir_STATE.png
+	python3 scripts/ir_drop_map.py --level tdec_pool --state before=$(IR_BEFORE_TOP) --state after=$(IR_TOP) \
+	  --def $(TOP)/final.def $(IR_MAP_LEFS_TOP) --partition-pins tdec_subdecoder --limit-mv 10.8 --bin 20 \
+	  --out doc/images/tdec_pool_ir_STATE.png
+
+# Routing tracks that each level's supply grid takes on Metal5 and above
+grid-cost:
+	python3 scripts/grid_cost.py --level tdec_subdecoder $(SUB)/final.def
+	python3 scripts/grid_cost.py --level tdec_pool $(TOP)/final.def
 
 versions:
 	$(TOOL_VERSIONS)
