@@ -97,6 +97,27 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # -----------------------------------------------------------------------------
+# Local straps at the hot spots
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/local_straps.tcl
+
+# The strip between the partition rows lies furthest from the taps, and its
+# registers and clock leaves crowd the stream intake, the centre and the
+# reorder buffer's pin edge. Its rails get the denser grid.
+set strip_bottom 0.0
+set strip_top    $die_height
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$box yMax] < [$die dy] / 2} {
+    set strip_bottom [expr {max($strip_bottom, [$box yMax] / double($dbu))}]
+  } else {
+    set strip_top [expr {min($strip_top, [$box yMin] / double($dbu))}]
+  }
+}
+add_local_straps strip 0.0 $strip_bottom $die_width $strip_top
+
+# -----------------------------------------------------------------------------
 # TopMetal2 straps, bars and taps
 # -----------------------------------------------------------------------------
 

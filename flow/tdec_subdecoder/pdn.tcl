@@ -57,6 +57,24 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# -----------------------------------------------------------------------------
+# Local straps at the hot spots
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/local_straps.tcl
+
+# The dock draws its current through rails that run up to 40.8 um from a via
+# stack, and 70 um at the outline beside the last VDD strap. It is the
+# south-strip area east of the extrinsic macros, whose blockage ends at its
+# west edge.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == 0 && [$box yMin] == 0} {
+    set dock [list [expr {[$box xMax] / double($dbu)}] 0.0 $width [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+add_local_straps dock {*}$dock
+
 # The rails reach the outline, where the grid generator makes Metal1 pins of
 # their ends. Only the TopMetal1 straps are meant as supply pins.
 foreach name {VDD VSS} {
