@@ -106,6 +106,12 @@ set_dont_touch [get_cells {clock_trunk_* apb_clock_trunk_*}]
 
 estimate_parasitics -placement
 
+# Clock buffer spreading
+source [file dirname [info script]]/../common/clock_spread.tcl
+puts "clock: [spread_clock_buffers 20.0 40.0] clock buffers moved apart"
+detailed_placement
+estimate_parasitics -placement
+
 # =============================================================================
 # SRAM clock pins
 # =============================================================================

@@ -71,6 +71,12 @@ set_dont_touch [get_cells -of_objects [get_nets $gated_nets] -filter "ref_name =
 clock_tree_synthesis -clk_nets $hub_net {*}$tree_options
 estimate_parasitics -placement
 
+# Clock buffer spreading
+source [file dirname [info script]]/../common/clock_spread.tcl
+puts "clock: [spread_clock_buffers_into $dock] clock buffers join the dock fence"
+detailed_placement
+estimate_parasitics -placement
+
 # =============================================================================
 # SRAM clock pins
 # =============================================================================
