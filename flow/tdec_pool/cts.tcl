@@ -54,6 +54,19 @@ foreach row [list $south_row $north_row] y [list [expr {$strip_bottom + 6.0}] [e
 }
 
 # =============================================================================
+# Clock gates
+# =============================================================================
+
+# As in the partition, each gate moves to the centre of the registers it
+# drives and hands them to a buffer there, so the builder balances every
+# gated group as one sink on the same footing as the free registers.
+set apb_clock_nets {}
+foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
+  lappend apb_clock_nets [[output_net [$iterm getInst]] getName]
+}
+buffer_clock_gates [center_clock_gates [concat [list $hub_net] $apb_clock_nets]]
+
+# =============================================================================
 # Tree of the pool's own registers
 # =============================================================================
 
@@ -71,10 +84,6 @@ clock_tree_synthesis -clk_nets $hub_net \
   -apply_ndr none
 
 # The APB domain's clock mux selects pclk in every mode but shift.
-set apb_clock_nets {}
-foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
-  lappend apb_clock_nets [[output_net [$iterm getInst]] getName]
-}
 clock_tree_synthesis -clk_nets $apb_clock_nets \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_size 8 \
