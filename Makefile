@@ -539,8 +539,7 @@ LEVELS := tdec_subdecoder tdec_pool
 
 # IR maps of both levels and both rails after the grid work, and the pool's
 # before it. Any other map in doc/images is handed over as well.
-IR_MAPS := $(sort $(foreach level,$(LEVELS),$(foreach rail,vdd vss,doc/images/$(level)_ir_after_$(rail).png)) \
-                  $(foreach rail,vdd vss,doc/images/tdec_pool_ir_before_$(rail).png) \
+IR_MAPS := $(sort $(foreach level,$(LEVELS),$(foreach stage,before after,doc/images/$(level)_ir_$(stage).png)) \
                   $(wildcard doc/images/*_ir_*.png))
 
 views: $(SUB_VIEWS) $(TOP_VIEWS) \

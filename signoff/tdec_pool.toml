@@ -111,7 +111,7 @@ lib  = { slow = "build/tdec_subdecoder/tdec_subdecoder_slow_1p08V_125C.lib", typ
 # draw no current in the IR check. Each copy draws the partition's sign-off
 # power on u_subdecoder_0, the instance with the most (run R11).
 [power]
-macro_mw.tdec_subdecoder = 32.06
+macro_mw.tdec_subdecoder = 32.14
 
 # =============================================================================
 # Scan
@@ -179,13 +179,6 @@ VSS = [
   ["TopMetal2",  1559.52,     9.00],
   ["TopMetal2",  2620.32,     9.00],
 ]
-
-# Each partition copy is counted at the power of the partition's own run on
-# the virus window (32.06 mW). With the partition's run open or partial, the
-# pool's power run counted every copy at zero (16.32 mW in all, 144.56 mW
-# with this entry), so its IR drop left out the partitions' current.
-[power]
-macro_mw.tdec_subdecoder = 32.06
 
 [[allow]]
 what   = "unread_input"
