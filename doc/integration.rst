@@ -496,8 +496,7 @@ domain's clock. The synchronizers have no test-mode bypass, and their flops
 are on no scan chain. The chip need not synchronize either reset, and each
 may be used alone while the other domain keeps running. The outcome of each
 reset alone is given in the Glenwood-TDEC interface specification,
-section 5. The build of section 1 still has the test-mode bypass, which
-this round removes.
+section 5.
 
 The table gives the rules of each domain at start-up and at every later
 reset.
@@ -565,15 +564,12 @@ The table gives the test ports and how each mode sets them.
 ---------------
 
 Every register but the reset synchronizers' flops is a scan flop in full
-scan. In the build of section 1 the block brings out 20 chains: bits
-4k to 4k + 3 carry the four chains of ``u_subdecoder_k`` and bits 16 to 19
-the four chains of the pool's own logic. The partition chains hold 1,394
-to 1,397 flops each and the pool's chains 901 to 903. This round widens
-the ports to ``scan_in[23:0]`` and ``scan_out[23:0]``, 24 chains with five
-in each partition and four in the pool's own logic, which brings a
-partition chain to about 1,117 flops and within the plan's 1,200. The bit
-of each chain then follows the interface specification, section 2.1. A
-full load at 25 MHz takes the longest chain times 40 ns, about 45 us.
+scan. The block brings out 24 chains on ``scan_in[23:0]`` and
+``scan_out[23:0]``: bits 5k to 5k + 4 carry the five chains of
+``u_subdecoder_k``, and bits 20 to 23 the four chains of the pool's own
+logic. In run R15 the partition chains hold 1,117 flops each and the pool's
+own chains 899 to 902, within the plan's 1,200. A full
+load at 25 MHz takes the longest chain times 40 ns, about 45 us.
 
 7.3 Memory BIST
 ---------------
