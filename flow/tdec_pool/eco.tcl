@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : shift-mode hold repair on the routed pool
+# eco.tcl : shift-mode and output hold repair on the routed pool
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/../common/kit.tcl
@@ -42,6 +42,22 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 0.05
+
+# =============================================================================
+# Output hold in func against the mean of both levels
+# =============================================================================
+
+# The output budgets count from the mean clock arrival over every register,
+# six in seven of which lie in the partitions. Timed alone, the pool counts
+# from the mean of its own registers, which at the fast corner arrive up to
+# 0.2 ns ahead of that (run R11), so an output can pass hold here and miss it
+# across the hierarchy. The outputs are repaired against a budget 0.2 ns
+# tighter.
+read_sdc [regsub {\.flow\.sdc$} $::env(SDC) .func.sdc]
+set core [at_mean_arrival clk]
+set_output_delay {*}$core -min -0.2 [get_ports -filter "direction == output" {desc_* llr_* dec_*}]
+repair_timing -hold -hold_margin 0.05
+
 detailed_placement
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
