@@ -102,7 +102,7 @@ lib  = { slow = "build/tdec_subdecoder/tdec_subdecoder_slow_1p08V_125C.lib", typ
 # draw no current in the IR check. Each copy draws the partition's sign-off
 # power on u_subdecoder_0, the instance with the most (run R11).
 [power]
-macro_mw.tdec_subdecoder = 32.06
+macro_mw.tdec_subdecoder = 32.14
 
 # =============================================================================
 # Scan
