@@ -260,7 +260,7 @@ partition-designs: $(PARTITION_DESIGNS)
 
 power-by-instance: $(PARTITION_DESIGNS)
 	for index in $(INSTANCES); do \
-	  signoff run signoff/tdec_subdecoder.toml -j $(THREADS) --only power,ir \
+	  signoff run signoff/tdec_subdecoder.toml -j $(THREADS) --only power,ir -v \
 	    -D design_file=$(BUILD)/designs/tdec_subdecoder_$$index.json \
 	    --out $(BUILD)/signoff/tdec_subdecoder_u$$index | grep '^PASS\|^FAIL\|^ERROR\|drop/\|total:'; \
 	done
