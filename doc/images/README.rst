@@ -7,23 +7,26 @@
 Pictures
 ========
 
-Every picture here is generated and was taken from the build of run R10.
-The table gives each one with its generator.
+Every picture here is generated. The table gives each one with its
+generator and the build it was taken from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 36 64
 
    * - Picture
      - Generator
    * - ``tdec_pool_routed.png``, ``tdec_subdecoder_routed.png``
      - ``make pictures`` (``scripts/routed_pictures.tcl`` on each level's
-       final DEF)
-   * - ``tdec_pool_ir_before_vdd.png``, ``_vss.png``
-     - ``make pictures`` (``scripts/ir_map.tcl`` and
-       ``scripts/ir_map_png.py`` on the IR check of the floorplanned top,
-       colour scale to 8.64 mV)
-   * - ``*_ir_after_*.png``
-     - ``python3 scripts/ir_map_png.py build/signoff/LEVEL/ir/NET.voltage.csv
-       1.0 PICTURE RAIL_V``, on sign-off's IR dump at 1.0 x virus power,
-       colour scale to 1.0 mV, 10 um bins
+       final DEF), build of run R10
+   * - ``tdec_subdecoder_ir_before.png``, ``tdec_subdecoder_ir_after.png``,
+       ``tdec_pool_ir_before.png``, ``tdec_pool_ir_after.png``
+     - ``make ir-maps IR_BEFORE_SUB=DIR IR_BEFORE_TOP=DIR``
+       (``scripts/ir_drop_map.py``), run R11. Each takes the ``ir`` folders
+       of two sign-off runs of ``--only power,ir``, the one before the
+       hot-spot work given on the command line and the one after from
+       ``build/signoff/tdec_subdecoder`` and ``build/signoff/tdec_pool``.
+       Both rails of a level at 1.25 times the virus power of
+       ``u_subdecoder_0``, the worst supply pin in 10 um bins (20 um at the
+       pool), one colour scale for before and after, each rail's peak marked.
+       At the pool each partition is filled with the drop at its supply pin.
