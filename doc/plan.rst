@@ -875,6 +875,13 @@ spare. The advance is kept within 0.15 ns before routing and 0.2 ns after.
 Hold into the macros is repaired with 0.1 ns in hand, twice the margin used
 elsewhere. Both levels keep the kit's fanout limit of 8 on the tree.
 
+Clock buffers are spread where they crowd a rail (section 9.4). In the
+partition, a buffer whose loads all lie in the dock's fence joins the fence
+at the centre of its loads. At the top, a tree buffer within 20 um of
+another clock buffer in the same or the next row moves to the nearest site
+up to 40 um away that keeps that spacing. Both run right after the trees
+are built, ahead of the macro clock advance.
+
 8.2 Insertion
 -------------
 
@@ -958,6 +965,15 @@ cross the macros' Metal4 supply pins, and TopMetal1 straps of 6 um at the
 line and at each pitch from it, and VSS half a pitch off, so the straps
 line up with the top's in all four orientations.
 
+Two hot spots, the partition's dock and the top's strip, carry local straps
+(section 9.4). Over each, every TopMetal1 strap of the main grid has a 6 um
+strap of the other rail 10.2 um (an eighth of the pitch) to either side.
+Each local strap takes the main grid's via stack at every Metal1 rail of
+its net, and 2 um Metal5 ties along the middle of every 16th row join it to
+the main straps of its net. A rail there is thus never more than 15.3 um
+from a stack, where it was up to 40.8 um, and 70 um at the partition's
+outline beside its last VDD strap. The local straps are no supply pins.
+
 9.2 IR budget
 -------------
 
@@ -993,23 +1009,294 @@ power-virus run of the testbench prints the start and end of its window
 (``virus_start_ns`` and ``virus_end_ns``), in which all four engines are
 mid-block on random 6144-bit blocks that never converge, the next blocks
 fill the other banks and the reorder buffer drains. Both levels take power
-over that window only. The partition's power comes from an instance that
-fills a bank within the window, and the top counts each instance at that
-power. The specification allows the run at most 20,000 cycles. The ``virus``
-run of the testbench on the RTL at W = 16 lasted 19,190 cycles, with its
-window from 125,534 ns to 218,004 ns (8,140 cycles).
+over that window only. Every instance fills a bank within the window. The
+partition's power and drop are signed off with the activity of the instance
+that draws the most, and the top counts each instance at that power. The
+table gives the four instances at the slow corner, at 1.0 times, on the
+layout before and after the hot-spot work (run R11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Instance
+     - Power, before
+     - Peak VDD / VSS, before
+     - Power, after
+     - Peak VDD / VSS, after
+   * - ``u_subdecoder_0``
+     - 32.06 mW
+     - 0.699 / 0.651 mV
+     - 32.14 mW
+     - 0.332 / 0.295 mV
+   * - ``u_subdecoder_1``
+     - 31.34 mW
+     - 0.699 / 0.651 mV
+     - 31.42 mW
+     - 0.332 / 0.295 mV
+   * - ``u_subdecoder_2``
+     - 30.76 mW
+     - 0.699 / 0.652 mV
+     - 30.83 mW
+     - 0.332 / 0.295 mV
+   * - ``u_subdecoder_3``
+     - 30.30 mW
+     - 0.699 / 0.652 mV
+     - 30.37 mW
+     - 0.332 / 0.299 mV
+
+The VDD peaks are equal and the VSS peaks agree to within 4 uV, because
+each lies where the clock tree, which runs alike in every instance, sets the
+current. ``u_subdecoder_0`` draws the most power and has the highest mean
+drop, so it is the one signed off, and the top takes each copy at its
+power. The specification allows the run at most 20,000 cycles. The
+``virus`` run of the testbench on the RTL at W = 16 lasted 19,190 cycles,
+with its window from 125,534 ns to 218,004 ns (8,140 cycles).
 
 The plan's first estimate of virus power is about 40 mW in a filling
 partition, 31 mW in each other one and 20 mW in the top, about 150 mW in
 all (an estimate, before any netlist). At 1.25 times this is about 174 mA
-per rail, or 29 mA per tap. The hot spot is expected in the logic band along
-the LLR banks' pin edge. Hot spots are cleared with extra Metal5 and
-TopMetal1 straps, denser via arrays and spread clock buffers, and the IR
-maps before and after that work are kept. An IR check on the floorplanned
+per rail, or 29 mA per tap. An IR check on the floorplanned
 top, before placement, confirms that the drawn straps carry the current.
 Its first run, on the grid stage of the first synthesized netlists with the
 power estimates above placed on the partitions and the strip macros, gave
 0.51% on VDD and 0.48% on VSS against the top's share of 0.8% (estimates).
+
+9.3 Grid sizing
+---------------
+
+Each level's grid is held against its drop share and against the kit's DC
+current limits (``DCCURRENTDENSITY`` of the technology LEF). At 1.25 times
+the virus power the partition draws 37.1 mA a rail (32.06 mW at 1.0 times)
+and the top 166.8 mA a rail (144.1 mW with its four partitions), so a tap
+carries 27.8 mA. The table gives the largest current that sign-off's IR
+check found in each element of the grid before the hot-spot work (run R11),
+scaled to 1.25 times, against its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 18 14
+
+   * - Element
+     - Current
+     - Limit
+     - Share
+   * - Partition, Metal1 rail, 0.44 um
+     - 0.050 mA
+     - 0.44 mA
+     - 11%
+   * - Partition, via stack from Metal1 to TopMetal1, 14 cuts a level
+     - 0.036 mA
+     - 5.6 mA
+     - 0.6%
+   * - Partition, Metal5 strap over a macro, 2 um
+     - 0.026 mA
+     - 4.0 mA
+     - 0.7%
+   * - Partition, TopMetal1 strap, 6 um, mean of the 19 VDD straps
+     - 1.95 mA
+     - 90 mA
+     - 2.2%
+   * - Top, tap, 18 um
+     - 27.8 mA
+     - 288 mA
+     - 9.7%
+   * - Top, TopMetal2 finger of a north VSS tap, 18 um
+     - 22.0 mA
+     - 288 mA
+     - 7.6%
+   * - Top, TopMetal1 strap below a north VSS tap, 6 um
+     - 9.0 mA
+     - 90 mA
+     - 10%
+   * - Top, TopVia2 cut where a south VDD tap's finger meets the inner bar
+     - 4.8 mA
+     - 10 mA
+     - 48%
+
+The partition's drop within its share is set by its Metal1 rails and via
+stacks. The rails are the cells' own, the strap pitch is the top's
+lattice, and the strap widths enter only through the number of cuts in a
+stack. Its grid is oversized: the peak before the hot-spot work was
+0.87 mV against 10.8 mV (8%), and no element passes 11% of its current
+limit. A grid sized to the budget would keep the pitch and narrow the
+TopMetal1 straps to 3 um, with 7 cuts a via level, and the Metal5 straps
+over the macros to 1 um at the same 15 um pitch, which still crosses every
+macro supply pin. Its stacks would have twice the resistance, which would
+take the old peak to at most 1.75 mV, 16% of the share (an estimate, not
+built). The top is not oversized by more than about two. Its
+drop, 4.92 mV against 10.8 mV (46%), comes from the bars and TopMetal2
+straps that carry the partitions' current from the edges to the strip, and
+TopMetal2 straps of 6 um would raise it to about 6 mV (an estimate).
+
+The following table gives each level's grid cost in routing tracks and its
+peak drop at 1.25 times. A strap takes its width plus two spacings and one
+wire of the track pitch (``make grid-cost``). TopMetal2 carries supply only,
+and its straps and bars cover 31% of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 22 28
+
+   * - Level and grid
+     - Metal5 tracks
+     - TopMetal1 tracks
+     - Peak drop, share of 10.8 mV
+   * - Partition, base grid
+     - 20.0%
+     - 26.5%
+     - 0.87 mV, 8.1%
+   * - Partition, with local straps
+     - 20.3%
+     - 28.0%
+     - 0.42 mV, 3.8%
+   * - Partition, sized to the budget
+     - 12.5%
+     - 19.2%
+     - at most 1.75 mV, 16% (estimate)
+   * - Top, base grid
+     - 0.7%
+     - 3.7% of its own, 26.5% over the partitions
+     - 4.92 mV, 46%
+   * - Top, with local straps
+     - 1.2%
+     - 6.4% of its own, 28.0% over the partitions
+     - 4.66 mV, 43%
+
+The base grid is kept. The narrower partition grid would free TopMetal1
+over the partitions and Metal5 over the macros, and neither level has run
+short of either (no global-routing overflow, no router violation at the
+end of routing). It would also double the stack resistance, the one part
+of the partition's drop that the grid sets, in the very rows where the hot
+spots lie. The local straps of section 9.4 instead add metal where the
+current is.
+
+9.4 Hot spots
+-------------
+
+Hot spots are found on the IR maps of sign-off's check on the routed
+layout at 1.25 times the power of ``u_subdecoder_0``, each pixel the worst
+supply pin in a 10 um bin (20 um at the top). The table names them as the
+maps before the work showed them, with their peaks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 12 46
+
+   * - Level and rail
+     - Place (um)
+     - Peak
+     - Cause
+   * - Partition VDD
+     - dock, east end of the rows above the fence, (1596, 114)
+     - 0.87 mV
+     - the rails run up to 70 um east of the last VDD strap to the
+       outline, and two of the tree's ``sg13g2_buf_8`` stand on one of them
+   * - Partition VSS
+     - dock, rows above the fence, (1453, 109)
+     - 0.81 mV
+     - five clock leaf buffers and a group of timing repair buffers in a
+       line on the two rows above the fence, midway between VSS straps
+   * - Partition VDD
+     - dock, west edge, (1418, 106)
+     - 0.75 mV
+     - as above, 40 um from the nearest VDD strap
+   * - Top VDD
+     - strip, stream intake, (940, 1712)
+     - 4.92 mV
+     - a repair buffer and four clock leaf buffers within 40 um, furthest
+       from the taps
+   * - Top VDD
+     - strip, reorder buffer's pin edge, (2339, 1811)
+     - 4.86 mV
+     - four clock leaf buffers within 40 um
+   * - Top VSS
+     - strip, west end, (23, 1716)
+     - 3.27 mV
+     - rows west of the outermost VSS strap, 27 um from it
+
+The dock's fence is exclusive, so the tree builder's buffers for the
+boundary registers are legalized onto the two rows above it. Clock buffer
+spreading lets each buffer whose loads all lie in the fence join it at the
+centre of its loads (33 buffers). At the top, each tree buffer within 20 um
+of another clock buffer in the same or the next row moves to the nearest
+site up to 40 um away that keeps that spacing (97 buffers). The local
+straps of section 9.1 cover the dock and the strip.
+
+The logic band along the LLR banks' pin edge, where the hot spot was
+expected, is not one. Its rows reach 0.34 mV, against 0.40 mV in the
+band's centre, because a bank's access current enters at its own supply
+pins from the Metal5 straps over it, not through the band's rails. The
+band's centre, where the
+engine's clock tree is densest, holds the partition's peak after the work.
+It stays as it is, since local straps there would take TopMetal1 from the
+top's routing over all four partitions and put stacks into the most
+crowded rows, for 0.4 mV against 10.8 mV. The table gives the drop before
+and after at 1.25 times, each level with its own run (R11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Level and rail
+     - Peak, before
+     - Mean, before
+     - Peak, after
+     - Mean, after
+   * - Partition VDD
+     - 0.87 mV
+     - 0.14 mV
+     - 0.42 mV
+     - 0.13 mV
+   * - Partition VSS
+     - 0.81 mV
+     - 0.13 mV
+     - 0.37 mV
+     - 0.13 mV
+   * - Partition VDD, dock
+     - 0.87 mV
+     - 0.12 mV
+     - 0.23 mV
+     - 0.08 mV
+   * - Partition VSS, dock
+     - 0.81 mV
+     - 0.08 mV
+     - 0.25 mV
+     - 0.07 mV
+   * - Top VDD
+     - 4.92 mV
+     - 4.34 mV
+     - 4.66 mV
+     - 4.33 mV
+   * - Top VSS
+     - 3.27 mV
+     - 2.73 mV
+     - 2.97 mV
+     - 2.72 mV
+   * - Top VDD, strip
+     - 4.92 mV
+     - 4.42 mV
+     - 4.66 mV
+     - 4.40 mV
+   * - Top VSS, strip
+     - 3.27 mV
+     - 2.76 mV
+     - 2.97 mV
+     - 2.74 mV
+
+The maps before and after follow, on one colour scale a level.
+
+.. image:: images/tdec_subdecoder_ir_before.png
+   :width: 600
+
+.. image:: images/tdec_subdecoder_ir_after.png
+   :width: 600
+
+.. image:: images/tdec_pool_ir_before.png
+   :width: 600
+
+.. image:: images/tdec_pool_ir_after.png
+   :width: 600
 
 10. Test
 ========
