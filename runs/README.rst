@@ -152,3 +152,30 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R11
+     - partition, 238aade
+     - sign-off power, ir, slack
+     - +1.005
+     - 0
+     - +0.109
+     - 0
+     - 0 (router)
+     - 592,135 (cells without macros)
+   * - R11
+     - top, 2f82143
+     - sign-off power, ir, slack
+     - +2.188
+     - 0
+     - +0.126
+     - 0
+     - 0 (router)
+     - -
+   * - R11
+     - both, flat, 2f82143
+     - own checks
+     - +1.006
+     - 0
+     - +0.109 (fast)
+     - -
+     - -
+     - -

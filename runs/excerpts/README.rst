@@ -12,3 +12,11 @@ sign-off excerpt holds the verdict lines of
 ``signoff run signoff/tdec_subdecoder.toml -j 4 --record``; the others are
 the verdict lines of ``checks/flat_timing.py``, ``checks/scan_shift.py``
 (each level) and ``checks/four_state.py`` on the final netlists.
+
+The files named ``r11_*`` come from run R11. ``r11_signoff.txt`` holds, for
+each ``signoff run --only`` of that run, a line naming the level and the
+checks, then the run's verdict, item and note lines as printed with ``-v``
+and its figures line cut to the figures that the record uses.
+``r11_flat_timing_before.txt`` and ``r11_flat_timing.txt`` hold the verdict
+lines of ``checks/flat_timing.py`` on the layout before and after the
+hot-spot work.
