@@ -30,3 +30,7 @@ generator and the build it was taken from.
        ``u_subdecoder_0``, the worst supply pin in 10 um bins (20 um at the
        pool), one colour scale for before and after, each rail's peak marked.
        At the pool each partition is filled with the drop at its supply pin.
+
+``scripts/ir_drop_map.py`` draws with matplotlib, which is not part of the
+machine's Python and is installed with ``python3 -m pip install
+matplotlib``.
