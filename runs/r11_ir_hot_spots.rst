@@ -185,7 +185,8 @@ fast ones.
      - 3.527, 0.317 ns
 
 Both levels routed with no router violation and no antenna violation at
-the end. The local straps cost routing. The partition's first detailed
+the end, and the partition's DRC and LVS with the kit's decks passed on the
+new grid (``signoff run --only drc,lvs``). The local straps cost routing. The partition's first detailed
 routing pass found 3,288 violations where it found 1,561, and global
 routing reported 5,344 gcell edges over their adjusted capacity (all with
 free tracks) where it reported 3,506. Its wire grew from 2.724 to 2.826 m,
@@ -197,7 +198,8 @@ wire grew from 2.174 to 2.243 m (TopMetal1 358 to 377 mm).
 5. Not checked
 ==============
 
-The pool's LVS and DRC and both levels' whole sign-off runs were not run on
-this build. The contribution of the local straps and of the clock buffer
+The pool's DRC and LVS, which would check its local straps against the
+kit's decks, and both levels' whole sign-off runs were not run on this
+build. The contribution of the local straps and of the clock buffer
 spreading in the dock was not measured apart. The band's centre keeps its
 drop (0.42 mV), for the reasons in section 9.4 of the specification.
