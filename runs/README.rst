@@ -179,3 +179,39 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R13
+     - top, c0d4f39 (R10 design)
+     - sign-off, stopped
+     - met (69 of 69)
+     - 0
+     - met
+     - -
+     - not finished
+     - -
+   * - R14
+     - partition, 238aade
+     - sign-off power, ir, slack
+     - +1.005
+     - 0
+     - +0.109
+     - 0
+     - 0 (router)
+     - 592,135 (cells without macros)
+   * - R14
+     - top, 2f82143
+     - sign-off power, ir, slack
+     - +2.188
+     - 0
+     - +0.126
+     - 0
+     - 0 (router)
+     - -
+   * - R14
+     - both, flat, 2f82143
+     - own checks
+     - +1.006
+     - 0
+     - +0.109 (fast)
+     - -
+     - -
+     - -

@@ -50,7 +50,7 @@ repair_timing -hold -hold_margin 0.05
 # The output budgets count from the mean clock arrival over every register,
 # six in seven of which lie in the partitions. Timed alone, the pool counts
 # from the mean of its own registers, which at the fast corner arrive up to
-# 0.2 ns ahead of that (run R11), so an output can pass hold here and miss it
+# 0.2 ns ahead of that (run R14), so an output can pass hold here and miss it
 # across the hierarchy. The outputs are repaired against a budget 0.2 ns
 # tighter.
 read_sdc [regsub {\.flow\.sdc$} $::env(SDC) .func.sdc]
