@@ -5,15 +5,15 @@ tdec_subdecoder,bench_single_bits_per_kcycle,835.7
 tdec_subdecoder,bench_virus_cycles,19190
 tdec_subdecoder,bench_virus_end_ns,218004
 tdec_subdecoder,bench_virus_start_ns,125534
-tdec_subdecoder,cell_area_um2,592135
+tdec_subdecoder,cell_area_um2,596978
 tdec_subdecoder,core_area_um2,1.55789e+06
 tdec_subdecoder,die_area_um2,2.61676e+06
 tdec_subdecoder,excepted_endpoints,0
 tdec_subdecoder,exceptions,4
-tdec_subdecoder,hold_slack_ns,0.109033
+tdec_subdecoder,hold_slack_ns,0.120522
 tdec_subdecoder,period_ns,11.36
-tdec_subdecoder,power_mw,32.1386
-tdec_subdecoder,setup_slack_ns,1.0054
-tdec_subdecoder,synth_cells,21710
-tdec_subdecoder,timed_endpoints,42759
-tdec_subdecoder,wire_length_um,2.82559e+06
+tdec_subdecoder,power_mw,32.3869
+tdec_subdecoder,setup_slack_ns,0.780829
+tdec_subdecoder,synth_cells,21720
+tdec_subdecoder,timed_endpoints,42762
+tdec_subdecoder,wire_length_um,2.78851e+06
