@@ -58,13 +58,20 @@ foreach row [list $south_row $north_row] y [list [expr {$strip_bottom + 6.0}] [e
 # =============================================================================
 
 # As in the partition, each gate moves to the centre of the registers it
-# drives and hands them to a buffer there, so the builder balances every
-# gated group as one sink on the same footing as the free registers.
+# drives, and its branch is built first, so the builder then balances every
+# gated group as one sink on the same footing as the free registers. A
+# group's registers can lie far apart, such as APB read data beside the
+# south pins and in the strip, and the branch clusters them by place.
 set apb_clock_nets {}
 foreach iterm [[[$block findBTerm pclk] getNet] getITerms] {
   lappend apb_clock_nets [[output_net [$iterm getInst]] getName]
 }
-buffer_clock_gates [center_clock_gates [concat [list $hub_net] $apb_clock_nets]]
+set gated_nets [center_clock_gates [concat [list $hub_net] $apb_clock_nets]]
+
+set tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+                  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.20 -apply_ndr none}
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+set_dont_touch [get_cells -of_objects [get_nets $gated_nets] -filter "ref_name =~ sg13g2_buf*"]
 
 # =============================================================================
 # Tree of the pool's own registers
@@ -75,21 +82,10 @@ buffer_clock_gates [center_clock_gates [concat [list $hub_net] $apb_clock_nets]]
 # the hub beside the dock buffers, and the builder balances it to the arrival
 # that the partitions' views give behind their clock pins, so every register
 # of the pool meets the partitions' mean.
-clock_tree_synthesis -clk_nets $hub_net \
-  -root_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
-  -max_skew 0.20 \
-  -apply_ndr none
+clock_tree_synthesis -clk_nets $hub_net -root_buf sg13g2_buf_8 {*}$tree_options
 
 # The APB domain's clock mux selects pclk in every mode but shift.
-clock_tree_synthesis -clk_nets $apb_clock_nets \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
-  -max_skew 0.20 \
-  -apply_ndr none
+clock_tree_synthesis -clk_nets $apb_clock_nets {*}$tree_options
 
 # =============================================================================
 # Trunk up the centre channel

@@ -38,9 +38,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 puts "eco: shift hold before repair"
 report_worst_slack -min
 
+# Sign-off takes the slow corner at maximum RC, 1.12 times the nominal
+# extraction here, so slew and load are repaired with that much in hand.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin 0.05
 
 # =============================================================================
