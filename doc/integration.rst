@@ -20,9 +20,10 @@ registers are specified in the Glenwood-TDEC interface specification, and
 its floorplan, clock tree and power grid in the Glenwood-TDEC
 specification, sections 7 to 9.
 
-Figures measured on the layout come from the build of commit d0dce83
-(``make views`` and ``make model-timing``). They will change with the final
-run, and each table that holds them names the command that refreshes it.
+Figures measured on the layout come from run R15, the build of commit
+9916aea with both levels routed and the views written (``make views``,
+``make model-timing`` and ``make flat-timing``), and from that build's
+sign-off run. A table that takes a figure from an earlier run names it.
 Figures that rest on the kit's SRAM models are marked as estimates where
 those models are abstract (section 10).
 
@@ -32,10 +33,11 @@ those models are abstract (section 10).
 2.1 Outline
 -----------
 
-The block is a rectangle of 3,282.24 um by 3,666.60 um (12.03 mm2), with
-its origin at the lower left corner. The width is fixed by the macros and
-the height follows the netlist at RTL freeze (Glenwood-TDEC specification,
-section 7.3). Signals use Metal1 to TopMetal1, and TopMetal2 carries only
+The block is a rectangle of 3,282.24 um by 3,659.04 um (12.01 mm2) in the
+build of commit 9916aea (run R15), with its origin at the lower left corner.
+The width is fixed by the macros. The height follows the pool's own cell
+area through the height of the strip (Glenwood-TDEC specification,
+section 7.3), so it is 7.56 um lower than the outline at RTL freeze. Signals use Metal1 to TopMetal1, and TopMetal2 carries only
 the supply. The LEF obstructs every layer from Metal1 to TopMetal2 over the
 whole outline, so no chip wire may cross the block, and the chip grid
 connects only at the twelve taps of section 5.
@@ -45,11 +47,10 @@ connects only at the twelve taps of section 5.
 
 Every signal pin is a rectangle 0.20 um wide and 0.72 um deep at the die
 edge, and the pins of one interface are spread over the layers given. The
-table gives the span
-of each interface along its edge, as x for the south edge and y for the
-west and east edges. The exact position of each pin is in the LEF, and the
-spans can move by a few tracks between builds (build d0dce83, ``make
-views``).
+table gives the span of each interface along its edge, as x for the south
+edge and y for the west and east edges, from the LEF and DEF of run R15
+(build of commit 9916aea). The exact position of each pin is in the LEF.
+A Metal2 pin and a Metal4 pin of the south edge often share one x.
 
 .. list-table::
    :header-rows: 1
@@ -64,56 +65,61 @@ views``).
      - 67
      - west
      - Metal3, Metal5
-     - y 1,753.92 to 1,910.16
+     - y 1,753.92 to 1,900.08
    * - ``llr_tdata``, ``llr_tvalid``, ``llr_tlast``, ``llr_tready``
      - 67
      - west
      - Metal3, Metal5
-     - y 1,695.96 to 1,925.28
+     - y 1,695.96 to 1,898.40
    * - ``dec_tdata``, ``dec_tvalid``, ``dec_tlast``, ``dec_tuser``,
        ``dec_tready``
      - 44
      - east
      - Metal3, Metal5
-     - y 1,710.24 to 1,832.88
+     - y 1,707.72 to 1,764.00
    * - ``apb_paddr``, ``apb_pwdata``, ``apb_pwrite``
      - 45
      - south
      - Metal2, Metal4
-     - x 1,163.52 to 1,725.12
+     - x 1,067.52 to 2,143.68
    * - ``apb_prdata``
      - 32
      - south
      - Metal2, Metal4
-     - x 1,815.36 to 1,995.84
+     - x 1,533.12 to 1,851.84
    * - ``apb_psel``, ``apb_penable``, ``apb_pready``, ``apb_pslverr``
      - 4
      - south
      - Metal2
-     - x 2,044.80 to 2,056.32
+     - x 1,884.48 to 1,909.44
    * - ``scan_in``, ``scan_out``
-     - 20 + 20
+     - 24 + 24
      - south
      - Metal2, Metal4
-     - x 1,041.60 to 1,826.88
+     - x 1,041.60 to 1,818.24
    * - ``clk``
      - 1
      - south
      - Metal4
      - x 1,641.12
+   * - ``pclk``
+     - 1
+     - south
+     - Metal4
+     - x 1,663.68
    * - ``scan_en``, ``test_mode``
      - 2
      - south
      - Metal2
-     - x 1,619.52 and 1,788.48
-   * - ``pclk``, ``presetn``, ``rst_n``
-     - 3
+     - x 1,620.48 and 1,663.68
+   * - ``presetn``, ``rst_n``
+     - 2
      - south
      - Metal2
-     - x 1,927.68, 2,009.28 and 2,019.84
+     - x 1,864.32 and 2,019.84
 
-The scan ports grow to 24 bits each in this round (section 7.2), which
-adds eight pins on the south edge. Their places come with the next build.
+The south pins lie between x 1,041.60 and 2,143.68, within 600 um of the
+centre, and the nearest to ``clk`` are 20.64 um from it on either side.
 
 3. Clock
 ========
