@@ -146,10 +146,11 @@ latest arrival over the registers, and the mean is the average of the
 midpoint between early and late of each register. The port budgets count
 from that mean over all of the pool's own registers on ``clk``, which is
 the first row of each corner, and the HARQ combiner and the MAC interface
-balance their trees to it. The stream registers lie within 35 ps of it at
-every corner. Each corner is timed flat with its own RC corner
-(section 8.2), and the arrival includes the delay of the ``sg13g2_buf_2``
-that the constraints put on ``clk``. The figures come from build d0dce83
+balance their trees to it. The mean of each group of stream registers lies
+12 to 119 ps before it, the most at the ``dec_*`` registers at the slow
+corner. Each corner is timed flat with its own RC corner (section 8.2), and
+the arrival includes the delay of the ``sg13g2_buf_2`` that the constraints
+put on ``clk``. The figures come from run R15, the build of commit 9916aea
 (``make model-timing``, the lines starting with ``arrival``).
 
 .. list-table::
@@ -165,75 +166,81 @@ that the constraints put on ``clk``. The figures come from build d0dce83
    * - all pool registers on ``clk``
      - slow
      - 3,467
-     - 3.090
-     - 3.458
-     - 3.748
+     - 3.020
+     - 3.950
+     - 4.397
    * - ``desc_*`` registers
      - slow
      - 67
-     - 3.216
-     - 3.426
-     - 3.643
+     - 3.612
+     - 3.885
+     - 4.189
    * - ``llr_*`` registers
      - slow
      - 66
-     - 3.224
-     - 3.433
-     - 3.647
+     - 3.585
+     - 3.888
+     - 4.195
    * - ``dec_*`` registers
      - slow
-     - 86
-     - 3.255
-     - 3.462
-     - 3.668
+     - 44
+     - 3.020
+     - 3.831
+     - 4.203
    * - all pool registers on ``clk``
      - typical
      - 3,467
-     - 1.912
-     - 2.111
-     - 2.285
+     - 1.852
+     - 2.445
+     - 2.716
    * - ``desc_*`` registers
      - typical
      - 67
-     - 1.963
-     - 2.094
-     - 2.229
-   * - ``llr_*`` registers
-     - typical
-     - 66
-     - 1.965
-     - 2.096
-     - 2.229
-   * - ``dec_*`` registers
-     - typical
-     - 86
-     - 1.984
-     - 2.113
      - 2.241
+     - 2.414
+     - 2.590
+   * - ``llr_*`` registers
+     - typical
+     - 66
+     - 2.215
+     - 2.406
+     - 2.594
+   * - ``dec_*`` registers
+     - typical
+     - 44
+     - 1.852
+     - 2.370
+     - 2.608
    * - all pool registers on ``clk``
      - fast
      - 3,467
-     - 1.240
-     - 1.342
-     - 1.449
+     - 1.192
+     - 1.586
+     - 1.762
    * - ``desc_*`` registers
      - fast
      - 67
-     - 1.253
-     - 1.339
-     - 1.425
+     - 1.461
+     - 1.574
+     - 1.685
    * - ``llr_*`` registers
      - fast
      - 66
-     - 1.248
-     - 1.335
-     - 1.425
+     - 1.433
+     - 1.557
+     - 1.685
    * - ``dec_*`` registers
      - fast
-     - 86
-     - 1.262
-     - 1.346
-     - 1.430
+     - 44
+     - 1.192
+     - 1.541
+     - 1.699
+
+The ``dec_*`` registers spread widely. At the slow corner of run R15 seven
+``dec_tdata`` registers have a late arrival of 3.382 ns and the others
+3.842 to 4.203 ns, so those seven outputs change about 0.8 ns before the
+rest. The output budget of section 4 counts from the pool's mean and not
+from theirs.
 
 3.3 Insertion cap and droop allowance
 -------------------------------------
@@ -248,11 +255,22 @@ cells, within the budget of section 5.3. Drop of the chip grid ahead of the
 taps is not part of it, and it stretches this block's tree as much as the
 chip's own.
 
-The table gives the figures of build d0dce83 at the slow corner, from the
-flat timing of both levels with the nominal extraction (``make
-own-checks``, flat timing). The droop figure scales the delay of each clock
-cell by its local drop on both rails at 1.25 times the virus power, from
-the IR maps of section 5.3, and is an estimate (section 10).
+The table gives the figures of run R15, the build of commit 9916aea, at the
+slow corner, from the flat timing of both levels with the nominal
+extraction (``make flat-timing``). The largest insertion lies at a register
+of the pool's own logic (``u_control_registers``). The skew is 0.254 ns at
+the typical corner and 0.164 ns at the fast one. With the maximum RC
+extraction that the slow corner is signed off with, the pool's own
+registers alone reach 4.397 ns (section 3.2), which is still within the
+5.0 ns.
+
+The droop figure scales the delay of each clock cell by its local drop on
+both rails at 1.25 times the virus power, from the IR dumps of section 5.3,
+and is an estimate (section 10). It has not been measured on run R15,
+because the pool's IR dump of its sign-off run was not yet written. In
+run R14 (build of commit 2f82143, before the pool's clock gates were
+centred on their registers) the droop added 23 ps, 3.607 ns against
+3.584 ns at nominal supply.
 
 .. list-table::
    :header-rows: 1
@@ -262,13 +280,13 @@ the IR maps of section 5.3, and is an estimate (section 10).
      - Measured (ns)
      - Limit (ns)
    * - Largest insertion, nominal supply
-     - 3.582
+     - 4.211
      - 5.0
    * - Largest insertion, each clock cell at its drop
-     - 3.603
+     - not measured in R15
      - 5.1
    * - Skew over the registers and SRAM clock pins of the four partitions
-     - 0.262
+     - 0.393
      - 0.8
 
 4. Port budgets
