@@ -696,9 +696,10 @@ The views of both levels are written with ideal input edges and no driving
 cell, since the level above drives the pins with its own cells. The views
 are taken with ``scan_en`` free, so they hold the scan paths too, and a
 timer warns where the level above ties ``scan_en``. The clock-to-output of
-each fast view is the fast one. At the smallest load it is 1.38 ns at the
-partition's ``hd_valid`` against 3.64 ns in the slow view, and 1.60 ns at
-the pool's ``dec_tvalid`` against 4.14 ns.
+each fast view is the fast one. In the views of run R15, at the smallest
+load and the sharpest clock edge, it is 1.41 ns at the partition's
+``hd_valid`` against 3.73 ns in the slow view, and 2.01 ns at the pool's
+``dec_tvalid`` against 5.04 ns.
 
 9. Timing views against flat timing
 ===================================
@@ -712,12 +713,11 @@ pool's own logic into the pin, or from the pin to such a register, and
 compares the slack of the two sessions. A view that reads any such path
 more than 5 ps better than flat timing fails the check.
 
-The first table gives the partition's result for build d0dce83 in the
-``func`` mode. Paths
-counts pins over the four instances, the slack columns give the worst
-boundary slack of each session, and the last two columns the range of the
-view's slack less the flat slack over all pins. A positive difference
-would be optimism.
+The first table gives the partition's result for run R15, the build of
+commit 9916aea, in the ``func`` mode. Paths counts pins over the four
+instances, the slack columns give the worst boundary slack of each
+session, and the last two columns the range of the view's slack less the
+flat slack over all pins. A positive difference would be optimism.
 
 .. list-table::
    :header-rows: 1
@@ -735,108 +735,109 @@ would be optimism.
      - inputs
      - setup
      - 392
-     - 3.237
-     - 3.239
-     - -0.002
+     - 2.582
+     - 2.582
+     - 0.000
      - 0.000
    * - slow
      - inputs
      - hold
      - 392
-     - 1.107
-     - 1.107
+     - 1.474
+     - 1.474
      - 0.000
      - 0.000
    * - slow
      - outputs
      - setup
      - 368
-     - 3.358
-     - 3.358
-     - -0.003
+     - 2.599
+     - 2.601
+     - -0.004
      - +0.002
    * - slow
      - outputs
      - hold
      - 368
-     - 1.048
-     - 1.049
-     - -0.003
-     - 0.000
-   * - typical
-     - inputs
-     - setup
-     - 392
-     - 6.226
-     - 6.226
-     - 0.000
-     - 0.000
-   * - typical
-     - inputs
-     - hold
-     - 392
-     - 0.622
-     - 0.622
-     - 0.000
-     - 0.000
-   * - typical
-     - outputs
-     - setup
-     - 368
-     - 6.374
-     - 6.374
-     - -0.001
+     - 0.926
+     - 0.928
+     - -0.004
      - +0.001
    * - typical
-     - outputs
+     - inputs
+     - setup
+     - 392
+     - 5.840
+     - 5.840
+     - 0.000
+     - 0.000
+   * - typical
+     - inputs
      - hold
+     - 392
+     - 0.829
+     - 0.829
+     - 0.000
+     - 0.000
+   * - typical
+     - outputs
+     - setup
      - 368
-     - 0.618
-     - 0.618
+     - 6.127
+     - 6.128
      - -0.002
-     - 0.000
+     - +0.002
+   * - typical
+     - outputs
+     - hold
+     - 368
+     - 0.545
+     - 0.547
+     - -0.002
+     - +0.001
    * - fast
      - inputs
      - setup
      - 392
-     - 7.935
-     - 7.935
+     - 7.700
+     - 7.700
      - 0.000
      - 0.000
    * - fast
      - inputs
      - hold
      - 392
-     - 0.332
-     - 0.332
+     - 0.457
+     - 0.457
      - 0.000
      - 0.000
    * - fast
      - outputs
      - setup
      - 368
-     - 8.059
-     - 8.059
+     - 8.029
+     - 8.029
      - -0.001
      - +0.001
    * - fast
      - outputs
      - hold
      - 368
-     - 0.403
-     - 0.404
+     - 0.331
+     - 0.332
      - -0.001
      - 0.000
 
-No view is optimistic by more than 2 ps on any boundary path. The 22 pins
-of each partition that the table leaves out have no path to or from a pool
-register in this mode: the scan ports, ``scan_en``, ``test_mode`` and the
-upper six bits of ``blk_done_seq`` and ``iter_req_seq``, which the pool does
-not read. The views of earlier builds were written on the nominal
-extraction at every corner, and against flat timing at the paired RC
-corners they read slow-corner output setup up to 201 ps, slow-corner input
-hold up to 81 ps and fast-corner output hold up to 64 ps better than the
-layout. That fault and its fix are recorded in run R12.
+No view is optimistic by more than 2 ps on any boundary path, and the
+check passes all 48 items. The 24 pins of each partition that the table
+leaves out have no path to or from a pool register in this mode: the ten
+scan ports, ``scan_en``, ``test_mode`` and the upper six bits of
+``blk_done_seq`` and ``iter_req_seq``, which the pool does not read. The
+views of the builds before run R12 were written on the nominal extraction
+at every corner, and against flat timing at the paired RC corners they read
+slow-corner output setup up to 201 ps, slow-corner input hold up to 81 ps
+and fast-corner output hold up to 64 ps better than the layout. That fault
+and its fix are recorded in run R12.
 
 The pool's own views are checked the same way on its ports. The view is
 placed alone in a socket with the pool's ports, and both sessions take the
@@ -844,7 +845,7 @@ same plain constraints, every port delay 0 ns from the edge at its clock
 pin, because the port budgets' reference register exists only in the flat
 netlist. The slack figures of this table therefore compare the two sessions
 and are not the block's margins. The input ``llr_tdata[54]`` is not read
-and has no path.
+and has no path. The table gives the result of run R15.
 
 .. list-table::
    :header-rows: 1
@@ -862,96 +863,96 @@ and has no path.
      - inputs
      - setup
      - 179
-     - 11.608
-     - 11.607
+     - 11.974
+     - 11.974
      - 0.000
      - +0.002
    * - slow
      - inputs
      - hold
      - 179
-     - -2.791
-     - -2.789
+     - -3.177
+     - -3.176
      - -0.002
-     - 0.000
+     - -0.001
    * - slow
      - outputs
      - setup
      - 79
-     - 6.562
-     - 6.564
-     - -0.005
+     - 5.263
+     - 5.265
+     - -0.012
      - -0.002
    * - slow
      - outputs
      - hold
      - 79
-     - 3.113
-     - 3.111
+     - 3.246
+     - 3.246
      - -0.002
      - +0.002
    * - typical
      - inputs
      - setup
      - 179
-     - 11.475
-     - 11.473
+     - 11.796
+     - 11.795
      - 0.000
      - +0.001
    * - typical
      - inputs
      - hold
      - 179
-     - -1.727
-     - -1.726
+     - -1.970
+     - -1.970
      - -0.001
      - 0.000
    * - typical
      - outputs
      - setup
      - 79
-     - 8.445
-     - 8.446
+     - 7.646
+     - 7.647
      - -0.003
      - -0.001
    * - typical
      - outputs
      - hold
      - 79
-     - 1.919
-     - 1.919
-     - -0.001
+     - 2.016
+     - 2.016
+     - -0.002
      - +0.001
    * - fast
      - inputs
      - setup
      - 179
-     - 11.403
-     - 11.402
+     - 11.701
+     - 11.701
      - 0.000
      - +0.001
    * - fast
      - inputs
      - hold
      - 179
-     - -1.116
-     - -1.115
+     - -1.290
+     - -1.290
      - -0.001
      - 0.000
    * - fast
      - outputs
      - setup
      - 79
-     - 9.516
-     - 9.517
+     - 9.008
+     - 9.008
      - -0.002
      - -0.001
    * - fast
      - outputs
      - hold
      - 79
-     - 1.246
-     - 1.246
+     - 1.319
+     - 1.319
      - -0.001
      - +0.001
 
