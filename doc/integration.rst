@@ -591,9 +591,10 @@ Every register but the reset synchronizers' flops is a scan flop in full
 scan. The block brings out 24 chains on ``scan_in[23:0]`` and
 ``scan_out[23:0]``: bits 5k to 5k + 4 carry the five chains of
 ``u_subdecoder_k``, and bits 20 to 23 the four chains of the pool's own
-logic. In run R15 the partition chains hold 1,117 flops each and the pool's
-own chains 899 to 902, within the plan's 1,200. A full
-load at 25 MHz takes the longest chain times 40 ns, about 45 us.
+logic. In run R15 (build of commit 9916aea) the partition chains hold 1,117
+flops each and the pool's own chains 902, 902, 902 and 899, within the
+plan's 1,200. Chain 23 also holds one lock-up latch. A full load at 25 MHz
+takes the longest chain times 40 ns, about 45 us.
 
 7.3 Memory BIST
 ---------------
@@ -601,7 +602,9 @@ load at 25 MHz takes the longest chain times 40 ns, about 45 us.
 Memory BIST needs no test port. It is started by writing 1 to
 ``BIST_CTRL[0]`` (0x008) over APB while the pool is idle, and the start is
 refused with ``apb_pslverr`` otherwise. The march runs at the core clock
-and takes about 143,400 ``clk`` cycles, 1.63 ms at 88 MHz. ``STATUS[1]``
+and takes about 143,400 ``clk`` cycles, 1.63 ms at 88 MHz. In the
+testbench's ``bist`` run of the sign-off of run R15 the test ended 143,264
+to 143,413 cycles after its start. ``STATUS[1]``
 (0x004) is high while it runs and ``STATUS[2]`` is set at its end, when
 ``BIST_PASS`` (0x00C) and ``BIST_FAIL`` (0x010) hold one bit per macro.
 The start rules and the bit order are given in the interface
@@ -648,14 +651,16 @@ missing. The table lists the files, where LEVEL is ``tdec_subdecoder`` or
      - constraints of each mode, with the port budgets written against
        the routed tree's mean arrival
    * - IR maps
-     - ``LEVEL_ir_after_vdd.png``, ``LEVEL_ir_after_vss.png``,
-       ``tdec_pool_ir_before_vdd.png``, ``tdec_pool_ir_before_vss.png``
-     - static drop of each rail at 1.0 times virus power after the grid
-       work, and the floorplanned pool's under the plan's first estimate
+     - ``LEVEL_ir_before.png``, ``LEVEL_ir_after.png``
+     - static drop of both rails side by side at 1.25 times virus power,
+       before and after the hot-spot work, on one colour scale a level
 
-The pool's maps after the grid work must come from an IR run that counts
-each partition at its own power, as sign-off's configuration of the pool
-does from commit 4296d84. Runs before it counted the partitions at zero.
+The IR maps are drawn by ``make ir-maps`` and kept in the repository, so
+``make views`` copies them as they are. The maps handed over are those of
+run R14, and they are not redrawn from run R15. The pool's maps count each
+partition copy at the partition's own power, as sign-off's configuration of
+the pool does from commit 4296d84 (32.14 mW a copy from commit 9916aea on).
+Runs before that commit counted the partitions at zero.
 
 8.2 Corners
 -----------
