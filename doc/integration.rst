@@ -361,21 +361,25 @@ the outline, and it must connect to all twelve.
 5.2 Current under the virus load
 --------------------------------
 
-Over the window of the testbench's power-virus run, in which all four
-engines are mid-block and the next blocks fill the other banks, the block
-draws 144.56 mW at the slow corner: 16.32 mW in the pool's own logic and
-32.06 mW in each partition, taken from the partition's own power run on the
-same window. That is 133.8 mA per rail at 1.0 times the virus power and
-167.3 mA at the 1.25 times that the IR limit is set at. These are estimates
-(section 10) from build d0dce83, and they change with the final run
-(sign-off's ``power`` and ``ir`` checks of both levels, then
-``scripts/tap_currents.py`` on the pool's IR dump).
+In run R12 (build of commit d0dce83), over the window of the testbench's
+power-virus run, in which all four engines are mid-block and the next
+blocks fill the other banks, the block drew 144.56 mW at the slow corner:
+16.32 mW in the pool's own logic and 32.06 mW in each partition, taken from
+the partition's own power run on the same window. That is 133.8 mA per rail
+at 1.0 times the virus power and 167.3 mA at the 1.25 times that the IR
+limit is set at. These are estimates (section 10). They have not been
+measured again on run R15, because the pool's IR dump of its sign-off run
+was not yet written. In run R15 the partition draws 32.39 mW on the same
+window, and sign-off counts each copy in the pool at 32.14 mW, the
+partition's power in run R14.
 
-The table gives the centre of each tap and the current through it, from
-the static solution of the pool's grid with the chip grid taken as ideal at
-the taps. The taps of a rail do not share its current evenly, and the north
-VSS taps carry 27 to 31 mA at 1.0 times against about 16 mA at the south
-ones.
+The table gives the centre of each tap in run R15 and the current through
+it in run R12, from the static solution of the pool's grid with the chip
+grid taken as ideal at the taps (``scripts/tap_currents.py`` on the pool's
+IR dump). The taps lie at the same x in both runs, and the north taps are
+7.56 um lower in run R15. The taps of a rail do not share its current
+evenly, and the north VSS taps carried 27 to 31 mA at 1.0 times against
+about 16 mA at the south ones.
 
 .. list-table::
    :header-rows: 1
@@ -390,37 +394,37 @@ ones.
    * - N1
      - VDD
      - 457.92
-     - 3,657.60
+     - 3,650.04
      - 22.12
      - 27.65
    * - N2
      - VSS
      - 539.52
-     - 3,657.60
+     - 3,650.04
      - 30.48
      - 38.10
    * - N3
      - VDD
      - 1,600.32
-     - 3,657.60
+     - 3,650.04
      - 21.92
      - 27.41
    * - N4
      - VSS
      - 1,681.92
-     - 3,657.60
+     - 3,650.04
      - 27.62
      - 34.52
    * - N5
      - VDD
      - 2,661.12
-     - 3,657.60
+     - 3,650.04
      - 25.15
      - 31.44
    * - N6
      - VSS
      - 2,742.72
-     - 3,657.60
+     - 3,650.04
      - 26.63
      - 33.29
    * - S1
@@ -484,8 +488,12 @@ part of it and comes on top, so the chip must budget its grid to the taps
 separately and add both when it sets the supply at the cells.
 
 The table gives the worst static drop of each level at 1.0 times the virus
-power in build d0dce83, from sign-off's ``ir`` check of each level with the
-partitions counted at their own power. These are estimates (section 10).
+power, from sign-off's ``ir`` check of each level with the partitions
+counted at their own power. The partition's figures come from the sign-off
+run of run R15 (build of commit 9916aea). The pool's IR check of run R15
+had not yet run, so its figures are those of run R14 after the hot-spot
+work, whose record gives them at 1.25 times (4.66 mV and 2.97 mV). These
+are estimates (section 10).
 
 .. list-table::
    :header-rows: 1
@@ -495,17 +503,17 @@ partitions counted at their own power. These are estimates (section 10).
      - VDD
      - VSS
      - Limit
-   * - ``tdec_pool``, taps to cells and partition pins
-     - 3.89 mV, 0.36%
-     - 2.52 mV, 0.23%
+   * - ``tdec_pool``, taps to cells and partition pins (run R14)
+     - 3.73 mV, 0.35%
+     - 2.38 mV, 0.22%
      - 0.8%
    * - ``tdec_subdecoder``, pins to cells
-     - 0.70 mV, 0.06%
-     - 0.65 mV, 0.06%
+     - 0.33 mV, 0.03%
+     - 0.38 mV, 0.04%
      - 0.8%
    * - Sum at 1.25 times
-     - 5.74 mV, 0.53%
-     - 3.96 mV, 0.37%
+     - 5.08 mV, 0.47%
+     - 3.45 mV, 0.32%
      - 2.0%
 
 6. Resets and start-up
