@@ -37,10 +37,11 @@ The block is a rectangle of 3,282.24 um by 3,659.04 um (12.01 mm2) in the
 build of commit 9916aea (run R15), with its origin at the lower left corner.
 The width is fixed by the macros. The height follows the pool's own cell
 area through the height of the strip (Glenwood-TDEC specification,
-section 7.3), so it is 7.56 um lower than the outline at RTL freeze. Signals use Metal1 to TopMetal1, and TopMetal2 carries only
-the supply. The LEF obstructs every layer from Metal1 to TopMetal2 over the
-whole outline, so no chip wire may cross the block, and the chip grid
-connects only at the twelve taps of section 5.
+section 7.3), so it is 7.56 um lower than the outline at RTL freeze.
+Signals use Metal1 to TopMetal1, and TopMetal2 carries only the supply. The
+LEF obstructs every layer from Metal1 to TopMetal2 over the whole outline,
+so no chip wire may cross the block, and the chip grid connects only at the
+twelve taps of section 5.
 
 2.2 Pin map
 -----------
