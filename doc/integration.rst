@@ -258,7 +258,8 @@ chip's own.
 
 The table gives the figures of run R15, the build of commit 9916aea, at the
 slow corner, from the flat timing of both levels with the nominal
-extraction (``make flat-timing``). The largest insertion lies at a register
+extraction (``make flat-timing``, with ``IR_SUB`` and ``IR_TOP`` naming the
+sign-off runs' ``ir`` folders). The largest insertion lies at a register
 of the pool's own logic (``u_control_registers``). The skew is 0.254 ns at
 the typical corner and 0.164 ns at the fast one. With the maximum RC
 extraction that the slow corner is signed off with, the pool's own
@@ -266,12 +267,10 @@ registers alone reach 4.397 ns (section 3.2), which is still within the
 5.0 ns.
 
 The droop figure scales the delay of each clock cell by its local drop on
-both rails at 1.25 times the virus power, from the IR dumps of section 5.3,
-and is an estimate (section 10). It has not been measured on run R15,
-because the pool's IR dump of its sign-off run was not yet written. In
-run R14 (build of commit 2f82143, before the pool's clock gates were
-centred on their registers) the droop added 23 ps, 3.607 ns against
-3.584 ns at nominal supply.
+both rails at 1.25 times the virus power, from the IR dumps of both levels'
+sign-off runs of run R15 (section 5.3), and is an estimate (section 10).
+The worst of the 8,695 clock cells sees 7.73 mV on the two rails together
+at 1.25 times, and the droop adds 24 ps to the largest insertion.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +283,7 @@ centred on their registers) the droop added 23 ps, 3.607 ns against
      - 4.211
      - 5.0
    * - Largest insertion, each clock cell at its drop
-     - not measured in R15
+     - 4.235
      - 5.1
    * - Skew over the registers and SRAM clock pins of the four partitions
      - 0.393
