@@ -361,25 +361,23 @@ the outline, and it must connect to all twelve.
 5.2 Current under the virus load
 --------------------------------
 
-In run R12 (build of commit d0dce83), over the window of the testbench's
-power-virus run, in which all four engines are mid-block and the next
-blocks fill the other banks, the block drew 144.56 mW at the slow corner:
-16.32 mW in the pool's own logic and 32.06 mW in each partition, taken from
-the partition's own power run on the same window. That is 133.8 mA per rail
-at 1.0 times the virus power and 167.3 mA at the 1.25 times that the IR
-limit is set at. These are estimates (section 10). They have not been
-measured again on run R15, because the pool's IR dump of its sign-off run
-was not yet written. In run R15 the partition draws 32.39 mW on the same
-window, and sign-off counts each copy in the pool at 32.14 mW, the
-partition's power in run R14.
+Over the window of the testbench's power-virus run, in which all four
+engines are mid-block and the next blocks fill the other banks, the block
+draws 140.75 mW at the slow corner in run R15 (build of commit 9916aea):
+12.19 mW in the pool's own logic and 32.14 mW in each partition copy. The
+configuration of the pool's sign-off takes that copy's figure from the
+partition's own power run of run R14 on the same window, and the
+partition's own run of run R15 gives 32.39 mW, so the pool's total is
+1.0 mW low. That is 130.3 mA per rail at 1.0 times the virus power and
+162.9 mA at the 1.25 times that the IR limit is set at. These are estimates
+(section 10), from sign-off's ``power`` and ``ir`` checks of both levels
+and ``scripts/tap_currents.py`` on the pool's IR dump.
 
 The table gives the centre of each tap in run R15 and the current through
-it in run R12, from the static solution of the pool's grid with the chip
-grid taken as ideal at the taps (``scripts/tap_currents.py`` on the pool's
-IR dump). The taps lie at the same x in both runs, and the north taps are
-7.56 um lower in run R15. The taps of a rail do not share its current
-evenly, and the north VSS taps carried 27 to 31 mA at 1.0 times against
-about 16 mA at the south ones.
+it, from the static solution of the pool's grid with the chip grid taken as
+ideal at the taps. The taps of a rail do not share its current evenly, and
+the north VSS taps carry 27 to 31 mA at 1.0 times against about 15 mA at
+the south ones.
 
 .. list-table::
    :header-rows: 1
@@ -395,86 +393,86 @@ about 16 mA at the south ones.
      - VDD
      - 457.92
      - 3,650.04
-     - 22.12
-     - 27.65
+     - 21.57
+     - 26.96
    * - N2
      - VSS
      - 539.52
      - 3,650.04
-     - 30.48
-     - 38.10
+     - 30.56
+     - 38.20
    * - N3
      - VDD
      - 1,600.32
      - 3,650.04
-     - 21.92
-     - 27.41
+     - 21.49
+     - 26.86
    * - N4
      - VSS
      - 1,681.92
      - 3,650.04
-     - 27.62
-     - 34.52
+     - 27.55
+     - 34.43
    * - N5
      - VDD
      - 2,661.12
      - 3,650.04
-     - 25.15
-     - 31.44
+     - 24.16
+     - 30.21
    * - N6
      - VSS
      - 2,742.72
      - 3,650.04
-     - 26.63
-     - 33.29
+     - 26.51
+     - 33.13
    * - S1
      - VSS
      - 498.72
      - 9.00
-     - 16.22
-     - 20.28
+     - 15.25
+     - 19.07
    * - S2
      - VDD
      - 580.32
      - 9.00
-     - 21.70
-     - 27.12
+     - 21.26
+     - 26.57
    * - S3
      - VSS
      - 1,559.52
      - 9.00
-     - 16.56
-     - 20.70
+     - 15.43
+     - 19.29
    * - S4
      - VDD
      - 1,641.12
      - 9.00
-     - 20.65
-     - 25.81
+     - 20.18
+     - 25.23
    * - S5
      - VSS
      - 2,620.32
      - 9.00
-     - 16.33
-     - 20.42
+     - 15.04
+     - 18.80
    * - S6
      - VDD
      - 2,701.92
      - 9.00
-     - 22.30
-     - 27.88
+     - 21.67
+     - 27.09
    * - all six
      - VDD
      -
      -
-     - 133.84
-     - 167.31
+     - 130.33
+     - 162.92
    * - all six
      - VSS
      -
      -
-     - 133.85
-     - 167.31
+     - 130.33
+     - 162.92
 
 5.3 IR budget
 -------------
@@ -488,11 +486,8 @@ part of it and comes on top, so the chip must budget its grid to the taps
 separately and add both when it sets the supply at the cells.
 
 The table gives the worst static drop of each level at 1.0 times the virus
-power, from sign-off's ``ir`` check of each level with the partitions
-counted at their own power. The partition's figures come from the sign-off
-run of run R15 (build of commit 9916aea). The pool's IR check of run R15
-had not yet run, so its figures are those of run R14 after the hot-spot
-work, whose record gives them at 1.25 times (4.66 mV and 2.97 mV). These
+power in run R15 (build of commit 9916aea), from sign-off's ``ir`` check of
+each level, the pool with each partition copy counted at 32.14 mW. These
 are estimates (section 10).
 
 .. list-table::
@@ -503,17 +498,17 @@ are estimates (section 10).
      - VDD
      - VSS
      - Limit
-   * - ``tdec_pool``, taps to cells and partition pins (run R14)
-     - 3.73 mV, 0.35%
-     - 2.38 mV, 0.22%
+   * - ``tdec_pool``, taps to cells and partition pins
+     - 3.59 mV, 0.33%
+     - 2.90 mV, 0.27%
      - 0.8%
    * - ``tdec_subdecoder``, pins to cells
      - 0.33 mV, 0.03%
      - 0.38 mV, 0.04%
      - 0.8%
    * - Sum at 1.25 times
-     - 5.08 mV, 0.47%
-     - 3.45 mV, 0.32%
+     - 4.91 mV, 0.45%
+     - 4.10 mV, 0.38%
      - 2.0%
 
 6. Resets and start-up
