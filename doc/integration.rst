@@ -237,11 +237,11 @@ put on ``clk``. The figures come from run R15, the build of commit 9916aea
      - 1.541
      - 1.699
 
-The ``dec_*`` registers spread widely. At the slow corner of run R15 seven
-``dec_tdata`` registers have a late arrival of 3.382 ns and the others
-3.842 to 4.203 ns, so those seven outputs change about 0.8 ns before the
-rest. The output budget of section 4 counts from the pool's mean and not
-from theirs.
+The ``dec_*`` registers spread widely. At the slow corner of run R15 the
+registers of ``dec_tdata[18:12]`` have a late arrival of 3.382 ns and the
+others 3.996 to 4.203 ns, so those seven outputs change 0.6 to 0.8 ns
+before the rest. The output budget of section 4 counts from the pool's
+mean and not from theirs.
 
 3.3 Insertion cap and droop allowance
 -------------------------------------
@@ -607,9 +607,9 @@ Memory BIST needs no test port. It is started by writing 1 to
 refused with ``apb_pslverr`` otherwise. The march runs at the core clock
 and takes about 143,400 ``clk`` cycles, 1.63 ms at 88 MHz. In the
 testbench's ``bist`` run of the sign-off of run R15 the test ended 143,264
-to 143,413 cycles after its start. ``STATUS[1]``
-(0x004) is high while it runs and ``STATUS[2]`` is set at its end, when
-``BIST_PASS`` (0x00C) and ``BIST_FAIL`` (0x010) hold one bit per macro.
+to 143,413 cycles after its start. ``STATUS[1]`` (0x004) is high while it
+runs and ``STATUS[2]`` is set at its end, when ``BIST_PASS`` (0x00C) and
+``BIST_FAIL`` (0x010) hold one bit per macro.
 The start rules and the bit order are given in the interface
 specification, section 6.
 
