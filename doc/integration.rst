@@ -20,9 +20,10 @@ registers are specified in the Glenwood-TDEC interface specification, and
 its floorplan, clock tree and power grid in the Glenwood-TDEC
 specification, sections 7 to 9.
 
-Figures measured on the layout come from the build of commit d0dce83
-(``make views`` and ``make model-timing``). They will change with the final
-run, and each table that holds them names the command that refreshes it.
+Figures measured on the layout come from run R15, the build of commit
+9916aea with both levels routed and the views written (``make views``,
+``make model-timing`` and ``make flat-timing``), and from that build's
+sign-off run. A table that takes a figure from an earlier run names it.
 Figures that rest on the kit's SRAM models are marked as estimates where
 those models are abstract (section 10).
 
@@ -32,24 +33,25 @@ those models are abstract (section 10).
 2.1 Outline
 -----------
 
-The block is a rectangle of 3,282.24 um by 3,666.60 um (12.03 mm2), with
-its origin at the lower left corner. The width is fixed by the macros and
-the height follows the netlist at RTL freeze (Glenwood-TDEC specification,
-section 7.3). Signals use Metal1 to TopMetal1, and TopMetal2 carries only
-the supply. The LEF obstructs every layer from Metal1 to TopMetal2 over the
-whole outline, so no chip wire may cross the block, and the chip grid
-connects only at the twelve taps of section 5.
+The block is a rectangle of 3,282.24 um by 3,659.04 um (12.01 mm2) in the
+build of commit 9916aea (run R15), with its origin at the lower left corner.
+The width is fixed by the macros. The height follows the pool's own cell
+area through the height of the strip (Glenwood-TDEC specification,
+section 7.3), so it is 7.56 um lower than the outline at RTL freeze.
+Signals use Metal1 to TopMetal1, and TopMetal2 carries only the supply. The
+LEF obstructs every layer from Metal1 to TopMetal2 over the whole outline,
+so no chip wire may cross the block, and the chip grid connects only at the
+twelve taps of section 5.
 
 2.2 Pin map
 -----------
 
 Every signal pin is a rectangle 0.20 um wide and 0.72 um deep at the die
 edge, and the pins of one interface are spread over the layers given. The
-table gives the span
-of each interface along its edge, as x for the south edge and y for the
-west and east edges. The exact position of each pin is in the LEF, and the
-spans can move by a few tracks between builds (build d0dce83, ``make
-views``).
+table gives the span of each interface along its edge, as x for the south
+edge and y for the west and east edges, from the LEF and DEF of run R15
+(build of commit 9916aea). The exact position of each pin is in the LEF.
+A Metal2 pin and a Metal4 pin of the south edge often share one x.
 
 .. list-table::
    :header-rows: 1
@@ -64,56 +66,61 @@ views``).
      - 67
      - west
      - Metal3, Metal5
-     - y 1,753.92 to 1,910.16
+     - y 1,753.92 to 1,900.08
    * - ``llr_tdata``, ``llr_tvalid``, ``llr_tlast``, ``llr_tready``
      - 67
      - west
      - Metal3, Metal5
-     - y 1,695.96 to 1,925.28
+     - y 1,695.96 to 1,898.40
    * - ``dec_tdata``, ``dec_tvalid``, ``dec_tlast``, ``dec_tuser``,
        ``dec_tready``
      - 44
      - east
      - Metal3, Metal5
-     - y 1,710.24 to 1,832.88
+     - y 1,707.72 to 1,764.00
    * - ``apb_paddr``, ``apb_pwdata``, ``apb_pwrite``
      - 45
      - south
      - Metal2, Metal4
-     - x 1,163.52 to 1,725.12
+     - x 1,067.52 to 2,143.68
    * - ``apb_prdata``
      - 32
      - south
      - Metal2, Metal4
-     - x 1,815.36 to 1,995.84
+     - x 1,533.12 to 1,851.84
    * - ``apb_psel``, ``apb_penable``, ``apb_pready``, ``apb_pslverr``
      - 4
      - south
      - Metal2
-     - x 2,044.80 to 2,056.32
+     - x 1,884.48 to 1,909.44
    * - ``scan_in``, ``scan_out``
-     - 20 + 20
+     - 24 + 24
      - south
      - Metal2, Metal4
-     - x 1,041.60 to 1,826.88
+     - x 1,041.60 to 1,818.24
    * - ``clk``
      - 1
      - south
      - Metal4
      - x 1,641.12
+   * - ``pclk``
+     - 1
+     - south
+     - Metal4
+     - x 1,663.68
    * - ``scan_en``, ``test_mode``
      - 2
      - south
      - Metal2
-     - x 1,619.52 and 1,788.48
-   * - ``pclk``, ``presetn``, ``rst_n``
-     - 3
+     - x 1,620.48 and 1,663.68
+   * - ``presetn``, ``rst_n``
+     - 2
      - south
      - Metal2
-     - x 1,927.68, 2,009.28 and 2,019.84
+     - x 1,864.32 and 2,019.84
 
-The scan ports grow to 24 bits each in this round (section 7.2), which
-adds eight pins on the south edge. Their places come with the next build.
+The south pins lie between x 1,041.60 and 2,143.68, within 600 um of the
+centre, and the nearest to ``clk`` are 20.64 um from it on either side.
 
 3. Clock
 ========
@@ -140,10 +147,11 @@ latest arrival over the registers, and the mean is the average of the
 midpoint between early and late of each register. The port budgets count
 from that mean over all of the pool's own registers on ``clk``, which is
 the first row of each corner, and the HARQ combiner and the MAC interface
-balance their trees to it. The stream registers lie within 35 ps of it at
-every corner. Each corner is timed flat with its own RC corner
-(section 8.2), and the arrival includes the delay of the ``sg13g2_buf_2``
-that the constraints put on ``clk``. The figures come from build d0dce83
+balance their trees to it. The mean of each group of stream registers lies
+12 to 119 ps before it, the most at the ``dec_*`` registers at the slow
+corner. Each corner is timed flat with its own RC corner (section 8.2), and
+the arrival includes the delay of the ``sg13g2_buf_2`` that the constraints
+put on ``clk``. The figures come from run R15, the build of commit 9916aea
 (``make model-timing``, the lines starting with ``arrival``).
 
 .. list-table::
@@ -159,75 +167,81 @@ that the constraints put on ``clk``. The figures come from build d0dce83
    * - all pool registers on ``clk``
      - slow
      - 3,467
-     - 3.090
-     - 3.458
-     - 3.748
+     - 3.020
+     - 3.950
+     - 4.397
    * - ``desc_*`` registers
      - slow
      - 67
-     - 3.216
-     - 3.426
-     - 3.643
+     - 3.612
+     - 3.885
+     - 4.189
    * - ``llr_*`` registers
      - slow
      - 66
-     - 3.224
-     - 3.433
-     - 3.647
+     - 3.585
+     - 3.888
+     - 4.195
    * - ``dec_*`` registers
      - slow
-     - 86
-     - 3.255
-     - 3.462
-     - 3.668
+     - 44
+     - 3.020
+     - 3.831
+     - 4.203
    * - all pool registers on ``clk``
      - typical
      - 3,467
-     - 1.912
-     - 2.111
-     - 2.285
+     - 1.852
+     - 2.445
+     - 2.716
    * - ``desc_*`` registers
      - typical
      - 67
-     - 1.963
-     - 2.094
-     - 2.229
-   * - ``llr_*`` registers
-     - typical
-     - 66
-     - 1.965
-     - 2.096
-     - 2.229
-   * - ``dec_*`` registers
-     - typical
-     - 86
-     - 1.984
-     - 2.113
      - 2.241
+     - 2.414
+     - 2.590
+   * - ``llr_*`` registers
+     - typical
+     - 66
+     - 2.215
+     - 2.406
+     - 2.594
+   * - ``dec_*`` registers
+     - typical
+     - 44
+     - 1.852
+     - 2.370
+     - 2.608
    * - all pool registers on ``clk``
      - fast
      - 3,467
-     - 1.240
-     - 1.342
-     - 1.449
+     - 1.192
+     - 1.586
+     - 1.762
    * - ``desc_*`` registers
      - fast
      - 67
-     - 1.253
-     - 1.339
-     - 1.425
+     - 1.461
+     - 1.574
+     - 1.685
    * - ``llr_*`` registers
      - fast
      - 66
-     - 1.248
-     - 1.335
-     - 1.425
+     - 1.433
+     - 1.557
+     - 1.685
    * - ``dec_*`` registers
      - fast
-     - 86
-     - 1.262
-     - 1.346
-     - 1.430
+     - 44
+     - 1.192
+     - 1.541
+     - 1.699
+
+The ``dec_*`` registers spread widely. At the slow corner of run R15 the
+registers of ``dec_tdata[18:12]`` have a late arrival of 3.382 ns and the
+others 3.996 to 4.203 ns, so those seven outputs change 0.6 to 0.8 ns
+before the rest. The output budget of section 4 counts from the pool's
+mean and not from theirs.
 
 3.3 Insertion cap and droop allowance
 -------------------------------------
@@ -242,11 +256,21 @@ cells, within the budget of section 5.3. Drop of the chip grid ahead of the
 taps is not part of it, and it stretches this block's tree as much as the
 chip's own.
 
-The table gives the figures of build d0dce83 at the slow corner, from the
-flat timing of both levels with the nominal extraction (``make
-own-checks``, flat timing). The droop figure scales the delay of each clock
-cell by its local drop on both rails at 1.25 times the virus power, from
-the IR maps of section 5.3, and is an estimate (section 10).
+The table gives the figures of run R15, the build of commit 9916aea, at the
+slow corner, from the flat timing of both levels with the nominal
+extraction (``make flat-timing``, with ``IR_SUB`` and ``IR_TOP`` naming the
+sign-off runs' ``ir`` folders). The largest insertion lies at a register
+of the pool's own logic (``u_control_registers``). The skew is 0.254 ns at
+the typical corner and 0.164 ns at the fast one. With the maximum RC
+extraction that the slow corner is signed off with, the pool's own
+registers alone reach 4.397 ns (section 3.2), which is still within the
+5.0 ns.
+
+The droop figure scales the delay of each clock cell by its local drop on
+both rails at 1.25 times the virus power, from the IR dumps of both levels'
+sign-off runs of run R15 (section 5.3), and is an estimate (section 10).
+The worst of the 8,695 clock cells sees 7.73 mV on the two rails together
+at 1.25 times, and the droop adds 24 ps to the largest insertion.
 
 .. list-table::
    :header-rows: 1
@@ -256,13 +280,13 @@ the IR maps of section 5.3, and is an estimate (section 10).
      - Measured (ns)
      - Limit (ns)
    * - Largest insertion, nominal supply
-     - 3.582
+     - 4.211
      - 5.0
    * - Largest insertion, each clock cell at its drop
-     - 3.603
+     - 4.235
      - 5.1
    * - Skew over the registers and SRAM clock pins of the four partitions
-     - 0.262
+     - 0.393
      - 0.8
 
 4. Port budgets
@@ -339,19 +363,21 @@ the outline, and it must connect to all twelve.
 
 Over the window of the testbench's power-virus run, in which all four
 engines are mid-block and the next blocks fill the other banks, the block
-draws 144.56 mW at the slow corner: 16.32 mW in the pool's own logic and
-32.06 mW in each partition, taken from the partition's own power run on the
-same window. That is 133.8 mA per rail at 1.0 times the virus power and
-167.3 mA at the 1.25 times that the IR limit is set at. These are estimates
-(section 10) from build d0dce83, and they change with the final run
-(sign-off's ``power`` and ``ir`` checks of both levels, then
-``scripts/tap_currents.py`` on the pool's IR dump).
+draws 140.75 mW at the slow corner in run R15 (build of commit 9916aea):
+12.19 mW in the pool's own logic and 32.14 mW in each partition copy. The
+configuration of the pool's sign-off takes that copy's figure from the
+partition's own power run of run R14 on the same window, and the
+partition's own run of run R15 gives 32.39 mW, so the pool's total is
+1.0 mW low. That is 130.3 mA per rail at 1.0 times the virus power and
+162.9 mA at the 1.25 times that the IR limit is set at. These are estimates
+(section 10), from sign-off's ``power`` and ``ir`` checks of both levels
+and ``scripts/tap_currents.py`` on the pool's IR dump.
 
-The table gives the centre of each tap and the current through it, from
-the static solution of the pool's grid with the chip grid taken as ideal at
-the taps. The taps of a rail do not share its current evenly, and the north
-VSS taps carry 27 to 31 mA at 1.0 times against about 16 mA at the south
-ones.
+The table gives the centre of each tap in run R15 and the current through
+it, from the static solution of the pool's grid with the chip grid taken as
+ideal at the taps. The taps of a rail do not share its current evenly, and
+the north VSS taps carry 27 to 31 mA at 1.0 times against about 15 mA at
+the south ones.
 
 .. list-table::
    :header-rows: 1
@@ -366,87 +392,87 @@ ones.
    * - N1
      - VDD
      - 457.92
-     - 3,657.60
-     - 22.12
-     - 27.65
+     - 3,650.04
+     - 21.57
+     - 26.96
    * - N2
      - VSS
      - 539.52
-     - 3,657.60
-     - 30.48
-     - 38.10
+     - 3,650.04
+     - 30.56
+     - 38.20
    * - N3
      - VDD
      - 1,600.32
-     - 3,657.60
-     - 21.92
-     - 27.41
+     - 3,650.04
+     - 21.49
+     - 26.86
    * - N4
      - VSS
      - 1,681.92
-     - 3,657.60
-     - 27.62
-     - 34.52
+     - 3,650.04
+     - 27.55
+     - 34.43
    * - N5
      - VDD
      - 2,661.12
-     - 3,657.60
-     - 25.15
-     - 31.44
+     - 3,650.04
+     - 24.16
+     - 30.21
    * - N6
      - VSS
      - 2,742.72
-     - 3,657.60
-     - 26.63
-     - 33.29
+     - 3,650.04
+     - 26.51
+     - 33.13
    * - S1
      - VSS
      - 498.72
      - 9.00
-     - 16.22
-     - 20.28
+     - 15.25
+     - 19.07
    * - S2
      - VDD
      - 580.32
      - 9.00
-     - 21.70
-     - 27.12
+     - 21.26
+     - 26.57
    * - S3
      - VSS
      - 1,559.52
      - 9.00
-     - 16.56
-     - 20.70
+     - 15.43
+     - 19.29
    * - S4
      - VDD
      - 1,641.12
      - 9.00
-     - 20.65
-     - 25.81
+     - 20.18
+     - 25.23
    * - S5
      - VSS
      - 2,620.32
      - 9.00
-     - 16.33
-     - 20.42
+     - 15.04
+     - 18.80
    * - S6
      - VDD
      - 2,701.92
      - 9.00
-     - 22.30
-     - 27.88
+     - 21.67
+     - 27.09
    * - all six
      - VDD
      -
      -
-     - 133.84
-     - 167.31
+     - 130.33
+     - 162.92
    * - all six
      - VSS
      -
      -
-     - 133.85
-     - 167.31
+     - 130.33
+     - 162.92
 
 5.3 IR budget
 -------------
@@ -460,8 +486,9 @@ part of it and comes on top, so the chip must budget its grid to the taps
 separately and add both when it sets the supply at the cells.
 
 The table gives the worst static drop of each level at 1.0 times the virus
-power in build d0dce83, from sign-off's ``ir`` check of each level with the
-partitions counted at their own power. These are estimates (section 10).
+power in run R15 (build of commit 9916aea), from sign-off's ``ir`` check of
+each level, the pool with each partition copy counted at 32.14 mW. These
+are estimates (section 10).
 
 .. list-table::
    :header-rows: 1
@@ -472,16 +499,16 @@ partitions counted at their own power. These are estimates (section 10).
      - VSS
      - Limit
    * - ``tdec_pool``, taps to cells and partition pins
-     - 3.89 mV, 0.36%
-     - 2.52 mV, 0.23%
+     - 3.59 mV, 0.33%
+     - 2.90 mV, 0.27%
      - 0.8%
    * - ``tdec_subdecoder``, pins to cells
-     - 0.70 mV, 0.06%
-     - 0.65 mV, 0.06%
+     - 0.33 mV, 0.03%
+     - 0.38 mV, 0.04%
      - 0.8%
    * - Sum at 1.25 times
-     - 5.74 mV, 0.53%
-     - 3.96 mV, 0.37%
+     - 4.91 mV, 0.45%
+     - 4.10 mV, 0.38%
      - 2.0%
 
 6. Resets and start-up
@@ -567,9 +594,10 @@ Every register but the reset synchronizers' flops is a scan flop in full
 scan. The block brings out 24 chains on ``scan_in[23:0]`` and
 ``scan_out[23:0]``: bits 5k to 5k + 4 carry the five chains of
 ``u_subdecoder_k``, and bits 20 to 23 the four chains of the pool's own
-logic. In run R15 the partition chains hold 1,117 flops each and the pool's
-own chains 899 to 902, within the plan's 1,200. A full
-load at 25 MHz takes the longest chain times 40 ns, about 45 us.
+logic. In run R15 (build of commit 9916aea) the partition chains hold 1,117
+flops each and the pool's own chains 902, 902, 902 and 899, within the
+plan's 1,200. Chain 23 also holds one lock-up latch. A full load at 25 MHz
+takes the longest chain times 40 ns, about 45 us.
 
 7.3 Memory BIST
 ---------------
@@ -577,9 +605,11 @@ load at 25 MHz takes the longest chain times 40 ns, about 45 us.
 Memory BIST needs no test port. It is started by writing 1 to
 ``BIST_CTRL[0]`` (0x008) over APB while the pool is idle, and the start is
 refused with ``apb_pslverr`` otherwise. The march runs at the core clock
-and takes about 143,400 ``clk`` cycles, 1.63 ms at 88 MHz. ``STATUS[1]``
-(0x004) is high while it runs and ``STATUS[2]`` is set at its end, when
-``BIST_PASS`` (0x00C) and ``BIST_FAIL`` (0x010) hold one bit per macro.
+and takes about 143,400 ``clk`` cycles, 1.63 ms at 88 MHz. In the
+testbench's ``bist`` run of the sign-off of run R15 the test ended 143,264
+to 143,413 cycles after its start. ``STATUS[1]`` (0x004) is high while it
+runs and ``STATUS[2]`` is set at its end, when ``BIST_PASS`` (0x00C) and
+``BIST_FAIL`` (0x010) hold one bit per macro.
 The start rules and the bit order are given in the interface
 specification, section 6.
 
@@ -624,14 +654,16 @@ missing. The table lists the files, where LEVEL is ``tdec_subdecoder`` or
      - constraints of each mode, with the port budgets written against
        the routed tree's mean arrival
    * - IR maps
-     - ``LEVEL_ir_after_vdd.png``, ``LEVEL_ir_after_vss.png``,
-       ``tdec_pool_ir_before_vdd.png``, ``tdec_pool_ir_before_vss.png``
-     - static drop of each rail at 1.0 times virus power after the grid
-       work, and the floorplanned pool's under the plan's first estimate
+     - ``LEVEL_ir_before.png``, ``LEVEL_ir_after.png``
+     - static drop of both rails side by side at 1.25 times virus power,
+       before and after the hot-spot work, on one colour scale a level
 
-The pool's maps after the grid work must come from an IR run that counts
-each partition at its own power, as sign-off's configuration of the pool
-does from commit 4296d84. Runs before it counted the partitions at zero.
+The IR maps are drawn by ``make ir-maps`` and kept in the repository, so
+``make views`` copies them as they are. The maps handed over are those of
+run R14, and they are not redrawn from run R15. The pool's maps count each
+partition copy at the partition's own power, as sign-off's configuration of
+the pool does from commit 4296d84 (32.14 mW a copy from commit 9916aea on).
+Runs before that commit counted the partitions at zero.
 
 8.2 Corners
 -----------
@@ -672,9 +704,10 @@ The views of both levels are written with ideal input edges and no driving
 cell, since the level above drives the pins with its own cells. The views
 are taken with ``scan_en`` free, so they hold the scan paths too, and a
 timer warns where the level above ties ``scan_en``. The clock-to-output of
-each fast view is the fast one. At the smallest load it is 1.38 ns at the
-partition's ``hd_valid`` against 3.64 ns in the slow view, and 1.60 ns at
-the pool's ``dec_tvalid`` against 4.14 ns.
+each fast view is the fast one. In the views of run R15, at the smallest
+load and the sharpest clock edge, it is 1.41 ns at the partition's
+``hd_valid`` against 3.73 ns in the slow view, and 2.01 ns at the pool's
+``dec_tvalid`` against 5.04 ns.
 
 9. Timing views against flat timing
 ===================================
@@ -688,12 +721,11 @@ pool's own logic into the pin, or from the pin to such a register, and
 compares the slack of the two sessions. A view that reads any such path
 more than 5 ps better than flat timing fails the check.
 
-The first table gives the partition's result for build d0dce83 in the
-``func`` mode. Paths
-counts pins over the four instances, the slack columns give the worst
-boundary slack of each session, and the last two columns the range of the
-view's slack less the flat slack over all pins. A positive difference
-would be optimism.
+The first table gives the partition's result for run R15, the build of
+commit 9916aea, in the ``func`` mode. Paths counts pins over the four
+instances, the slack columns give the worst boundary slack of each
+session, and the last two columns the range of the view's slack less the
+flat slack over all pins. A positive difference would be optimism.
 
 .. list-table::
    :header-rows: 1
@@ -711,108 +743,109 @@ would be optimism.
      - inputs
      - setup
      - 392
-     - 3.237
-     - 3.239
-     - -0.002
+     - 2.582
+     - 2.582
+     - 0.000
      - 0.000
    * - slow
      - inputs
      - hold
      - 392
-     - 1.107
-     - 1.107
+     - 1.474
+     - 1.474
      - 0.000
      - 0.000
    * - slow
      - outputs
      - setup
      - 368
-     - 3.358
-     - 3.358
-     - -0.003
+     - 2.599
+     - 2.601
+     - -0.004
      - +0.002
    * - slow
      - outputs
      - hold
      - 368
-     - 1.048
-     - 1.049
-     - -0.003
-     - 0.000
-   * - typical
-     - inputs
-     - setup
-     - 392
-     - 6.226
-     - 6.226
-     - 0.000
-     - 0.000
-   * - typical
-     - inputs
-     - hold
-     - 392
-     - 0.622
-     - 0.622
-     - 0.000
-     - 0.000
-   * - typical
-     - outputs
-     - setup
-     - 368
-     - 6.374
-     - 6.374
-     - -0.001
+     - 0.926
+     - 0.928
+     - -0.004
      - +0.001
    * - typical
-     - outputs
+     - inputs
+     - setup
+     - 392
+     - 5.840
+     - 5.840
+     - 0.000
+     - 0.000
+   * - typical
+     - inputs
      - hold
+     - 392
+     - 0.829
+     - 0.829
+     - 0.000
+     - 0.000
+   * - typical
+     - outputs
+     - setup
      - 368
-     - 0.618
-     - 0.618
+     - 6.127
+     - 6.128
      - -0.002
-     - 0.000
+     - +0.002
+   * - typical
+     - outputs
+     - hold
+     - 368
+     - 0.545
+     - 0.547
+     - -0.002
+     - +0.001
    * - fast
      - inputs
      - setup
      - 392
-     - 7.935
-     - 7.935
+     - 7.700
+     - 7.700
      - 0.000
      - 0.000
    * - fast
      - inputs
      - hold
      - 392
-     - 0.332
-     - 0.332
+     - 0.457
+     - 0.457
      - 0.000
      - 0.000
    * - fast
      - outputs
      - setup
      - 368
-     - 8.059
-     - 8.059
+     - 8.029
+     - 8.029
      - -0.001
      - +0.001
    * - fast
      - outputs
      - hold
      - 368
-     - 0.403
-     - 0.404
+     - 0.331
+     - 0.332
      - -0.001
      - 0.000
 
-No view is optimistic by more than 2 ps on any boundary path. The 22 pins
-of each partition that the table leaves out have no path to or from a pool
-register in this mode: the scan ports, ``scan_en``, ``test_mode`` and the
-upper six bits of ``blk_done_seq`` and ``iter_req_seq``, which the pool does
-not read. The views of earlier builds were written on the nominal
-extraction at every corner, and against flat timing at the paired RC
-corners they read slow-corner output setup up to 201 ps, slow-corner input
-hold up to 81 ps and fast-corner output hold up to 64 ps better than the
-layout. That fault and its fix are recorded in run R12.
+No view is optimistic by more than 2 ps on any boundary path, and the
+check passes all 48 items. The 24 pins of each partition that the table
+leaves out have no path to or from a pool register in this mode: the ten
+scan ports, ``scan_en``, ``test_mode`` and the upper six bits of
+``blk_done_seq`` and ``iter_req_seq``, which the pool does not read. The
+views of the builds before run R12 were written on the nominal extraction
+at every corner, and against flat timing at the paired RC corners they read
+slow-corner output setup up to 201 ps, slow-corner input hold up to 81 ps
+and fast-corner output hold up to 64 ps better than the layout. That fault
+and its fix are recorded in run R12.
 
 The pool's own views are checked the same way on its ports. The view is
 placed alone in a socket with the pool's ports, and both sessions take the
@@ -820,7 +853,7 @@ same plain constraints, every port delay 0 ns from the edge at its clock
 pin, because the port budgets' reference register exists only in the flat
 netlist. The slack figures of this table therefore compare the two sessions
 and are not the block's margins. The input ``llr_tdata[54]`` is not read
-and has no path.
+and has no path. The table gives the result of run R15.
 
 .. list-table::
    :header-rows: 1
@@ -838,96 +871,96 @@ and has no path.
      - inputs
      - setup
      - 179
-     - 11.608
-     - 11.607
+     - 11.974
+     - 11.974
      - 0.000
      - +0.002
    * - slow
      - inputs
      - hold
      - 179
-     - -2.791
-     - -2.789
+     - -3.177
+     - -3.176
      - -0.002
-     - 0.000
+     - -0.001
    * - slow
      - outputs
      - setup
      - 79
-     - 6.562
-     - 6.564
-     - -0.005
+     - 5.263
+     - 5.265
+     - -0.012
      - -0.002
    * - slow
      - outputs
      - hold
      - 79
-     - 3.113
-     - 3.111
+     - 3.246
+     - 3.246
      - -0.002
      - +0.002
    * - typical
      - inputs
      - setup
      - 179
-     - 11.475
-     - 11.473
+     - 11.796
+     - 11.795
      - 0.000
      - +0.001
    * - typical
      - inputs
      - hold
      - 179
-     - -1.727
-     - -1.726
+     - -1.970
+     - -1.970
      - -0.001
      - 0.000
    * - typical
      - outputs
      - setup
      - 79
-     - 8.445
-     - 8.446
+     - 7.646
+     - 7.647
      - -0.003
      - -0.001
    * - typical
      - outputs
      - hold
      - 79
-     - 1.919
-     - 1.919
-     - -0.001
+     - 2.016
+     - 2.016
+     - -0.002
      - +0.001
    * - fast
      - inputs
      - setup
      - 179
-     - 11.403
-     - 11.402
+     - 11.701
+     - 11.701
      - 0.000
      - +0.001
    * - fast
      - inputs
      - hold
      - 179
-     - -1.116
-     - -1.115
+     - -1.290
+     - -1.290
      - -0.001
      - 0.000
    * - fast
      - outputs
      - setup
      - 79
-     - 9.516
-     - 9.517
+     - 9.008
+     - 9.008
      - -0.002
      - -0.001
    * - fast
      - outputs
      - hold
      - 79
-     - 1.246
-     - 1.246
+     - 1.319
+     - 1.319
      - -0.001
      - +0.001
 
