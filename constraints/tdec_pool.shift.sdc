@@ -17,8 +17,7 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 # Mode
 # =============================================================================
 
-# Test mode on: the APB clock mux selects clk and every reset synchronizer
-# passes its port reset straight through.
+# Test mode on: the APB clock mux selects clk.
 set_case_analysis 1 [get_ports test_mode]
 
 # Scan enable on: every scan flop takes its chain input and the clock gates

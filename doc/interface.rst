@@ -516,8 +516,9 @@ other domain running. No port accepts a transfer while the logic behind it
 is in reset: ``desc_tready`` and ``llr_tready`` are low and ``dec_tvalid`` is
 low while the core is in reset, ``apb_pready`` is low while the APB slave is
 in reset, and an APB access that reaches the core while the core is in reset
-ends with ``apb_pslverr``. In test mode each synchronizer passes its port
-reset straight through.
+ends with ``apb_pslverr``. The same holds in test mode: the synchronizers
+are not on the scan chains and have no test-mode bypass, so a release takes
+two edges of the domain's clock there too.
 
 5.1 Core reset alone
 --------------------

@@ -819,9 +819,15 @@ assertions off until reset, each asked for by a gate-level sign-off run,
 and leave the synthesized logic unchanged. A third, asked for by the pool's
 gate-level run from one random start, sets the engine clock enable in reset
 (section 3.2). It changes the reset value of one register, and the partition
-then synthesizes to 22,668 cells in the same outline. The derivations above,
-taken with the synthesized cell areas at freeze, give the outline in the
-table.
+then synthesizes to 21,720 cells in the same outline (run R15). Findings V2
+and V3 of the later read-through removed the reset synchronizers' test
+bypass, so that synthesis gates the pool's enables, and widened the scan
+ports to 24 chains (section 10). The pool's own logic then synthesizes to
+13,213 cells, and its strip, which the floorplan sizes from that area at
+53%, is 7.56 um lower: the pool's outline is 3,282.24 x 3,659.04 um
+(12.01 mm2) from run R15 on, within the die-area goal of 12.18 mm2. The
+derivations above, taken with the synthesized cell areas at freeze, give
+the outline in the table.
 
 .. list-table::
    :header-rows: 1
