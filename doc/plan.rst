@@ -1375,7 +1375,7 @@ macros.
      - Flops
      - Macros
    * - ``tdec_subdecoder``
-     - 21,659
+     - 21,720
      - 5,585
      - 4
    * - ``tdec_pool``, own cells
@@ -1383,7 +1383,7 @@ macros.
      - 3,609
      - 3
    * - Whole design
-     - 99,849
+     - 100,093
      - 25,949
      - 19
 

@@ -3,9 +3,9 @@
    r12_timing_views.rst : timing views against flat timing, tap currents
    ---------------------------------------------------------------------------
 
-==============================================
+===========================================
 R12 Timing views against flat, tap currents
-==============================================
+===========================================
 
 1. Run
 ======

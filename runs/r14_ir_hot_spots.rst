@@ -3,9 +3,9 @@
    r14_ir_hot_spots.rst : IR drop by instance and hot spots cleared
    ---------------------------------------------------------------------------
 
-=====================================
+====================================
 R14 IR drop hot spots at both levels
-=====================================
+====================================
 
 1. Runs
 =======
