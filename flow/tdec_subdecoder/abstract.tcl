@@ -83,6 +83,47 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set obstruction_part [string map [list $whole "LAYER $layer ;\n[join $rects \n]\n"] $obstruction_part]
 }
 
+# The local straps over the dock are TopMetal1 shapes of the supply nets
+# that the abstract writes as no pin. With TopMetal1 open, the top's router
+# ran its wires onto them, so each one that no supply pin covers is closed
+# again.
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} { continue }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set closed_straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} { continue }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} { continue }
+      set covered 0
+      foreach pin_box $pin_boxes {
+        lassign $pin_box px1 py1 px2 py2
+        if {[$sbox xMin] >= $px1 && [$sbox yMin] >= $py1 && [$sbox xMax] <= $px2 && [$sbox yMax] <= $py2} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} { continue }
+      lappend closed_straps [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$sbox xMin] / double($dbu)}] \
+        [expr {[$sbox yMin] / double($dbu)}] [expr {[$sbox xMax] / double($dbu)}] [expr {[$sbox yMax] / double($dbu)}]]
+    }
+  }
+}
+puts "abstract: [llength $closed_straps] TopMetal1 supply shapes without a pin closed"
+if {[llength $closed_straps] > 0} {
+  set end [string first "\n  END" $obstruction_part]
+  set obstruction_part [string replace $obstruction_part $end $end "\n    LAYER TopMetal1 ;\n[join $closed_straps \n]\n"]
+}
+
 set channel [open $lef_file w]
 puts -nonewline $channel $pins_part$obstruction_part
 close $channel
