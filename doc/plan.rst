@@ -823,7 +823,7 @@ then synthesizes to 21,720 cells in the same outline (run R15). Findings V2
 and V3 of the later read-through removed the reset synchronizers' test
 bypass, so that synthesis gates the pool's enables, and widened the scan
 ports to 24 chains (section 10). The pool's own logic then synthesizes to
-13,213 cells, and its strip, which the floorplan sizes from that area at
+13,206 cells, and its strip, which the floorplan sizes from that area at
 53%, is 7.56 um lower: the pool's outline is 3,282.24 x 3,659.04 um
 (12.01 mm2) from run R15 on, within the die-area goal of 12.18 mm2. The
 derivations above, taken with the synthesized cell areas at freeze, give
@@ -1362,7 +1362,7 @@ macro.
 =====================
 
 The table gives the sizes that the design is planned and laid out with.
-They are the counts of synthesis at W = 16 (run R15), with the registers'
+They are the counts of synthesis at W = 16 (run R16), with the registers'
 names kept, before scan, clock tree and repair. Cell counts exclude the
 macros.
 
@@ -1379,11 +1379,11 @@ macros.
      - 5,585
      - 4
    * - ``tdec_pool``, own cells
-     - 13,213
+     - 13,206
      - 3,609
      - 3
    * - Whole design
-     - 100,093
+     - 100,086
      - 25,949
      - 19
 

@@ -215,3 +215,48 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R15
+     - partition, 9916aea, clean
+     - whole sign-off, PASS
+     - +0.781 (recovery)
+     - 0
+     - +0.121
+     - 0
+     - 0 (deck)
+     - 21,720 cells
+   * - R15
+     - top, 9916aea, clean
+     - whole sign-off, FAIL (clocks, electrical)
+     - met (72 of 72)
+     - 0
+     - met
+     - 0
+     - not reached
+     - 13,213 cells
+   * - R16
+     - partition, b5a81a6, clean
+     - whole sign-off, PASS
+     - +0.781 (recovery)
+     - 0
+     - +0.121
+     - 0
+     - 0 (deck)
+     - 21,720 cells
+   * - R16
+     - top, b5a81a6, clean
+     - whole sign-off, FAIL (DRC, LVS)
+     - +1.201
+     - 0
+     - +0.076
+     - 0
+     - 28 (deck, TM1.b)
+     - 13,206 cells
+   * - R16
+     - both, flat, b5a81a6
+     - own checks, PASS
+     - +1.022
+     - 0
+     - +0.002 (shift, fast)
+     - -
+     - -
+     - -
