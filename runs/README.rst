@@ -260,3 +260,30 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R17
+     - partition, b9074cb, clean
+     - whole sign-off, PASS
+     - +0.781 (recovery)
+     - 0
+     - +0.121
+     - 0
+     - 0 (deck)
+     - 21,720 cells
+   * - R17
+     - top, b9074cb, clean
+     - whole sign-off, FAIL (DRC)
+     - +1.703
+     - 0
+     - +0.050
+     - 0
+     - 6 (deck, TM1.b)
+     - 13,206 cells
+   * - R17
+     - both, flat, b9074cb
+     - own checks, PASS
+     - +1.022
+     - 0
+     - +0.073 (fast)
+     - -
+     - -
+     - -
