@@ -5,7 +5,8 @@
 
 import argparse
 import re
-import sys
+
+from def_header import read_header
 
 # A strap takes every track whose minimum-width wire would come within the
 # layer's spacing of it, that is its width plus two spacings and one wire.
@@ -18,20 +19,14 @@ LAYERS = {
 
 def read_straps(path):
     """Supply stripes of the DEF as (layer, width, x1, y1, x2, y2) in microns."""
-    units = 1000.0
-    die = None
+    units, die = read_header(path, "grid_cost")
     straps = []
     shape = re.compile(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
                        r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*;?\s*$")
     in_special = False
     with open(path) as text:
         for line in text:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [float(n) for n in re.findall(r"-?\d+", line)]
-                die = (numbers[2] / units, numbers[3] / units)
-            elif line.startswith("SPECIALNETS"):
+            if line.startswith("SPECIALNETS"):
                 in_special = True
             elif line.startswith("END SPECIALNETS"):
                 break
@@ -44,8 +39,6 @@ def read_straps(path):
                 y2 = y1 if y2 == "*" else y2
                 straps.append((layer, float(width) / units, float(x1) / units, float(y1) / units,
                                float(x2) / units, float(y2) / units))
-    if die is None:
-        sys.exit(f"grid_cost: {path} has no DIEAREA")
     return die, straps
 
 

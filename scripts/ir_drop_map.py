@@ -7,7 +7,6 @@ import argparse
 import csv
 import math
 import re
-import sys
 
 import matplotlib
 
@@ -15,6 +14,8 @@ matplotlib.use("Agg")
 import matplotlib.pyplot as plt  # noqa: E402
 import numpy as np  # noqa: E402
 from matplotlib.patches import Rectangle  # noqa: E402
+
+from def_header import read_header  # noqa: E402
 
 SUPPLY = 1.08
 RAILS = ("VDD", "VSS")
@@ -57,29 +58,20 @@ def read_sizes(lef_paths):
 
 def read_def(path, sizes):
     """Die size and the placed blocks of the DEF, in microns."""
-    die = None
+    units, die = read_header(path, "ir_drop_map")
     blocks = []
-    units = 1000.0
     component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     with open(path) as text:
         for line in text:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("DIEAREA"):
-                numbers = [float(n) for n in re.findall(r"-?\d+", line)]
-                die = (numbers[2] / units, numbers[3] / units)
-            else:
-                match = component.match(line)
-                if match and match.group(2) in sizes:
-                    name, master, x, y, orient = match.groups()
-                    width, height = sizes[master]
-                    if orient in ("E", "W", "FE", "FW"):
-                        width, height = height, width
-                    blocks.append((name, master, float(x) / units, float(y) / units, width, height))
+            match = component.match(line)
+            if match and match.group(2) in sizes:
+                name, master, x, y, orient = match.groups()
+                width, height = sizes[master]
+                if orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                blocks.append((name, master, float(x) / units, float(y) / units, width, height))
             if line.startswith("END COMPONENTS"):
                 break
-    if die is None:
-        sys.exit(f"ir_drop_map: {path} has no DIEAREA")
     return die, blocks
 
 
