@@ -109,9 +109,10 @@ lib  = { slow = "build/tdec_subdecoder/tdec_subdecoder_slow_1p08V_125C.lib", typ
 # The power check counts a hardened block by its Liberty and this entry alone,
 # and the partition's Liberty carries no power, so without it the four copies
 # draw no current in the IR check. Each copy draws the partition's sign-off
-# power on u_subdecoder_0, the instance with the most (run R14).
+# power on u_subdecoder_0, the instance with the most (32.39 mW in run R17).
+# It is set by hand, so it must follow the partition's power run.
 [power]
-macro_mw.tdec_subdecoder = 32.14
+macro_mw.tdec_subdecoder = 32.39
 
 # =============================================================================
 # Scan
