@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/../flow/common/kit.tcl
+source [file dirname [info script]]/timing_setup.tcl
 set_thread_count 4
 
 set corner $::env(CORNER)
@@ -17,24 +18,13 @@ proc give_up {message} {
   exit 1
 }
 
-foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF} {
-  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-    give_up "$name [expr {[info exists ::env($name)] ? $::env($name) : {unset}}] does not exist"
-  }
-}
+require_files {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF}
 
 # =============================================================================
 # Design
 # =============================================================================
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $sram_masters { read_lef $kit_dir/sg13g2_sram/lef/$master.lef }
-
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}.lib
-foreach master $sram_masters {
-  read_liberty $kit_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
-}
+read_kit_views $corner
 
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(PARTITION_NETLIST)

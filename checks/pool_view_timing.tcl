@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/../flow/common/kit.tcl
+source [file dirname [info script]]/timing_setup.tcl
 set_thread_count 4
 
 set corner $::env(CORNER)
@@ -22,24 +23,13 @@ if {$view eq "model"} {
 } else {
   give_up "VIEW $view is neither model nor flat"
 }
-foreach name $inputs {
-  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-    give_up "$name [expr {[info exists ::env($name)] ? $::env($name) : {unset}}] does not exist"
-  }
-}
+require_files $inputs
 
 # =============================================================================
 # Design
 # =============================================================================
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $sram_masters { read_lef $kit_dir/sg13g2_sram/lef/$master.lef }
-
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}.lib
-foreach master $sram_masters {
-  read_liberty $kit_dir/sg13g2_sram/lib/${master}_$sram_corner($corner).lib
-}
+read_kit_views $corner
 
 # The view is placed alone in a socket with the pool's own ports, written
 # from the port declarations of the pool's netlist.
