@@ -287,3 +287,12 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R18
+     - top, R17 build, 54bf294
+     - sign-off power and ir
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

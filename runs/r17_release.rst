@@ -93,6 +93,8 @@ IR maps of both levels.
 ==========
 
 ``signoff run --release`` was not run at the release commit on either
-level; the whole runs took the session's time. The pool's IR check counts
-each partition at 32.14 mW (R14) where this run measured 32.39 mW. The
-deck's extra rules were left out, as a release does above 10,000 cells.
+level; the whole runs took the session's time. This run's pool IR check
+counted each partition at 32.14 mW (R14) where the partition's run
+measured 32.39 mW; run R18 repeated the pool's power and IR checks on this
+build with 32.39 mW (VDD 0.336%, 3.63 mV). The deck's extra rules were left
+out, as a release does above 10,000 cells.
