@@ -86,7 +86,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # The local straps over the dock are TopMetal1 shapes of the supply nets
 # that the abstract writes as no pin. With TopMetal1 open, the top's router
 # ran its wires onto them, so each one that no supply pin covers is closed
-# again.
+# again. The vias that join them to Metal5 reach 0.63 um past each strap's
+# end on TopMetal1; closed with the strap alone, they let the top's wires
+# end within TopMetal1's spacing of them, so their TopMetal1 boxes are
+# closed too.
 set pin_boxes {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} { continue }
@@ -98,25 +101,51 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set closed_straps {}
+# A shape is closed unless a supply pin, or for a via a strap closed before
+# it, covers it whole.
+proc covered_by {shape boxes} {
+  lassign $shape sx1 sy1 sx2 sy2
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$sx1 >= $bx1 && $sy1 >= $by1 && $sx2 <= $bx2 && $sy2 <= $by2} { return 1 }
+  }
+  return 0
+}
+set strap_shapes {}
+set via_shapes {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} { continue }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1"} { continue }
-      set covered 0
-      foreach pin_box $pin_boxes {
-        lassign $pin_box px1 py1 px2 py2
-        if {[$sbox xMin] >= $px1 && [$sbox yMin] >= $py1 && [$sbox xMax] <= $px2 && [$sbox yMax] <= $py2} {
-          set covered 1
-          break
+      if {![$sbox isVia]} {
+        if {[[$sbox getTechLayer] getName] eq "TopMetal1"} {
+          lappend strap_shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
+        continue
       }
-      if {$covered} { continue }
-      lappend closed_straps [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$sbox xMin] / double($dbu)}] \
-        [expr {[$sbox yMin] / double($dbu)}] [expr {[$sbox xMax] / double($dbu)}] [expr {[$sbox yMax] / double($dbu)}]]
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} { set via [$sbox getTechVia] }
+      lassign [$sbox getViaXY] vx vy
+      foreach via_box [$via getBoxes] {
+        if {[[$via_box getTechLayer] getName] ne "TopMetal1"} { continue }
+        lappend via_shapes [list [expr {$vx + [$via_box xMin]}] [expr {$vy + [$via_box yMin]}] \
+                                 [expr {$vx + [$via_box xMax]}] [expr {$vy + [$via_box yMax]}]]
+      }
     }
   }
+}
+set closed_boxes {}
+foreach shape $strap_shapes {
+  if {![covered_by $shape $pin_boxes]} { lappend closed_boxes $shape }
+}
+foreach shape [lsort -unique $via_shapes] {
+  if {![covered_by $shape [concat $pin_boxes $closed_boxes]]} { lappend closed_boxes $shape }
+}
+set closed_straps {}
+foreach shape $closed_boxes {
+  lassign $shape sx1 sy1 sx2 sy2
+  lappend closed_straps [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$sx1 / double($dbu)}] \
+    [expr {$sy1 / double($dbu)}] [expr {$sx2 / double($dbu)}] [expr {$sy2 / double($dbu)}]]
 }
 puts "abstract: [llength $closed_straps] TopMetal1 supply shapes without a pin closed"
 if {[llength $closed_straps] > 0} {
