@@ -234,8 +234,19 @@ signoff: all
 	status=0; \
 	signoff run signoff/tdec_subdecoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tdec_pool.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top || status=1; \
+	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top macro-power tap-sources || status=1; \
 	exit $$status
+
+# The pool's sign-off counts each partition copy at a power entry of its
+# configuration; this fails when that entry lies below the partition's last
+# sign-off power.
+macro-power:
+	python3 checks/macro_power.py --config signoff/tdec_pool.toml --macro tdec_subdecoder \
+	  --report $(BUILD)/signoff/tdec_subdecoder/report.json
+
+# The pool's IR sources are the taps that its grid stage drew.
+tap-sources: $(TOP)/grid.odb
+	python3 checks/tap_sources.py --config signoff/tdec_pool.toml --taps $(TOP)/taps.csv
 
 # Routed pictures of both levels and the pool's IR map before placement.
 # The map is a heat map of the layout viewer, which fills it only with the
@@ -311,7 +322,7 @@ NETLISTS    := $(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder/netlist.v $(CHECKS)/$(CH
 IR_SUB      ?= $(BUILD)/signoff/tdec_subdecoder/ir
 IR_TOP      ?= $(BUILD)/signoff/tdec_pool/ir
 
-.PHONY: own-checks scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing
+.PHONY: macro-power tap-sources own-checks scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing
 
 own-checks: scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing
 
