@@ -352,13 +352,16 @@ four-state-netlist: $(TOP)/synth.v $(SUB)/synth.v
 # Insertion, skew and slack across the hierarchy, one session a corner and
 # mode. A session that fails leaves its figures out, which the front end
 # reports, so the loop goes on to the others.
-flat-timing: $(NETLISTS)
+# Each corner reads both levels' parasitics scaled to its own RC corner, as
+# the views and sign-off do.
+flat-timing: $(NETLISTS) $(TOP)/$(CHECK_STAGE)_max.spef $(SUB)/$(CHECK_STAGE)_max.spef
 	rm -rf $(CHECKS)/flat_timing
 	mkdir -p $(CHECKS)/flat_timing
-	for mode in $(MODES); do for corner in $(CORNERS); do \
+	for mode in $(MODES); do for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%:*}; rc=$${pair#*:}; \
 	  CORNER=$$corner MODE=$$mode REPORT_DIR=$(CHECKS)/flat_timing \
-	  TOP_NETLIST=$(CHECKS)/$(CHECK_STAGE)/tdec_pool/netlist.v TOP_SPEF=$(TOP)/$(CHECK_STAGE).spef \
-	  PARTITION_NETLIST=$(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder/netlist.v PARTITION_SPEF=$(SUB)/$(CHECK_STAGE).spef \
+	  TOP_NETLIST=$(CHECKS)/$(CHECK_STAGE)/tdec_pool/netlist.v TOP_SPEF=$(TOP)/$(CHECK_STAGE)_$$rc.spef \
+	  PARTITION_NETLIST=$(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder/netlist.v PARTITION_SPEF=$(SUB)/$(CHECK_STAGE)_$$rc.spef \
 	  IR_TOP_DIR=$(IR_TOP) IR_PARTITION_DIR=$(IR_SUB) \
 	    $(call lay_out,checks/flat_timing.tcl,$(CHECKS)/flat_timing/$${mode}_$$corner.log) || true; \
 	done; done
