@@ -224,7 +224,8 @@ model:
 # =============================================================================
 
 # The whole sign-off of both levels, the partition first, then the own checks,
-# which read the IR maps of these runs. It runs outside CI.
+# which read the IR maps of these runs, and the partition's power and IR with
+# each instance's activity. It runs outside CI.
 # Every part runs even where one before it fails, so one run shows all the
 # misses. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_THREADS ?= 8
@@ -234,7 +235,8 @@ signoff: all
 	status=0; \
 	signoff run signoff/tdec_subdecoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tdec_pool.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top macro-power tap-sources || status=1; \
+	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top macro-power tap-sources \
+	  power-by-instance || status=1; \
 	exit $$status
 
 # The pool's sign-off counts each partition copy at a power entry of its
@@ -276,12 +278,19 @@ $(PARTITION_DESIGNS): $(BUILD)/designs/tdec_subdecoder_%.json: designs/tdec_subd
 
 partition-designs: $(PARTITION_DESIGNS)
 
+# The target fails when any instance's run fails; each run's whole output is
+# kept beside its folder.
 power-by-instance: $(PARTITION_DESIGNS)
+	status=0; \
 	for index in $(INSTANCES); do \
 	  signoff run signoff/tdec_subdecoder.toml -j $(THREADS) --only power,ir -v \
 	    -D design_file=$(BUILD)/designs/tdec_subdecoder_$$index.json \
-	    --out $(BUILD)/signoff/tdec_subdecoder_u$$index | grep '^PASS\|^FAIL\|^ERROR\|drop/\|total:'; \
-	done
+	    --out $(BUILD)/signoff/tdec_subdecoder_u$$index > $(BUILD)/signoff/tdec_subdecoder_u$$index.log 2>&1 \
+	    || status=1; \
+	  echo "u_subdecoder_$$index:"; \
+	  grep '^PASS\|^FAIL\|^ERROR\|drop/\|total:\|^SIGNOFF' $(BUILD)/signoff/tdec_subdecoder_u$$index.log || status=1; \
+	done; \
+	exit $$status
 
 # IR drop maps of both levels at 1.25 times the virus power, both rails, from
 # the ir folders of two sign-off runs, before and after a grid change, on one
