@@ -43,7 +43,7 @@ report_worst_slack -min
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -skip_size_down
 
 # =============================================================================
 # Output hold in func against the mean of both levels
@@ -58,7 +58,14 @@ repair_timing -hold -hold_margin 0.05
 read_sdc [regsub {\.flow\.sdc$} $::env(SDC) .func.sdc]
 set core [at_mean_arrival clk]
 set_output_delay {*}$core -min -0.2 [get_ports -filter "direction == output" {desc_* llr_* dec_*}]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -skip_size_down
+
+# Hold repair may otherwise size a driver down to add delay. In run R19 it
+# took the sg13g2_buf_8 that drives an APB write-data bit 1.7 mm up to the
+# control registers down to sg13g2_buf_1, which then drove 305 fF against
+# the 300 fF limit. Slew and load are repaired once more after both hold
+# repairs.
+repair_design -slew_margin 15 -cap_margin 15
 
 detailed_placement
 global_route -end_incremental
