@@ -296,3 +296,30 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R19
+     - partition, 43d044a, clean
+     - whole sign-off, PASS
+     - +0.781 (recovery)
+     - 0
+     - +0.121
+     - 0
+     - 0 (deck)
+     - 21,720 cells
+   * - R19
+     - top, 43d044a, clean
+     - whole sign-off, FAIL (electrical)
+     - +1.754
+     - 0
+     - +0.074
+     - 0
+     - 0 (deck)
+     - 13,206 cells
+   * - R19
+     - both, flat, 43d044a
+     - own checks, PASS
+     - +0.891
+     - 0
+     - +0.074 (fast)
+     - -
+     - -
+     - -
