@@ -5,19 +5,19 @@ tdec_pool,bench_single_bits_per_kcycle,835.7
 tdec_pool,bench_virus_cycles,19190
 tdec_pool,bench_virus_end_ns,218004
 tdec_pool,bench_virus_start_ns,125534
-tdec_pool,cell_area_um2,425074
+tdec_pool,cell_area_um2,420986
 tdec_pool,core_area_um2,1.1861e+07
 tdec_pool,die_area_um2,1.20098e+07
 tdec_pool,excepted_endpoints,364
 tdec_pool,exceptions,21
-tdec_pool,hold_slack_ns,0.049885
+tdec_pool,hold_slack_ns,0.073856
 tdec_pool,max_delays_ns,51.36
 tdec_pool,period_ns,11.36
-tdec_pool,power_mw,142.55
-tdec_pool,setup_slack_ns,1.70347
+tdec_pool,power_mw,143.428
+tdec_pool,setup_slack_ns,1.75409
 tdec_pool,synth_cells,13206
 tdec_pool,timed_endpoints,28947
-tdec_pool,wire_length_um,2.33803e+06
+tdec_pool,wire_length_um,2.32846e+06
 tdec_subdecoder,bench_decoded_bits_per_kcycle,564.5
 tdec_subdecoder,bench_mixed_bits_per_kcycle,780.5
 tdec_subdecoder,bench_single_bits_per_kcycle,835.7
