@@ -20,10 +20,15 @@ registers are specified in the Glenwood-TDEC interface specification, and
 its floorplan, clock tree and power grid in the Glenwood-TDEC
 specification, sections 7 to 9.
 
-Figures measured on the layout come from run R15, the build of commit
-9916aea with both levels routed and the views written (``make views``,
+Figures measured on the layout come from run R20, the build of commit
+627a8fe with both levels routed and the views written (``make views``,
 ``make model-timing`` and ``make flat-timing``), and from that build's
-sign-off run. A table that takes a figure from an earlier run names it.
+sign-off run of the pool. The partition's layout in that build is the one
+of commit 43d044a, so its own figures come from that commit's sign-off run,
+run R19. The pool's sign-off run of run R20 stopped during its DRC check,
+before it wrote a report or a verdict. Its power, IR and bench checks had
+passed by then, and their figures here are read from the output of those
+checks. A table that takes a figure from an earlier run names it.
 Figures that rest on the kit's SRAM models are marked as estimates where
 those models are abstract (section 10).
 
@@ -34,7 +39,7 @@ those models are abstract (section 10).
 -----------
 
 The block is a rectangle of 3,282.24 um by 3,659.04 um (12.01 mm2) in the
-build of commit 9916aea (run R15), with its origin at the lower left corner.
+build of commit 627a8fe (run R20), with its origin at the lower left corner.
 The width is fixed by the macros. The height follows the pool's own cell
 area through the height of the strip (Glenwood-TDEC specification,
 section 7.3), so it is 7.56 um lower than the outline at RTL freeze.
@@ -49,8 +54,8 @@ twelve taps of section 5.
 Every signal pin is a rectangle 0.20 um wide and 0.72 um deep at the die
 edge, and the pins of one interface are spread over the layers given. The
 table gives the span of each interface along its edge, as x for the south
-edge and y for the west and east edges, from the LEF and DEF of run R15
-(build of commit 9916aea). The exact position of each pin is in the LEF.
+edge and y for the west and east edges, from the LEF and DEF of run R20
+(build of commit 627a8fe). The exact position of each pin is in the LEF.
 A Metal2 pin and a Metal4 pin of the south edge often share one x.
 
 .. list-table::
@@ -148,11 +153,12 @@ midpoint between early and late of each register. The port budgets count
 from that mean over all of the pool's own registers on ``clk``, which is
 the first row of each corner, and the HARQ combiner and the MAC interface
 balance their trees to it. The mean of each group of stream registers lies
-12 to 119 ps before it, the most at the ``dec_*`` registers at the slow
-corner. Each corner is timed flat with its own RC corner (section 8.2), and
-the arrival includes the delay of the ``sg13g2_buf_2`` that the constraints
-put on ``clk``. The figures come from run R15, the build of commit 9916aea
-(``make model-timing``, the lines starting with ``arrival``).
+between 78 ps before it and 18 ps after it, the furthest at the ``dec_*``
+registers at the slow corner. Each corner is timed flat with its own RC
+corner (section 8.2), and the arrival includes the delay of the
+``sg13g2_buf_2`` that the constraints put on ``clk``. The figures come from
+run R20, the build of commit 627a8fe (``make model-timing``, the lines
+starting with ``arrival``).
 
 .. list-table::
    :header-rows: 1
@@ -167,81 +173,82 @@ put on ``clk``. The figures come from run R15, the build of commit 9916aea
    * - all pool registers on ``clk``
      - slow
      - 3,467
-     - 3.020
-     - 3.950
-     - 4.397
+     - 2.854
+     - 3.391
+     - 3.813
    * - ``desc_*`` registers
      - slow
      - 67
-     - 3.612
-     - 3.885
-     - 4.189
+     - 3.195
+     - 3.404
+     - 3.633
    * - ``llr_*`` registers
      - slow
      - 66
-     - 3.585
-     - 3.888
-     - 4.195
+     - 3.176
+     - 3.409
+     - 3.668
    * - ``dec_*`` registers
      - slow
      - 44
-     - 3.020
-     - 3.831
-     - 4.203
+     - 3.073
+     - 3.313
+     - 3.674
    * - all pool registers on ``clk``
      - typical
      - 3,467
-     - 1.852
-     - 2.445
-     - 2.716
+     - 1.788
+     - 2.079
+     - 2.331
    * - ``desc_*`` registers
      - typical
      - 67
-     - 2.241
-     - 2.414
-     - 2.590
+     - 1.953
+     - 2.086
+     - 2.228
    * - ``llr_*`` registers
      - typical
      - 66
-     - 2.215
-     - 2.406
-     - 2.594
+     - 1.934
+     - 2.082
+     - 2.243
    * - ``dec_*`` registers
      - typical
      - 44
-     - 1.852
-     - 2.370
-     - 2.608
+     - 1.891
+     - 2.049
+     - 2.307
    * - all pool registers on ``clk``
      - fast
      - 3,467
-     - 1.192
-     - 1.586
-     - 1.762
+     - 1.132
+     - 1.329
+     - 1.513
    * - ``desc_*`` registers
      - fast
      - 67
-     - 1.461
-     - 1.574
-     - 1.685
+     - 1.244
+     - 1.332
+     - 1.423
    * - ``llr_*`` registers
      - fast
      - 66
-     - 1.433
-     - 1.557
-     - 1.685
+     - 1.225
+     - 1.321
+     - 1.423
    * - ``dec_*`` registers
      - fast
      - 44
-     - 1.192
-     - 1.541
-     - 1.699
+     - 1.217
+     - 1.326
+     - 1.513
 
-The ``dec_*`` registers spread widely. At the slow corner of run R15 the
-registers of ``dec_tdata[18:12]`` have a late arrival of 3.382 ns and the
-others 3.996 to 4.203 ns, so those seven outputs change 0.6 to 0.8 ns
-before the rest. The output budget of section 4 counts from the pool's
-mean and not from theirs.
+The ``dec_*`` registers do not share one arrival. At the slow corner of
+run R20 the registers of ``dec_tdata[18:12]`` have a late arrival of
+3.674 ns and the others 3.454 to 3.498 ns, so those seven outputs change
+0.18 to 0.22 ns after the rest. These figures are read register by register
+in a flat session with the inputs of ``make model-timing``. The output
+budget of section 4 counts from the pool's mean and not from theirs.
 
 3.3 Insertion cap and droop allowance
 -------------------------------------
@@ -256,21 +263,22 @@ cells, within the budget of section 5.3. Drop of the chip grid ahead of the
 taps is not part of it, and it stretches this block's tree as much as the
 chip's own.
 
-The table gives the figures of run R15, the build of commit 9916aea, at the
-slow corner, from the flat timing of both levels with the nominal
-extraction (``make flat-timing``, with ``IR_SUB`` and ``IR_TOP`` naming the
-sign-off runs' ``ir`` folders). The largest insertion lies at a register
-of the pool's own logic (``u_control_registers``). The skew is 0.254 ns at
-the typical corner and 0.164 ns at the fast one. With the maximum RC
-extraction that the slow corner is signed off with, the pool's own
-registers alone reach 4.397 ns (section 3.2), which is still within the
-5.0 ns.
+The table gives the figures of run R20, the build of commit 627a8fe, at the
+slow corner, from the flat timing of both levels with the maximum RC
+extraction that the slow corner is signed off with (``make flat-timing``,
+with ``IR_TOP`` naming the ``ir`` folder of the pool's sign-off run of run
+R20 and ``IR_SUB`` that of the partition's run R19). The largest insertion
+and the latest arrival of the skew both lie at a register inside
+``u_subdecoder_2`` (``u_control.blk_done_crc_ok``). The skew is 0.254 ns at
+the typical corner and 0.151 ns at the fast one, each with its own RC
+extraction (section 8.2).
 
 The droop figure scales the delay of each clock cell by its local drop on
-both rails at 1.25 times the virus power, from the IR dumps of both levels'
-sign-off runs of run R15 (section 5.3), and is an estimate (section 10).
-The worst of the 8,695 clock cells sees 7.73 mV on the two rails together
-at 1.25 times, and the droop adds 24 ps to the largest insertion.
+both rails at 1.25 times the virus power, from the IR dumps of the pool's
+sign-off run of run R20 and the partition's of run R19 (section 5.3), and
+is an estimate (section 10). The worst of the 9,189 clock cells sees
+7.82 mV on the two rails together at 1.25 times, and the droop adds 23 ps
+to the largest insertion.
 
 .. list-table::
    :header-rows: 1
@@ -280,13 +288,13 @@ at 1.25 times, and the droop adds 24 ps to the largest insertion.
      - Measured (ns)
      - Limit (ns)
    * - Largest insertion, nominal supply
-     - 4.211
+     - 3.818
      - 5.0
    * - Largest insertion, each clock cell at its drop
-     - 4.235
+     - 3.841
      - 5.1
    * - Skew over the registers and SRAM clock pins of the four partitions
-     - 0.393
+     - 0.422
      - 0.8
 
 4. Port budgets
@@ -363,20 +371,19 @@ the outline, and it must connect to all twelve.
 
 Over the window of the testbench's power-virus run, in which all four
 engines are mid-block and the next blocks fill the other banks, the block
-draws 140.75 mW at the slow corner in run R15 (build of commit 9916aea):
-12.19 mW in the pool's own logic and 32.14 mW in each partition copy. The
-configuration of the pool's sign-off takes that copy's figure from the
-partition's own power run of run R14 on the same window, and the
-partition's own run of run R15 gives 32.39 mW, so the pool's total is
-1.0 mW low. That is 130.3 mA per rail at 1.0 times the virus power and
-162.9 mA at the 1.25 times that the IR limit is set at. These are estimates
+draws 143.43 mW at the slow corner in run R20 (build of commit 627a8fe):
+13.87 mW in the pool's own logic and 32.39 mW in each partition copy. The
+configuration of the pool's sign-off sets that copy's figure by hand, and
+it is the power that the partition's own run of run R19 measured on the
+same window. That is 132.8 mA per rail at 1.0 times the virus power and
+166.0 mA at the 1.25 times that the IR limit is set at. These are estimates
 (section 10), from sign-off's ``power`` and ``ir`` checks of both levels
 and ``scripts/tap_currents.py`` on the pool's IR dump.
 
-The table gives the centre of each tap in run R15 and the current through
+The table gives the centre of each tap in run R20 and the current through
 it, from the static solution of the pool's grid with the chip grid taken as
 ideal at the taps. The taps of a rail do not share its current evenly, and
-the north VSS taps carry 27 to 31 mA at 1.0 times against about 15 mA at
+the north VSS taps carry 27 to 31 mA at 1.0 times against 15 to 16 mA at
 the south ones.
 
 .. list-table::
@@ -393,86 +400,86 @@ the south ones.
      - VDD
      - 457.92
      - 3,650.04
-     - 21.57
-     - 26.96
+     - 22.08
+     - 27.59
    * - N2
      - VSS
      - 539.52
      - 3,650.04
-     - 30.56
-     - 38.20
+     - 31.26
+     - 39.07
    * - N3
      - VDD
      - 1,600.32
      - 3,650.04
-     - 21.49
-     - 26.86
+     - 21.92
+     - 27.40
    * - N4
      - VSS
      - 1,681.92
      - 3,650.04
-     - 27.55
-     - 34.43
+     - 28.00
+     - 35.00
    * - N5
      - VDD
      - 2,661.12
      - 3,650.04
-     - 24.16
-     - 30.21
+     - 24.47
+     - 30.59
    * - N6
      - VSS
      - 2,742.72
      - 3,650.04
-     - 26.51
-     - 33.13
+     - 26.86
+     - 33.57
    * - S1
      - VSS
      - 498.72
      - 9.00
-     - 15.25
-     - 19.07
+     - 15.62
+     - 19.53
    * - S2
      - VDD
      - 580.32
      - 9.00
-     - 21.26
-     - 26.57
+     - 21.78
+     - 27.23
    * - S3
      - VSS
      - 1,559.52
      - 9.00
-     - 15.43
-     - 19.29
+     - 15.79
+     - 19.74
    * - S4
      - VDD
      - 1,641.12
      - 9.00
-     - 20.18
-     - 25.23
+     - 20.60
+     - 25.75
    * - S5
      - VSS
      - 2,620.32
      - 9.00
-     - 15.04
-     - 18.80
+     - 15.27
+     - 19.08
    * - S6
      - VDD
      - 2,701.92
      - 9.00
-     - 21.67
-     - 27.09
+     - 21.96
+     - 27.45
    * - all six
      - VDD
      -
      -
-     - 130.33
-     - 162.92
+     - 132.81
+     - 166.01
    * - all six
      - VSS
      -
      -
-     - 130.33
-     - 162.92
+     - 132.79
+     - 165.99
 
 5.3 IR budget
 -------------
@@ -486,9 +493,9 @@ part of it and comes on top, so the chip must budget its grid to the taps
 separately and add both when it sets the supply at the cells.
 
 The table gives the worst static drop of each level at 1.0 times the virus
-power in run R15 (build of commit 9916aea), from sign-off's ``ir`` check of
-each level, the pool with each partition copy counted at 32.14 mW. These
-are estimates (section 10).
+power, from sign-off's ``ir`` check of each level: the pool in run R20
+(build of commit 627a8fe), with each partition copy counted at 32.39 mW,
+and the partition in run R19. These are estimates (section 10).
 
 .. list-table::
    :header-rows: 1
@@ -499,16 +506,16 @@ are estimates (section 10).
      - VSS
      - Limit
    * - ``tdec_pool``, taps to cells and partition pins
-     - 3.59 mV, 0.33%
-     - 2.90 mV, 0.27%
+     - 3.69 mV, 0.34%
+     - 2.25 mV, 0.21%
      - 0.8%
    * - ``tdec_subdecoder``, pins to cells
      - 0.33 mV, 0.03%
      - 0.38 mV, 0.04%
      - 0.8%
    * - Sum at 1.25 times
-     - 4.91 mV, 0.45%
-     - 4.10 mV, 0.38%
+     - 5.03 mV, 0.47%
+     - 3.29 mV, 0.30%
      - 2.0%
 
 6. Resets and start-up
@@ -594,7 +601,7 @@ Every register but the reset synchronizers' flops is a scan flop in full
 scan. The block brings out 24 chains on ``scan_in[23:0]`` and
 ``scan_out[23:0]``: bits 5k to 5k + 4 carry the five chains of
 ``u_subdecoder_k``, and bits 20 to 23 the four chains of the pool's own
-logic. In run R15 (build of commit 9916aea) the partition chains hold 1,117
+logic. In run R20 (build of commit 627a8fe) the partition chains hold 1,117
 flops each and the pool's own chains 902, 902, 902 and 899, within the
 plan's 1,200. Chain 23 also holds one lock-up latch. A full load at 25 MHz
 takes the longest chain times 40 ns, about 45 us.
@@ -606,10 +613,10 @@ Memory BIST needs no test port. It is started by writing 1 to
 ``BIST_CTRL[0]`` (0x008) over APB while the pool is idle, and the start is
 refused with ``apb_pslverr`` otherwise. The march runs at the core clock
 and takes about 143,400 ``clk`` cycles, 1.63 ms at 88 MHz. In the
-testbench's ``bist`` run of the sign-off of run R15 the test ended 143,264
-to 143,413 cycles after its start. ``STATUS[1]`` (0x004) is high while it
-runs and ``STATUS[2]`` is set at its end, when ``BIST_PASS`` (0x00C) and
-``BIST_FAIL`` (0x010) hold one bit per macro.
+testbench's ``bist`` run of the pool's sign-off of run R20 the test ended
+143,264 to 143,413 cycles after its start. ``STATUS[1]`` (0x004) is high
+while it runs and ``STATUS[2]`` is set at its end, when ``BIST_PASS``
+(0x00C) and ``BIST_FAIL`` (0x010) hold one bit per macro.
 The start rules and the bit order are given in the interface
 specification, section 6.
 
@@ -660,10 +667,12 @@ missing. The table lists the files, where LEVEL is ``tdec_subdecoder`` or
 
 The IR maps are drawn by ``make ir-maps`` and kept in the repository, so
 ``make views`` copies them as they are. The maps handed over are those of
-run R14, and they are not redrawn from run R15. The pool's maps count each
-partition copy at the partition's own power, as sign-off's configuration of
-the pool does from commit 4296d84 (32.14 mW a copy from commit 9916aea on).
-Runs before that commit counted the partitions at zero.
+run R14 and show the layout of that run. They are not redrawn from run R20.
+The pool's maps count each partition copy at the partition's power of run
+R14 (32.14 mW a copy), as sign-off's configuration of the pool did from
+commit 4296d84 on. From commit 54bf294 on, the configuration counts the
+partition's measured 32.39 mW a copy. Runs before commit 4296d84 counted
+the partitions at zero.
 
 8.2 Corners
 -----------
@@ -704,10 +713,10 @@ The views of both levels are written with ideal input edges and no driving
 cell, since the level above drives the pins with its own cells. The views
 are taken with ``scan_en`` free, so they hold the scan paths too, and a
 timer warns where the level above ties ``scan_en``. The clock-to-output of
-each fast view is the fast one. In the views of run R15, at the smallest
+each fast view is the fast one. In the views of run R20, at the smallest
 load and the sharpest clock edge, it is 1.41 ns at the partition's
-``hd_valid`` against 3.73 ns in the slow view, and 2.01 ns at the pool's
-``dec_tvalid`` against 5.04 ns.
+``hd_valid`` against 3.73 ns in the slow view, and 1.84 ns at the pool's
+``dec_tvalid`` against 4.63 ns.
 
 9. Timing views against flat timing
 ===================================
@@ -721,8 +730,8 @@ pool's own logic into the pin, or from the pin to such a register, and
 compares the slack of the two sessions. A view that reads any such path
 more than 5 ps better than flat timing fails the check.
 
-The first table gives the partition's result for run R15, the build of
-commit 9916aea, in the ``func`` mode. Paths counts pins over the four
+The first table gives the partition's result for run R20, the build of
+commit 627a8fe, in the ``func`` mode. Paths counts pins over the four
 instances, the slack columns give the worst boundary slack of each
 session, and the last two columns the range of the view's slack less the
 flat slack over all pins. A positive difference would be optimism.
@@ -743,103 +752,106 @@ flat slack over all pins. A positive difference would be optimism.
      - inputs
      - setup
      - 392
-     - 2.582
-     - 2.582
-     - 0.000
+     - 4.176
+     - 4.176
+     - -0.001
      - 0.000
    * - slow
      - inputs
      - hold
      - 392
-     - 1.474
-     - 1.474
+     - 1.066
+     - 1.066
      - 0.000
      - 0.000
    * - slow
      - outputs
      - setup
      - 368
-     - 2.599
-     - 2.601
+     - 2.805
+     - 2.807
      - -0.004
-     - +0.002
+     - +0.003
    * - slow
      - outputs
      - hold
      - 368
-     - 0.926
-     - 0.928
+     - 0.767
+     - 0.767
      - -0.004
      - +0.001
    * - typical
      - inputs
      - setup
      - 392
-     - 5.840
-     - 5.840
+     - 6.817
+     - 6.817
      - 0.000
      - 0.000
    * - typical
      - inputs
      - hold
      - 392
-     - 0.829
-     - 0.829
+     - 0.596
+     - 0.596
      - 0.000
      - 0.000
    * - typical
      - outputs
      - setup
      - 368
-     - 6.127
-     - 6.128
-     - -0.002
-     - +0.002
-   * - typical
-     - outputs
-     - hold
-     - 368
-     - 0.545
-     - 0.547
+     - 6.247
+     - 6.248
      - -0.002
      - +0.001
+   * - typical
+     - outputs
+     - hold
+     - 368
+     - 0.477
+     - 0.477
+     - -0.002
+     - 0.000
    * - fast
      - inputs
      - setup
      - 392
-     - 7.700
-     - 7.700
+     - 8.336
+     - 8.336
      - 0.000
      - 0.000
    * - fast
      - inputs
      - hold
      - 392
-     - 0.457
-     - 0.457
+     - 0.283
+     - 0.283
      - 0.000
      - 0.000
    * - fast
      - outputs
      - setup
      - 368
-     - 8.029
-     - 8.029
+     - 7.957
+     - 7.956
      - -0.001
      - +0.001
    * - fast
      - outputs
      - hold
      - 368
-     - 0.331
-     - 0.332
+     - 0.326
+     - 0.326
      - -0.001
      - 0.000
 
-No view is optimistic by more than 2 ps on any boundary path, and the
-check passes all 48 items. The 24 pins of each partition that the table
-leaves out have no path to or from a pool register in this mode: the ten
-scan ports, ``scan_en``, ``test_mode`` and the upper six bits of
+The partition's view reads the slow-corner setup of ``hd_valid`` on
+``u_subdecoder_0`` 2.6 ps better than flat timing (3.222 ns against
+3.219 ns). That is the most optimistic boundary path and the only one above
+2 ps, while no path of run R15 was above 2 ps. It lies within the check's
+5 ps, so the check passes all 48 items. The 24 pins of each partition
+that the table leaves out have no path to or from a pool register in this
+mode: the ten scan ports, ``scan_en``, ``test_mode`` and the upper six bits of
 ``blk_done_seq`` and ``iter_req_seq``, which the pool does not read. The
 views of the builds before run R12 were written on the nominal extraction
 at every corner, and against flat timing at the paired RC corners they read
@@ -853,7 +865,7 @@ same plain constraints, every port delay 0 ns from the edge at its clock
 pin, because the port budgets' reference register exists only in the flat
 netlist. The slack figures of this table therefore compare the two sessions
 and are not the block's margins. The input ``llr_tdata[54]`` is not read
-and has no path. The table gives the result of run R15.
+and has no path. The table gives the result of run R20.
 
 .. list-table::
    :header-rows: 1
@@ -871,96 +883,96 @@ and has no path. The table gives the result of run R15.
      - inputs
      - setup
      - 179
-     - 11.974
-     - 11.974
+     - 11.334
+     - 11.333
      - 0.000
      - +0.002
    * - slow
      - inputs
      - hold
      - 179
-     - -3.177
-     - -3.176
+     - -2.665
+     - -2.664
      - -0.002
-     - -0.001
+     - 0.000
    * - slow
      - outputs
      - setup
      - 79
-     - 5.263
-     - 5.265
-     - -0.012
+     - 5.801
+     - 5.804
+     - -0.009
      - -0.002
    * - slow
      - outputs
      - hold
      - 79
-     - 3.246
-     - 3.246
+     - 3.153
+     - 3.153
      - -0.002
      - +0.002
    * - typical
      - inputs
      - setup
      - 179
-     - 11.796
-     - 11.795
+     - 11.375
+     - 11.375
      - 0.000
      - +0.001
    * - typical
      - inputs
      - hold
      - 179
-     - -1.970
-     - -1.970
+     - -1.634
+     - -1.633
      - -0.001
      - 0.000
    * - typical
      - outputs
      - setup
      - 79
-     - 7.646
-     - 7.647
+     - 8.008
+     - 8.009
      - -0.003
      - -0.001
    * - typical
      - outputs
      - hold
      - 79
-     - 2.016
-     - 2.016
+     - 1.962
+     - 1.961
      - -0.002
      - +0.001
    * - fast
      - inputs
      - setup
      - 179
-     - 11.701
-     - 11.701
+     - 11.385
+     - 11.385
      - 0.000
      - +0.001
    * - fast
      - inputs
      - hold
      - 179
-     - -1.290
-     - -1.290
+     - -1.046
+     - -1.045
      - -0.001
      - 0.000
    * - fast
      - outputs
      - setup
      - 79
-     - 9.008
-     - 9.008
+     - 9.270
+     - 9.271
      - -0.002
      - -0.001
    * - fast
      - outputs
      - hold
      - 79
-     - 1.319
-     - 1.319
+     - 1.287
+     - 1.287
      - -0.001
      - +0.001
 
