@@ -323,3 +323,12 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R20
+     - top, 627a8fe, R19's build
+     - sign-off by check, record
+     - +1.754
+     - 0
+     - +0.074
+     - 0
+     - -
+     - 13,206 cells
