@@ -433,10 +433,13 @@ $(BUILD)/%/final.sum: $(BUILD)/%/routed.odb flow/%/finish.tcl constraints/%.flow
                       $(COMMON) FORCE
 	$(content_stamp)
 
-$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.sdc: \
-  $(BUILD)/%/final.sum
+$(BUILD)/%/final.odb: $(BUILD)/%/final.sum
 	$(STAGE_ENV) $(call lay_out,flow/$*/finish.tcl,$(@D)/finish.log)
 	grep -h '^worst slack\|^tns' $(@D)/finish.log
+
+# The finish stage writes these after its database.
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef $(BUILD)/%/final.sdc: $(BUILD)/%/final.odb
+	@test -f $@
 
 finish-sub: $(SUB)/final.odb
 finish-top: $(TOP)/final.odb
