@@ -20,3 +20,9 @@ and its figures line cut to the figures that the record uses.
 ``r14_flat_timing_before.txt`` and ``r14_flat_timing.txt`` hold the verdict
 lines of ``checks/flat_timing.py`` on the layout before and after the
 hot-spot work.
+
+The files named ``r15_*`` to ``r21_*`` are cut from the log of
+``make signoff`` in the run of that name: each level's sign-off lines from
+its first line to its verdict, without the figures line, and for the own
+checks the verdict lines of each check, the floorplan checks, the two
+configuration checks and the partition's power and IR by instance.
