@@ -20,11 +20,16 @@ INSERTION_NS       = 5.0
 INSERTION_DROOP_NS = 5.1
 SKEW_NS            = 0.8
 
+# The pool's ECO repairs output hold against its own registers' mean arrival
+# with this margin, for the advance of that mean on the mean over every
+# register. Output hold binds at the fast corner.
+OUTPUT_HOLD_MARGIN_NS = 0.2
+
 FIGURE = re.compile(r"^flat_timing\.([a-z_]+)\.((?:[a-z]+\.)?[a-z]+)=(.*)$")
 ERROR  = re.compile(r"^flat_timing\.error=(.*)$")
 KNOWN  = {"setup", "setup_tns", "hold", "hold_tns", "sinks", "sram_sinks", "skew", "skew_pin",
           "insertion", "insertion_pin", "clock_cells", "worst_clock_drop_mv", "insertion_droop",
-          "insertion_droop_pin"}
+          "insertion_droop_pin", "own_advance"}
 
 
 def read_log(path, figures, results):
@@ -92,6 +97,8 @@ def main():
                         f"{figures.get(f'sram_sinks.{short}', 'no')} SRAM clock pins of "
                         f"{figures.get(f'sinks.{short}', 'no')} sinks, expected {SRAM_CLOCK_PINS}"))
         bound(results, figures, f"skew.{short}", SKEW_NS, upper=True, where=f"skew_pin.{short}")
+        if short == "fast":
+            bound(results, figures, f"own_advance.{short}", OUTPUT_HOLD_MARGIN_NS, upper=True)
         if short == "slow":
             bound(results, figures, f"insertion.{short}", INSERTION_NS, upper=True,
                   where=f"insertion_pin.{short}")

@@ -112,6 +112,26 @@ figure skew.$short     [format %.3f [expr {$last - $earliest}]]
 figure skew_pin.$short $last_pin
 
 # =============================================================================
+# Advance of the pool's own registers
+# =============================================================================
+
+# The output budgets count from the mean arrival over every register, most
+# of them inside the partitions. The pool's ECO repairs output hold against
+# its own registers' mean, with a margin for how far that mean lies ahead.
+set all_registers {}
+set own_registers {}
+foreach pin $sinks {
+  if {[get_property [get_cells -of_objects $pin] is_memory]} { continue }
+  set arrival [get_property $pin arrival_max_rise]
+  lappend all_registers $arrival
+  if {![string match u_subdecoder_*/* [get_full_name $pin]]} { lappend own_registers $arrival }
+}
+if {[llength $own_registers] == 0} { give_up "no register of the pool's own logic on clk" }
+set all_mean [expr {[tcl::mathop::+ {*}$all_registers] / double([llength $all_registers])}]
+set own_mean [expr {[tcl::mathop::+ {*}$own_registers] / double([llength $own_registers])}]
+figure own_advance.$short [format %.3f [expr {$all_mean - $own_mean}]]
+
+# =============================================================================
 # Insertion at nominal supply
 # =============================================================================
 
