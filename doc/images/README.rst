@@ -18,7 +18,8 @@ generator and the build it was taken from.
      - Generator
    * - ``tdec_pool_routed.png``, ``tdec_subdecoder_routed.png``
      - ``make pictures`` (``scripts/routed_pictures.tcl`` on each level's
-       final DEF), build of run R10
+       final DEF), build of run R20, whose final DEF of each level run R21
+       rebuilt byte for byte
    * - ``tdec_subdecoder_ir_before.png``, ``tdec_subdecoder_ir_after.png``,
        ``tdec_pool_ir_before.png``, ``tdec_pool_ir_after.png``
      - ``make ir-maps IR_BEFORE_SUB=DIR IR_BEFORE_TOP=DIR``
