@@ -28,7 +28,10 @@ of commit 43d044a, so its own figures come from that commit's sign-off run,
 run R19. The pool's sign-off run of run R20 stopped during its DRC check,
 before it wrote a report or a verdict. Its power, IR and bench checks had
 passed by then, and their figures here are read from the output of those
-checks. A table that takes a figure from an earlier run names it.
+checks. Run R21, the release sign-off of commit 6c3a8b3 from a clean
+checkout, rebuilt the final DEF, netlist and parasitics of both levels
+byte for byte and signed both levels off, with the same power, IR and
+slack figures. A table that takes a figure from an earlier run names it.
 Figures that rest on the kit's SRAM models are marked as estimates where
 those models are abstract (section 10).
 

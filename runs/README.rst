@@ -332,3 +332,30 @@ that the run did not reach.
      - 0
      - -
      - 13,206 cells
+   * - R21
+     - partition, 6c3a8b3, clean release
+     - whole sign-off, PASS
+     - +0.781 (recovery)
+     - 0
+     - +0.121
+     - 0
+     - 0 (deck)
+     - 21,720 cells
+   * - R21
+     - top, 6c3a8b3, clean release
+     - whole sign-off, PASS
+     - +1.754
+     - 0
+     - +0.074
+     - 0
+     - 0 (deck)
+     - 13,206 cells
+   * - R21
+     - both, flat, 6c3a8b3
+     - own checks, PASS
+     - +0.891
+     - 0
+     - +0.074 (fast)
+     - -
+     - -
+     - -
