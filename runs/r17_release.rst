@@ -79,6 +79,9 @@ that show it, are given in the table.
 4. Release 1.0
 ==============
 
+This naming is withdrawn: release 1.0 is commit 6c3a8b3, signed off in run
+R21. The paragraph below is kept as it was written.
+
 Release 1.0 is the design of commit b9074cb as this run built and judged
 it, not signed off on the pool's DRC, with the documents, run records and recorded figures of the commit
 that names it in the README. It contains the RTL and testbench, the

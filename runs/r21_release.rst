@@ -3,9 +3,9 @@
    r21_release.rst : release sign-off of commit 6c3a8b3, release 1.0
    ---------------------------------------------------------------------------
 
-==================================================
+===================================================
 R21 Release sign-off of commit 6c3a8b3, release 1.0
-==================================================
+===================================================
 
 1. Run
 ======
