@@ -103,10 +103,11 @@ at both levels. It contains the RTL and testbench, the constraints by mode,
 the scripts of every stage from synthesis through the ECO to GDS and the
 hand-off views, the sign-off configurations with the locked limits, the
 specification, interface and integration notes, and the run records up to
-R20. ``make views`` gives GDS, LEF, Liberty at three corners, the final
-netlist, SPEF at three extraction corners, SDC of the three modes and the
-IR maps of both levels. Run R17 had given the name to commit b9074cb,
-which was not signed off; that name is withdrawn.
+R19; the records of R20 and of this run follow in later commits. ``make
+views`` gives GDS, LEF, Liberty at three corners, the final netlist, SPEF
+at three extraction corners, SDC of the three modes and the IR maps of
+both levels. Run R17 had given the name to commit b9074cb, which was not
+signed off; that name is withdrawn.
 
 5. Not run
 ==========
