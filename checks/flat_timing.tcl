@@ -127,9 +127,8 @@ foreach pin $sinks {
   if {![string match u_subdecoder_*/* [get_full_name $pin]]} { lappend own_registers $arrival }
 }
 if {[llength $own_registers] == 0} { give_up "no register of the pool's own logic on clk" }
-set all_mean [expr {[tcl::mathop::+ {*}$all_registers] / double([llength $all_registers])}]
-set own_mean [expr {[tcl::mathop::+ {*}$own_registers] / double([llength $own_registers])}]
-figure own_advance.$short [format %.3f [expr {$all_mean - $own_mean}]]
+proc average {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+figure own_advance.$short [format %.3f [expr {[average $all_registers] - [average $own_registers]}]]
 
 # =============================================================================
 # Insertion at nominal supply
