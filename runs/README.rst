@@ -297,6 +297,15 @@ that the run did not reach.
      - -
      - -
    * - R19
+     - top, a54b8b1, trial build
+     - sign-off drc alone, ERROR (deck killed)
+     - -
+     - -
+     - -
+     - -
+     - not judged
+     - -
+   * - R19
      - partition, 43d044a, clean
      - whole sign-off, PASS
      - +0.781 (recovery)

@@ -23,6 +23,21 @@ Commit 43d044a is the design of run R17 with four changes:
   ``tap-sources``) and the partition's power and IR with each instance's
   activity (43d044a).
 
+Before the run, a trial build of a54b8b1 (8 layout threads, not the
+flow's 4) was read with a KLayout script for TopMetal1 spaces under
+1.64 um: R17's GDS gave the six pairs of the markers, the trial's none.
+Sign-off's DRC alone on that trial (``--only drc``) read the partitions
+flat, because that build folder held no partition report, and ended after
+125 minutes in an error, its deck stopped with signal 9 at 18.9 GB in rule
+AFil.c:
+
+::
+
+   ERROR drc   2 of 3 items passed, 7522 s
+           error run: klayout exited with -9: ... Executing rule AFil.c
+
+It decided nothing; the clean run below judged the fix.
+
 A clean clone went into an empty build folder and ran
 ``make signoff SIGNOFF_FLAGS=--record``. It started at 18:56 and ended at
 20:35.
