@@ -7,6 +7,7 @@ import argparse
 import csv
 import math
 import re
+import sys
 
 import matplotlib
 
