@@ -27,6 +27,10 @@ BLACKBOXES_tdec_pool       := tdec_subdecoder
 # The partition's views, one timing view a corner, feed the pool's layout.
 CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SUB_VIEWS := $(SUB)/tdec_subdecoder.lef $(foreach corner,$(CORNERS),$(SUB)/tdec_subdecoder_$(corner).lib)
+# The partition's views as the timer wrote them, before the guard band that
+# the hand-off views carry. The pool's layout reads these.
+SUB_MODELS        := $(foreach corner,$(CORNERS),$(SUB)/tdec_subdecoder_$(corner).model.lib)
+SUB_LAYOUT_VIEWS  := $(SUB)/tdec_subdecoder.lef $(SUB_MODELS)
 
 STAGE_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=constraints/$*.flow.sdc \
             PARTITION_DIR=$(SUB)
@@ -113,7 +117,7 @@ grid-sub: $(SUB)/grid.odb
 grid-top: $(TOP)/grid.odb
 
 # The pool's grid carries the current from the taps before any cell is placed.
-$(TOP)/ir.sum: $(TOP)/grid.odb flow/tdec_pool/ir_floorplan.tcl flow/tdec_pool/ir_load.tcl $(SUB_VIEWS) FORCE
+$(TOP)/ir.sum: $(TOP)/grid.odb flow/tdec_pool/ir_floorplan.tcl flow/tdec_pool/ir_load.tcl $(SUB_LAYOUT_VIEWS) FORCE
 	$(content_stamp)
 
 $(TOP)/ir/VDD_floorplan.csv: $(TOP)/ir.sum
@@ -333,7 +337,7 @@ IR_TOP      ?= $(BUILD)/signoff/tdec_pool/ir
 
 .PHONY: macro-power tap-sources own-checks scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing
 
-own-checks: scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing
+own-checks: scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing model-timing
 
 $(NETLISTS): $(CHECKS)/$(CHECK_STAGE)/%/netlist.v: $(BUILD)/%/$(CHECK_STAGE).odb checks/scan_netlist.tcl
 	@mkdir -p $(@D)
@@ -507,28 +511,42 @@ $(BUILD)/%/final_max.spef $(BUILD)/%/final_nom.spef $(BUILD)/%/final_min.spef: $
 # Each corner's view is written in a session of its own, since a session
 # with several corners gives every view the slow clock-to-output. The pool is
 # laid out against the routed partition, so the partition's views are taken
-# from its final database and extracted parasitics.
-$(SUB)/views.sum: $(SUB)/final.odb $(SUB)/final_max.spef flow/tdec_subdecoder/abstract.tcl \
+# from its final database and extracted parasitics. The timer's view
+# (NAME_CORNER.model.lib) then gets a guard band, which makes the view read
+# no boundary path better than the layout it stands for (the reasons and
+# margins are in the script), and the guarded view is the one used and handed
+# over.
+GUARD_BAND := flow/common/guard_band.py
+
+# $(call guard_view,MODEL_LIB,LIB,LOG)
+guard_view = python3 $(GUARD_BAND) $(1) $(2) > $(3) || { cat $(3) >&2; exit 1; }
+
+$(SUB)/views.sum: $(SUB)/final.odb $(SUB)/final_max.spef flow/tdec_subdecoder/abstract.tcl $(GUARD_BAND) \
                   constraints/tdec_subdecoder.flow.sdc constraints/tdec_subdecoder.func.sdc $(COMMON) FORCE
 	$(content_stamp)
 
-$(SUB_VIEWS) &: $(SUB)/views.sum
+$(SUB_VIEWS) $(SUB_MODELS) &: $(SUB)/views.sum
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%:*}; rc=$${pair#*:}; \
 	  CORNER=$$corner ABSTRACT_STAGE=final LEVEL=tdec_subdecoder RESULTS_DIR=$(SUB) SPEF=$(SUB)/final_$$rc.spef \
-	  SDC=constraints/tdec_subdecoder.flow.sdc \
-	    $(call lay_out,flow/tdec_subdecoder/abstract.tcl,$(SUB)/views_$$corner.log); \
+	  SDC=constraints/tdec_subdecoder.flow.sdc MODEL_LIB=$(SUB)/tdec_subdecoder_$$corner.model.lib \
+	    $(call lay_out,flow/tdec_subdecoder/abstract.tcl,$(SUB)/views_$$corner.log) || exit 1; \
+	  $(call guard_view,$(SUB)/tdec_subdecoder_$$corner.model.lib,$(SUB)/tdec_subdecoder_$$corner.lib,$(SUB)/guard_band_$$corner.log); \
 	done
 
 views-sub: $(SUB_VIEWS)
 
-# The pool's layout reads the partition as a macro with these views.
+# The pool's layout reads the partition as a macro with its LEF and the
+# timer's views. The guard band of the hand-off views (5 ps, 5% of output
+# transition) lies well inside the layout's hold repair margin of 50 ps, and
+# the pool is judged with the guarded views at sign-off and against flat
+# timing.
 $(TOP)/floorplan.sum $(TOP)/global.sum $(TOP)/placed.sum $(TOP)/cts.sum $(TOP)/routed.sum \
-  $(TOP)/final.sum: $(SUB_VIEWS)
+  $(TOP)/final.sum: $(SUB_LAYOUT_VIEWS)
 
 TOP_VIEWS := $(TOP)/tdec_pool.lef $(foreach corner,$(CORNERS),$(TOP)/tdec_pool_$(corner).lib)
 
-$(TOP)/views.sum: $(TOP)/final.odb $(TOP)/final_max.spef flow/tdec_pool/abstract.tcl \
+$(TOP)/views.sum: $(TOP)/final.odb $(TOP)/final_max.spef flow/tdec_pool/abstract.tcl $(GUARD_BAND) \
                   constraints/tdec_pool.flow.sdc constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
 	$(content_stamp)
 
@@ -536,8 +554,9 @@ $(TOP_VIEWS) &: $(TOP)/views.sum
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%:*}; rc=$${pair#*:}; \
 	  CORNER=$$corner LEVEL=tdec_pool RESULTS_DIR=$(TOP) SPEF=$(TOP)/final_$$rc.spef SDC=constraints/tdec_pool.flow.sdc \
-	  PARTITION_DIR=$(SUB) \
-	    $(call lay_out,flow/tdec_pool/abstract.tcl,$(TOP)/views_$$corner.log); \
+	  PARTITION_DIR=$(SUB) MODEL_LIB=$(TOP)/tdec_pool_$$corner.model.lib \
+	    $(call lay_out,flow/tdec_pool/abstract.tcl,$(TOP)/views_$$corner.log) || exit 1; \
+	  $(call guard_view,$(TOP)/tdec_pool_$$corner.model.lib,$(TOP)/tdec_pool_$$corner.lib,$(TOP)/guard_band_$$corner.log); \
 	done
 
 views-top: $(TOP_VIEWS)
@@ -595,7 +614,8 @@ views: $(SUB_VIEWS) $(TOP_VIEWS) \
 # once flat, both netlists with their parasitics of the corner's RC rules,
 # and the slack of every path across the partition boundary is compared.
 # The pool's own view is compared the same way on its ports. A session that
-# fails leaves its table out, which the front end reports.
+# fails leaves its table out, which the front end reports. The three corners
+# run side by side.
 MODEL_TIMING := $(BUILD)/checks/model_timing
 
 .PHONY: model-timing
@@ -616,8 +636,9 @@ model-timing: $(SUB_VIEWS) $(TOP_VIEWS) $(SUB)/final_max.spef $(TOP)/final_max.s
 	    PARTITION_NETLIST=$(SUB)/final.v PARTITION_SPEF=$(SUB)/final_$$rc.spef \
 	    POOL_LEF=$(TOP)/tdec_pool.lef POOL_LIB=$(TOP)/tdec_pool_$$corner.lib \
 	      $(call lay_out,checks/pool_view_timing.tcl,$(MODEL_TIMING)/pool_$${view}_$$corner.log) || true; \
-	  done; \
-	done
+	  done & \
+	done; \
+	wait
 	python3 checks/model_timing.py --dir $(MODEL_TIMING)
 
 # =============================================================================

@@ -12,10 +12,10 @@ from verdict import judge
 
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
-# A view may read a boundary path this much better than flat timing before
-# it counts as optimistic. It covers rounding and the interpolation of the
-# view's tables.
-TOLERANCE_NS = 0.005
+# A view may read no boundary path better than flat timing. The views carry
+# a guard band for the interpolation of their tables, so nothing is allowed
+# for it here; the slacks are read to 0.01 ps.
+TOLERANCE_NS = 0.0
 
 # The partition's pins against the pool's registers, and the pool's ports
 LEVELS = [("tdec_subdecoder", "", "model_timing."), ("tdec_pool", "pool_", "model_timing.pool.")]
@@ -111,17 +111,17 @@ def main():
                     table.append((level, short, direction, check, len(pairs), worst_model, worst_flat,
                                   pessimism, optimism))
                     results.append((key, optimism <= TOLERANCE_NS,
-                                    f"{len(pairs)} pins, model - flat {pessimism:+.3f} to {optimism:+.3f} ns, "
+                                    f"{len(pairs)} pins, model - flat {pessimism:+.5f} to {optimism:+.5f} ns, "
                                     f"most optimistic at {optimistic_pin}"))
                     results.append((f"{key}.timed", not missing,
                                     f"{len(missing)} pins timed in one view only"
                                     + (f", first {missing[0]}" if missing else "")))
 
     print(f"{'level':16} {'corner':6} {'pins':7} {'check':5} {'paths':>5} {'model':>8} {'flat':>8} "
-          f"{'diff min':>9} {'diff max':>9}")
+          f"{'diff min':>10} {'diff max':>10}")
     for level, short, direction, check, count, worst_model, worst_flat, pessimism, optimism in table:
         print(f"{level:16} {short:6} {direction:7} {check:5} {count:5d} {worst_model:8.3f} {worst_flat:8.3f} "
-              f"{pessimism:+9.3f} {optimism:+9.3f}")
+              f"{pessimism:+10.5f} {optimism:+10.5f}")
     for short, label, count, early, mean, late in arrivals:
         print(f"arrival {short:4} {label:10} {count:>5} registers  early {early}  mean {mean}  late {late} ns")
 

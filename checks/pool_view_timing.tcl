@@ -118,7 +118,7 @@ proc worst {delay direction port} {
   }
   if {[llength $paths] == 0} { return [list - - -] }
   set path [lindex $paths 0]
-  return [list [format %.4f [get_property $path slack]] \
+  return [list [format %.5f [get_property $path slack]] \
                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 

@@ -24,4 +24,5 @@ source [file dirname [info script]]/../common/rc.tcl
 read_spef $::env(SPEF)
 
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/tdec_pool.lef
-write_timing_model $::env(RESULTS_DIR)/tdec_pool_${corner}.lib
+# The timer's view, which the build gives its guard band
+write_timing_model $::env(MODEL_LIB)

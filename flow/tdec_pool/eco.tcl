@@ -8,8 +8,9 @@ set_thread_count 4
 
 read_db $::env(RESULTS_DIR)/routed.odb
 source [file dirname [info script]]/../common/corners.tcl
-read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.lib
-read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.lib
+# The partition's views as the timer wrote them, without the hand-off guard band
+read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.model.lib
+read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.model.lib
 
 # In shift the APB registers are clocked from clk through the test clock
 # mux, whose branch is shorter than the mean arrival that the port budgets

@@ -9,8 +9,9 @@ set_thread_count 4
 
 read_db $::env(RESULTS_DIR)/cts.odb
 source [file dirname [info script]]/../common/corners.tcl
-read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.lib
-read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.lib
+# The partition's views as the timer wrote them, without the hand-off guard band
+read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.model.lib
+read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.model.lib
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 

@@ -156,4 +156,5 @@ if {[llength $closed_straps] > 0} {
 set channel [open $lef_file w]
 puts -nonewline $channel $pins_part$obstruction_part
 close $channel
-write_timing_model $::env(RESULTS_DIR)/tdec_subdecoder_${corner}.lib
+# The timer's view, which the build gives its guard band
+write_timing_model $::env(MODEL_LIB)
