@@ -31,7 +31,9 @@ passed by then, and their figures here are read from the output of those
 checks. Run R21, the release sign-off of commit 6c3a8b3 from a clean
 checkout, rebuilt the final DEF, netlist and parasitics of both levels
 byte for byte and signed both levels off, with the same power, IR and
-slack figures. A table that takes a figure from an earlier run names it.
+slack figures. The guarded timing views of sections 8 and 9 are those of
+run R22, which added the guard band and rebuilt the same layout byte for
+byte. A table that takes a figure from an earlier run names it.
 Figures that rest on the kit's SRAM models are marked as estimates where
 those models are abstract (section 10).
 
@@ -652,7 +654,7 @@ missing. The table lists the files, where LEVEL is ``tdec_subdecoder`` or
      - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_typ_1p20V_25C.lib``,
        ``LEVEL_fast_1p32V_m40C.lib``
      - timing model at each corner, each written in a session of its own
-       with only that corner loaded
+       with only that corner loaded, with the guard band of section 9.1
    * - Netlist
      - ``LEVEL.v``
      - final netlist with scan, the pool with the partition as a cell
@@ -716,28 +718,77 @@ The views of both levels are written with ideal input edges and no driving
 cell, since the level above drives the pins with its own cells. The views
 are taken with ``scan_en`` free, so they hold the scan paths too, and a
 timer warns where the level above ties ``scan_en``. The clock-to-output of
-each fast view is the fast one. In the views of run R20, at the smallest
-load and the sharpest clock edge, it is 1.41 ns at the partition's
-``hd_valid`` against 3.73 ns in the slow view, and 1.84 ns at the pool's
-``dec_tvalid`` against 4.63 ns.
+each fast view is the fast one. In the guarded views of the R21 layout
+(section 9), at the smallest load and the sharpest clock edge, the early
+clock-to-output is 1.40 ns at the partition's ``hd_valid`` against 3.73 ns
+in the slow view, and 1.83 ns at the pool's ``dec_tvalid`` against
+4.62 ns.
 
 9. Timing views against flat timing
 ===================================
 
 ``make model-timing`` checks the timing views of both levels against the
-layout they stand for. At each corner it times the pool once with the
-partition's Liberty and LEF, and once flat with both netlists and their
-parasitics of the corner's RC rules (``read_spef -path`` for each copy).
-For every partition pin it takes the worst path from a register of the
-pool's own logic into the pin, or from the pin to such a register, and
-compares the slack of the two sessions. A view that reads any such path
-more than 5 ps better than flat timing fails the check.
+layout they stand for, and ``make signoff`` runs it among the own checks.
+At each corner it times the pool once with the partition's Liberty and LEF,
+and once flat with both netlists and their parasitics of the corner's RC
+rules (``read_spef -path`` for each copy). For every partition pin it
+takes the worst path from a register of the pool's own logic into the pin,
+or from the pin to such a register, and compares the slack of the two
+sessions, read to 0.01 ps. A view that reads any such path better than
+flat timing fails the check; nothing is allowed for rounding or
+interpolation.
 
-The first table gives the partition's result for run R20, the build of
-commit 627a8fe, in the ``func`` mode. Paths counts pins over the four
-instances, the slack columns give the worst boundary slack of each
+9.1 Guard band
+--------------
+
+The timer writes each output of a view as two clock-to-output groups, a
+late one and an early one (the early one marked by an ``sdf_cond``), and
+takes the later for setup and the earlier for hold. Their delay and
+transition tables are resampled from the output driver's own on load points
+of the view's, and read between those points by linear interpolation. On
+the layout of run R21 the partition's views as the timer wrote them gave
+output transitions at the pool's loads up to 2.9% below flat timing (some
+falling edges up to 0.8% above), and early arrivals up to 0.4 ps later than
+flat timing. A faster transition shortens the pool's next cell, so the slow view
+read the setup of ``hd_valid`` on ``u_subdecoder_0`` 2.62 ps better than
+flat timing, and the pool's views read up to 1.6 ps better on their ports.
+Against those views the check fails 16 of its 48 items.
+
+The views that the build hands over and that sign-off reads therefore carry
+a guard band, added to each view as the timer wrote it
+(``LEVEL_CORNER.model.lib``, kept in the build folder):
+
+- late clock-to-output groups: delay +5 ps, output transition +5%;
+- early clock-to-output groups: delay -5 ps, output transition -5%;
+- setup and hold constraints of the inputs: +5 ps.
+
+Each check then moves away from the layout towards pessimism. The margins
+are a little under twice the largest transition error and over ten times
+the largest arrival error found on R21's layout; they were set from those
+figures, and the tables below are taken on the same layout, so no layout
+other than the one that they were set on has been checked against them.
+The clock latency groups, pulse widths and minimum period are left as the
+timer wrote them, since the top's tree is balanced to that latency. The
+guard band stops the build, and writes no view, where the timer's view has
+a group or table that it has no rule for, an output without both groups, or
+an early group later than its late one.
+
+The pool's layout reads the partition's views as the timer wrote them. The
+guard band lies well inside the layout's hold repair margin of 50 ps, and
+the boundary paths keep at least 0.278 ns of hold and 2.795 ns of setup in
+the guarded views (tables below). A trial layout of the pool against the guarded
+views moved its placement from global placement on, and its ECO then left
+router violations (run R22); the README lists that trial among the open
+items.
+
+9.2 Results
+-----------
+
+The first table gives the partition's result on the layout of run R21 with
+the guarded views (run R22), in the ``func`` mode. Paths counts pins over
+the four instances, the slack columns give the worst boundary slack of each
 session, and the last two columns the range of the view's slack less the
-flat slack over all pins. A positive difference would be optimism.
+flat slack over all pins, in ps. A positive difference would be optimism.
 
 .. list-table::
    :header-rows: 1
@@ -749,118 +800,115 @@ flat slack over all pins. A positive difference would be optimism.
      - Paths
      - View (ns)
      - Flat (ns)
-     - Least difference (ns)
-     - Largest difference (ns)
+     - Least difference (ps)
+     - Largest difference (ps)
    * - slow
      - inputs
      - setup
      - 392
+     - 4.171
      - 4.176
-     - 4.176
-     - -0.001
-     - 0.000
+     - -5.78
+     - -4.91
    * - slow
      - inputs
      - hold
      - 392
+     - 1.061
      - 1.066
-     - 1.066
-     - 0.000
-     - 0.000
+     - -5.11
+     - -4.99
    * - slow
      - outputs
      - setup
      - 368
-     - 2.805
+     - 2.795
      - 2.807
-     - -0.004
-     - +0.003
+     - -18.83
+     - -6.32
    * - slow
      - outputs
      - hold
      - 368
+     - 0.760
      - 0.767
-     - 0.767
-     - -0.004
-     - +0.001
+     - -15.91
+     - -6.29
    * - typical
      - inputs
      - setup
      - 392
+     - 6.812
      - 6.817
-     - 6.817
-     - 0.000
-     - 0.000
+     - -5.00
+     - -4.91
    * - typical
      - inputs
      - hold
      - 392
+     - 0.591
      - 0.596
-     - 0.596
-     - 0.000
-     - 0.000
+     - -5.09
+     - -4.99
    * - typical
      - outputs
      - setup
      - 368
-     - 6.247
+     - 6.239
      - 6.248
-     - -0.002
-     - +0.001
+     - -13.48
+     - -5.79
    * - typical
      - outputs
      - hold
      - 368
+     - 0.471
      - 0.477
-     - 0.477
-     - -0.002
-     - 0.000
+     - -11.05
+     - -5.85
    * - fast
      - inputs
      - setup
      - 392
-     - 8.336
-     - 8.336
-     - 0.000
-     - 0.000
+     - 8.332
+     - 8.337
+     - -5.01
+     - -4.94
    * - fast
      - inputs
      - hold
      - 392
+     - 0.278
      - 0.283
-     - 0.283
-     - 0.000
-     - 0.000
+     - -5.07
+     - -5.00
    * - fast
      - outputs
      - setup
      - 368
-     - 7.957
+     - 7.950
      - 7.956
-     - -0.001
-     - +0.001
+     - -8.73
+     - -5.57
    * - fast
      - outputs
      - hold
      - 368
+     - 0.320
      - 0.326
-     - 0.326
-     - -0.001
-     - 0.000
+     - -8.39
+     - -5.30
 
-The partition's view reads the slow-corner setup of ``hd_valid`` on
-``u_subdecoder_0`` 2.6 ps better than flat timing (3.222 ns against
-3.219 ns). That is the most optimistic boundary path and the only one above
-2 ps, while no path of run R15 was above 2 ps. It lies within the check's
-5 ps, so the check passes all 48 items. The 24 pins of each partition
-that the table leaves out have no path to or from a pool register in this
-mode: the ten scan ports, ``scan_en``, ``test_mode`` and the upper six bits of
-``blk_done_seq`` and ``iter_req_seq``, which the pool does not read. The
-views of the builds before run R12 were written on the nominal extraction
-at every corner, and against flat timing at the paired RC corners they read
-slow-corner output setup up to 201 ps, slow-corner input hold up to 81 ps
-and fast-corner output hold up to 64 ps better than the layout. That fault
-and its fix are recorded in run R12.
+Every partition path reads 4.9 ps or more worse in the view than flat. The
+24 pins of each partition that the table leaves out have no path to or from
+a pool register in this mode: the ten scan ports, ``scan_en``,
+``test_mode`` and the upper six bits of ``blk_done_seq`` and
+``iter_req_seq``, which the pool does not read. The views of the builds
+before run R12 were written on the nominal extraction at every corner, and
+against flat timing at the paired RC corners they read slow-corner output
+setup up to 201 ps, slow-corner input hold up to 81 ps and fast-corner
+output hold up to 64 ps better than the layout. That fault and its fix are
+recorded in run R12.
 
 The pool's own views are checked the same way on its ports. The view is
 placed alone in a socket with the pool's ports, and both sessions take the
@@ -868,7 +916,8 @@ same plain constraints, every port delay 0 ns from the edge at its clock
 pin, because the port budgets' reference register exists only in the flat
 netlist. The slack figures of this table therefore compare the two sessions
 and are not the block's margins. The input ``llr_tdata[54]`` is not read
-and has no path. The table gives the result of run R20.
+and has no path. The table gives the result of run R22, in which every
+port reads 3.1 ps or more worse in the view than flat.
 
 .. list-table::
    :header-rows: 1
@@ -880,104 +929,104 @@ and has no path. The table gives the result of run R20.
      - Paths
      - View (ns)
      - Flat (ns)
-     - Least difference (ns)
-     - Largest difference (ns)
+     - Least difference (ps)
+     - Largest difference (ps)
    * - slow
      - inputs
      - setup
      - 179
-     - 11.334
+     - 11.329
      - 11.333
-     - 0.000
-     - +0.002
+     - -5.19
+     - -3.42
    * - slow
      - inputs
      - hold
      - 179
-     - -2.665
+     - -2.670
      - -2.664
-     - -0.002
-     - 0.000
+     - -6.79
+     - -5.03
    * - slow
      - outputs
      - setup
      - 79
-     - 5.801
+     - 5.796
      - 5.804
-     - -0.009
-     - -0.002
+     - -14.67
+     - -7.05
    * - slow
      - outputs
      - hold
      - 79
+     - 3.149
      - 3.153
-     - 3.153
-     - -0.002
-     - +0.002
+     - -7.19
+     - -3.16
    * - typical
      - inputs
      - setup
      - 179
+     - 11.370
      - 11.375
-     - 11.375
-     - 0.000
-     - +0.001
+     - -5.40
+     - -3.96
    * - typical
      - inputs
      - hold
      - 179
-     - -1.634
+     - -1.639
      - -1.633
-     - -0.001
-     - 0.000
+     - -6.20
+     - -5.05
    * - typical
      - outputs
      - setup
      - 79
-     - 8.008
+     - 8.003
      - 8.009
-     - -0.003
-     - -0.001
+     - -8.50
+     - -6.46
    * - typical
      - outputs
      - hold
      - 79
-     - 1.962
+     - 1.957
      - 1.961
-     - -0.002
-     - +0.001
+     - -6.27
+     - -3.72
    * - fast
      - inputs
      - setup
      - 179
+     - 11.380
      - 11.385
-     - 11.385
-     - 0.000
-     - +0.001
+     - -5.34
+     - -4.35
    * - fast
      - inputs
      - hold
      - 179
-     - -1.046
+     - -1.051
      - -1.045
-     - -0.001
-     - 0.000
+     - -5.79
+     - -5.06
    * - fast
      - outputs
      - setup
      - 79
-     - 9.270
+     - 9.265
      - 9.271
-     - -0.002
-     - -0.001
+     - -7.46
+     - -6.04
    * - fast
      - outputs
      - hold
      - 79
+     - 1.282
      - 1.287
-     - 1.287
-     - -0.001
-     - +0.001
+     - -5.86
+     - -4.11
 
 10. Figures on the kit's SRAM models
 ====================================
