@@ -671,13 +671,11 @@ missing. The table lists the files, where LEVEL is ``tdec_subdecoder`` or
        before and after the hot-spot work, on one colour scale a level
 
 The IR maps are drawn by ``make ir-maps`` and kept in the repository, so
-``make views`` copies them as they are. The maps handed over are those of
-run R14 and show the layout of that run. They are not redrawn from run R20.
-The pool's maps count each partition copy at the partition's power of run
-R14 (32.14 mW a copy), as sign-off's configuration of the pool did from
-commit 4296d84 on. From commit 54bf294 on, the configuration counts the
-partition's measured 32.39 mW a copy. Runs before commit 4296d84 counted
-the partitions at zero.
+``make views`` copies them as they are. The maps after the hot-spot work
+are drawn from the IR checks of the release sign-off run R21, on the
+released layout, with each partition copy at 32.39 mW in the pool's map.
+The maps before the work are those of run R14, drawn on the same outline,
+with each partition copy at the partition's power of that run (32.14 mW).
 
 8.2 Corners
 -----------

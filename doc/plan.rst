@@ -1299,7 +1299,13 @@ and after at 1.25 times, each level with its own run (R14).
      - 2.97 mV
      - 2.74 mV
 
-The maps before and after follow, on one colour scale a level.
+The maps after the work are drawn on the released layout, from the IR
+checks of run R21 (the layout of R22 is the same): there the partition
+peaks at 0.42 mV on VDD and 0.47 mV on VSS (means 0.13 and 0.13 mV), the
+VSS peak at a clock leaf buffer in the band's centre at (743, 623), and
+the top at 4.61 mV on VDD and 2.81 mV on VSS (means 4.28 and 2.55 mV). The
+maps before are those of R14. The maps follow, on one colour scale a
+level.
 
 .. image:: images/tdec_subdecoder_ir_before.png
    :width: 600

@@ -22,11 +22,13 @@ generator and the build it was taken from.
        rebuilt byte for byte
    * - ``tdec_subdecoder_ir_before.png``, ``tdec_subdecoder_ir_after.png``,
        ``tdec_pool_ir_before.png``, ``tdec_pool_ir_after.png``
-     - ``make ir-maps IR_BEFORE_SUB=DIR IR_BEFORE_TOP=DIR``
-       (``scripts/ir_drop_map.py``), run R14. Each takes the ``ir`` folders
-       of two sign-off runs of ``--only power,ir``, the one before the
-       hot-spot work given on the command line and the one after from
-       ``build/signoff/tdec_subdecoder`` and ``build/signoff/tdec_pool``.
+     - ``make ir-maps IR_BEFORE_SUB=DIR IR_BEFORE_TOP=DIR IR_SUB=DIR
+       IR_TOP=DIR`` (``scripts/ir_drop_map.py``) on the final DEF of each
+       level of run R21. Each takes the ``ir`` folders of two sign-off runs:
+       before the hot-spot work, the ``--only power,ir`` runs of R14; after
+       it, the release sign-off of run R21 (``build/signoff/tdec_subdecoder``
+       and ``build/signoff/tdec_pool`` of that run, the default of
+       ``IR_SUB`` and ``IR_TOP``).
        Both rails of a level at 1.25 times the virus power of
        ``u_subdecoder_0``, the worst supply pin in 10 um bins (20 um at the
        pool), one colour scale for before and after, each rail's peak marked.
