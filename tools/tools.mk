@@ -26,6 +26,11 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SOURCES='$(3)' SYNTH_BLACKB
 # $(call lay_out,SCRIPT,LOG) with the stage's variables in the environment
 lay_out = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
+# $(call layout_summary,LOG,PATTERN,LINES) : the last LINES lines of a layout
+# log among those that give the router's violation count and the antenna
+# check, and those that PATTERN (ending in \|, or empty) matches
+layout_summary = grep -ah '$(2)DRT-0199\|ANT-000' $(1) | tail -$(3)
+
 # =============================================================================
 # Simulation
 # =============================================================================
