@@ -406,7 +406,7 @@ $(BUILD)/%/routed.sum: $(BUILD)/%/cts.odb flow/%/route.tcl constraints/%.flow.sd
 
 $(BUILD)/%/routed.odb: $(BUILD)/%/routed.sum
 	$(STAGE_ENV) $(call lay_out,flow/$*/route.tcl,$(@D)/route.log)
-	grep -ah 'DRT-0199\|ANT-000' $(@D)/route.log | tail -3
+	$(call layout_summary,$(@D)/route.log,,3)
 
 route-sub: $(SUB)/routed.odb
 route-top: $(TOP)/routed.odb
@@ -416,14 +416,15 @@ route-top: $(TOP)/routed.odb
 # =============================================================================
 
 # The routed pool is timed once more in shift, where the APB outputs miss
-# hold, and only hold is repaired; finish then reads the ECO's database.
+# hold, and slew, load and hold are repaired, then output hold in func
+# against the mean of both levels; finish then reads the ECO's database.
 $(TOP)/eco.sum: $(TOP)/routed.odb flow/tdec_pool/eco.tcl constraints/tdec_pool.shift.sdc $(COMMON) FORCE
 	$(content_stamp)
 
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	LEVEL=tdec_pool RESULTS_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=constraints/tdec_pool.flow.sdc PARTITION_DIR=$(SUB) \
 	  $(call lay_out,flow/tdec_pool/eco.tcl,$(TOP)/eco.log)
-	grep -ah '^eco:\|^worst slack min\|DRT-0199\|ANT-000' $(TOP)/eco.log | tail -6
+	$(call layout_summary,$(TOP)/eco.log,^eco:\|^worst slack min\|,6)
 
 $(TOP)/final.sum: $(TOP)/eco.odb
 

@@ -15,14 +15,9 @@ Commit 627a8fe changes only the pool's ECO stage against run R19 (commit
 slew and load are repaired once more after them. The build folder of R19
 was copied, with its sign-off folder left out, and ``make all`` at commit
 627a8fe redid the pool's ECO and the stages after it. The ECO log shows
-the last load repair at work:
-
-::
-
-   [INFO RSZ-0036] Found 1 capacitance violations.
-   [INFO RSZ-0039] Resized 1 instances.
-   eco: shift hold after repair
-   worst slack min 0.07
+the last load repair at work: it found one load miss and resized one cell,
+and the worst shift hold after the ECO was 0.07 ns (the log's lines are in
+``tools/excerpts/r20_eco.txt``).
 
 2. Sign-off of the pool
 =======================
