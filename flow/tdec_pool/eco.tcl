@@ -31,6 +31,20 @@ set_dont_use $dont_use_cells
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
+# Where each routed cell stands before the repairs. The APB logic lies in the
+# south band below the partitions, 36,300 um2 of rows. In a trial layout
+# (run R22) the route stage's hold repair left them 96% full, the ECO's
+# repairs there needed more room than was left, and legalizing moved 124
+# cells more than 20 um, up to 1.69 mm into the strip, which left the router
+# 461 violations. The stage stops before routing once any cell moves further
+# than this; in R21 the band was 81% full and no cell moved more than
+# 43.4 um.
+set eco_move_limit_um 100.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set routed_locations [dict create]
+foreach inst [$block getInsts] { dict set routed_locations [$inst getName] [$inst getLocation] }
+
 # =============================================================================
 # Slew and hold in shift
 # =============================================================================
@@ -69,6 +83,22 @@ repair_timing -hold -hold_margin 0.05 -skip_size_down
 repair_design -slew_margin 15 -cap_margin 15
 
 detailed_placement
+
+set far_moves {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_locations $name]} { continue }
+  lassign [dict get $routed_locations $name] x0 y0
+  lassign [$inst getLocation] x y
+  set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  if {$moved > $eco_move_limit_um} { lappend far_moves [list $name $moved] }
+}
+set far_moves [lsort -real -decreasing -index 1 $far_moves]
+puts "eco: [llength $far_moves] cells moved more than $eco_move_limit_um um"
+if {[llength $far_moves] > 0} {
+  lassign [lindex $far_moves 0] name moved
+  error "eco: [llength $far_moves] cells moved more than $eco_move_limit_um um, the furthest $name by [format %.1f $moved] um"
+}
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect
