@@ -32,8 +32,8 @@ checks. Run R21, the release sign-off of commit 6c3a8b3 from a clean
 checkout, rebuilt the final DEF, netlist and parasitics of both levels
 byte for byte and signed both levels off, with the same power, IR and
 slack figures. The guarded timing views of sections 8 and 9 are those of
-run R22, which added the guard band and rebuilt the same layout byte for
-byte. A table that takes a figure from an earlier run names it.
+run R22, which added the guard band and rebuilt the same layout (DEF,
+netlist and parasitics byte for byte, GDS the same in geometry). A table that takes a figure from an earlier run names it.
 Figures that rest on the kit's SRAM models are marked as estimates where
 those models are abstract (section 10).
 

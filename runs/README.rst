@@ -368,3 +368,39 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R22
+     - top, trial against the guarded views
+     - ECO, router not clean
+     - -
+     - -
+     - +0.08 (shift)
+     - 40,517 (ECO)
+     - 461
+     - 13,206 cells
+   * - R22
+     - partition, 27c0561, clean release
+     - whole sign-off, PASS
+     - +0.781 (recovery)
+     - 0
+     - +0.121
+     - 0
+     - 0 (deck)
+     - 21,720 cells
+   * - R22
+     - top, 27c0561, clean release
+     - whole sign-off, PASS
+     - +1.754
+     - 0
+     - +0.074
+     - 0
+     - 0 (deck)
+     - 13,206 cells
+   * - R22
+     - both, flat, 27c0561
+     - own checks, PASS
+     - +0.891
+     - 0
+     - +0.074 (fast)
+     - -
+     - -
+     - -
