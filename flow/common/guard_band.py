@@ -3,10 +3,11 @@
 # guard_band.py : guard band on a level's timing view
 # -----------------------------------------------------------------------------
 #
-# A level's timing view resamples each output driver's tables on load points
-# of its own, and the interpolation between them reads output transitions up
-# to 3% below the flat layout's, and early arrivals up to 0.4 ps late (the
-# partition's outputs at the three corners on run R21's layout). The top then
+# The timer's view of a level resamples each output driver's tables on load
+# points of its own, and the interpolation between them reads output
+# transitions up to 3% below the flat layout's, and early arrivals up to
+# 0.4 ps late (the partition's outputs at the three corners on run R21's
+# layout). The top then
 # times the path after the pin a little fast for setup, or a little slow for
 # hold, and the view is optimistic there.
 #
@@ -17,7 +18,7 @@
 #   late  groups: delays + MARGIN_NS, transitions x (1 + TRANSITION_FRACTION)
 #   early groups: delays - MARGIN_NS, transitions x (1 - TRANSITION_FRACTION)
 #   setup and hold constraints of the inputs: + MARGIN_NS
-# The margins are about five times the largest arrival error and a little
+# The margins are over ten times the largest arrival error and a little
 # under twice the largest transition error that R21's layout showed. Clock
 # tree latencies, pulse widths and the minimum period are left as written,
 # since the top's tree is balanced to the latency.
@@ -277,7 +278,7 @@ def guard(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="guard band on a level's timing view")
     parser.add_argument("source", help="the view as the timer wrote it")
     parser.add_argument("target", help="the guarded view")
     arguments = parser.parse_args()
