@@ -34,9 +34,9 @@ file mkdir $reports
 # Where each routed cell stands before the repairs. The APB logic lies in the
 # south band below the partitions, 36,300 um2 of rows. In a trial layout
 # (run R22) the route stage's hold repair left them 96% full, the ECO's
-# repairs there needed more room than was left, and legalizing moved 124
-# cells more than 20 um, up to 1.69 mm into the strip, which left the router
-# 461 violations. The stage stops before routing once any cell moves further
+# repairs there needed more room than was left, and 124 cells moved more
+# than 20 um, up to 1.69 mm into the strip, which left the router 461
+# violations. The stage stops before routing once any cell moves further
 # than this; in R21 the band was 81% full and no cell moved more than
 # 43.4 um.
 set eco_move_limit_um 100.0
