@@ -33,9 +33,10 @@ checkout, rebuilt the final DEF, netlist and parasitics of both levels
 byte for byte and signed both levels off, with the same power, IR and
 slack figures. The guarded timing views of sections 8 and 9 are those of
 run R22, which added the guard band and rebuilt the same layout (DEF,
-netlist and parasitics byte for byte, GDS the same in geometry). A table that takes a figure from an earlier run names it.
-Figures that rest on the kit's SRAM models are marked as estimates where
-those models are abstract (section 10).
+netlist and parasitics byte for byte, GDS the same in geometry). A table
+that takes a figure from an earlier run names it. Figures that rest on
+the kit's SRAM models are marked as estimates where those models are
+abstract (section 10).
 
 2. Outline and pins
 ===================
@@ -747,9 +748,10 @@ of the view's, and read between those points by linear interpolation. On
 the layout of run R21 the partition's views as the timer wrote them gave
 output transitions at the pool's loads up to 2.9% below flat timing (some
 falling edges up to 0.8% above), and early arrivals up to 0.4 ps later than
-flat timing. A faster transition shortens the pool's next cell, so the slow view
-read the setup of ``hd_valid`` on ``u_subdecoder_0`` 2.62 ps better than
-flat timing, and the pool's views read up to 1.6 ps better on their ports.
+flat timing. A faster transition shortens the pool's next cell, so the
+slow view read the setup of ``hd_valid`` on ``u_subdecoder_0`` 2.62 ps
+better than flat timing, and the pool's views read up to 1.6 ps better on
+their ports.
 Against those views the check fails 16 of its 48 items.
 
 The views that the build hands over and that sign-off reads therefore carry
@@ -774,9 +776,9 @@ an early group later than its late one.
 The pool's layout reads the partition's views as the timer wrote them. The
 guard band lies well inside the layout's hold repair margin of 50 ps, and
 the boundary paths keep at least 0.278 ns of hold and 2.795 ns of setup in
-the guarded views (tables below). A trial layout of the pool against the guarded
-views moved its placement from global placement on, and its ECO then left
-router violations (run R22); the README lists that trial among the open
+the guarded views (tables below). A trial layout of the pool against the
+guarded views moved its placement from global placement on, and its ECO
+then left router violations (run R22); the trial is listed among the open
 items.
 
 9.2 Results

@@ -100,7 +100,8 @@ At commit b41b4b8 on a copy of R21's build (``cp -a``), ``make all`` redid
 the partition's views and the pool's stages from the floorplan on, since
 their scripts now name the timer's views. Every database of the pool from
 the floorplan to the final one, and its final DEF, netlist and SPEF, came
-out byte-identical to R21's; ``make all`` took 12 min 37 s. ``signoff run signoff/tdec_pool.toml --only
+out byte-identical to R21's; ``make all`` took 12 min 37 s. ``signoff run
+signoff/tdec_pool.toml --only
 bench,size,placement,exceptions,slack,power,routing,record -j 8`` on that
 build passed all eight checks, the record 19 of 19, with setup +1.7541 ns,
 hold +0.073856 ns and 143.43 mW as in R21, so the record was not written
@@ -139,7 +140,8 @@ would have moved it. Every own check passed, the view check among them:
 The final DEF, netlist and parasitics of both levels are byte-identical to
 R21's, and the GDS files differ only in their write dates (KLayout's
 layout comparison of each pair found the same geometry). The partition's
-views are byte-identical to those of section 4. ``excerpts/r22_tdec_subdecoder_signoff.txt``,
+views are byte-identical to those of section 4.
+``excerpts/r22_tdec_subdecoder_signoff.txt``,
 ``excerpts/r22_tdec_pool_signoff.txt`` and ``excerpts/r22_own_checks.txt``
 hold the lines of the log.
 
