@@ -82,7 +82,12 @@ none more than 43.4 um), the incremental global route of 1,978 nets left
 an overflow of 40,517 (R21: 179 nets, 404), detailed routing ended with 461
 violations, and extraction refused the layout. The tool's lines are in
 ``tools/excerpts/r22_trial_guarded_layout.txt``; the trial ran again on a
-fresh copy and repeated the route stage's repairs exactly.
+fresh copy and repeated the route stage's repairs exactly. A copy of the
+ECO script that counted the moves after each step, run on the trial's
+routed database, showed that the repairs themselves place the cells: the
+first load repair moved 23 cells, the shift hold repair brought it to
+1,073 (79 more than 20 um, one buffer 1.65 mm), the last load repair to
+1,390 (124), and the detailed placement after them moved none further.
 
 The pool is therefore laid out against the timer's views: the guard band
 lies inside the layout's hold repair margin of 50 ps, and sign-off and flat
