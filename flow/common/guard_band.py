@@ -124,13 +124,13 @@ def read_group(lines, start):
     raise ViewError(f"line {start + 1}: group does not close")
 
 
-def scale_values(lines, where, change):
+def scale_values(lines, change):
     """The values statement in lines, each number passed through change."""
     result = []
     for line in lines:
         head, sep, tail = line.partition("values(")
         target = tail if sep else line
-        changed = NUMBER.sub(lambda match: format_number(change(float(match.group(0)), where)), target)
+        changed = NUMBER.sub(lambda match: format_number(change(float(match.group(0)))), target)
         result.append(head + sep + changed if sep else changed)
     return result
 
@@ -165,14 +165,14 @@ def guard_group(group, number, pin, counts):
         counts["kept"] += 1
         return group, None
     if kind in DELAY_TYPES:
-        rules = {name: (lambda v, w: v - MARGIN_NS) if early else (lambda v, w: v + MARGIN_NS)
-                 for name in DELAY_TABLES}
+        shift = -MARGIN_NS if early else MARGIN_NS
         factor = 1 - TRANSITION_FRACTION if early else 1 + TRANSITION_FRACTION
-        rules.update({name: (lambda v, w, f=factor: v * f) for name in TRANSITION_TABLES})
+        rules = {name: (lambda v: v + shift) for name in DELAY_TABLES}
+        rules.update({name: (lambda v: v * factor) for name in TRANSITION_TABLES})
     elif kind in CONSTRAINT_TYPES:
         if early:
             raise ViewError(f"{where}: a {kind} group with an sdf_cond")
-        rules = {name: (lambda v, w: v + MARGIN_NS) for name in CONSTRAINT_TABLES}
+        rules = {name: (lambda v: v + MARGIN_NS) for name in CONSTRAINT_TABLES}
     else:
         raise ViewError(f"{where}: no guard rule for timing_type {kind}")
 
@@ -205,7 +205,7 @@ def guard_group(group, number, pin, counts):
                 raise ViewError(f"{where}: line not understood in table {name}: {text.strip()}")
         statement = body[first:last + 1]
         tables[name] = (match.group(2), table_values(statement))
-        changed = scale_values(statement, where, rules[name])
+        changed = scale_values(statement, rules[name])
         if any(value < 0 for value in table_values(changed)) and name not in CONSTRAINT_TABLES:
             raise ViewError(f"{where}: table {name} would hold a negative value")
         result.extend([table[0]] + body[:first] + changed + body[last + 1:] + [table[-1]])
