@@ -40,7 +40,7 @@ STAGE_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=con
 .PHONY: global-sub global-top stitch-sub stitch-top place-sub place-top views-sub
 .PHONY: ir-top check-floorplan-sub check-floorplan-top pictures
 .PHONY: ci-flow equivalence-sub equivalence-top early bench model signoff versions
-.PHONY: partition-designs power-by-instance ir-maps grid-cost
+.PHONY: partition-designs power-by-instance partition-power ir-maps grid-cost
 
 all: gds-sub gds-top views ir-top
 
@@ -211,7 +211,8 @@ equivalence-top: $(TOP)/equivalence.pass
 # Each level's constraints and taps before routing
 early: $(SUB)/placed.odb $(TOP)/synth.v
 	signoff run signoff/tdec_subdecoder.toml -j $(THREADS) --early $(SUB)/placed.def --out $(BUILD)/signoff/early_sub
-	signoff run signoff/tdec_pool.toml -j $(THREADS) --early $(TOP)/synth.v --out $(BUILD)/signoff/early_top
+	signoff run signoff/tdec_pool.toml -j $(THREADS) --early $(TOP)/synth.v --out $(BUILD)/signoff/early_top \
+	  -D partition_power=signoff/no_partition_power.toml
 
 # =============================================================================
 # Simulation and model
@@ -227,9 +228,10 @@ model:
 # Sign-off
 # =============================================================================
 
-# The whole sign-off of both levels, the partition first, then the own checks,
-# which read the IR maps of these runs, and the partition's power and IR with
-# each instance's activity. It runs outside CI.
+# The whole sign-off of both levels: the partition, with its power on each
+# instance's activity beside it, then the pool, which counts each partition
+# copy at the most of those, then the own checks, which read the IR maps of
+# these runs. It runs outside CI.
 # Every part runs even where one before it fails, so one run shows all the
 # misses. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_THREADS ?= 8
@@ -237,18 +239,21 @@ SIGNOFF_FLAGS   ?=
 
 signoff: all
 	status=0; \
+	$(MAKE) partition-power > $(BUILD)/partition_power.log 2>&1 & power=$$!; \
 	signoff run signoff/tdec_subdecoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$power || status=1; \
+	cat $(BUILD)/partition_power.log; \
 	signoff run signoff/tdec_pool.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top macro-power tap-sources \
-	  power-by-instance || status=1; \
+	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top macro-power tap-sources || status=1; \
 	exit $$status
 
-# The pool's sign-off counts each partition copy at a power entry of its
-# configuration; this fails when that entry lies below the partition's last
-# sign-off power.
+# The pool's sign-off counts each partition copy at the power entry that the
+# build derives; this fails when that entry lies below any instance's run.
+PARTITION_POWER      := $(BUILD)/signoff/tdec_subdecoder_power.toml
+PARTITION_POWER_RUNS  = $(foreach index,$(INSTANCES),$(BUILD)/signoff/tdec_subdecoder_u$(index)/report.json)
+
 macro-power:
-	python3 checks/macro_power.py --config signoff/tdec_pool.toml --macro tdec_subdecoder \
-	  --report $(BUILD)/signoff/tdec_subdecoder/report.json
+	python3 checks/macro_power.py --config signoff/tdec_pool.toml --macro tdec_subdecoder $(PARTITION_POWER_RUNS)
 
 # The pool's IR sources are the taps that its grid stage drew.
 tap-sources: $(TOP)/grid.odb
@@ -283,18 +288,31 @@ $(PARTITION_DESIGNS): $(BUILD)/designs/tdec_subdecoder_%.json: designs/tdec_subd
 partition-designs: $(PARTITION_DESIGNS)
 
 # The target fails when any instance's run fails; each run's whole output is
-# kept beside its folder.
+# kept beside its folder. Two runs go side by side.
+POWER_THREADS := 3
+
 power-by-instance: $(PARTITION_DESIGNS)
 	status=0; \
+	for pair in "0 1" "2 3"; do \
+	  runs=; \
+	  for index in $$pair; do \
+	    signoff run signoff/tdec_subdecoder.toml -j $(POWER_THREADS) --only power,ir -v \
+	      -D design_file=$(BUILD)/designs/tdec_subdecoder_$$index.json \
+	      --out $(BUILD)/signoff/tdec_subdecoder_u$$index > $(BUILD)/signoff/tdec_subdecoder_u$$index.log 2>&1 & \
+	    runs="$$runs $$!"; \
+	  done; \
+	  for run in $$runs; do wait $$run || status=1; done; \
+	done; \
 	for index in $(INSTANCES); do \
-	  signoff run signoff/tdec_subdecoder.toml -j $(THREADS) --only power,ir -v \
-	    -D design_file=$(BUILD)/designs/tdec_subdecoder_$$index.json \
-	    --out $(BUILD)/signoff/tdec_subdecoder_u$$index > $(BUILD)/signoff/tdec_subdecoder_u$$index.log 2>&1 \
-	    || status=1; \
 	  echo "u_subdecoder_$$index:"; \
 	  grep '^PASS\|^FAIL\|^ERROR\|drop/\|total:\|^SIGNOFF' $(BUILD)/signoff/tdec_subdecoder_u$$index.log || status=1; \
+	  grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff/tdec_subdecoder_u$$index.log || status=1; \
 	done; \
 	exit $$status
+
+# The pool's power entry for each partition copy, the most of the instances'
+partition-power: power-by-instance
+	python3 scripts/partition_power.py --macro tdec_subdecoder --out $(PARTITION_POWER) $(PARTITION_POWER_RUNS)
 
 # IR drop maps of both levels at 1.25 times the virus power, both rails, from
 # the ir folders of two sign-off runs, before and after a grid change, on one
@@ -667,7 +685,7 @@ ci-signoff-sub:
 
 ci-signoff-top:
 	signoff run signoff/tdec_pool.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out $(BUILD)/signoff/ci_top
+	  -D partition_power=signoff/no_partition_power.toml --out $(BUILD)/signoff/ci_top
 
 # What every landing runs: the model's self-checks, the unit benches, both
 # levels' function checks, the partition through placement with every mode's

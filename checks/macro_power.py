@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Check that the pool's power entry for each partition copy is not below the
-partition's own sign-off power.
+"""Check that the pool counts each partition copy at no less than the power
+of the partition's worst instance.
 
-The pool's power and IR checks count a hardened partition by a power entry in
-the pool's sign-off configuration, since the partition's Liberty carries no
-power. That entry is written by hand, so this check compares it with the
-power figure of the partition's last sign-off report and fails when the entry
-is lower (the pool's IR would then undercount each copy), or when either
-figure can't be read.
+The pool's power and IR checks count a hardened partition by a power entry
+that its sign-off configuration includes from a file the build derives, since
+the partition's Liberty carries no power. This check reads the file that the
+configuration includes, after its variables, and fails when the entry there
+lies below any of the partition's power runs given, or when a figure, the
+include or the entry can't be read.
 """
 
 import argparse
@@ -16,28 +16,48 @@ import sys
 import tomllib
 
 
+def included_entry(config, macro):
+    with open(config, "rb") as handle:
+        settings = tomllib.load(handle)
+    includes = settings.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    variables = settings.get("vars", {})
+    for include in includes:
+        for name, value in variables.items():
+            include = include.replace(f"${name}", value)
+        with open(include, "rb") as handle:
+            power = tomllib.load(handle).get("power", {})
+        if macro in power.get("macro_mw", {}):
+            return include, power["macro_mw"][macro]
+    raise KeyError(f"no file that {config} includes sets [power] macro_mw.{macro}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--config", required=True, help="the pool's sign-off configuration")
     parser.add_argument("--macro", required=True, help="the partition's name in [power] macro_mw")
-    parser.add_argument("--report", required=True, help="the partition's sign-off report.json")
-    parser.add_argument("--rounding", type=float, default=0.005,
-                        help="mW by which the entry may lie below the figure, its own rounding")
+    parser.add_argument("reports", nargs="+", help="report.json of the partition's power runs")
     args = parser.parse_args()
 
     try:
-        with open(args.config, "rb") as handle:
-            entry = tomllib.load(handle)["power"]["macro_mw"][args.macro]
-        with open(args.report) as handle:
-            measured = json.load(handle)["figures"]["power_mw"]
-    except (OSError, KeyError, ValueError) as error:
+        source, entry = included_entry(args.config, args.macro)
+        measured = {}
+        for path in args.reports:
+            with open(path) as handle:
+                measured[path] = json.load(handle)["checks"]["power"]["figures"]["power_mw"]["value"]
+    except (OSError, KeyError, TypeError, ValueError) as error:
         print(f"macro_power: FAIL, can't read a figure: {error!r}")
         return 1
 
-    verdict = "PASS" if entry >= measured - args.rounding else "FAIL"
-    print(f"macro_power: {verdict}, pool entry for {args.macro} {entry:.3f} mW, "
-          f"partition sign-off power {measured:.3f} mW ({args.report})")
-    return 0 if verdict == "PASS" else 1
+    failed = False
+    for path, value in measured.items():
+        below = entry < value
+        failed |= below
+        print(f"macro_power: {'FAIL' if below else 'pass'}, {value:.4f} mW in {path}")
+    print(f"macro_power: {'FAIL' if failed else 'PASS'}, pool entry for {args.macro} {entry:.3f} mW "
+          f"from {source}, {len(measured)} power runs")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

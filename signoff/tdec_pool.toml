@@ -2,7 +2,7 @@
 # tdec_pool.toml : sign-off of the decoder pool
 # -----------------------------------------------------------------------------
 
-include = "signoff/tdec_pool.limits.toml"
+include = ["signoff/tdec_pool.limits.toml", "$partition_power"]
 design  = "designs/tdec_pool.json"
 
 [files]
@@ -106,13 +106,14 @@ lib  = { slow = "build/tdec_subdecoder/tdec_subdecoder_slow_1p08V_125C.lib", typ
 # Partition power
 # =============================================================================
 
-# The power check counts a hardened block by its Liberty and this entry alone,
-# and the partition's Liberty carries no power, so without it the four copies
-# draw no current in the IR check. Each copy draws the partition's sign-off
-# power on u_subdecoder_0, the instance with the most (32.39 mW in run R17).
-# It is set by hand, so it must follow the partition's power run.
-[power]
-macro_mw.tdec_subdecoder = 32.39
+# The power check counts a hardened block by its Liberty and a power entry
+# alone, and the partition's Liberty carries no power. The build derives the
+# entry from the partition's power runs on each instance's activity and
+# writes it to the file below, so each copy draws the most of the four.
+# Function checks alone, which read no power, can take
+# signoff/no_partition_power.toml in its place.
+[vars]
+partition_power = "build/signoff/tdec_subdecoder_power.toml"
 
 # =============================================================================
 # Scan

@@ -1,0 +1,3 @@
+# -----------------------------------------------------------------------------
+# no_partition_power.toml : no partition power, for function checks alone
+# -----------------------------------------------------------------------------
