@@ -21,9 +21,11 @@ estimate_parasitics -placement
 set_clock_uncertainty -hold 0.10 [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*"] -filter "name =~ *CLK"]
 
 repair_timing -setup -setup_margin 0.0
+report_hold_domains cts 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
+report_south_band cts
 
 # =============================================================================
 # Reports

@@ -2,6 +2,8 @@
 # route.tcl : routing, fill and hold on extracted wires
 # -----------------------------------------------------------------------------
 
+source [file dirname [info script]]/reports.tcl
+
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
@@ -18,6 +20,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing -setup -setup_margin 0.0
+report_hold_domains "route, global" 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -congestion_report_file $reports/route_congestion.rpt
@@ -52,6 +55,8 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer $top_layer \
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_worst_slack -min
 
+report_hold_domains "route, extracted" 0.05
+
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
@@ -64,6 +69,7 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer $top_layer \
   -output_drc $reports/route_drc.rpt -verbose 1
 
 check_antennas -report_file $reports/route_antenna.rpt
+report_south_band route
 
 write_db  $::env(RESULTS_DIR)/routed.odb
 write_def $::env(RESULTS_DIR)/routed.def
