@@ -646,12 +646,12 @@ model-timing: $(SUB_VIEWS) $(TOP_VIEWS) $(SUB)/final_max.spef $(TOP)/final_max.s
 # Unit benches and continuous integration
 # =============================================================================
 
-UNIT_BENCHES := siso subdecoder ctl bist_fault
+UNIT_BENCHES := siso subdecoder blocks ctl bist_fault
 
 .PHONY: unit ci ci-signoff-sub ci-signoff-top
 
-# The unit benches of the engine, the partition and the control units, and
-# the pool's memory BIST with a stuck read bit on each macro kind
+# The unit benches of the engine, the partition, its blocks and the control
+# units, and the pool's memory BIST with a stuck read bit on each macro kind
 unit:
 	for bench in $(UNIT_BENCHES); do \
 	  OUT=$(BUILD)/unit/$$bench sh tests/unit/$$bench/run.sh > $(BUILD)/unit_$$bench.log 2>&1 \
