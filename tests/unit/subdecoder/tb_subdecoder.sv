@@ -124,12 +124,23 @@ module tb_subdecoder;
   // Block commands and LLR beats
   // -------------------------------------------------------------------------
 
+  // The command fields are shared by the four partitions, so between this
+  // partition's commands they carry other values, here random ones.
+  task automatic next_cycle();
+    blk_cmd_k      <= 13'($urandom);
+    blk_cmd_filler <= 6'($urandom);
+    blk_cmd_iter   <= 5'($urandom);
+    blk_cmd_crc24a <= 1'($urandom);
+    blk_cmd_seq    <= 10'($urandom);
+    @(posedge clk);
+  endtask
+
   task automatic send_blocks();
     int beat = 0;
     for (int block = 0; block < block_count; block++) begin
       logic [63:0] record;
       record = block_record[block];
-      while (!blk_cmd_ready) @(posedge clk);
+      while (!blk_cmd_ready) next_cycle();
       blk_cmd_valid  <= 1'b1;
       blk_cmd_k      <= record[12:0];
       blk_cmd_filler <= record[18:13];
@@ -143,7 +154,7 @@ module tb_subdecoder;
           llr_valid <= 1'b1;
           llr_data  <= beat_record[beat][53:0];
           llr_last  <= beat_record[beat][54];
-          @(posedge clk);
+          next_cycle();
           llr_valid <= 1'b0;
           llr_last  <= 1'b0;
           if (beat_record[beat][54]) begin
@@ -152,7 +163,7 @@ module tb_subdecoder;
           end
           beat++;
         end else begin
-          @(posedge clk);
+          next_cycle();
         end
       end
     end
