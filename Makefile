@@ -648,7 +648,7 @@ model-timing: $(SUB_VIEWS) $(TOP_VIEWS) $(SUB)/final_max.spef $(TOP)/final_max.s
 
 UNIT_BENCHES := siso subdecoder blocks ctl bist_fault
 
-.PHONY: unit ci ci-signoff-sub ci-signoff-top
+.PHONY: unit survivors ci ci-signoff-sub ci-signoff-top
 
 # The unit benches of the engine, the partition, its blocks and the control
 # units, and the pool's memory BIST with a stuck read bit on each macro kind
@@ -658,6 +658,12 @@ unit:
 	    || { tail -20 $(BUILD)/unit_$$bench.log; exit 1; }; \
 	  tail -1 $(BUILD)/unit_$$bench.log; \
 	done
+
+# Every mutant that survived sign-off's draw, patched into a copy of the
+# RTL, must fail its unit test, and the test must pass on the RTL itself.
+# SURVIVOR="NAME SCRIPT ARGUMENT" runs one survivor against a chosen test.
+survivors:
+	OUT=$(BUILD)/survivors sh tests/survivors/run.sh $(SURVIVOR)
 
 # Sign-off's function checks of each level; misses listed in signoff/pending
 # leave the verdict open, anything else fails the run.
