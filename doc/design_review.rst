@@ -241,3 +241,123 @@ Findings raised after the second review are listed in the same form.
        at 114 sizes. Its present schedule gives the store read and write
        cycles of a trace of the partition testbench (cases ``small``,
        ``large`` and ``mixed``) at W = 16.
+
+5. Mutant survivors
+===================
+
+Sign-off judges its mutants by the pool testbench alone, at the pool's
+ports and without the RTL's assertions. The release sign-off R22 left eight
+survivors, five of the partition's draw and three of the pool's, which
+section 2.2 of the README and run record R11 found unobservable at the
+pool's ports. Each is now repeated in ``tests/survivors/`` as a patch that
+makes the change of the draw at its place, and in its instance where a
+generate index tells the instances apart (survivors 0 and 19 by macro, 20
+by bank). The pool's survivors 20, 99 and 105 sit in one instance of a
+module, and their tests hold a single instance of it (the descriptor
+march's parameters for 99).
+
+``make survivors`` applies each patch to a copy of the RTL in the build
+folder, runs the test of the table there and requires it to fail, and runs
+the same test on the unchanged RTL and requires it to pass. No survivor was
+left to an equivalence proof. The table gives each survivor with the first
+failing line of its test in ``make survivors`` at commit 3c6abed, in which
+all eight tests passed on the RTL and all eight mutants were killed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 19 24 24 24
+
+   * - Survivor
+     - Place
+     - Change
+     - Test
+     - Result
+   * - partition 0
+     - ``extrinsic_store.sv:117``, ``g_macro[0].write_collides``
+     - read address bit 6 stuck at 1 in macro 0's same-word compare
+     - ``extrinsic_store_tb``: random reads and writes meeting on one word,
+       ``write_idle`` and read data against the queue rule of the
+       interface specification, section 8
+     - killed: ``Assertion failed in ... u_ext0.same_word_access``. With
+       assertions off the bench's own check fails (``write_idle 1, queues
+       hold 1 and 0 writes``).
+   * - partition 19
+     - ``extrinsic_store.sv:121``, ``g_macro[1].queue_pop``
+     - ``!write_direct`` stuck at 1, so macro 1's queue pops beside a direct
+       write and loses its entry
+     - ``extrinsic_store_tb``
+     - killed: ``write_idle 1, queues hold 0 and 1 writes``
+   * - partition 7
+     - ``step_feeder.sv:211``, ``tail_index``
+     - bit 1 of the next tail index at 0 in every cycle without a window
+       start or a data step
+     - ``step_feeder_tb``: one feeder with a ready engine and one with an
+       engine that takes a step in 45% of the cycles must give the same
+       K + 3 steps
+     - killed: ``K 30: 33 and 31 steps taken, 33 expected``
+   * - partition 13
+     - ``result_writer.sv:79``, ``value_saturated``
+     - low saturation constant -255 instead of -256
+     - ``result_writer_tb``: stored field and decisions against a model,
+       with extrinsic values at both ends of their range
+     - killed: ``write of 11 field 301, expected 11 field 300``
+   * - partition 96
+     - ``subdecoder_control.sv:102``, ``bank_length``
+     - ``command_valid`` stuck at 1, so the loading bank's length follows
+       the command fields in every cycle
+     - partition testbench, case ``small``, which now drives random command
+       fields between its commands, as the pool's shared fields can carry
+       (interface specification, section 7.1)
+     - killed: ``Assertion failed in ... g_macro[0].queue_overflow``. With
+       assertions off the bench reports wrong iteration counts and hard
+       decisions.
+   * - pool 20
+     - ``llr_buffer.sv:137``, ``u_subdecoder_0.u_llr_buffer.bank_address``
+       bit 17
+     - bank 1 address bit 6 inverted at every functional access
+     - ``llr_buffer_tb``: blocks loaded into both banks, read back through
+       the functional port and through the BIST port at the address of each
+       word
+     - killed: ``bank 1 address 0 holds 003002096091bb0f through the BIST
+       port, word 0 loaded 11994542165df1``
+   * - pool 99
+     - ``march_test.sv:171``, ``u_mbist_controller.u_desc_march.wait_count``
+     - bit 0 of the next wait count at 0 on each address step, so the
+       drain before BIST_EN falls takes three cycles instead of four
+     - ``march_test_tb``: the descriptor march on the kit's 64x64 models,
+       busy for exactly 10 x 64 x 7 + 7 cycles and BIST_EN for two fewer,
+       and a fault seen only by the last read
+     - killed: ``busy for 4486 cycles, 4487 expected``
+   * - pool 105
+     - ``siso_engine.sv:352``, ``u_subdecoder_1.u_siso_engine.bwd_address_q``
+     - ``advance`` stuck at 1, so the alpha read address moves on during an
+       input stall
+     - engine unit testbench at W = 16, whose input stalls at random (it
+       killed the mutant without a change)
+     - killed: ``MISMATCH K=40 W=16 step 12: llr 39, expected 50``
+
+The tests run outside sign-off, so its mutant score is unchanged, and the
+survivors stay unseen at the pool's ports. There the store's writes
+alternate between its two macros, so a queued write always leaves in the
+next cycle, and the step feeder's queue never fills, so the tail steps
+always issue in the three cycles after the last window begins (R11). The
+low saturation value moves the a-posteriori LLR and the next half's input
+by the same step, which leaves the extrinsic value as it was (R11). The
+scheduler holds the command fields between dispatches, so survivor 96
+would show at the ports only when a partition's other bank is still
+waiting, loaded, as a third block finishes loading, which needs a block
+that is released while the drain before it runs on. No pool run was made
+for that case. A bank address bit
+inverted at every access changes only where a word is kept, and the
+descriptor march ends 31,360 cycles before the reorder buffer's march,
+which sets the pool's BIST time together with the partitions. Why no pool
+run stalls the engine in its backward output was not analysed. Three of the
+tests hold the RTL to behaviour that no port shows: the store's
+``write_idle`` in each cycle, the address of each LLR word in its macro and
+the march's exact length.
+
+The check was seen to fail once on a bad input. ``make survivors
+SURVIVOR="partition_13_low_saturation blocks step_feeder_tb"`` pairs the
+saturation mutant with the step feeder's bench, which cannot see it, and
+ends with ``SURVIVED partition_13_low_saturation: blocks:step_feeder_tb
+passes on it`` and a failed make.

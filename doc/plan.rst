@@ -1559,7 +1559,11 @@ LLR beat to its first output beat by its halves at K + 2W + 16 cycles each,
 its drain and 640 cycles, and the partition testbench checks each half
 against section 3.4. Unit testbenches check the engine against the model at
 each window length from 16 to 24, the partition against the model block by
-block, and the top units with a behavioral stand-in for the partition. Each
+block, and the top units with a behavioral stand-in for the partition.
+Block testbenches check the extrinsic store against the write queue rule of
+the interface specification (section 8), the step feeder under engine
+back-pressure, the result writer at both saturation limits, the LLR banks'
+contents through the BIST port and the descriptor march's exact length. Each
 check has been seen to fail on a deliberate fault.
 
 13.3 Project scripts

@@ -99,8 +99,8 @@ module march_test_tb;
   // Late fault
   // -------------------------------------------------------------------------
 
-  // With +late_fault, bit 5 of the last word of macro 1 flips once the final
-  // up-read element of the last background has begun, so only the last
+  // In the second run bit 5 of the last word of macro 1 flips once the
+  // final read element of the last background has begun, so only the last
   // read of the whole test sees it.
   logic late_fault = 1'b0;
   logic fault_done = 1'b0;
