@@ -25,8 +25,9 @@
 #
 # Every timing group, table and line is accounted for: a group or table kind
 # without a rule, an output delay without both groups, an early group later
-# than its late one, or a value that the guard band would make negative stops
-# the script with an error, and no view is written.
+# than its late one at a load point that both sampled, two such groups that
+# share no load point, or a value that the guard band would make negative
+# stops the script with an error, and no view is written.
 
 import argparse
 import re
@@ -70,10 +71,16 @@ class Table:
         self.values = values
 
     def points(self, other):
-        """Every point of either table's grid, as tuples of axis values."""
+        """Every point that both tables' grids hold, as tuples of axis values.
+        Between its own points a table is the timer's interpolation, which
+        differs from the other table's sample there by up to the resampling
+        error above, so the order of two tables is read where both were
+        sampled."""
         if len(self.axes) != len(other.axes):
             raise ViewError("two tables of one arc differ in their number of axes")
-        axes = [sorted(set(a) | set(b)) for a, b in zip(self.axes, other.axes)]
+        axes = [sorted(set(a) & set(b)) for a, b in zip(self.axes, other.axes)]
+        if any(not axis for axis in axes):
+            raise ViewError("two tables of one arc share no point of their grids")
         points = [()]
         for axis in axes:
             points = [point + (value,) for point in points for value in axis]
