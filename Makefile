@@ -27,10 +27,8 @@ BLACKBOXES_tdec_pool       := tdec_subdecoder
 # The partition's views, one timing view a corner, feed the pool's layout.
 CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 SUB_VIEWS := $(SUB)/tdec_subdecoder.lef $(foreach corner,$(CORNERS),$(SUB)/tdec_subdecoder_$(corner).lib)
-# The partition's views as the timer wrote them, before the guard band that
-# the hand-off views carry. The pool's layout reads these.
-SUB_MODELS        := $(foreach corner,$(CORNERS),$(SUB)/tdec_subdecoder_$(corner).model.lib)
-SUB_LAYOUT_VIEWS  := $(SUB)/tdec_subdecoder.lef $(SUB_MODELS)
+# The timer's views, before the guard band that the views above carry
+SUB_MODELS := $(foreach corner,$(CORNERS),$(SUB)/tdec_subdecoder_$(corner).model.lib)
 
 STAGE_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=constraints/$*.flow.sdc \
             PARTITION_DIR=$(SUB)
@@ -117,7 +115,7 @@ grid-sub: $(SUB)/grid.odb
 grid-top: $(TOP)/grid.odb
 
 # The pool's grid carries the current from the taps before any cell is placed.
-$(TOP)/ir.sum: $(TOP)/grid.odb flow/tdec_pool/ir_floorplan.tcl flow/tdec_pool/ir_load.tcl $(SUB_LAYOUT_VIEWS) FORCE
+$(TOP)/ir.sum: $(TOP)/grid.odb flow/tdec_pool/ir_floorplan.tcl flow/tdec_pool/ir_load.tcl $(SUB_VIEWS) FORCE
 	$(content_stamp)
 
 $(TOP)/ir/VDD_floorplan.csv: $(TOP)/ir.sum
@@ -555,13 +553,11 @@ $(SUB_VIEWS) $(SUB_MODELS) &: $(SUB)/views.sum
 
 views-sub: $(SUB_VIEWS)
 
-# The pool's layout reads the partition as a macro with its LEF and the
-# timer's views. The guard band of the hand-off views (5 ps, 5% of output
-# transition) lies well inside the layout's hold repair margin of 50 ps, and
-# the pool is judged with the guarded views at sign-off and against flat
-# timing.
+# The pool's layout, its sign-off and the hand-off read the partition's
+# guarded views, but for global placement (flow/tdec_pool/place.tcl says why).
 $(TOP)/floorplan.sum $(TOP)/global.sum $(TOP)/placed.sum $(TOP)/cts.sum $(TOP)/routed.sum \
-  $(TOP)/final.sum: $(SUB_LAYOUT_VIEWS)
+  $(TOP)/final.sum: $(SUB_VIEWS)
+$(TOP)/global.sum: $(SUB_MODELS)
 
 TOP_VIEWS := $(TOP)/tdec_pool.lef $(foreach corner,$(CORNERS),$(TOP)/tdec_pool_$(corner).lib)
 

@@ -8,9 +8,8 @@ set_thread_count 4
 
 read_db $::env(RESULTS_DIR)/placed.odb
 source [file dirname [info script]]/../common/corners.tcl
-# The partition's views as the timer wrote them, without the hand-off guard band
-read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.model.lib
-read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.model.lib
+read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.lib
 read_sdc $::env(SDC)
 
 source [file dirname [info script]]/../common/rc.tcl
@@ -20,6 +19,9 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
+
+set apb_mux [$block findInst u_apb_bridge.u_clock_mux.u_mux]
+set test_clock_input [$apb_mux findITerm A1]
 
 # =============================================================================
 # Hub between the docks
@@ -109,6 +111,151 @@ foreach port {clk pclk} prefix {clock_trunk apb_clock_trunk} {
   }
 }
 set_dont_touch [get_cells {clock_trunk_* apb_clock_trunk_*}]
+
+# =============================================================================
+# Branch to the APB clock mux
+# =============================================================================
+
+# In shift the APB registers take clk through the mux's A1 input. The tree
+# builder took that input for one more leaf of the core's tree, and in run
+# R22 the APB registers then had their shift clock 0.26 ns (fast, routed)
+# ahead of the core registers' mean, which hold repair answered with 318
+# buffers on the APB paths. The builder balances the rest of the core's tree
+# better with the input on the clock net (taken off it, the tree came out
+# 0.65 ns later on the same placement, behind the partitions' registers), so
+# the input is moved only now that the trees stand.
+#
+# The input joins the core's tree at the tap where the APB registers behind
+# it meet the core registers' mean arrival in shift. A
+# string of buffers from the clock trunk alone does not serve: the core's
+# tree carries long wires, which scale less from corner to corner than
+# buffers, and in a trial such a string met the mean at the slow corner
+# while leaving the APB registers 0.33 ns ahead at the fast one. A tap
+# higher in the tree shares those wires. The taps with room under the fanout
+# limit are ranked by their arrival against the tap nearest the mux, the
+# best are tried with their wires, and the one that misses the aim by least
+# is kept. Buffers in front of the input then take up what lead is left at
+# both corners.
+set ::clock_tree_built 1
+source [file dirname [info script]]/../common/reports.tcl
+$test_clock_input disconnect
+set apb_sinks [clock_net_sinks [output_net $apb_mux]]
+lassign [$apb_mux getLocation] mux_x mux_y
+set mux_location [list [microns $mux_x] [microns $mux_y]]
+
+# Mean shift arrival of the core's registers less that of the APB registers,
+# in ns, at each corner
+proc shift_clock_lead {apb_sinks} {
+  set_case_analysis 1 [get_ports test_mode]
+  estimate_parasitics -placement
+  set sums [dict create]
+  dict for {corner pins} [::clock_arrival::sinks clk] {
+    dict for {pin time} $pins {
+      set side [expr {[dict exists $apb_sinks [get_full_name [get_cells -of_objects $pin]]] ? "apb" : "core"}]
+      dict lappend sums $side,$corner $time
+    }
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  set lead [dict create]
+  foreach corner {slow fast} {
+    set apb_times  [dict get $sums apb,$corner]
+    set core_times [dict get $sums core,$corner]
+    dict set lead $corner [expr {[tcl::mathop::+ {*}$core_times] / [llength $core_times] \
+                                 - [tcl::mathop::+ {*}$apb_times] / [llength $apb_times]}]
+  }
+  return $lead
+}
+
+# Placement's wire estimate reads the core tree's long wires slower than
+# extraction does, and from this stage to the routed pool the APB registers'
+# lead grew by 0.155 ns (run R22) and 0.169 ns (a trial with the tap below)
+# at the fast corner, and by 0.15 to 0.29 ns at the slow one. The tap aims
+# at a lead of -0.16 ns and -0.2 ns here, so that the routed pool meets the
+# mean. A miss at the slow corner counts at the fast corner's scale, since
+# delays there are about 2.3 times as long, and so are the hold margins.
+proc worse_lead {lead} {
+  return [expr {max(abs([dict get $lead slow] + 0.2) / 2.3, abs([dict get $lead fast] + 0.16))}]
+}
+
+# The clock arrival at a pin in ns, midway between early and late
+proc clock_arrival_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.eE]+):([-0-9.eE]+)} $text whole early late]} {
+    error "clock: no clk arrival at [get_full_name $pin] at the $corner corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Each buffer of the core's tree with room under the fanout limit, with its
+# arrival at each corner, from the tap nearest the mux
+set reference_net ""
+set candidates {}
+set nearest 1e12
+foreach inst [$block getInsts] {
+  if {![string match clkbuf*clock_hub_net_0* [$inst getName]]} { continue }
+  set net [output_net $inst]
+  if {[llength [$net getITerms]] > 8} { continue }
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+  if {$distance < $nearest} {
+    set nearest $distance
+    set reference_net $net
+  }
+  lappend candidates $inst
+}
+$test_clock_input connect $reference_net
+set reference_lead [shift_clock_lead $apb_sinks]
+set_case_analysis 1 [get_ports test_mode]
+set reference_pin [get_pins [string map {\\ {}} [[[$reference_net getFirstOutput] getInst] getName]]/X]
+foreach corner {slow fast} { set reference_arrival($corner) [clock_arrival_at $reference_pin $corner] }
+
+# The lead that each tap would leave, but for its wire to the mux
+set ranked {}
+foreach inst $candidates {
+  set pin [get_pins [string map {\\ {}} [$inst getName]]/X]
+  set predicted [dict create]
+  foreach corner {slow fast} {
+    dict set predicted $corner [expr {[dict get $reference_lead $corner] + $reference_arrival($corner) \
+                                      - [clock_arrival_at $pin $corner]}]
+  }
+  lappend ranked [list [worse_lead $predicted] $inst]
+}
+set_case_analysis 0 [get_ports test_mode]
+$test_clock_input disconnect
+
+# The best two dozen are measured with their wires.
+set best_net ""
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 23] {
+  set net [output_net [lindex $entry 1]]
+  $test_clock_input connect $net
+  set lead [shift_clock_lead $apb_sinks]
+  puts [format "clock: test clock on %s, APB registers %.3f ns (slow) and %.3f ns (fast) ahead" \
+    [$net getName] [dict get $lead slow] [dict get $lead fast]]
+  if {$best_net eq "" || [worse_lead $lead] < [worse_lead $best_lead]} {
+    set best_net  $net
+    set best_lead $lead
+  }
+  $test_clock_input disconnect
+}
+$test_clock_input connect $best_net
+set lead $best_lead
+
+# The first step is the delay of one such buffer at each corner in a trial;
+# later steps are measured.
+set string_length 0
+set step [dict create slow 0.12 fast 0.05]
+while {[dict get $lead slow] + 0.2 > [dict get $step slow] / 2.0 && [dict get $lead fast] + 0.16 > [dict get $step fast] / 2.0} {
+  set name apb_test_clock_$string_length
+  insert_buffer -net [[$test_clock_input getNet] getName] -load_pins [get_pins u_apb_bridge.u_clock_mux.u_mux/A1] \
+    -buffer_cell sg13g2_buf_4 -location $mux_location -buffer_name $name -net_name ${name}_net
+  set next [shift_clock_lead $apb_sinks]
+  dict for {corner value} $next { dict set step $corner [expr {[dict get $lead $corner] - $value}] }
+  set lead $next
+  incr string_length
+}
+if {$string_length > 0} { set_dont_touch [get_cells apb_test_clock_*] }
+puts [format "clock: test clock on %s and %d buffers, APB registers in shift %.3f ns (slow) and %.3f ns (fast) ahead of the core's" \
+  [$best_net getName] $string_length [dict get $lead slow] [dict get $lead fast]]
 
 estimate_parasitics -placement
 

@@ -4,19 +4,19 @@
 
 source [file dirname [info script]]/../common/kit.tcl
 source [file dirname [info script]]/../common/clock.tcl
+source [file dirname [info script]]/../common/reports.tcl
 set_thread_count 4
 
 read_db $::env(RESULTS_DIR)/routed.odb
 source [file dirname [info script]]/../common/corners.tcl
-# The partition's views as the timer wrote them, without the hand-off guard band
-read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.model.lib
-read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.model.lib
+read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.lib
 
 # In shift the APB registers are clocked from clk through the test clock
-# mux, whose branch is shorter than the mean arrival that the port budgets
-# count from, so the APB outputs and the APB link's synchronizer inputs miss
-# hold in that mode alone. The routed pool is timed here with the shift
-# constraints, and slew, load and hold are repaired. Load is repaired too
+# mux, and the tree stage balances that branch to the core registers' mean
+# arrival; what hold the routed wires leave in that mode is repaired here.
+# The routed pool is timed with the shift constraints, and slew, load and
+# hold are repaired. Load is repaired too
 # because the routed wire from a partition's scan output to the south edge
 # can pass the partition pin's load limit, which placement only estimates.
 set ::clock_tree_built 1
@@ -58,21 +58,26 @@ report_worst_slack -min
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
+# As in func, the outputs' hold is repaired against a budget 0.2 ns tighter
+# than the pool's own mean arrival, which lies ahead of the mean over both
+# levels. Without it, APB read-data outputs passed hold here by a few ps in a
+# trial of release 1.2 and missed it by up to 77 ps in flat timing.
+set shift [at_mean_arrival clk]
+set_output_delay {*}$shift -min -0.2 [get_ports -filter "direction == output" {desc_* llr_* dec_* apb_*}]
+report_hold_domains "eco, shift" 0.05
 repair_timing -hold -hold_margin 0.05 -skip_size_down
 
 # =============================================================================
 # Output hold in func against the mean of both levels
 # =============================================================================
 
-# The output budgets count from the mean clock arrival over every register,
-# six in seven of which lie in the partitions. Timed alone, the pool counts
-# from the mean of its own registers, which at the fast corner arrive up to
-# 0.2 ns ahead of that (run R14), so an output can pass hold here and miss it
-# across the hierarchy. The outputs are repaired against a budget 0.2 ns
-# tighter.
+# The route stage repaired the outputs' hold against a budget 0.2 ns
+# tighter than the pool's own, for the reason given there; the same is
+# repaired here on the routed wires.
 read_sdc [regsub {\.flow\.sdc$} $::env(SDC) .func.sdc]
 set core [at_mean_arrival clk]
 set_output_delay {*}$core -min -0.2 [get_ports -filter "direction == output" {desc_* llr_* dec_*}]
+report_hold_domains "eco, func outputs" 0.05
 repair_timing -hold -hold_margin 0.05 -skip_size_down
 
 # Hold repair may otherwise size a driver down to add delay. In run R19 it
@@ -83,17 +88,23 @@ repair_timing -hold -hold_margin 0.05 -skip_size_down
 repair_design -slew_margin 15 -cap_margin 15
 
 detailed_placement
+report_south_band eco
 
 set far_moves {}
+set moved_cells 0
+set longest_move 0.0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $routed_locations $name]} { continue }
   lassign [dict get $routed_locations $name] x0 y0
   lassign [$inst getLocation] x y
   set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  if {$moved > 0} { incr moved_cells }
+  set longest_move [expr {max($longest_move, $moved)}]
   if {$moved > $eco_move_limit_um} { lappend far_moves [list $name $moved] }
 }
 set far_moves [lsort -real -decreasing -index 1 $far_moves]
+puts [format "eco: %d routed cells moved, the furthest by %.1f um" $moved_cells $longest_move]
 puts "eco: [llength $far_moves] cells moved more than $eco_move_limit_um um"
 if {[llength $far_moves] > 0} {
   lassign [lindex $far_moves 0] name moved

@@ -11,8 +11,7 @@ foreach lef $sram_lefs { read_lef $lef }
 read_lef $::env(PARTITION_DIR)/tdec_subdecoder.lef
 read_liberty $cell_lib
 foreach lib $sram_libs { read_liberty $lib }
-# The partition's view as the timer wrote it, without the hand-off guard band
-read_liberty $::env(PARTITION_DIR)/tdec_subdecoder_${corner}.model.lib
+read_liberty $::env(PARTITION_DIR)/tdec_subdecoder_${corner}.lib
 read_verilog $::env(NETLIST)
 link_design tdec_pool
 read_sdc $::env(SDC)

@@ -8,7 +8,14 @@ set_thread_count 4
 read_db $::env(RESULTS_DIR)/grid.odb
 read_liberty $cell_lib
 foreach lib $sram_libs { read_liberty $lib }
-# The partition's view as the timer wrote it, without the hand-off guard band
+# Global placement alone reads the partition's view as the timer wrote it;
+# every later stage reads the guarded view that sign-off reads. Timed by the
+# guarded view, this placement put 9 points more of the rows below the
+# partitions under cells, 92% of them after the clock tree, and the ECO had
+# to carry cells far to fit its repairs (trials of release 1.2). A density
+# limit on those rows changed the clock tree builder's balance instead, and
+# the pool's registers came out 0.3 to 2.1 ns later, behind the partitions'
+# registers.
 read_liberty $::env(PARTITION_DIR)/tdec_subdecoder_${corner}.model.lib
 read_sdc $::env(SDC)
 

@@ -8,8 +8,7 @@ set_thread_count 4
 read_db $::env(RESULTS_DIR)/stitched.odb
 read_liberty $cell_lib
 foreach lib $sram_libs { read_liberty $lib }
-# The partition's view as the timer wrote it, without the hand-off guard band
-read_liberty $::env(PARTITION_DIR)/tdec_subdecoder_${corner}.model.lib
+read_liberty $::env(PARTITION_DIR)/tdec_subdecoder_${corner}.lib
 read_sdc $::env(SDC)
 
 source [file dirname [info script]]/../common/rc.tcl

@@ -9,11 +9,21 @@ set_thread_count 4
 
 read_db $::env(RESULTS_DIR)/cts.odb
 source [file dirname [info script]]/../common/corners.tcl
-# The partition's views as the timer wrote them, without the hand-off guard band
-read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.model.lib
-read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.model.lib
+read_liberty -corner slow $::env(PARTITION_DIR)/tdec_subdecoder_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(PARTITION_DIR)/tdec_subdecoder_fast_1p32V_m40C.lib
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# The output budgets count from the mean clock arrival over every register,
+# six in seven of which lie in the partitions. Timed alone, the pool counts
+# from the mean of its own registers, which at the fast corner arrive up to
+# 0.2 ns ahead of that (run R14), so an output can pass hold here and miss it
+# across the hierarchy. The outputs' hold is repaired against a budget 0.2 ns
+# tighter, before detailed routing, where the buffers are legalized with the
+# rest; in the ECO they moved the cells beside the decoded-output ports by up
+# to 46 um.
+set core [at_mean_arrival clk]
+set_output_delay {*}$core -min -0.2 [get_ports -filter "direction == output" {desc_* llr_* dec_*}]
 
 source [file dirname [info script]]/../common/rc.tcl
 set top_layer TopMetal1
