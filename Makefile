@@ -693,4 +693,4 @@ ci-signoff-top:
 # levels' function checks, the partition through placement with every mode's
 # constraints read on it, the proof of that netlist against the RTL, each
 # level's early sign-off and the floorplan and scan target check.
-ci: model unit ci-signoff-sub ci-signoff-top ci-flow equivalence-sub early check-floorplan-sub
+ci: model unit survivors ci-signoff-sub ci-signoff-top ci-flow equivalence-sub early check-floorplan-sub
