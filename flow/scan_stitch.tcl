@@ -153,8 +153,10 @@ set roots [dict create]
 set flop_roots [dict create]
 set first_stages {}
 set flop_count 0
+# Spare flops stay off the chains, with their clock and scan pins tied.
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm CLK] eq "NULL"} { continue }
+  if {[string match spare_* [$inst getName]]} { continue }
   set clock [[$inst findITerm CLK] getNet]
   if {$clock eq "NULL"} { error "scan_stitch: [$inst getName] has no clock" }
   set root [[clock_root $clock] getName]
@@ -352,12 +354,14 @@ foreach chain $chains ports $chain_ports {
 }
 close $chain_file
 
-# Tie cells, and buffers and inverters after them, left without a load
+# Tie cells, and buffers and inverters after them, left without a load. The
+# spare cells' outputs are open on purpose.
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_(tie|buf_|inv_)} [[$inst getMaster] getName]]} { continue }
+    if {[string match spare_* [$inst getName]]} { continue }
     set net [output_net $inst]
     if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { continue }
     if {$net ne "NULL"} { odb::dbNet_destroy $net }

@@ -22,6 +22,8 @@ set_dont_use $dont_use_cells
 # target keeps the scheduler and crossbar spread along the docks' edge.
 global_placement -timing_driven -density 0.55
 
+source [file dirname [info script]]/../common/spares.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -25,7 +25,7 @@ set_dont_use $dont_use_cells
 # Synthesis leaves one tie cell behind a buffer tree for all the reset pins
 # held high, and a branch of it ran from the strip down to the south margin
 # on a unit buffer. The tree is taken out, and each load gets a tie cell of
-# its own beside it.
+# its own beside it. The held spare buffers stay on their group's tie cell.
 set block [ord::get_db_block]
 set tie_buffers {}
 set tie_nets {}
@@ -41,7 +41,7 @@ while {[llength $tie_nets] > 0} {
   set tie_nets [lrange $tie_nets 1 end]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       lappend tie_buffers [$inst getName]
       lappend tie_nets [[$inst findITerm X] getNet]
     }

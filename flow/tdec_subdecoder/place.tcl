@@ -19,6 +19,8 @@ set_dont_use $dont_use_cells
 # over the band's fill spreads the engine without pushing it under the banks.
 global_placement -timing_driven -density 0.62
 
+source [file dirname [info script]]/../common/spares.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
