@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] ne "NULL"} {
     set pin [$inst findITerm CLK]
-    set kind flop
+    set kind [expr {[string match spare_* [$inst getName]] ? "spare" : "flop"}]
   } elseif {[string match sg13g2_dllrq_* [$master getName]]} {
     set pin [$inst findITerm GATE_N]
     set kind latch

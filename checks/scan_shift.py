@@ -148,6 +148,13 @@ def main():
 
     results += lockup_results(level, chains, roots)
 
+    # Spare flops keep their scan pins tied and stay off every chain
+    chained_spares = [instance for rows in chains.values() for kind, instance, _ in rows
+                      if roots.get(instance, ("", ""))[0] == "spare"]
+    spare_count = sum(kind == "spare" for kind, _ in roots.values())
+    results.append((f"scan_shift.{level}.spares", not chained_spares,
+                    f"{len(chained_spares)} of {spare_count} spare flops on a chain"))
+
     # Expected lengths
     own_flops = {index: sum(kind == "flop" for kind, _, _ in rows) for index, rows in chains.items()}
     partition_flops = {index: sum(kind == "flop" for kind, _, _ in rows) for index, rows in partition_chains.items()}

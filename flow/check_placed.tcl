@@ -24,9 +24,15 @@ foreach line [split $messages "\n"] {
   if {[regexp -nocase {warning|error} $line]} { lappend failures "$mode sdc: $line" }
 }
 
+# The spare flops' clocks are tied off on purpose, so their clock pins, and
+# the count line when it counts them alone, are left out.
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
-foreach line [split $unconstrained "\n"] {
-  if {[string trim $line] ne ""} { lappend failures "$mode timing: [string trim $line]" }
+set lines [lmap line [split $unconstrained "\n"] { string trim $line }]
+set spare_pins [lsearch -all -inline -regexp $lines {^spare_[^/]+/CLK$}]
+set others [lsearch -all -inline -not -regexp $lines {^spare_[^/]+/CLK$|^$}]
+set spare_count "Warning: There are [llength $spare_pins] unclocked register/latch pins."
+foreach line $others {
+  if {$line ne $spare_count} { lappend failures "$mode timing: $line" }
 }
 
 # =============================================================================

@@ -373,6 +373,7 @@ proc chain_step {net depth} {
 }
 
 set chained 0
+set chained_spares {}
 set chains 0
 set crossings 0
 set scan_ports [expr {$stage in {floorplan scan grid global} ? {} : [$block getBTerms]}]
@@ -393,6 +394,7 @@ foreach name [lsort -dictionary $scan_inputs] {
       flop {
         incr length
         set last [$item getName]
+        if {[string match spare_* $last]} { lappend chained_spares $last }
         set net [output_net $item {Q}]
       }
       port {
@@ -422,7 +424,7 @@ foreach name [lsort -dictionary $scan_inputs] {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} { incr scan_flops }
+  if {[is_scan_flop $inst] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 set partition_chains 0
 foreach inst [$block getInsts] {
@@ -435,10 +437,123 @@ if {[llength $scan_ports] > 0} {
   if {$crossings != $partition_chains} {
     fail "$crossings chains pass through a partition, target $partition_chains"
   }
+  if {[llength $chained_spares] > 0} {
+    fail "[llength $chained_spares] spare flops on a chain, first [lindex $chained_spares 0]"
+  }
   if {$chained != $scan_flops} {
     fail "$chained of $scan_flops scan flops are on a chain"
   } else {
-    pass "all $scan_flops scan flops on $chains chains"
+    pass "all $scan_flops scan flops on $chains chains, no spare flop"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Groups exist from global placement on, named spare_GROUP_KIND. The spread
+# is the largest distance from a point of the rows that no hard blockage
+# covers to the nearest group's centre, taken on a 10 um raster of every
+# row, so it is exact to about 5 um.
+set spare_limit  100.0
+set spare_raster 10.0
+
+proc free_row_spans {block} {
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} { continue }
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach blocked $blockages {
+      lassign $blocked bx1 by1 bx2 by2
+      if {$by2 <= [$box yMin] || $by1 >= [$box yMax]} { continue }
+      set cut {}
+      foreach span $spans {
+        lassign $span x1 x2
+        if {$bx2 <= $x1 || $bx1 >= $x2} {
+          lappend cut $span
+        } else {
+          if {$bx1 > $x1} { lappend cut [list $x1 $bx1] }
+          if {$bx2 < $x2} { lappend cut [list $bx2 $x2] }
+        }
+      }
+      set spans $cut
+    }
+    lappend rows [list [expr {([$box yMin] + [$box yMax]) / 2}] $spans]
+  }
+  return $rows
+}
+
+set spare_groups [dict create]
+set spare_cells 0
+set loose_flops {}
+set loose_cells {}
+foreach inst [expr {$unplaced ? {} : [$block getInsts]}] {
+  if {![regexp {^spare_([^_]+)_} [$inst getName] -> group]} { continue }
+  incr spare_cells
+  lassign [$inst getLocation] x y
+  set master [$inst getMaster]
+  dict lappend spare_groups $group [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+  if {[is_scan_flop $inst]} {
+    set clock [[$inst findITerm CLK] getNet]
+    set source [expr {$clock eq "NULL" ? "" : [lindex [lmap iterm [$clock getITerms] {
+      if {[$iterm isOutputSignal]} { [[$iterm getInst] getMaster] getName } else { continue } }] 0]}]
+    if {![string match sg13g2_tie* $source]} { lappend loose_flops [$inst getName] }
+  } elseif {![$inst isDoNotTouch]} {
+    lappend loose_cells [$inst getName]
+  }
+}
+
+if {!$unplaced && [dict size $spare_groups] == 0} {
+  fail "no spare cell groups"
+} elseif {!$unplaced} {
+  set centres {}
+  dict for {group places} $spare_groups {
+    set x 0.0
+    set y 0.0
+    foreach place $places {
+      set x [expr {$x + [lindex $place 0]}]
+      set y [expr {$y + [lindex $place 1]}]
+    }
+    lappend centres [microns [expr {$x / [llength $places]}]] [microns [expr {$y / [llength $places]}]]
+  }
+  set spread 0.0
+  set farthest {}
+  foreach row [free_row_spans $block] {
+    lassign $row y spans
+    set y [microns $y]
+    foreach span $spans {
+      lassign $span x1 x2
+      for {set x [expr {[microns $x1] + $spare_raster / 2}]} {$x < [microns $x2]} {set x [expr {$x + $spare_raster}]} {
+        set nearest Inf
+        foreach {cx cy} $centres {
+          set distance [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+          if {$distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $spread * $spread} {
+          set spread [expr {sqrt($nearest)}]
+          set farthest [format "%.0f %.0f" $x $y]
+        }
+      }
+    }
+  }
+  set summary [format "%d spare groups, %d cells, every free row point within %.1f um of a group (farthest at %s um)" \
+    [dict size $spare_groups] $spare_cells $spread $farthest]
+  if {$spread > $spare_limit} {
+    fail "$summary, limit [format %.0f $spare_limit] um"
+  } else {
+    pass $summary
+  }
+  if {[llength $loose_flops] > 0} {
+    fail "[llength $loose_flops] spare flops with a clock not tied off, first [lindex $loose_flops 0]"
+  }
+  if {[llength $loose_cells] > 0} {
+    fail "[llength $loose_cells] spare logic or tie cells not held by dont_touch, first [lindex $loose_cells 0]"
   }
 }
 
