@@ -588,9 +588,13 @@ LEVELS := tdec_subdecoder tdec_pool
 IR_MAPS := $(sort $(foreach level,$(LEVELS),$(foreach stage,before after,doc/images/$(level)_ir_$(stage).png)) \
                   $(wildcard doc/images/*_ir_*.png))
 
+# Each level's spare cells with their kind and place, for a metal-only fix
+$(BUILD)/%/spares.csv: $(BUILD)/%/final.odb scripts/spare_list.tcl
+	LEVEL=$* DATABASE=$< OUTPUT=$@ $(call lay_out,scripts/spare_list.tcl,$(@D)/spare_list.log)
+
 views: $(SUB_VIEWS) $(TOP_VIEWS) \
        $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.odb \
-         $(BUILD)/$(level)/final_max.spef $(BUILD)/$(level)/final_func.sdc)
+         $(BUILD)/$(level)/final_max.spef $(BUILD)/$(level)/final_func.sdc $(BUILD)/$(level)/spares.csv)
 	missing=0; \
 	for map in $(IR_MAPS); do \
 	  if [ ! -f $$map ]; then echo "views: IR map $$map is missing" >&2; missing=1; fi; \
@@ -604,6 +608,7 @@ views: $(SUB_VIEWS) $(TOP_VIEWS) \
 	  cp $(BUILD)/$$level/final.v $(VIEWS)/$$level.v; \
 	  for rc in $(RC_CORNERS); do cp $(BUILD)/$$level/final_$$rc.spef $(VIEWS)/$${level}_$$rc.spef; done; \
 	  for mode in $(MODES); do cp $(BUILD)/$$level/final_$$mode.sdc $(VIEWS)/$${level}_$$mode.sdc; done; \
+	  cp $(BUILD)/$$level/spares.csv $(VIEWS)/$${level}_spares.csv; \
 	done
 	ls -l $(VIEWS)
 
