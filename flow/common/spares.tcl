@@ -13,17 +13,24 @@ set spare_share 0.02
 set spare_reach 90.0
 set spare_step  10.0
 
-# Group contents: kind, master and the tie net of every input
+# Group contents: kind, master and the tie cell of every input. The flop has
+# a tie cell of its own, so that no tie output drives more than the SDC's
+# fanout limit of 8, and it is held in reset, so that its state is known.
 set spare_kinds {
   nand2_0 sg13g2_nand2_1    {A high B high}
   nand2_1 sg13g2_nand2_1    {A high B high}
+  mux2_0  sg13g2_mux2_1     {A0 high A1 high S high}
   nor2_0  sg13g2_nor2_1     {A low B low}
   nor2_1  sg13g2_nor2_1     {A low B low}
   inv_0   sg13g2_inv_1      {A low}
   inv_1   sg13g2_inv_1      {A low}
   buf_0   sg13g2_buf_2      {A low}
-  mux2_0  sg13g2_mux2_1     {A0 low A1 low S low}
-  flop_0  sg13g2_sdfrbpq_1  {D low SCD low SCE low CLK low RESET_B low}
+  flop_0  sg13g2_sdfrbpq_1  {D flop_low SCD flop_low SCE flop_low CLK flop_low RESET_B flop_low}
+}
+set spare_ties {
+  tiehi   sg13g2_tiehi L_HI high
+  tielo_0 sg13g2_tielo L_LO low
+  tielo_1 sg13g2_tielo L_LO flop_low
 }
 
 set spare_block [ord::get_db_block]
@@ -171,7 +178,8 @@ foreach inst [$spare_block getInsts] {
   if {[$master getType] ne "CORE"} { continue }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($spare_dbu * $spare_dbu)}]
 }
-set group_masters [concat [lmap {kind master pins} $spare_kinds { set master }] sg13g2_tiehi sg13g2_tielo]
+set group_masters [concat [lmap {kind master pins} $spare_kinds { set master }] \
+  [lmap {kind master pin net} $spare_ties { set master }]]
 set group_area  0.0
 set group_width 0
 foreach name $group_masters {
@@ -263,31 +271,29 @@ set group_index 0
 foreach site $sites {
   lassign $site row x y
   set group [format "g%02d" $group_index]
+  set ties [dict create]
 
   # Tie cells
-  set high [odb::dbNet_create $spare_block "spare_${group}_high"]
-  set low  [odb::dbNet_create $spare_block "spare_${group}_low"]
-  set tie_high [spare_cell sg13g2_tiehi "spare_${group}_tiehi" $row $x]
-  incr x [[$tie_high getMaster] getWidth]
-  [$tie_high findITerm L_HI] connect $high
-  lappend spare_cells [$tie_high getName]
-  lappend spare_nets [$high getName] [$low getName]
+  foreach {kind master pin net} $spare_ties {
+    set inst [spare_cell $master "spare_${group}_$kind" $row $x]
+    incr x [[$inst getMaster] getWidth]
+    dict set ties $net [odb::dbNet_create $spare_block "spare_${group}_$net"]
+    [$inst findITerm $pin] connect [dict get $ties $net]
+    lappend spare_cells [$inst getName]
+    lappend spare_nets "spare_${group}_$net"
+  }
 
   # Logic and flop
   foreach {kind master pins} $spare_kinds {
     set inst [spare_cell $master "spare_${group}_$kind" $row $x]
     incr x [[$inst getMaster] getWidth]
-    foreach {pin tie} $pins { [$inst findITerm $pin] connect [set $tie] }
+    foreach {pin tie} $pins { [$inst findITerm $pin] connect [dict get $ties $tie] }
     if {[string match flop_* $kind]} {
       lappend spare_flops [$inst getName]
     } else {
       lappend spare_cells [$inst getName]
     }
   }
-
-  set tie_low [spare_cell sg13g2_tielo "spare_${group}_tielo" $row $x]
-  [$tie_low findITerm L_LO] connect $low
-  lappend spare_cells [$tie_low getName]
   incr group_index
 }
 global_connect
