@@ -670,6 +670,10 @@ missing. The table lists the files, where LEVEL is ``tdec_subdecoder`` or
      - ``LEVEL_ir_before.png``, ``LEVEL_ir_after.png``
      - static drop of both rails side by side at 1.25 times virus power,
        before and after the hot-spot work, on one colour scale a level
+   * - Spare cells
+     - ``LEVEL_spares.csv``
+     - every spare cell with its group, master, lower-left corner in the
+       level's own coordinates and orientation (section 11)
 
 The IR maps are drawn by ``make ir-maps`` and kept in the repository, so
 ``make views`` copies them as they are. The maps after the hot-spot work
@@ -1042,3 +1046,129 @@ virus power and currents of section 5.2 and the IR maps therefore rest on
 abstract SRAM models and are estimates, and so is any drop inside a macro.
 The read access times quoted in the specification (9.0 ns for the 2048x64
 macro) are the kit's slow-corner figures.
+
+11. Spare cells
+===============
+
+11.1 Groups
+-----------
+
+Both levels carry groups of spare cells, so that a late logic fix can be
+made in the metal and via layers alone. Each group is placed in one or two
+neighbouring rows and holds the cells in the table. Every input is tied
+and every output is open. The tie cells are part of the group, and each
+drives at most eight pins, the fanout limit of the constraints. The flop
+is the design's own scan flop. It is held in reset, and its clock, scan
+enable and scan input are tied low, so it is no clock sink, lies on no scan
+chain and has a known state in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 10 42
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied to
+   * - ``nand2_0``, ``nand2_1``
+     - ``sg13g2_nand2_1``
+     - 2
+     - ``tiehi``
+   * - ``mux2_0``
+     - ``sg13g2_mux2_1``
+     - 1
+     - ``tiehi``
+   * - ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nor2_1``
+     - 2
+     - ``tielo_0``
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_1``
+     - 2
+     - ``tielo_0``
+   * - ``buf_0``
+     - ``sg13g2_buf_2``
+     - 1
+     - ``tielo_0``
+   * - ``flop_0``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``tielo_1`` (``D``, ``SCD``, ``SCE``, ``CLK``, ``RESET_B``)
+   * - ``tiehi``, ``tielo_0``, ``tielo_1``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 3
+     - none
+
+A cell is named ``spare_GROUP_KIND`` (``spare_g07_nor2_1``), and the tie
+nets ``spare_GROUP_high``, ``spare_GROUP_low`` and ``spare_GROUP_flop_low``.
+The logic and tie cells and the tie nets carry ``dont_touch``, so that
+repair neither sizes nor removes them. The flops carry none, because the
+tree builder stops on a held register.
+
+11.2 Count and spread
+---------------------
+
+The groups of a level take 2% of its standard-cell area at global
+placement. A fix after sign-off usually changes a few gates next to the
+registers that it touches, and 2% gives the partition about one group for
+every 12,000 um2 of rows while the placed utilization rises by about one
+point, well under the 70% ceiling. Where the share gives too few groups,
+more are added until every point of the level's free rows lies within
+90 um of a group's centre. The free rows are those that no hard placement
+blockage covers: the partition's logic band and dock, and the pool's strip
+and south band. The groups are spread over them by Lloyd's method, which
+moves each group to the centre of the rows nearest to it, and each is then
+placed at the nearest free site. The floorplan check fails a placed level
+without groups, or with a free row point more than 100 um from the nearest
+group. The pool needs more groups than its share, because its strip and
+south band are long and narrow. The table gives the figures of the placed
+databases of run R23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Pool
+   * - Cell area at global placement (um2)
+     - 548,852
+     - 348,185
+   * - Groups (by the share alone)
+     - 80 (73)
+     - 60 (46)
+   * - Spare cells and their area
+     - 960, 12,193 um2 (2.22%)
+     - 720, 9,145 um2 (2.63%)
+   * - Farthest free row point from a group
+     - 84.6 um
+     - 95.5 um
+   * - Placed utilization (R22 without spares)
+     - 58.4% (57.2%)
+     - 60.3% (58.9%)
+
+A fix in the partition changes all four copies, since the pool places one
+layout four times.
+
+11.3 Metal-only fix
+-------------------
+
+A fix with spare cells is made as an ECO on the final database, whose base
+layers stay as they are. It goes as follows.
+
+1. Find the groups nearest to the logic to be changed in
+   ``LEVEL_spares.csv``.
+2. Disconnect the chosen cells' inputs from their tie nets and connect them
+   to the fix's signals, and connect their outputs to its loads. An input
+   that the fix does not use stays on its tie net: a NAND input on
+   ``spare_GROUP_high``, a NOR input on ``spare_GROUP_low``.
+3. For the flop, connect ``CLK`` to a leaf net of the clock tree near the
+   group, ``RESET_B`` to the reset, ``D`` to its data and ``SCE`` to
+   ``scan_en``. The flop then joins no chain unless the fix also stitches
+   it into one, which changes that chain's length and its chain file.
+4. Route the changed nets again in the router's incremental mode, with
+   every cell kept in place.
+5. Time the level at every corner and mode, and run DRC, LVS and the
+   sign-off with a ``[frozen]`` table that keeps the base layers, so that
+   the check confirms a metal-only change. Then write the spare list again,
+   since the used cells are no longer spare.
