@@ -51,6 +51,15 @@ what was run on them.
    * - sign-off ``power``, ``ir``
      - pool
      - pass
+   * - sign-off ``size``, ``equiv``, ``rtl``, ``crossings``,
+       ``macros``, ``grid``, ``routing``, ``antenna``, ``clocks``,
+       ``sdc``, ``exceptions``
+     - pool
+     - pass
+   * - sign-off ``drc``, ``lvs``, ``gatesim``, ``corners``,
+       ``parasitics``
+     - pool
+     - pass, gatesim 22 of 22 items
    * - ``make flat-timing`` with the IR maps of these runs
      - both
      - pass
@@ -175,9 +184,11 @@ takes no account of the logic's density.
 7. Not run
 ==========
 
-The pool's sign-off checks ``equiv``, ``rtl``, ``crossings``, ``grid``,
-``routing``, ``antenna``, ``clocks``, ``sdc``, ``exceptions``,
-``gatesim`` and ``bench`` were not run on this layout, nor was
-``make model-timing``, which runs its three corners side by side. The
-partition's bench, coverage and mutant checks were not rerun, since the RTL
-did not change.
+Neither level had a whole sign-off run, so ``record``, ``levels`` and
+``rebuilt`` were not judged. Run without the checks that measure its
+figures, the ``goals`` check fails at both levels. The outlines did not
+change, and the runs above measured die areas of 2,616,764 um2 (goal at
+most 2,650,000) and 12,009,847 um2 (goal at most 12,180,000); the pool's
+bench goals were not measured. The bench, coverage and mutant checks of
+both levels were not rerun, since the RTL did not change, and neither was
+``make model-timing``, which runs its three corners side by side.
