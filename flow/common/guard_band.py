@@ -36,13 +36,6 @@ import sys
 MARGIN_NS = 0.005
 TRANSITION_FRACTION = 0.05
 
-# The timer prints five decimals and may give the early group fewer load
-# points than the late one. Read at the late group's extra points, the early
-# table can then lie up to a unit of the last digit above the late one with
-# no real difference, as blk_done_seq[2] did at the typical corner once the
-# spare cells were placed. The comparison allows that unit.
-PRINTED_UNIT = 1e-5
-
 DELAY_TYPES = {"rising_edge", "falling_edge"}
 CONSTRAINT_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling",
                     "recovery_rising", "recovery_falling", "removal_rising", "removal_falling"}
@@ -274,7 +267,7 @@ def guard(text):
                 late_table = Table(templates, *late[name])
                 early_table = Table(templates, *early[name])
                 for point in late_table.points(early_table):
-                    if early_table.at(point) > late_table.at(point) + PRINTED_UNIT:
+                    if early_table.at(point) > late_table.at(point) + 1e-6:
                         raise ViewError(f"pin {pin}: the early {name} is later than the late one "
                                         f"at {point}")
 
