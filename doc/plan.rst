@@ -802,8 +802,10 @@ on the east edge, each within the strip's height less 10 um at either end.
 The ``clk`` pin lies on Metal4 at the centre of the south edge, with 20 um
 kept free on either side, and the APB, reset and test pins lie on the south
 edge within 600 um of it. The north margin holds no cells. The south margin
-holds cells only within 600 um of the ``clk`` pin, for the port buffers and
-the clock root buffers. Each port has a buffer of its own beside its pin.
+holds cells only within 700 um of the ``clk`` pin, for the APB bridge, the
+port buffers and the clock root buffers, which leaves 100 um of rows beyond
+the pins at either end for the repairs of those paths. Each port has a
+buffer of its own beside its pin.
 The top routes signals up to TopMetal1 and keeps TopMetal2 for supply. APB
 and test signals climb to TopMetal1 in the south margin and cross the south
 partitions between their straps, since the partition's abstract has no

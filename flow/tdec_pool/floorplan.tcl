@@ -179,15 +179,21 @@ foreach inst [concat $descriptor_banks $reorder_bank] {
 }
 
 # The edge margins' rows are for port buffers. The north edge has no ports,
-# and the south edge's stretch outside the APB and test pins none. The stretch
-# between them is left open, since the detailed placer takes a partial
-# blockage for a full one and would leave the port buffers no site there.
+# and its rows stay empty. The south margin's rows hold the APB bridge, the
+# port buffers of the APB and test pins, their clock tree and their repairs,
+# and are open for 100 um beyond the pins' stretch on either side. Closed at
+# the pins' ends, they were 85 to 96% full after the ECO in the trials of
+# release 1.2, and the router did not converge on the last of them. Opened
+# further, they drew logic down from the strip: 200 um gave 94% after the
+# tree and a tree 3 ns deeper, and the whole edge more nets between margin
+# and strip than the channels carry. The pins keep their stretch.
 set centre_x   [expr {$die_width / 2.0}]
 set south_span 600.0
+set south_rows [expr {$south_span + 100.0}]
 set north_rows [expr {$die_height - $edge_margin}]
 create_blockage -region "0 $north_rows $die_width $die_height"
-create_blockage -region "0 0 [expr {$centre_x - $south_span}] $edge_margin"
-create_blockage -region "[expr {$centre_x + $south_span}] 0 $die_width $edge_margin"
+create_blockage -region "0 0 [expr {$centre_x - $south_rows}] $edge_margin"
+create_blockage -region "[expr {$centre_x + $south_rows}] 0 $die_width $edge_margin"
 
 set strip_free [expr {$die_width * $strip_height - $strip_keep_out}]
 puts [format "floorplan: own cells %.0f um2 with scan flops, %.1f%% of the strip outside its macros and halos" \
