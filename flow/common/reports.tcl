@@ -87,39 +87,57 @@ proc report_hold_domains {label margin} {
 # Rows below the partitions
 # =============================================================================
 
-# Cell area over the open row area below the lowest partition, and the hold
-# buffers there and in all
+# Cell area over the open row area below the lowest partition, over all of
+# it and over the stretch between the outermost pins of the south edge, and
+# the hold buffers there and in all
 proc report_south_band {label} {
   set block [ord::get_db_block]
   set partitions [macros_of tdec_subdecoder]
   if {[llength $partitions] == 0} { return }
   set band_top [tcl::mathfunc::min {*}[lmap inst $partitions { bbox_of $inst y_min }]]
-  set row_area 0.0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[microns [$box yMax]] > $band_top} { continue }
-    set area [expr {[microns [$box dx]] * [microns [$box dy]]}]
-    foreach blockage [$block getBlockages] {
-      set keep_out [$blockage getBBox]
-      set width  [expr {min([$box xMax], [$keep_out xMax]) - max([$box xMin], [$keep_out xMin])}]
-      set height [expr {min([$box yMax], [$keep_out yMax]) - max([$box yMin], [$keep_out yMin])}]
-      if {$width > 0 && $height > 0} { set area [expr {$area - [microns $width] * [microns $height]}] }
+  set pin_xs {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      if {[$box yMin] == [[$block getDieArea] yMin]} { lappend pin_xs [$box xMin] [$box xMax] }
     }
-    set row_area [expr {$row_area + $area}]
   }
-  set cell_area 0.0
-  set band_hold 0
-  set all_hold 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} { continue }
-    set is_hold [string match hold* [$inst getName]]
-    incr all_hold $is_hold
-    lassign [$inst getLocation] x y
-    if {[microns $y] >= $band_top} { continue }
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    incr band_hold $is_hold
+  set stretches [list all [list [[$block getDieArea] xMin] [[$block getDieArea] xMax]] \
+                      pins [list [tcl::mathfunc::min {*}$pin_xs] [tcl::mathfunc::max {*}$pin_xs]]]
+  foreach {name span} $stretches {
+    lassign $span x_low x_high
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[microns [$box yMax]] > $band_top} { continue }
+      set x1 [expr {max([$box xMin], $x_low)}]
+      set x2 [expr {min([$box xMax], $x_high)}]
+      if {$x2 <= $x1} { continue }
+      set area [expr {[microns [expr {$x2 - $x1}]] * [microns [$box dy]]}]
+      foreach blockage [$block getBlockages] {
+        set keep_out [$blockage getBBox]
+        set width  [expr {min($x2, [$keep_out xMax]) - max($x1, [$keep_out xMin])}]
+        set height [expr {min([$box yMax], [$keep_out yMax]) - max([$box yMin], [$keep_out yMin])}]
+        if {$width > 0 && $height > 0} { set area [expr {$area - [microns $width] * [microns $height]}] }
+      }
+      set row_area [expr {$row_area + $area}]
+    }
+    set cell_area 0.0
+    set band_hold 0
+    set all_hold 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} { continue }
+      set is_hold [string match hold* [$inst getName]]
+      incr all_hold $is_hold
+      lassign [$inst getLocation] x y
+      if {[microns $y] >= $band_top || $x < $x_low || $x >= $x_high} { continue }
+      set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      incr band_hold $is_hold
+    }
+    puts [format "south_band: %s, %s, rows %.0f um2, cells %.0f um2, %.1f%% full, hold buffers %d here of %d" \
+      $label [expr {$name eq "all" ? "whole edge" : "between the pins"}] $row_area $cell_area \
+      [expr {100.0 * $cell_area / $row_area}] $band_hold $all_hold]
   }
-  puts [format "south_band: %s, rows %.0f um2, cells %.0f um2, %.1f%% full, hold buffers %d here of %d" \
-    $label $row_area $cell_area [expr {100.0 * $cell_area / $row_area}] $band_hold $all_hold]
 }
