@@ -270,6 +270,21 @@ pictures: $(SUB)/final.def $(TOP)/final.def $(TOP)/ir/VDD_floorplan.csv
 	for net in VDD VSS; do \
 	  python3 scripts/ir_map_png.py $(TOP)/ir/$${net}_map.csv 8.64 $(TOP)/ir/$${net}_floorplan.png; \
 	done
+	$(MAKE) spare-maps
+
+# Each level's spare groups over its outline and blocks, 100 um round each.
+# The layout viewer highlights cells only with its GUI running, which wrote
+# no picture offscreen, so the groups are drawn from the spare lists.
+SPARE_MAP_LEFS_SUB  = $(IR_MAP_LEFS_SUB)
+SPARE_MAP_LEFS_TOP  = $(IR_MAP_LEFS_TOP)
+
+.PHONY: spare-maps
+
+spare-maps: $(SUB)/spares.csv $(TOP)/spares.csv $(SUB)/final.def $(TOP)/final.def
+	python3 scripts/spare_map.py --level tdec_subdecoder --def $(SUB)/final.def $(SPARE_MAP_LEFS_SUB) \
+	  --spares $(SUB)/spares.csv --width 4.5 --out doc/images/tdec_subdecoder_spares.png
+	python3 scripts/spare_map.py --level tdec_pool --def $(TOP)/final.def $(SPARE_MAP_LEFS_TOP) \
+	  --spares $(TOP)/spares.csv --width 6 --out doc/images/tdec_pool_spares.png
 
 # Power and IR drop of the partition with each instance's activity. The
 # partition's design file names the bench instance whose activity counts, and
