@@ -5,34 +5,34 @@ tdec_pool,bench_single_bits_per_kcycle,835.7
 tdec_pool,bench_virus_cycles,19190
 tdec_pool,bench_virus_end_ns,218004
 tdec_pool,bench_virus_start_ns,125534
-tdec_pool,cell_area_um2,420986
+tdec_pool,cell_area_um2,432580
 tdec_pool,core_area_um2,1.1861e+07
 tdec_pool,die_area_um2,1.20098e+07
 tdec_pool,excepted_endpoints,364
 tdec_pool,exceptions,21
-tdec_pool,hold_slack_ns,0.073856
+tdec_pool,hold_slack_ns,0.072974
 tdec_pool,max_delays_ns,51.36
 tdec_pool,period_ns,11.36
-tdec_pool,power_mw,143.428
-tdec_pool,setup_slack_ns,1.75409
+tdec_pool,power_mw,144.033
+tdec_pool,setup_slack_ns,1.69822
 tdec_pool,synth_cells,13206
 tdec_pool,timed_endpoints,28947
-tdec_pool,wire_length_um,2.32846e+06
+tdec_pool,wire_length_um,2.66724e+06
 tdec_subdecoder,bench_decoded_bits_per_kcycle,564.5
 tdec_subdecoder,bench_mixed_bits_per_kcycle,780.5
 tdec_subdecoder,bench_single_bits_per_kcycle,835.7
 tdec_subdecoder,bench_virus_cycles,19190
 tdec_subdecoder,bench_virus_end_ns,218004
 tdec_subdecoder,bench_virus_start_ns,125534
-tdec_subdecoder,cell_area_um2,596978
+tdec_subdecoder,cell_area_um2,608093
 tdec_subdecoder,core_area_um2,1.55789e+06
 tdec_subdecoder,die_area_um2,2.61676e+06
 tdec_subdecoder,excepted_endpoints,0
 tdec_subdecoder,exceptions,4
-tdec_subdecoder,hold_slack_ns,0.120522
+tdec_subdecoder,hold_slack_ns,0.113001
 tdec_subdecoder,period_ns,11.36
-tdec_subdecoder,power_mw,32.3869
-tdec_subdecoder,setup_slack_ns,0.780829
+tdec_subdecoder,power_mw,32.2297
+tdec_subdecoder,setup_slack_ns,0.921698
 tdec_subdecoder,synth_cells,21720
 tdec_subdecoder,timed_endpoints,42762
-tdec_subdecoder,wire_length_um,2.78851e+06
+tdec_subdecoder,wire_length_um,2.80632e+06
