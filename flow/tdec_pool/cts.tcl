@@ -119,23 +119,22 @@ set_dont_touch [get_cells {clock_trunk_* apb_clock_trunk_*}]
 # In shift the APB registers take clk through the mux's A1 input. The tree
 # builder took that input for one more leaf of the core's tree, and in run
 # R22 the APB registers then had their shift clock 0.26 ns (fast, routed)
-# ahead of the core registers' mean, which hold repair answered with 318
+# ahead of the core registers' mean, which hold repair answered with 294
 # buffers on the APB paths. The builder balances the rest of the core's tree
 # better with the input on the clock net (taken off it, the tree came out
 # 0.65 ns later on the same placement, behind the partitions' registers), so
 # the input is moved only now that the trees stand.
 #
 # The input joins the core's tree at the tap where the APB registers behind
-# it meet the core registers' mean arrival in shift. A
-# string of buffers from the clock trunk alone does not serve: the core's
-# tree carries long wires, which scale less from corner to corner than
-# buffers, and in a trial such a string met the mean at the slow corner
-# while leaving the APB registers 0.33 ns ahead at the fast one. A tap
-# higher in the tree shares those wires. The taps with room under the fanout
-# limit are ranked by their arrival against the tap nearest the mux, the
-# best are tried with their wires, and the one that misses the aim by least
-# is kept. Buffers in front of the input then take up what lead is left at
-# both corners.
+# it meet the core registers' mean arrival in shift. A string of buffers
+# from the clock trunk alone does not serve: the core's tree carries long
+# wires, which scale less from corner to corner than buffers, and in a trial
+# such a string met the mean at the slow corner while leaving the APB
+# registers 0.33 ns ahead at the fast one. A tap higher in the tree shares
+# those wires. The taps with room under the fanout limit are ranked by their
+# arrival against the tap nearest the mux, the best are tried with their
+# wires, and the one that misses the aim by least is kept. Buffers in front
+# of the input then take up what lead is left at both corners.
 set ::clock_tree_built 1
 source [file dirname [info script]]/../common/reports.tcl
 $test_clock_input disconnect
