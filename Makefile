@@ -305,6 +305,7 @@ partition-designs: $(PARTITION_DESIGNS)
 POWER_THREADS := 3
 
 power-by-instance: $(PARTITION_DESIGNS)
+	mkdir -p $(BUILD)/signoff
 	status=0; \
 	for pair in "0 1" "2 3"; do \
 	  runs=; \
