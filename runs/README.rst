@@ -404,3 +404,93 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R23
+     - partition, spare cells, trial build
+     - sign-off logic, timing, layout, PASS
+     - +0.922
+     - 0
+     - +0.113
+     - 0
+     - 0 (deck)
+     - 21,720 cells, 960 spares
+   * - R23
+     - top, spare cells, trial build
+     - sign-off groups, PASS
+     - +1.315
+     - 0
+     - +0.068
+     - 0
+     - 0 (deck)
+     - 13,206 cells, 720 spares
+   * - R24
+     - top, trial, guarded views in placement
+     - ECO stopped (cells moved over 100 um)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 13,206 cells
+   * - R24
+     - top, trial, band density limit 85%
+     - global route, overflow
+     - -
+     - -
+     - -
+     - congested
+     - -
+     - 13,206 cells
+   * - R24
+     - top, trial, spares, band closed at the pins
+     - route, router not converging, stopped
+     - -
+     - -
+     - -
+     - -
+     - 12 to 91
+     - 13,206 cells, 720 spares
+   * - R24
+     - top, trial, band open along the edge
+     - global route, 554 nets over 551 tracks
+     - -
+     - -
+     - -
+     - congested
+     - -
+     - 13,206 cells, 984 spares
+   * - R24
+     - partition, 26596af, release run stopped
+     - partition sign-off, stopped (no power logs)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 21,720 cells, 960 spares
+   * - R24
+     - partition, b4cc045, clean release
+     - whole sign-off, PASS
+     - +0.922 (recovery)
+     - 0
+     - +0.113
+     - 0
+     - 0 (deck)
+     - 21,720 cells, 960 spares
+   * - R24
+     - top, b4cc045, clean release
+     - whole sign-off, PASS
+     - +1.698
+     - 0
+     - +0.073
+     - 0
+     - 0 (deck)
+     - 13,206 cells, 720 spares
+   * - R24
+     - both, flat, b4cc045
+     - own checks, PASS
+     - +0.964
+     - 0
+     - +0.061 (fast)
+     - -
+     - -
+     - -
