@@ -20,23 +20,16 @@ registers are specified in the Glenwood-TDEC interface specification, and
 its floorplan, clock tree and power grid in the Glenwood-TDEC
 specification, sections 7 to 9.
 
-Figures measured on the layout come from run R20, the build of commit
-627a8fe with both levels routed and the views written (``make views``,
-``make model-timing`` and ``make flat-timing``), and from that build's
-sign-off run of the pool. The partition's layout in that build is the one
-of commit 43d044a, so its own figures come from that commit's sign-off run,
-run R19. The pool's sign-off run of run R20 stopped during its DRC check,
-before it wrote a report or a verdict. Its power, IR and bench checks had
-passed by then, and their figures here are read from the output of those
-checks. Run R21, the release sign-off of commit 6c3a8b3 from a clean
-checkout, rebuilt the final DEF, netlist and parasitics of both levels
-byte for byte and signed both levels off, with the same power, IR and
-slack figures. The guarded timing views of sections 8 and 9 are those of
-run R22, which added the guard band and rebuilt the same layout (DEF,
-netlist and parasitics byte for byte, GDS the same in geometry). A table
-that takes a figure from an earlier run names it. Figures that rest on
-the kit's SRAM models are marked as estimates where those models are
-abstract (section 10).
+Figures measured on the layout come from the release run R24, a clean
+``make signoff SIGNOFF_FLAGS=--release`` of commit b4cc045, which laid out
+both levels from the RTL, wrote the views and ran the sign-off of both
+levels and the own checks (``make views``, ``make model-timing`` and
+``make flat-timing`` among them). The outline and pin map are those of
+run R20 and did not move since. The memory BIST time comes from the
+testbench of run R20, whose RTL is unchanged, and the IR maps of section
+8.1 are of R21's layout. A table that takes a figure from an earlier run
+names it. Figures that rest on the kit's SRAM models are marked as
+estimates where those models are abstract (section 10).
 
 2. Outline and pins
 ===================
@@ -147,6 +140,9 @@ that both neighbours balance their trees to it. Inside the block a trunk
 climbs the column channel to a hub in the middle of the die, which drives
 the four partition clock pins and the pool's own registers. The APB clock
 ``pclk`` (50 MHz) is asynchronous to ``clk`` and needs no relation to it.
+In scan shift and capture the APB registers take ``clk`` through the
+block's clock multiplexer, whose test input hangs on the tap of the core's
+tree where those registers meet the core registers' mean arrival.
 
 3.2 Insertion at the stream registers
 -------------------------------------
@@ -159,12 +155,12 @@ midpoint between early and late of each register. The port budgets count
 from that mean over all of the pool's own registers on ``clk``, which is
 the first row of each corner, and the HARQ combiner and the MAC interface
 balance their trees to it. The mean of each group of stream registers lies
-between 78 ps before it and 18 ps after it, the furthest at the ``dec_*``
+between 54 ps before it and 1 ps after it, the furthest at the ``desc_*``
 registers at the slow corner. Each corner is timed flat with its own RC
 corner (section 8.2), and the arrival includes the delay of the
 ``sg13g2_buf_2`` that the constraints put on ``clk``. The figures come from
-run R20, the build of commit 627a8fe (``make model-timing``, the lines
-starting with ``arrival``).
+the release run R24 (``make model-timing``, the lines starting with
+``arrival``).
 
 .. list-table::
    :header-rows: 1
@@ -179,82 +175,80 @@ starting with ``arrival``).
    * - all pool registers on ``clk``
      - slow
      - 3,467
-     - 2.854
-     - 3.391
-     - 3.813
+     - 3.148
+     - 3.624
+     - 3.990
    * - ``desc_*`` registers
      - slow
      - 67
-     - 3.195
-     - 3.404
-     - 3.633
+     - 3.345
+     - 3.570
+     - 3.814
    * - ``llr_*`` registers
      - slow
      - 66
-     - 3.176
-     - 3.409
-     - 3.668
+     - 3.345
+     - 3.614
+     - 3.862
    * - ``dec_*`` registers
      - slow
      - 44
-     - 3.073
-     - 3.313
-     - 3.674
+     - 3.353
+     - 3.603
+     - 3.990
    * - all pool registers on ``clk``
      - typical
      - 3,467
-     - 1.788
-     - 2.079
-     - 2.331
+     - 1.965
+     - 2.262
+     - 2.506
    * - ``desc_*`` registers
      - typical
      - 67
-     - 1.953
      - 2.086
-     - 2.228
+     - 2.231
+     - 2.386
    * - ``llr_*`` registers
      - typical
      - 66
-     - 1.934
-     - 2.082
-     - 2.243
+     - 2.086
+     - 2.254
+     - 2.412
    * - ``dec_*`` registers
      - typical
      - 44
-     - 1.891
-     - 2.049
-     - 2.307
+     - 2.094
+     - 2.254
+     - 2.506
    * - all pool registers on ``clk``
      - fast
      - 3,467
-     - 1.132
-     - 1.329
-     - 1.513
+     - 1.286
+     - 1.487
+     - 1.656
    * - ``desc_*`` registers
      - fast
      - 67
-     - 1.244
-     - 1.332
-     - 1.423
+     - 1.375
+     - 1.472
+     - 1.574
    * - ``llr_*`` registers
      - fast
      - 66
-     - 1.225
-     - 1.321
-     - 1.423
+     - 1.375
+     - 1.483
+     - 1.588
    * - ``dec_*`` registers
      - fast
      - 44
-     - 1.217
-     - 1.326
-     - 1.513
+     - 1.381
+     - 1.488
+     - 1.656
 
-The ``dec_*`` registers do not share one arrival. At the slow corner of
-run R20 the registers of ``dec_tdata[18:12]`` have a late arrival of
-3.674 ns and the others 3.454 to 3.498 ns, so those seven outputs change
-0.18 to 0.22 ns after the rest. These figures are read register by register
-in a flat session with the inputs of ``make model-timing``. The output
-budget of section 4 counts from the pool's mean and not from theirs.
+The ``dec_*`` registers do not share one arrival: at the slow corner of run
+R24 it runs from 3.353 ns, early, to 3.990 ns, late, over the 44
+registers. The output budget of section 4 counts from the pool's mean and
+not from theirs.
 
 3.3 Insertion cap and droop allowance
 -------------------------------------
@@ -269,22 +263,21 @@ cells, within the budget of section 5.3. Drop of the chip grid ahead of the
 taps is not part of it, and it stretches this block's tree as much as the
 chip's own.
 
-The table gives the figures of run R20, the build of commit 627a8fe, at the
-slow corner, from the flat timing of both levels with the maximum RC
-extraction that the slow corner is signed off with (``make flat-timing``,
-with ``IR_TOP`` naming the ``ir`` folder of the pool's sign-off run of run
-R20 and ``IR_SUB`` that of the partition's run R19). The largest insertion
-and the latest arrival of the skew both lie at a register inside
-``u_subdecoder_2`` (``u_control.blk_done_crc_ok``). The skew is 0.254 ns at
-the typical corner and 0.151 ns at the fast one, each with its own RC
-extraction (section 8.2).
+The table gives the figures of the release run R24 at the slow corner,
+from the flat timing of both levels with the maximum RC extraction that the
+slow corner is signed off with (``make flat-timing``, with ``IR_TOP`` and
+``IR_SUB`` naming the ``ir`` folders of that run's sign-off of each level).
+The largest insertion lies at a register of the pool's own logic
+(``u_output_reassembly.dec_tdata[15]``), and the latest arrival of the skew
+at a register inside ``u_subdecoder_2`` (``command_sequence[3]``). The skew
+is 0.220 ns at the typical corner and 0.150 ns at the fast one, each with
+its own RC extraction (section 8.2).
 
 The droop figure scales the delay of each clock cell by its local drop on
-both rails at 1.25 times the virus power, from the IR dumps of the pool's
-sign-off run of run R20 and the partition's of run R19 (section 5.3), and
-is an estimate (section 10). The worst of the 9,189 clock cells sees
-7.82 mV on the two rails together at 1.25 times, and the droop adds 23 ps
-to the largest insertion.
+both rails at 1.25 times the virus power, from the IR dumps of the same
+run's sign-off of both levels (section 5.3), and is an estimate (section
+10). The worst of the 9,317 clock cells sees 7.82 mV on the two rails
+together at 1.25 times, and the droop adds 22 ps to the largest insertion.
 
 .. list-table::
    :header-rows: 1
@@ -294,13 +287,13 @@ to the largest insertion.
      - Measured (ns)
      - Limit (ns)
    * - Largest insertion, nominal supply
-     - 3.818
+     - 3.990
      - 5.0
    * - Largest insertion, each clock cell at its drop
-     - 3.841
+     - 4.012
      - 5.1
    * - Skew over the registers and SRAM clock pins of the four partitions
-     - 0.422
+     - 0.327
      - 0.8
 
 4. Port budgets
@@ -377,17 +370,16 @@ the outline, and it must connect to all twelve.
 
 Over the window of the testbench's power-virus run, in which all four
 engines are mid-block and the next blocks fill the other banks, the block
-draws 143.43 mW at the slow corner in run R20 (build of commit 627a8fe):
-13.87 mW in the pool's own logic and 32.39 mW in each partition copy. The
-configuration of the pool's sign-off sets that copy's figure by hand, and
-it is the power that the partition's own run of run R19 measured on the
-same window. That is 132.8 mA per rail at 1.0 times the virus power and
-166.0 mA at the 1.25 times that the IR limit is set at. These are estimates
-(section 10), from sign-off's ``power`` and ``ir`` checks of both levels
-and ``scripts/tap_currents.py`` on the pool's IR dump.
+draws 143.40 mW at the slow corner in the release run R24: 14.48 mW in the
+pool's own logic and 32.23 mW in each partition copy. That copy's figure is the most of the partition's power runs on the four
+instances' activity, which the build derives and the pool's sign-off
+includes. That is 132.8 mA per rail at 1.0 times the virus power and
+166.0 mA at the 1.25 times that the IR limit is set at. These are
+estimates (section 10), from sign-off's ``power`` and ``ir`` checks of both
+levels and ``scripts/tap_currents.py`` on the pool's IR dump.
 
-The table gives the centre of each tap in run R20 and the current through
-it, from the static solution of the pool's grid with the chip grid taken as
+The table gives the centre of each tap and the current through it in run
+R24, from the static solution of the pool's grid with the chip grid taken as
 ideal at the taps. The taps of a rail do not share its current evenly, and
 the north VSS taps carry 27 to 31 mA at 1.0 times against 15 to 16 mA at
 the south ones.
@@ -406,80 +398,80 @@ the south ones.
      - VDD
      - 457.92
      - 3,650.04
-     - 22.08
-     - 27.59
+     - 22.09
+     - 27.62
    * - N2
      - VSS
      - 539.52
      - 3,650.04
-     - 31.26
-     - 39.07
+     - 31.32
+     - 39.14
    * - N3
      - VDD
      - 1,600.32
      - 3,650.04
-     - 21.92
-     - 27.40
+     - 21.94
+     - 27.42
    * - N4
      - VSS
      - 1,681.92
      - 3,650.04
-     - 28.00
-     - 35.00
+     - 27.96
+     - 34.95
    * - N5
      - VDD
      - 2,661.12
      - 3,650.04
-     - 24.47
-     - 30.59
+     - 24.41
+     - 30.51
    * - N6
      - VSS
      - 2,742.72
      - 3,650.04
-     - 26.86
-     - 33.57
+     - 26.79
+     - 33.49
    * - S1
      - VSS
      - 498.72
      - 9.00
-     - 15.62
-     - 19.53
+     - 15.66
+     - 19.57
    * - S2
      - VDD
      - 580.32
      - 9.00
-     - 21.78
-     - 27.23
+     - 21.81
+     - 27.26
    * - S3
      - VSS
      - 1,559.52
      - 9.00
-     - 15.79
-     - 19.74
+     - 15.81
+     - 19.77
    * - S4
      - VDD
      - 1,641.12
      - 9.00
-     - 20.60
-     - 25.75
+     - 20.63
+     - 25.78
    * - S5
      - VSS
      - 2,620.32
      - 9.00
-     - 15.27
-     - 19.08
+     - 15.25
+     - 19.06
    * - S6
      - VDD
      - 2,701.92
      - 9.00
-     - 21.96
-     - 27.45
+     - 21.91
+     - 27.38
    * - all six
      - VDD
      -
      -
-     - 132.81
-     - 166.01
+     - 132.78
+     - 165.97
    * - all six
      - VSS
      -
@@ -499,9 +491,10 @@ part of it and comes on top, so the chip must budget its grid to the taps
 separately and add both when it sets the supply at the cells.
 
 The table gives the worst static drop of each level at 1.0 times the virus
-power, from sign-off's ``ir`` check of each level: the pool in run R20
-(build of commit 627a8fe), with each partition copy counted at 32.39 mW,
-and the partition in run R19. These are estimates (section 10).
+power, from sign-off's ``ir`` checks of the release run R24: the pool's,
+with each partition copy counted at the derived entry of section 5.2, and
+the worst of the partition's runs on the four instances' activity. These
+are estimates (section 10).
 
 .. list-table::
    :header-rows: 1
@@ -512,15 +505,15 @@ and the partition in run R19. These are estimates (section 10).
      - VSS
      - Limit
    * - ``tdec_pool``, taps to cells and partition pins
-     - 3.69 mV, 0.34%
-     - 2.25 mV, 0.21%
+     - 3.62 mV, 0.34%
+     - 2.29 mV, 0.21%
      - 0.8%
    * - ``tdec_subdecoder``, pins to cells
-     - 0.33 mV, 0.03%
-     - 0.38 mV, 0.04%
+     - 0.36 mV, 0.03%
+     - 0.34 mV, 0.03%
      - 0.8%
    * - Sum at 1.25 times
-     - 5.03 mV, 0.47%
+     - 4.97 mV, 0.46%
      - 3.29 mV, 0.30%
      - 2.0%
 
@@ -607,7 +600,7 @@ Every register but the reset synchronizers' flops is a scan flop in full
 scan. The block brings out 24 chains on ``scan_in[23:0]`` and
 ``scan_out[23:0]``: bits 5k to 5k + 4 carry the five chains of
 ``u_subdecoder_k``, and bits 20 to 23 the four chains of the pool's own
-logic. In run R20 (build of commit 627a8fe) the partition chains hold 1,117
+logic. In run R24 the partition chains hold 1,117
 flops each and the pool's own chains 902, 902, 902 and 899, within the
 plan's 1,200. Chain 23 also holds one lock-up latch. A full load at 25 MHz
 takes the longest chain times 40 ns, about 45 us.
@@ -677,10 +670,12 @@ missing. The table lists the files, where LEVEL is ``tdec_subdecoder`` or
 
 The IR maps are drawn by ``make ir-maps`` and kept in the repository, so
 ``make views`` copies them as they are. The maps after the hot-spot work
-are drawn from the IR checks of the release sign-off run R21, on the
-released layout, with each partition copy at 32.39 mW in the pool's map.
+are drawn from the IR checks of the release sign-off run R21, on the layout
+of release 1.0, with each partition copy at 32.39 mW in the pool's map.
 The maps before the work are those of run R14, drawn on the same outline,
 with each partition copy at the partition's power of that run (32.14 mW).
+They were not redrawn for the layout of run R24, whose drop section 5.3
+gives.
 
 8.2 Corners
 -----------
@@ -721,11 +716,11 @@ The views of both levels are written with ideal input edges and no driving
 cell, since the level above drives the pins with its own cells. The views
 are taken with ``scan_en`` free, so they hold the scan paths too, and a
 timer warns where the level above ties ``scan_en``. The clock-to-output of
-each fast view is the fast one. In the guarded views of the R21 layout
-(section 9), at the smallest load and the sharpest clock edge, the early
-clock-to-output is 1.40 ns at the partition's ``hd_valid`` against 3.73 ns
-in the slow view, and 1.83 ns at the pool's ``dec_tvalid`` against
-4.62 ns.
+each fast view is the fast one. In the guarded views of run R24 (section
+9), at the smallest load and the sharpest clock edge, the early
+clock-to-output is 1.47 ns at the partition's ``hd_valid`` against 3.93 ns
+in the slow view, and 2.01 ns at the pool's ``dec_tvalid`` against
+5.01 ns.
 
 9. Timing views against flat timing
 ===================================
@@ -777,19 +772,17 @@ guard band stops the build, and writes no view, where the timer's view has
 a group or table that it has no rule for, an output without both groups, or
 an early group later than its late one.
 
-The pool's layout reads the partition's views as the timer wrote them. The
-guard band lies well inside the layout's hold repair margin of 50 ps, and
-the boundary paths keep at least 0.278 ns of hold and 2.795 ns of setup in
-the guarded views (tables below). A trial layout of the pool against the
-guarded views moved its placement from global placement on, and its ECO
-then left router violations (run R22); the trial is listed among the open
-items.
+The pool's layout reads the guarded views in every stage but global
+placement, which keeps the views as the timer wrote them (run R24, section
+3), so the pool is repaired, signed off and handed over against the same
+partition. The guard band lies well inside the layout's hold repair margin
+of 50 ps.
 
 9.2 Results
 -----------
 
-The first table gives the partition's result on the layout of run R21 with
-the guarded views (run R22), in the ``func`` mode. Paths counts pins over
+The first table gives the partition's result on the layout of the release
+run R24, in the ``func`` mode. Paths counts pins over
 the four instances, the slack columns give the worst boundary slack of each
 session, and the last two columns the range of the view's slack less the
 flat slack over all pins, in ps. A positive difference would be optimism.
@@ -810,98 +803,98 @@ flat slack over all pins, in ps. A positive difference would be optimism.
      - inputs
      - setup
      - 392
-     - 4.171
-     - 4.176
-     - -5.78
-     - -4.91
+     - 2.879
+     - 2.884
+     - -5.03
+     - -4.90
    * - slow
      - inputs
      - hold
      - 392
-     - 1.061
-     - 1.066
-     - -5.11
-     - -4.99
+     - 0.940
+     - 0.945
+     - -5.12
+     - -4.97
    * - slow
      - outputs
      - setup
      - 368
-     - 2.795
-     - 2.807
-     - -18.83
-     - -6.32
+     - 3.003
+     - 3.015
+     - -20.26
+     - -6.22
    * - slow
      - outputs
      - hold
      - 368
-     - 0.760
-     - 0.767
-     - -15.91
-     - -6.29
+     - 0.984
+     - 0.992
+     - -15.62
+     - -6.44
    * - typical
      - inputs
      - setup
      - 392
-     - 6.812
-     - 6.817
-     - -5.00
-     - -4.91
-   * - typical
-     - inputs
-     - hold
-     - 392
-     - 0.591
-     - 0.596
-     - -5.09
-     - -4.99
-   * - typical
-     - outputs
-     - setup
-     - 368
-     - 6.239
-     - 6.248
-     - -13.48
-     - -5.79
-   * - typical
-     - outputs
-     - hold
-     - 368
-     - 0.471
-     - 0.477
-     - -11.05
-     - -5.85
-   * - fast
-     - inputs
-     - setup
-     - 392
-     - 8.332
-     - 8.337
+     - 5.949
+     - 5.954
      - -5.01
-     - -4.94
+     - -4.92
+   * - typical
+     - inputs
+     - hold
+     - 392
+     - 0.544
+     - 0.549
+     - -5.09
+     - -4.97
+   * - typical
+     - outputs
+     - setup
+     - 368
+     - 6.192
+     - 6.200
+     - -13.34
+     - -5.75
+   * - typical
+     - outputs
+     - hold
+     - 368
+     - 0.544
+     - 0.551
+     - -10.93
+     - -5.76
+   * - fast
+     - inputs
+     - setup
+     - 392
+     - 7.719
+     - 7.724
+     - -5.01
+     - -4.93
    * - fast
      - inputs
      - hold
      - 392
-     - 0.278
-     - 0.283
-     - -5.07
-     - -5.00
+     - 0.324
+     - 0.329
+     - -5.08
+     - -4.98
    * - fast
      - outputs
      - setup
      - 368
-     - 7.950
-     - 7.956
-     - -8.73
-     - -5.57
+     - 7.992
+     - 7.999
+     - -9.63
+     - -5.56
    * - fast
      - outputs
      - hold
      - 368
-     - 0.320
-     - 0.326
-     - -8.39
-     - -5.30
+     - 0.310
+     - 0.316
+     - -8.37
+     - -5.24
 
 Every partition path reads 4.9 ps or more worse in the view than flat. The
 24 pins of each partition that the table leaves out have no path to or from
@@ -920,7 +913,7 @@ same plain constraints, every port delay 0 ns from the edge at its clock
 pin, because the port budgets' reference register exists only in the flat
 netlist. The slack figures of this table therefore compare the two sessions
 and are not the block's margins. The input ``llr_tdata[54]`` is not read
-and has no path. The table gives the result of run R22, in which every
+and has no path. The table gives the result of run R24, in which every
 port reads 3.1 ps or more worse in the view than flat.
 
 .. list-table::
@@ -939,98 +932,98 @@ port reads 3.1 ps or more worse in the view than flat.
      - inputs
      - setup
      - 179
-     - 11.329
-     - 11.333
-     - -5.19
-     - -3.42
+     - 11.816
+     - 11.820
+     - -5.39
+     - -3.45
    * - slow
      - inputs
      - hold
      - 179
-     - -2.670
-     - -2.664
-     - -6.79
-     - -5.03
+     - -2.958
+     - -2.951
+     - -6.74
+     - -5.39
    * - slow
      - outputs
      - setup
      - 79
-     - 5.796
-     - 5.804
-     - -14.67
-     - -7.05
+     - 5.495
+     - 5.511
+     - -15.49
+     - -7.08
    * - slow
      - outputs
      - hold
      - 79
-     - 3.149
-     - 3.153
-     - -7.19
+     - 2.971
+     - 2.975
+     - -7.56
      - -3.16
    * - typical
      - inputs
      - setup
      - 179
-     - 11.370
-     - 11.375
-     - -5.40
-     - -3.96
+     - 11.685
+     - 11.690
+     - -5.57
+     - -4.00
    * - typical
      - inputs
      - hold
      - 179
-     - -1.639
-     - -1.633
-     - -6.20
-     - -5.05
+     - -1.859
+     - -1.853
+     - -6.16
+     - -5.14
    * - typical
      - outputs
      - setup
      - 79
-     - 8.003
-     - 8.009
-     - -8.50
-     - -6.46
+     - 7.768
+     - 7.776
+     - -8.49
+     - -6.45
    * - typical
      - outputs
      - hold
      - 79
-     - 1.957
-     - 1.961
-     - -6.27
-     - -3.72
+     - 1.887
+     - 1.890
+     - -6.43
+     - -3.73
    * - fast
      - inputs
      - setup
      - 179
-     - 11.380
-     - 11.385
-     - -5.34
-     - -4.35
+     - 11.614
+     - 11.619
+     - -5.45
+     - -4.37
    * - fast
      - inputs
      - hold
      - 179
-     - -1.051
-     - -1.045
-     - -5.79
-     - -5.06
+     - -1.223
+     - -1.218
+     - -5.77
+     - -4.94
    * - fast
      - outputs
      - setup
      - 79
-     - 9.265
-     - 9.271
-     - -7.46
-     - -6.04
+     - 9.059
+     - 9.066
+     - -7.51
+     - -6.03
    * - fast
      - outputs
      - hold
      - 79
-     - 1.282
-     - 1.287
-     - -5.86
-     - -4.11
+     - 1.254
+     - 1.258
+     - -5.91
+     - -4.09
 
 10. Figures on the kit's SRAM models
 ====================================
@@ -1122,7 +1115,8 @@ placed at the nearest free site. The floorplan check fails a placed level
 without groups, or with a free row point more than 100 um from the nearest
 group. The pool needs more groups than its share, because its strip and
 south band are long and narrow. The table gives the figures of the placed
-databases of run R23.
+databases of the release run R24; the spread of the groups is drawn in
+``doc/images/LEVEL_spares.png``.
 
 .. list-table::
    :header-rows: 1
@@ -1133,19 +1127,19 @@ databases of run R23.
      - Pool
    * - Cell area at global placement (um2)
      - 548,852
-     - 348,185
+     - 349,109
    * - Groups (by the share alone)
      - 80 (73)
      - 60 (46)
    * - Spare cells and their area
      - 960, 12,193 um2 (2.22%)
-     - 720, 9,145 um2 (2.63%)
+     - 720, 9,145 um2 (2.62%)
    * - Farthest free row point from a group
      - 84.6 um
-     - 95.5 um
+     - 91.5 um
    * - Placed utilization (R22 without spares)
      - 58.4% (57.2%)
-     - 60.3% (58.9%)
+     - 60.5% (58.9%)
 
 A fix in the partition changes all four copies, since the pool places one
 layout four times.
