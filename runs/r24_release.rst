@@ -24,7 +24,7 @@ This record holds three kinds of run:
   sign-off: the partition's power runs on each instance, which now start
   beside that sign-off, could not write their logs into a ``build/signoff``
   that no run had made yet, so the pool would have had no power entry
-  (fixed in commit b4cc045);
+  (fixed in commit b4cc045),
 - the release sign-off: a clean clone of commit b4cc045 in an empty
   build folder ran ``make signoff SIGNOFF_FLAGS=--release``, from the RTL to
   GDS and views, the partition's power on each instance's activity, the
