@@ -106,9 +106,9 @@ fewer than the late one. Read at the missing point (0.108 pF) the early
 table gives 0.4408213 ns against the late table's printed 0.44082 ns, 0.25e-6
 ns above it, which the script's bound of 1e-6 ns refused. The values carry
 five decimals, so the bound was set to 1e-5 ns, and the three views of both
-levels were written. In R24 the comparison was restricted to the load
-points that both tables hold, which reads no table at a point the timer
-gave it none, and the bound went back to 1e-6 ns.
+levels were written. In R24 the comparison moved to the early table's
+own load points, where the timer sampled it, and the bound went back to
+1e-6 ns.
 
 5. Results
 ==========

@@ -251,6 +251,17 @@ review, section 5). ``make survivors`` runs every kill test on its mutant
 and on the RTL and now runs in CI. Sign-off judges mutants with the pool's
 testbench alone, so its score does not move.
 
+The guard band stopped a trial's views once, on the pool's typical view
+of ``dec_tdata[17]``: the timer wrote the early rise transition on five
+load points and the late one on six, and the early table read between its
+own points by interpolation lay above the late sample at the extra point.
+The early and late tables are now compared at the early table's own load
+points, where the timer sampled it (R23 had met the same on the
+partition's ``blk_done_seq[2]`` and raised the bound to 1e-5 ns, which is
+back at 1e-6 ns). A view with the early transition raised at one of its
+points still stops the script, and the six views of R24 are written
+byte-identical under the rule.
+
 8. Release sign-off
 ===================
 

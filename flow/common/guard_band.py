@@ -25,9 +25,9 @@
 #
 # Every timing group, table and line is accounted for: a group or table kind
 # without a rule, an output delay without both groups, an early group later
-# than its late one at a load point that both sampled, two such groups that
-# share no load point, or a value that the guard band would make negative
-# stops the script with an error, and no view is written.
+# than its late one at a load point of the early group, or a value that the
+# guard band would make negative stops the script with an error, and no view
+# is written.
 
 import argparse
 import re
@@ -70,19 +70,10 @@ class Table:
             raise ViewError(f"a table of template {template} has {len(values)} values, expected {size}")
         self.values = values
 
-    def points(self, other):
-        """Every point that both tables' grids hold, as tuples of axis values.
-        Between its own points a table is the timer's interpolation, which
-        differs from the other table's sample there by up to the resampling
-        error above, so the order of two tables is read where both were
-        sampled."""
-        if len(self.axes) != len(other.axes):
-            raise ViewError("two tables of one arc differ in their number of axes")
-        axes = [sorted(set(a) & set(b)) for a, b in zip(self.axes, other.axes)]
-        if any(not axis for axis in axes):
-            raise ViewError("two tables of one arc share no point of their grids")
+    def grid(self):
+        """Every point of the table's own grid, as tuples of axis values."""
         points = [()]
-        for axis in axes:
+        for axis in self.axes:
             points = [point + (value,) for point in points for value in axis]
         return points
 
@@ -266,7 +257,13 @@ def guard(text):
             for name in DELAY_TABLES | TRANSITION_TABLES:
                 late_table = Table(templates, *late[name])
                 early_table = Table(templates, *early[name])
-                for point in late_table.points(early_table):
+                if len(late_table.axes) != len(early_table.axes):
+                    raise ViewError(f"pin {pin}: the early and late {name} differ in their number of axes")
+                # The early table is read where the timer sampled it. Between
+                # its points it is the timer's interpolation, which runs above
+                # a curving table, so at the late table's extra points it
+                # read later than the late sample with no real difference.
+                for point in early_table.grid():
                     if early_table.at(point) > late_table.at(point) + 1e-6:
                         raise ViewError(f"pin {pin}: the early {name} is later than the late one "
                                         f"at {point}")

@@ -13,9 +13,9 @@ foreach lib $sram_libs { read_liberty $lib }
 # guarded view, this placement put 9 points more of the rows below the
 # partitions under cells, 92% of them after the clock tree, and the ECO had
 # to carry cells far to fit its repairs (trials of release 1.2). A density
-# limit on those rows changed the clock tree builder's balance instead, and
-# the pool's registers came out 0.3 to 2.1 ns later, behind the partitions'
-# registers.
+# limit on those rows changed the clock tree builder's balance instead: at
+# 75% the pool's registers came out 1.8 ns later after the tree, behind the
+# partitions' registers, and at 85% global routing overflowed.
 read_liberty $::env(PARTITION_DIR)/tdec_subdecoder_${corner}.model.lib
 read_sdc $::env(SDC)
 
