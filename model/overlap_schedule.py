@@ -183,9 +183,24 @@ def advance(half, previous, cycle, write_port):
     return take
 
 
-def simulate(size, window, mode="overlap", halves=HALVES, stall=True, hazard_gap=HAZARD_GAP):
+def hold_pending(half, step, cycle, pending):
+    if pending:
+        half.hazard_cycles += 1
+        return False
+    return True
+
+
+def pass_pending(half, step, cycle, pending):
+    return True
+
+
+def simulate(size, window, mode="overlap", halves=HALVES, stall=True, hazard_gap=HAZARD_GAP,
+             feeder=None):
     """Runs the halves N1 I1 N2 ... and returns them with the deepest write
-    queue. With stall off, reads go out without the pending check."""
+    queue. With stall off, reads go out without the pending check. A feeder,
+    when given, decides each issue from the step and its pending test."""
+    if feeder is None:
+        feeder = hold_pending if stall else pass_pending
     permutation = qpp.interleaver(size)
     sequence = [Half(index, size, window, permutation) for index in range(halves)]
     sequence[0].feed_from = 1
@@ -243,16 +258,14 @@ def simulate(size, window, mode="overlap", halves=HALVES, stall=True, hazard_gap
             if half.feed_from is not None and cycle >= half.feed_from and slot_free:
                 step = half.feed[half.issued]
                 reads_store = step < size and not half.first
-                allowed = True
+                pending = False
                 if reads_store:
                     position = half.positions[step]
                     written = previous.write_cycle[position]
-                    if written < 0 or written > cycle + READ_DELAY - hazard_gap:
+                    pending = written < 0 or written > cycle + READ_DELAY - hazard_gap
+                    if pending:
                         half.stalled.add(position)
-                        if stall:
-                            allowed = False
-                            half.hazard_cycles += 1
-                if allowed:
+                if feeder(half, step, cycle, pending):
                     issue = 1
                     half.arrival.append(cycle + TAKE_DELAY)
                     if half.first_issue is None:
@@ -349,9 +362,10 @@ def reference_halves(streams, size, halves, window):
     return record
 
 
-def replayed_halves(sequence, streams, size, window, generator):
+def replayed_halves(sequence, streams, size, window, generator, substitute=None):
     """The same halves, each store read taking the last value written to its
-    position before the read's own cycle."""
+    position before the read's own cycle. A substitute, when given, then
+    changes the values and decisions read by a half in place."""
     d0, d1, d2 = streams
     systematic = decoder.systematic_input(d0, size, 0)
     parity_1 = np.asarray(d1[:size])
@@ -377,6 +391,8 @@ def replayed_halves(sequence, streams, size, window, generator):
                 seen = write_cycle[positions] < cycles
                 value[seen] = stored_value[positions][seen]
                 hard_read[seen] = stored_hard[positions][seen]
+        if substitute is not None:
+            substitute(half, value, hard_read)
 
         stored_value = np.zeros(size, dtype=np.int64)
         stored_hard = np.zeros(size, dtype=np.int64)
@@ -470,6 +486,13 @@ def size_report(arguments):
     return row
 
 
+def verdict(failures):
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("PASS" if not failures else f"{len(failures)} failures")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Overlapped half-iteration schedule over the LTE sizes")
     parser.add_argument("--window", type=int, default=decoder.WINDOW)
@@ -531,10 +554,7 @@ def main():
         print(f"replay: unchecked reads change the result at {detected} of {len(rows)} sizes")
         if hazardous and not detected:
             failures.append("no size shows a stale read with the check off")
-    for failure in failures:
-        print(f"FAIL {failure}")
-    print("PASS" if not failures else f"{len(failures)} failures")
-    return 1 if failures else 0
+    return verdict(failures)
 
 
 if __name__ == "__main__":

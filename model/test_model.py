@@ -11,6 +11,8 @@ import channel
 import crc
 import decoder
 import encoder
+import overlap_schedule
+import pending_schedule
 import pool
 import qpp
 import reference_half
@@ -230,6 +232,20 @@ def test_credit_pool_rule():
     assert credits.grant(3)
     assert not credits.grant(decoder.MAX_ITER)
     assert credits.credits == 2
+
+
+def test_pending_rule_replay():
+    window = decoder.WINDOW
+    for size in (40, 48, 104):
+        for variant in pending_schedule.VARIANTS:
+            sequence, _, _, _ = pending_schedule.variant_schedule(size, window, variant)
+            assert overlap_schedule.iteration_cycles(sequence) <= 2 * (size + window), (size, variant)
+            found, covered = pending_schedule.replay_differs(size, window, variant, 43, 0)
+            assert covered and not found, (size, variant, found)
+
+    # A wrong rule value must show in the replay
+    found, _ = pending_schedule.replay_differs(40, window, "P0", 43, 1)
+    assert found
 
 
 # ---------------------------------------------------------------------------
