@@ -242,6 +242,24 @@ Findings raised after the second review are listed in the same form.
        cycles of a trace of the partition testbench (cases ``small``,
        ``large`` and ``mixed``) at W = 16.
 
+   * - V9
+     - The same deviation, third attempt (run R25): halves overlapped as in
+       V7, with each pending read taken by the rule of section 3.9 of the
+       specification instead of held.
+     - medium
+     - Not taken into the RTL. It meets 2(K + W) at all 188 sizes at
+       W = 16, 20 and 24 (101 cycles against 112 at K = 40) and fits the
+       cell ceiling, but at K = 40 it reads 15 or 16 positions of every
+       half by the rule and fails 245 of 2,000 blocks at 2.25 dB against
+       the present schedule's 14, with 3.21 iterations against 1.61. At
+       K = 6144 no read is pending and the results are the same. The
+       deviation of section 12.1 of the specification stays listed in
+       ``signoff/pending`` after three attempts.
+     - ``python3 model/pending_schedule.py`` (cycles at three window
+       lengths, store replay against the rule decoder, PASS) and
+       ``python3 model/schedule_quality.py`` (fails the decision rule at
+       K = 40). The review of section 6 covers its text.
+
 5. Mutant survivors
 ===================
 
@@ -361,3 +379,123 @@ SURVIVOR="partition_13_low_saturation blocks step_feeder_tb"`` pairs the
 saturation mutant with the step feeder's bench, which cannot see it, and
 ends with ``SURVIVED partition_13_low_saturation: blocks:step_feeder_tb
 passes on it`` and a failed make.
+
+6. Review of the overlapped schedule
+====================================
+
+Section 3.9 of the specification was read against the requirements and
+sections 2 and 3 by a reviewer who had no part in it and did not see its
+model. Each case was worked cycle by cycle at K = 40, 48 and 56 and at
+W = 16 to 24, with a short replay of the text's timing rules over the 188
+sizes. The table lists the faults found. The schedule is not in the RTL,
+so each fix was made in the text of section 3.9 (P1 to P8) or of sections
+3.3 and 3.4 (P9, P10), and each cover names the test that the RTL would
+need. The model was written from the first text, and its quality run was
+repeated with the fix of P5, which changed no decision: at K = 40 and
+2.25 dB, 245 blocks still fail, with 3.21 iterations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - At K = 48 and W = 16 the younger half's first backward period waits
+       8 cycles for the stop check while the older half's last six fetches
+       are still in the output pipeline. A stall of the whole schedule, as
+       section 3.3 has it, freezes them, so the check never comes. A next
+       block's first natural half that waits for the drain freezes the
+       older half in the same way.
+     - high
+     - Each half stalls only its own issue and period counter, and the
+       older half's recursions and write path run on. A block's first
+       natural half does not overlap the block before.
+     - Model of two contexts with every stated wait, for deadlock;
+       partition testbench at K = 48, two iterations; system run with a
+       block that ends on its budget followed by another.
+   * - P2
+     - At K = 40 with a budget of one and a failing check, a speculative
+       interleaved half writes its decisions from cycle 87. If the extra
+       iteration is refused, the drain sends them instead of the natural
+       half's.
+     - medium
+     - At i = N the interleaved half starts only after the check and the
+       answer to the request.
+     - Partition testbench, K = 40, budget 1, LLRs that never converge,
+       request refused; output equal to the model's natural decisions.
+   * - P3
+     - At K = 40 a half dropped on a passing check leaves 32 entries in the
+       pending table, which no write clears, and a core reset in the
+       shared periods does the same. Later blocks see false pending
+       positions.
+     - medium
+     - Entries carry their half's tag. A drop and a core reset clear the
+       half's entries and its window-top queue entries.
+     - Partition testbench: a block that passes at iteration 2, then a
+       block compared with the model; an assertion that the table is empty
+       at each block start; a reset in the shared periods.
+   * - P4
+     - The first natural half reads no store, so it made no table entries.
+       At K = 40 the interleaved half reads position 36 in cycle 48, and
+       the natural write lands in cycle 74: it took the previous block's
+       value.
+     - medium
+     - An entry is made when a step is issued, whether or not it reads the
+       store.
+     - Partition testbench with the store preloaded with a marker that
+       must never reach the engine.
+   * - P5
+     - At K = 40, 15 natural reads of every iteration are pending, so the
+       agreement check failed in every iteration, at 95 of 188 sizes at
+       W = 16.
+     - medium
+     - A pending hard decision is compared when the older half's write of
+       it arrives.
+     - Model count of pending natural reads at every size; system run in
+       which a K = 40 block with stable wrong decisions stops before its
+       budget.
+   * - P6
+     - At K = 40 and W = 24 the interleaved half's first read comes 48
+       cycles after the decode start, within the 2W + 4 = 52 cycles that
+       the interleaver may take for its constants.
+     - low
+     - The interleaved half waits until the constants are ready.
+     - Interleaver testbench at K = 40 at W = 20 and 24.
+   * - P7
+     - The bank read in place of a pending store read needs the word
+       floor(pi(k) / 3) and the field pi(k) mod 3 (position 36 is word 12,
+       field 0), and section 3.6 divides no address by three.
+     - low
+     - pi(k) is carried as a word and a field through its recursion.
+     - Feeder testbench of the bank address for every k at K = 40 and
+       K = 6144 against the model.
+   * - P8
+     - The pending table had no size and no rule for a full table. It
+       holds up to 50 entries at W = 16 and 66 at W = 24 (K = 6144),
+       counted from the issue of each step to its write.
+     - low
+     - Sized at those figures and counted in the cell estimate. The
+       issuing half stalls when the table is full.
+     - Model maximum; an assertion on a full table in the RTL.
+   * - P9
+     - The floor of section 3.4 counted from the last read and took one
+       read a cycle. At W = 24 and K = 56 its bound fell within K + W,
+       although no schedule without overlap meets it there, and the
+       overlap was given for W = 16 only.
+     - low
+     - The floor counts from the first a-posteriori value, which needs
+       min(W, (K + 2) / 2) cycles however many reads a cycle the memories
+       give, and the overlap is given at each window length.
+     - None, a change of the text.
+   * - P10
+     - Section 3.3 said that the backward recursion reads an input slot in
+       the cycle in which the input refills it. Slot p mod 3 is written in
+       period p and read backward in period p + 2.
+     - low
+     - Text corrected. The alpha buffer's reversal, which the text gave
+       the same reason, was checked against the engine's RTL and stands.
+     - None, a change of the text.

@@ -259,11 +259,13 @@ cycles and period NW + 1 lasts W_last cycles. Outputs leave window by window
 in ascending order and in descending step order inside a window.
 
 The buffers are flip-flop arrays. Three input slots of W steps suffice,
-because the backward recursion reads each slot in the same cycle in which
-the input refills it, and each slot reverses its address order on each
-refill. The alpha buffer holds one window of seven metrics relative to
-state 0, since a common offset changes no modulo comparison, and it reverses
-its address order in the same way. The three tail steps are kept in 45
+because a window stays in slot p mod 3 for its forward recursion in period
+p + 1 and its backward recursion in period p + 2, and the slot is refilled
+in period p + 3. The alpha buffer holds one window of seven metrics
+relative to state 0, since a common offset changes no modulo comparison.
+The backward recursion reads each entry in the cycle in which the forward
+recursion of the next window writes it, so the buffer reverses its address
+order in every period. The three tail steps are kept in 45
 flops. A backward step reaches the output registers six cycles after it is
 fetched. When an input step is missing, the whole schedule stalls for one
 cycle.
@@ -302,7 +304,92 @@ design's bound of K + 2W + 16, which the testbenches check, holds for every
 size at every window length from 16 to 24 with at least 4 cycles to spare.
 The next half starts only after the last store write of the previous one.
 After a natural half it also waits for the stop check, whose result is
-ready two cycles after the last decision.
+ready two cycles after the last decision. The first read of a natural half
+comes 3 cycles after the last write of the interleaved half before it, and
+the first read of an interleaved half 5 cycles after the natural half's
+last write, so the control between the halves costs 8 cycles an iteration
+and a full iteration takes 2(K + W + max(W, W_last + 3) + 9) + 8 cycles.
+
+The specification's size section bounds a full iteration at 2(K + W)
+cycles. The table below names each term that a half of this schedule
+spends beyond K + W, with its cycles at W = 16, where W_last is 8 or 16
+because K is a multiple of 8. Input of the K data steps and the first
+drain period, in which window NW - 2 leaves the engine, make up the K + W.
+The rerun of the tail acquisition in period NW is not a term of its own,
+because it takes 3 of the W cycles that period NW lasts anyway for window
+NW - 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 34 28
+
+   * - Term
+     - Cycles at W = 16
+     - Cause
+     - Can a schedule remove it?
+   * - Tail input
+     - 3 (W_last = 16), 8 (W_last = 8)
+     - the three tail steps pass the input slot in period NW - 1, which
+       also lasts at least W for the forward and backward recursions of
+       the windows before it
+     - only the 3 tail cycles, since the terminated metrics do not change
+       between iterations and could be kept in 208 flops; the padding to W
+       stays
+   * - Second drain period
+     - W_last
+     - the last window's backward recursion needs its forward metrics,
+       which period NW computes
+     - only with a second LLR output stage (568 flops) and two store
+       writes in a cycle, which the macros take only for positions of
+       different parity, so in practice it can only be overlapped
+   * - Pipelines
+     - 9
+     - 4 cycles of memory (store read to the pin register, to the engine
+       queue, and the write register) and 5 of the engine from fetch to
+       output register
+     - no, because the read path at the macros binds (section 5.2) and the
+       recursion is one step a cycle; it can only be overlapped
+   * - Control
+     - 4 on average
+     - 3 cycles before a natural half, 5 before an interleaved half, which
+       waits for the stop check
+     - a cycle or two at most, since the check needs the last decision; it
+       can only be overlapped by starting the interleaved half before the
+       check is known
+
+The first drain period cannot be shortened either. With the acquisition
+rule of section 2.3 the backward recursion of window NW - 2 starts only
+when the acquisition has run over the whole last window. Boundary metrics
+kept from the previous iteration in place of the acquisition would need
+2 NW x 7 x 13 = 69,888 bits at K = 6144, which neither fits the memories'
+free bits (4,096 in the store's bits [31:30], 20,480 in the decoding bank's
+bits [63:54] behind its single port) nor the cell ceiling as flops.
+
+A floor follows for any schedule that takes one trellis step per cycle
+and gives one a-posteriori value per cycle, however many reads a cycle the
+memories give. Under the rule of section 2.3 the value of step j needs the
+forward recursion over steps 0 to j - 1 and a backward recursion that runs
+over at least W steps, or, where it starts from the tail, over the tail and
+steps K - 1 down to j + 1. The first value of a half therefore leaves at
+least min(W, (K + 2) / 2) cycles after the first read, which is 16 or more
+at every size, and the K values follow one a cycle. A half that does not
+overlap the next spends at least K + min(W, (K + 2) / 2) + 13 cycles with
+the pipelines and the control, which is more than K + W at every size and
+every window length from 16 to 24. A schedule that meets 2(K + W) must
+start each half before the last writes of the one before. With this engine
+it must do so by the excess of this schedule per half,
+max(W, W_last + 3) + 13 cycles, which is 29 to 32 cycles at W = 16, 33 to
+36 at W = 20 and 37 to 40 at W = 24.
+
+The next half's first reads then meet positions that the half before
+writes in its last cycles. The interleaver spreads those positions over
+the whole block, so at small K a large share of the first reads finds its
+position still pending. Holding each such read until its write (finding V7
+of the design review) keeps every result exact, but it meets 2(K + W) at
+131 of the 188 sizes only, because a read in the first window can wait up
+to 70 cycles at small K. The third schedule, in section 3.9, gives up
+exactness at those reads under a stated rule, and is judged by its
+decoding quality.
 
 3.5 Memory words
 ----------------
@@ -419,6 +506,79 @@ top, each window waits until the drain has passed its top, which costs
 about W cycles when the drain and the next block start together. The later
 halves wait until the drain has read the whole block. A slow ``hd_ready``
 or a short block after a long one stalls the next block instead.
+
+3.9 Overlapped halves under a pending-read rule
+-----------------------------------------------
+
+This section specifies a schedule that was modelled against section 3.4
+and not built. The RTL keeps the schedule of sections 3.3 and 3.4. The
+decision and its figures are given in section 12.1.
+
+Each half starts its period 0 in the cycle in which the half before enters
+its period NW, so that the two halves share the engine for two periods. The
+older half keeps the terminated metrics that its acquisition leaves after
+the tail in period NW - 1 (104 flops), so it needs no acquisition in period
+NW. There it runs the forward recursion of its last window and the backward
+recursion of window NW - 2, and in period NW + 1 the backward recursion of
+its last window. The younger half runs its input and acquisition in its
+period 0 and adds its forward recursion in period 1, so no recursion unit
+serves both halves in a cycle. The younger half's first window takes input
+slot NW mod 3, the one that the older half no longer uses. Each half keeps
+its own context (block size, direction, window count, address recursions
+and period counters), and the feeder, the write path and the store are
+shared as in sections 3.6 and 3.7. The interleaved half starts before the
+stop check of the natural half is known. Its first backward period waits
+until the check result is registered, so it writes nothing before it, and
+it is dropped without a write when the check passes.
+
+A read of the store is pending when the write of its position by the half
+before has not reached the macro at least two cycles before the read
+reaches it. The feeder does not hold a pending read. It takes the value
+that the position has before the first iteration instead:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Half
+     - Pending value
+     - Pending hard decision
+   * - Natural
+     - A[k] = 0
+     - not compared, and the agreement check of the iteration fails
+   * - Interleaved
+     - V[pi(k)] = the systematic LLR of position pi(k), with the filler
+       override, read from word floor(pi(k) / 3) of the decoding bank in
+       place of the store
+     - not read
+
+The feeder knows a pending position from a table of the positions whose
+writes are outstanding. An entry is made when the half before issues that
+step, whether or not the step reads the store, and it is cleared when the
+write reaches the macro. Entries carry their half's tag, and a dropped half
+and a core reset clear their own entries and window-top queue entries. The
+table holds 50 entries at W = 16 (66 at W = 24), and the issuing half
+stalls when it is full. A pending hard decision of the natural half is
+compared when the older half's write of it arrives, so the agreement check
+still sees every position. A bank read in place of a store read takes a
+cycle in which the bank is not read for the feed, and the feed waits a
+cycle when there is none. The read address pi(k) is carried as a word and
+a field through its recursion, so the bank address needs no division.
+
+A half stalls only its own issue and period counter. The older half's
+recursions, output pipeline and write path run on, so the younger half may
+lag the older one but never lead it. The interleaved half waits for the
+interleaver's constants of section 3.6. At i = N it starts only after the
+check and the answer to the request of section 2.4, since its writes would
+otherwise replace the natural half's decisions of a block that ends there.
+A block's first natural half does not overlap the last half of the block
+before, and starts as section 3.8 gives.
+
+The schedule adds an estimated 2,450 cells to the partition (a second
+engine context, the table with its comparators, the bank fetch path and the
+stall control), within its ceiling of 33,000 cells. Its model is
+``model/pending_schedule.py``, with the decoding quality compared by
+``model/schedule_quality.py``. Section 12.1 gives the figures.
 
 4. Pool operation
 =================
@@ -1445,12 +1605,9 @@ at 88 MHz.
 --------------------------------------
 
 The specification's size estimates put a full iteration on a K-bit block at
-no more than 2(K + W) cycles. This design does not meet that estimate. Its
-half takes K + W + max(W, W_last + 3) + 9 cycles, that is K + 2W plus a
-fixed pipeline constant, because the acquisition recursion needs the next
-window in full before a window's backward recursion can start
-(section 3.4). The table gives the cost at the two ends of the size range,
-at W = 16. The deviation is open.
+no more than 2(K + W) cycles. This design takes
+2(K + W + max(W, W_last + 3) + 9) + 8 cycles (section 3.4). The table gives
+the cost at the two ends of the size range at W = 16.
 
 .. list-table::
    :header-rows: 1
@@ -1458,19 +1615,98 @@ at W = 16. The deviation is open.
 
    * - K
      - Estimate 2(K + W)
-     - This design, two halves
+     - This design
      - Excess
    * - 6144
      - 12,320
-     - 12,376
-     - 56 cycles (0.5%)
+     - 12,384
+     - 64 cycles (0.5%)
    * - 40
      - 112
-     - 162
-     - 50 cycles (45%)
+     - 170
+     - 58 cycles (52%)
 
-At K = 6144 the excess costs under 1% of throughput, and the goal of
-section 12 still holds. At K = 40 an iteration takes about one and a half
+Three schedules were tried against the estimate. The table gives each with
+its best figure and what limits it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 28 30
+
+   * - Run
+     - Schedule
+     - Best figure
+     - Limit
+   * - R01
+     - each window fed from its top, so that its forward recursion follows
+       one period after its arrival (the schedule of section 3.3)
+     - a half from K + 3W to K + 2W plus a constant, 12,384 cycles an
+       iteration at K = 6144
+     - the acquisition and the second pass over the last window
+       (section 3.4)
+   * - V7
+     - halves overlapped, each read of a pending position held until its
+       write
+     - within the estimate at 131 of 188 sizes, 12,296 cycles at K = 6144,
+       238 against 192 at K = 80
+     - a read in the first window waits up to 70 cycles at small K
+   * - R25
+     - halves overlapped, pending reads taken by the rule of section 3.9,
+       with and without a hold budget
+     - within the estimate at all 188 sizes at W = 16, 20 and 24, 101
+       cycles against 112 at K = 40 and 12,296 at K = 6144
+     - at K = 40, 15 or 16 of the 40 reads of every half fall under the
+       rule, and 245 of 2,000 blocks fail at 2.25 dB against 14
+
+The third schedule was to be taken into the RTL only if it met the
+estimate at every size at W = 16, failed no more blocks than the present
+schedule plus twice the square root of that count at any of three points
+across the waterfall at K = 40 and K = 6144, needed at most 2% more
+iterations, added no macro and kept the partition within its cell ceiling.
+It meets the cycles, the macros and the cells (about 24,200 cells), and it
+decodes every block at K = 6144 exactly as the present schedule does,
+because no read there is pending. At K = 40 it fails all three points.
+The table gives the comparison, 2,000 blocks a point at K = 40 and 200 at
+K = 6144, budget 16, the same blocks for both schedules, without the hold
+budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - K
+     - Eb/N0
+     - Present, failed and mean iterations
+     - Section 3.9, failed and mean iterations
+     - Allowed, failed and mean iterations
+   * - 40
+     - -0.50 dB
+     - 1,030, 9.51
+     - 1,566, 13.00
+     - 1,094, 9.700
+   * - 40
+     - 1.00 dB
+     - 256, 3.83
+     - 832, 7.73
+     - 288, 3.906
+   * - 40
+     - 2.25 dB
+     - 14, 1.61
+     - 245, 3.21
+     - 21, 1.642
+   * - 6144
+     - 0.18 to 0.50 dB
+     - 111, 24 and 4; 14.13, 10.24 and 7.21
+     - the same
+     - the same
+
+The schedule is therefore not taken, and the RTL keeps the schedule of
+section 3.3. The floor of section 3.4 shows that only overlapped halves can
+meet the estimate, and at small K an overlap must either hold the pending
+reads, which costs the cycles, or decode without their values, which costs
+the quality. The miss stands after three attempts, with its figure, in
+signoff/pending. At K = 6144 it costs under 1% of throughput, and the goal
+of section 12 still holds. At K = 40 an iteration takes about one and a half
 times the estimate, which matters only for transport blocks made of small
 blocks.
 
@@ -1598,8 +1834,10 @@ The tool versions and the commands of each step are listed in tools/.
 13.5 Status
 -----------
 
-The runs made so far, with their figures, are recorded in runs/, and each
-target that is still missed stands in signoff/pending with its figure. No
-whole sign-off run of either level has been made yet, and the figures of
-sections 9.2 and 12 come from the testbench on the RTL and from the
-floorplan stage, not from a signed-off layout.
+The runs made so far, with their figures, are recorded in runs/. Each
+target of this specification that the design misses stands in
+signoff/pending as a row of its own, under a key without a colon, with the
+measured figure, the cause and the run that measured it. The sign-off
+command leaves such rows to the project, and the README's open list names
+the same rows. A weakness that misses no target is listed
+in the README only.

@@ -494,3 +494,12 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R25
+     - partition schedule model, ed281cd
+     - model, not taken
+     - -
+     - -
+     - -
+     - -
+     - -
+     - about 24,200 cells (estimate)
