@@ -328,9 +328,39 @@ power-by-instance: $(PARTITION_DESIGNS)
 partition-power: power-by-instance
 	python3 scripts/partition_power.py --macro tdec_subdecoder --out $(PARTITION_POWER) $(PARTITION_POWER_RUNS)
 
+# Each level's final layout as it stands without the hot-spot work. The grid
+# stage lists the shapes of the local straps and the tree stage the clock
+# buffers that spreading moved, with their places before it, each beside
+# its database. Every other cell and wire is that of the final layout, and
+# the wires of the moved buffers' nets reach their pins over Metal1 bridges.
+# Sign-off's power and IR checks run on it with the sign-off's own workload
+# and, at the pool, with the power entry of each partition copy that the
+# partition's power runs derived.
+$(BUILD)/%/ir_before/before.def: $(BUILD)/%/final.odb $(BUILD)/%/grid.odb $(BUILD)/%/cts.odb \
+                                 scripts/ir_before.tcl flow/common/local_straps.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< STRAPS=$(BUILD)/$*/local_straps.csv PLACES=$(BUILD)/$*/cts_unspread.csv OUTPUT_DIR=$(@D) \
+	  $(call lay_out,scripts/ir_before.tcl,$(@D)/ir_before.log)
+	grep -h '^ir_before' $(@D)/ir_before.log
+
+IR_BEFORE_RUN_SUB := $(BUILD)/signoff/tdec_subdecoder_ir_before
+IR_BEFORE_RUN_TOP := $(BUILD)/signoff/tdec_pool_ir_before
+IR_BEFORE_SUB     ?= $(IR_BEFORE_RUN_SUB)/ir
+IR_BEFORE_TOP     ?= $(IR_BEFORE_RUN_TOP)/ir
+
+.PHONY: ir-before
+
+ir-before: $(SUB)/ir_before/before.def $(TOP)/ir_before/before.def $(PARTITION_POWER)
+	status=0; \
+	signoff run signoff/tdec_subdecoder.toml --only power,ir -j $(THREADS) -v \
+	  -D def_file=$(SUB)/ir_before/before.def --out $(IR_BEFORE_RUN_SUB) || status=1; \
+	signoff run signoff/tdec_pool.toml --only power,ir -j $(THREADS) -v \
+	  -D def_file=$(TOP)/ir_before/before.def --out $(IR_BEFORE_RUN_TOP) || status=1; \
+	exit $$status
+
 # IR drop maps of both levels at 1.25 times the virus power, both rails, from
-# the ir folders of two sign-off runs, before and after a grid change, on one
-# colour scale a level. Each level's limit there is 1.0% of 1.08 V.
+# the ir folders of two sign-off runs, before and after the hot-spot work, on
+# one colour scale a level. Each level's limit there is 1.0% of 1.08 V.
 IR_MAP_LEFS_SUB := $(foreach macro,RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,\
                      --lef $(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)
 IR_MAP_LEFS_TOP := $(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\

@@ -7,7 +7,7 @@ design  = "designs/tdec_pool.json"
 
 [files]
 synth = "build/tdec_pool/synth.v"
-def   = "build/tdec_pool/final.def"
+def   = "$def_file"
 gds   = "build/tdec_pool/final.gds"
 
 # The layout is built on the kit's own technology and cell LEF, whose
@@ -111,9 +111,11 @@ lib  = { slow = "build/tdec_subdecoder/tdec_subdecoder_slow_1p08V_125C.lib", typ
 # entry from the partition's power runs on each instance's activity and
 # writes it to the file below, so each copy draws the most of the four.
 # Function checks alone, which read no power, can take
-# signoff/no_partition_power.toml in its place.
+# signoff/no_partition_power.toml in its place. make ir-before takes the
+# power and IR checks on another layout of the same cells with -D def_file.
 [vars]
 partition_power = "build/signoff/tdec_subdecoder_power.toml"
+def_file        = "build/tdec_pool/final.def"
 
 # =============================================================================
 # Scan

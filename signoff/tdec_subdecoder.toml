@@ -8,13 +8,15 @@ design  = "$design_file"
 # The partition's power and IR drop come from the bench instance that the
 # design file names, u_subdecoder_0, which draws the most of the four (run
 # R14). make partition-designs writes a copy of the file for each instance,
-# and -D design_file=PATH signs off with that one.
+# and -D design_file=PATH signs off with that one. make ir-before takes the
+# power and IR checks on another layout of the same cells with -D def_file.
 [vars]
 design_file = "designs/tdec_subdecoder.json"
+def_file    = "build/tdec_subdecoder/final.def"
 
 [files]
 synth = "build/tdec_subdecoder/synth.v"
-def   = "build/tdec_subdecoder/final.def"
+def   = "$def_file"
 gds   = "build/tdec_subdecoder/final.gds"
 
 # The layout is built on the kit's own technology and cell LEF, whose

@@ -140,3 +140,32 @@ proc clock_crowded {kept x y spacing row_height} {
   }
   return 0
 }
+
+# =============================================================================
+# Places before spreading
+# =============================================================================
+
+proc instance_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Each instance that spreading moved is written with its place and
+# orientation before it, in database units, so that the IR maps can draw
+# the layout without the spreading. Returns the number written.
+proc write_unspread_places {places path} {
+  set file [open $path w]
+  puts $file "instance,master,x,y,orient"
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set before [dict get $places [$inst getName]]
+    if {$before eq [list {*}[$inst getLocation] [$inst getOrient]]} { continue }
+    puts $file [join [list [$inst getName] [[$inst getMaster] getName] {*}$before] ,]
+    incr count
+  }
+  close $file
+  return $count
+}

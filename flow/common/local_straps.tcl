@@ -139,3 +139,44 @@ proc add_local_straps {name x1 y1 x2 y2} {
   }
   puts "pdn: local straps over $name: [join $counts {; }]"
 }
+
+# =============================================================================
+# Record of the local straps
+# =============================================================================
+
+proc supply_shape_name {sbox} {
+  if {![$sbox isVia]} { return [[$sbox getTechLayer] getName] }
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} { set via [$sbox getTechVia] }
+  return [$via getName]
+}
+
+proc supply_shape_ids {} {
+  set ids [dict create]
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] { dict set ids [$sbox getId] 1 }
+    }
+  }
+  return $ids
+}
+
+# Every supply shape drawn since the ids were taken is written with its net
+# and box in database units, so that the IR maps can draw the grid without
+# the local straps. Returns the number written.
+proc write_supply_shapes_since {ids path} {
+  set file [open $path w]
+  puts $file "net,shape,x1,y1,x2,y2"
+  set count 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[dict exists $ids [$sbox getId]]} { continue }
+        puts $file [join [list $net_name [supply_shape_name $sbox] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] ,]
+        incr count
+      }
+    }
+  }
+  close $file
+  return $count
+}

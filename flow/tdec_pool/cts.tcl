@@ -260,7 +260,9 @@ estimate_parasitics -placement
 
 # Clock buffer spreading
 source [file dirname [info script]]/../common/clock_spread.tcl
+set unspread [instance_places]
 puts "clock: [spread_clock_buffers 20.0 40.0] clock buffers moved apart"
+write_unspread_places $unspread $::env(RESULTS_DIR)/cts_unspread.csv
 detailed_placement
 estimate_parasitics -placement
 

@@ -115,7 +115,9 @@ foreach inst $partitions {
     set strip_top [expr {min($strip_top, [$box yMin] / double($dbu))}]
   }
 }
+set unstrapped [supply_shape_ids]
 add_local_straps strip 0.0 $strip_bottom $die_width $strip_top
+write_supply_shapes_since $unstrapped $::env(RESULTS_DIR)/local_straps.csv
 
 # -----------------------------------------------------------------------------
 # TopMetal2 straps, bars and taps

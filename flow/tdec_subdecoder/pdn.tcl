@@ -73,7 +73,9 @@ foreach blockage [$block getBlockages] {
     set dock [list [expr {[$box xMax] / double($dbu)}] 0.0 $width [expr {[$box yMax] / double($dbu)}]]
   }
 }
+set unstrapped [supply_shape_ids]
 add_local_straps dock {*}$dock
+write_supply_shapes_since $unstrapped $::env(RESULTS_DIR)/local_straps.csv
 
 # The rails reach the outline, where the grid generator makes Metal1 pins of
 # their ends. Only the TopMetal1 straps are meant as supply pins.
