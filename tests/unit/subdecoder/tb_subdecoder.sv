@@ -267,6 +267,7 @@ module tb_subdecoder;
   int  cycle = 0;
   int  worst_half_margin = 1 << 30;
   int  worst_iteration_margin = 1 << 30;
+  int  longest_iteration [int];
   logic in_half = 1'b0;
   logic half_natural_seen = 1'b0;
 
@@ -313,6 +314,9 @@ module tb_subdecoder;
           end
           if (2 * bound - iteration_cycles < worst_iteration_margin) begin
             worst_iteration_margin = 2 * bound - iteration_cycles;
+          end
+          if (!longest_iteration.exists(length) || iteration_cycles > longest_iteration[length]) begin
+            longest_iteration[length] = iteration_cycles;
           end
         end
       end
@@ -401,6 +405,10 @@ module tb_subdecoder;
     end
     $display("store write queue: %0d pushes, deepest %0d; window slots: deepest %0d; drain throttle: %0d cycles",
              queue_pushes, queue_deepest, slots_deepest, throttled_cycles);
+    foreach (longest_iteration[length]) begin
+      $display("longest iteration of K %0d: %0d cycles, against 2(K + W) = %0d",
+               length, longest_iteration[length], 2 * (length + WINDOW));
+    end
     if (errors == 0) begin
       $display("%0d passed, 0 failed", block_count);
       $display("BENCH PASS");
