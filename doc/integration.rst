@@ -20,15 +20,15 @@ registers are specified in the Glenwood-TDEC interface specification, and
 its floorplan, clock tree and power grid in the Glenwood-TDEC
 specification, sections 7 to 9.
 
-Figures measured on the layout come from the release run R24, a clean
-``make signoff SIGNOFF_FLAGS=--release`` of commit b4cc045, which laid out
-both levels from the RTL, wrote the views and ran the sign-off of both
-levels and the own checks (``make views``, ``make model-timing`` and
-``make flat-timing`` among them). The outline and pin map are those of
-run R20 and did not move since. The memory BIST time comes from the
-testbench of run R20, whose RTL is unchanged, and the IR maps of section
-8.1 are of R21's layout. A table that takes a figure from an earlier run
-names it. Figures that rest on the kit's SRAM models are marked as
+Figures measured on the layout come from the release run R26 of release
+1.3, a clean ``make signoff SIGNOFF_FLAGS=--release`` of commit a42d3a2,
+which laid out both levels from the RTL, wrote the views and ran the
+sign-off of both levels and the own checks (``make views``, ``make
+model-timing`` and ``make flat-timing`` among them). The layout is that of
+release 1.2 (run R24), whose figures R26 repeated, and the outline and pin
+map are those of run R20. The memory BIST time comes from the testbench of
+run R20, whose RTL is unchanged. A table that takes a figure from an
+earlier run names it. Figures that rest on the kit's SRAM models are marked as
 estimates where those models are abstract (section 10).
 
 2. Outline and pins
@@ -159,7 +159,7 @@ between 54 ps before it and 1 ps after it, the furthest at the ``desc_*``
 registers at the slow corner. Each corner is timed flat with its own RC
 corner (section 8.2), and the arrival includes the delay of the
 ``sg13g2_buf_2`` that the constraints put on ``clk``. The figures come from
-the release run R24 (``make model-timing``, the lines starting with
+the release run R26 (``make model-timing``, the lines starting with
 ``arrival``).
 
 .. list-table::
@@ -263,7 +263,7 @@ cells, within the budget of section 5.3. Drop of the chip grid ahead of the
 taps is not part of it, and it stretches this block's tree as much as the
 chip's own.
 
-The table gives the figures of the release run R24 at the slow corner,
+The table gives the figures of the release run R26 at the slow corner,
 from the flat timing of both levels with the maximum RC extraction that the
 slow corner is signed off with (``make flat-timing``, with ``IR_TOP`` and
 ``IR_SUB`` naming the ``ir`` folders of that run's sign-off of each level).
@@ -370,7 +370,7 @@ the outline, and it must connect to all twelve.
 
 Over the window of the testbench's power-virus run, in which all four
 engines are mid-block and the next blocks fill the other banks, the block
-draws 143.40 mW at the slow corner in the release run R24: 14.48 mW in the
+draws 143.40 mW at the slow corner in the release run R26: 14.48 mW in the
 pool's own logic and 32.23 mW in each partition copy. That copy's figure is the most of the partition's power runs on the four
 instances' activity, which the build derives and the pool's sign-off
 includes. That is 132.8 mA per rail at 1.0 times the virus power and
@@ -491,7 +491,7 @@ part of it and comes on top, so the chip must budget its grid to the taps
 separately and add both when it sets the supply at the cells.
 
 The table gives the worst static drop of each level at 1.0 times the virus
-power, from sign-off's ``ir`` checks of the release run R24: the pool's,
+power, from sign-off's ``ir`` checks of the release run R26: the pool's,
 with each partition copy counted at the derived entry of section 5.2, and
 the worst of the partition's runs on the four instances' activity. These
 are estimates (section 10).
@@ -600,7 +600,7 @@ Every register but the reset synchronizers' flops is a scan flop in full
 scan. The block brings out 24 chains on ``scan_in[23:0]`` and
 ``scan_out[23:0]``: bits 5k to 5k + 4 carry the five chains of
 ``u_subdecoder_k``, and bits 20 to 23 the four chains of the pool's own
-logic. In run R24 the partition chains hold 1,117
+logic. In run R26 the partition chains hold 1,117
 flops each and the pool's own chains 902, 902, 902 and 899, within the
 plan's 1,200. Chain 23 also holds one lock-up latch. A full load at 25 MHz
 takes the longest chain times 40 ns, about 45 us.
@@ -669,13 +669,77 @@ missing. The table lists the files, where LEVEL is ``tdec_subdecoder`` or
        level's own coordinates and orientation (section 11)
 
 The IR maps are drawn by ``make ir-maps`` and kept in the repository, so
-``make views`` copies them as they are. The maps after the hot-spot work
-are drawn from the IR checks of the release sign-off run R21, on the layout
-of release 1.0, with each partition copy at 32.39 mW in the pool's map.
-The maps before the work are those of run R14, drawn on the same outline,
-with each partition copy at the partition's power of that run (32.14 mW).
-They were not redrawn for the layout of run R24, whose drop section 5.3
-gives.
+``make views`` copies them as they are. Both are drawn on the layout of
+release 1.3 (run R26). The maps after the hot-spot work come from the IR
+checks of the release sign-off. The maps before it come from sign-off's
+power and IR checks on the same layout with each level's local straps
+taken out of the grid and the spread clock buffers put back where the tree
+builder placed them (``make ir-before``), on the same virus workload and,
+at the pool, with each partition copy at the same 32.23 mW. Those buffers
+keep their routed nets through Metal1 bridges to their old places, which
+adds 0.03 mW to the partition and to the pool's own logic. The table gives
+the worst drop of each rail at 1.0 times the virus power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level, rail
+     - Before the hot-spot work
+     - After, released layout
+   * - Partition, VDD
+     - 0.593 mV (0.055%)
+     - 0.356 mV (0.033%)
+   * - Partition, VSS
+     - 0.730 mV (0.068%)
+     - 0.341 mV (0.032%)
+   * - Pool, VDD
+     - 3.91 mV (0.362%)
+     - 3.62 mV (0.335%)
+   * - Pool, VSS
+     - 2.66 mV (0.246%)
+     - 2.29 mV (0.212%)
+
+The work took out 9 TopMetal1 and 13 Metal5 strap pieces with 2,515 vias
+from the partition's dock and 160 TopMetal1 and 21 Metal5 pieces with
+20,385 vias from the pool's strip, and put back 44 clock buffers of the
+partition's dock fence (up to 102.1 um) and 427 of the pool's spread
+buffers (up to 39.8 um). Where a buffer's old place now holds a cell of
+its own net, it stands on the nearest free site instead (22 in the
+partition, 16 in the pool, within 19.6 um).
+
+The maps show each rail at 1.25 times the virus power, the worst supply
+pin in each bin, on one colour scale for both states of a level, so their
+peaks are 1.25 times the table's.
+
+.. figure:: images/tdec_subdecoder_ir_before.png
+   :width: 100%
+
+   ``tdec_subdecoder`` before the hot-spot work, run R26 (``make
+   ir-before``): peaks 0.74 mV on VDD and 0.91 mV on VSS at 1.25 times the
+   virus power of ``u_subdecoder_0``, both in the dock east of the
+   extrinsic macros (1423, 113 um and 1457, 110 um).
+
+.. figure:: images/tdec_subdecoder_ir_after.png
+   :width: 100%
+
+   ``tdec_subdecoder`` as released, run R26 (release sign-off): peaks
+   0.45 mV on VDD at a clock leaf buffer (368, 416 um) and 0.43 mV on VSS
+   (568, 768 um); the dock's hot spot is gone.
+
+.. figure:: images/tdec_pool_ir_before.png
+   :width: 100%
+
+   ``tdec_pool`` before the hot-spot work, run R26 (``make ir-before``),
+   each partition at 32.23 mW: peaks 4.89 mV on VDD (949, 1940 um) and
+   3.33 mV on VSS (1643, 1701 um), both in the strip.
+
+.. figure:: images/tdec_pool_ir_after.png
+   :width: 100%
+
+   ``tdec_pool`` as released, run R26 (release sign-off): peaks 4.53 mV on
+   VDD (2535, 1750 um) and 2.86 mV on VSS at the strip's west end (4,
+   1776 um).
 
 8.2 Corners
 -----------
@@ -716,7 +780,7 @@ The views of both levels are written with ideal input edges and no driving
 cell, since the level above drives the pins with its own cells. The views
 are taken with ``scan_en`` free, so they hold the scan paths too, and a
 timer warns where the level above ties ``scan_en``. The clock-to-output of
-each fast view is the fast one. In the guarded views of run R24 (section
+each fast view is the fast one. In the guarded views of run R26 (section
 9), at the smallest load and the sharpest clock edge, the early
 clock-to-output is 1.47 ns at the partition's ``hd_valid`` against 3.93 ns
 in the slow view, and 2.01 ns at the pool's ``dec_tvalid`` against
@@ -782,7 +846,7 @@ of 50 ps.
 -----------
 
 The first table gives the partition's result on the layout of the release
-run R24, in the ``func`` mode. Paths counts pins over
+run R26, in the ``func`` mode. Paths counts pins over
 the four instances, the slack columns give the worst boundary slack of each
 session, and the last two columns the range of the view's slack less the
 flat slack over all pins, in ps. A positive difference would be optimism.
@@ -913,7 +977,7 @@ same plain constraints, every port delay 0 ns from the edge at its clock
 pin, because the port budgets' reference register exists only in the flat
 netlist. The slack figures of this table therefore compare the two sessions
 and are not the block's margins. The input ``llr_tdata[54]`` is not read
-and has no path. The table gives the result of run R24, in which every
+and has no path. The table gives the result of run R26, in which every
 port reads 3.1 ps or more worse in the view than flat.
 
 .. list-table::
@@ -1115,7 +1179,7 @@ placed at the nearest free site. The floorplan check fails a placed level
 without groups, or with a free row point more than 100 um from the nearest
 group. The pool needs more groups than its share, because its strip and
 south band are long and narrow. The table gives the figures of the placed
-databases of the release run R24; the spread of the groups is drawn in
+databases of the release run R26; the spread of the groups is drawn in
 ``doc/images/LEVEL_spares.png``.
 
 .. list-table::

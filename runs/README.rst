@@ -503,3 +503,49 @@ that the run did not reach.
      - -
      - -
      - about 24,200 cells (estimate)
+   * - R26
+     - both, 41a3185, release run stopped
+     - partition sign-off PASS; stopped in the pool's sign-off (machine shut
+       down)
+     - +0.922 (recovery)
+     - 0
+     - +0.113
+     - 0
+     - 0 (deck)
+     - 21,720 cells, 960 spares
+   * - R26
+     - partition, a42d3a2, clean release
+     - whole sign-off, PASS
+     - +0.922 (recovery)
+     - 0
+     - +0.113
+     - 0
+     - 0 (deck)
+     - 21,720 cells, 960 spares
+   * - R26
+     - top, a42d3a2, clean release
+     - whole sign-off, PASS
+     - +1.698
+     - 0
+     - +0.073
+     - 0
+     - 0 (deck)
+     - 13,206 cells, 720 spares
+   * - R26
+     - both, flat, a42d3a2
+     - own checks, PASS
+     - +0.964
+     - 0
+     - +0.061 (fast)
+     - -
+     - -
+     - -
+   * - R26
+     - both, a42d3a2, before the hot-spot work
+     - power and IR only (``make ir-before``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 21,720 and 13,206 cells
