@@ -133,6 +133,26 @@ def table_occupancy(sequence):
     return most
 
 
+def table_entries(sequence, size):
+    """Most steps issued and not yet written at any cycle, with an entry made
+    at a step's first issue whether or not it reads the store."""
+    events = []
+    for half in sequence:
+        issued = {}
+        for step, arrival in zip(half.feed, half.arrival):
+            if step < size and step not in issued:
+                issued[step] = arrival - overlap.TAKE_DELAY
+        for step, cycle in issued.items():
+            written = half.write_cycle[half.positions[step]]
+            if written >= 0:
+                events += [(cycle, 1), (written, -1)]
+    level = most = 0
+    for _, change in sorted(events):
+        level += change
+        most = max(most, level)
+    return most
+
+
 def stale_reads(sequence, feeder):
     """Store reads that reach their macro before the previous half's write
     of their position: (outside the rule, under the rule)."""
@@ -287,6 +307,7 @@ def variant_row(size, window, variant):
         "holds":       max(feeder.holds.values(), default=0),
         "bank":        max(feeder.bank_stalls.values(), default=0),
         "table":       table_occupancy(sequence),
+        "entries":     table_entries(sequence, size),
         "reach":       overlap.pending_span(sequence, size),
         "queue":       deepest,
         "faults":      overlap.check_engine_sharing(sequence, size, window),
@@ -350,7 +371,9 @@ def print_window(rows, window, failures):
               f"most {max(row[variant]['natural'] for row in rows)} N and "
               f"{max(row[variant]['interleaved'] for row in rows)} I per half, "
               f"bank stalls at most {max(row[variant]['bank'] for row in rows)} per half, "
-              f"table at most {max(row[variant]['table'] for row in rows)} entries, "
+              f"table at most {max(row[variant]['table'] for row in rows)} entries "
+              f"at a half's first read and {max(row[variant]['entries'] for row in rows)} "
+              f"from issue to write, "
               f"pending reach at most {max(row[variant]['reach'] for row in rows)} positions")
         print(f"W {window} {variant}: stale reads outside the rule "
               f"{sum(row[variant]['stale'] for row in rows)}, rule reads "
