@@ -383,11 +383,11 @@ passes on it`` and a failed make.
 6. Review of the overlapped schedule
 ====================================
 
-Section 3.9 of the specification was read against the requirements and
-sections 2 and 3 by a reviewer who had no part in it and did not see its
-model. Each case was worked cycle by cycle at K = 40, 48 and 56 and at
+The review of section 3.9 was kept apart from its writing and from its
+model: the section was read against the requirements and sections 2 and 3
+alone. Each case was worked cycle by cycle at K = 40, 48 and 56 and at
 W = 16 to 24, with a short replay of the text's timing rules over the 188
-sizes. The table lists the faults found. The schedule is not in the RTL,
+sizes, which is not kept in the repository. The table lists the faults found. The schedule is not in the RTL,
 so each fix was made in the text of section 3.9 (P1 to P8) or of sections
 3.3 and 3.4 (P9, P10), and each cover names the test that the RTL would
 need. The model was written from the first text, and its quality run was
@@ -479,7 +479,9 @@ repeated with the fix of P5, which changed no decision: at K = 40 and
        counted from the issue of each step to its write.
      - low
      - Sized at those figures and counted in the cell estimate. The
-       issuing half stalls when the table is full.
+       issuing half stalls when the table is full. The model, which makes
+       an entry at a step's first issue, counts at most 42 at W = 16 and
+       58 at W = 24 over the 188 sizes.
      - Model maximum; an assertion on a full table in the RTL.
    * - P9
      - The floor of section 3.4 counted from the last read and took one

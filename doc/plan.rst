@@ -558,7 +558,9 @@ step, whether or not the step reads the store, and it is cleared when the
 write reaches the macro. Entries carry their half's tag, and a dropped half
 and a core reset clear their own entries and window-top queue entries. The
 table holds 50 entries at W = 16 (66 at W = 24), and the issuing half
-stalls when it is full. A pending hard decision of the natural half is
+stalls when it is full. The model counts at most 42, 50 and 58 entries at
+W = 16, 20 and 24 over the 188 sizes (``pending_schedule.py`` at commit
+390bfa1), so the table never fills in it. A pending hard decision of the natural half is
 compared when the older half's write of it arrives, so the agreement check
 still sees every position. A bank read in place of a store read takes a
 cycle in which the bank is not read for the feed, and the feed waits a
@@ -1668,7 +1670,10 @@ decodes every block at K = 6144 exactly as the present schedule does,
 because no read there is pending. At K = 40 it fails all three points.
 The table gives the comparison, 2,000 blocks a point at K = 40 and 200 at
 K = 6144, budget 16, the same blocks for both schedules, without the hold
-budget.
+budget, and with a pending hard decision compared when its write arrives
+(run R25; the K = 40 rows with ``schedule_quality.py --captured-agreement``
+at commit 390bfa1). No read is pending at K = 6144, so the comparison of
+hard decisions does not change those rows.
 
 .. list-table::
    :header-rows: 1
@@ -1682,12 +1687,12 @@ budget.
    * - 40
      - -0.50 dB
      - 1,030, 9.51
-     - 1,566, 13.00
+     - 1,566, 12.97
      - 1,094, 9.700
    * - 40
      - 1.00 dB
      - 256, 3.83
-     - 832, 7.73
+     - 833, 7.69
      - 288, 3.906
    * - 40
      - 2.25 dB

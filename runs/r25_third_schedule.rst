@@ -101,8 +101,9 @@ halves.
      - 132
      - 32
 
-At K = 40 an iteration takes 101 cycles (P0) or 102 (P1) against 112, and
-15 or 16 of the 40 reads of every half fall under the rule. Above
+At K = 40 an iteration takes 101 cycles (P0) or 102 (P1) against 112. In
+P0, 15 of the 40 reads of every natural half and 16 of every interleaved
+half fall under the rule, and in P1 15 and 13. Above
 K = 512 a half has at most three such reads, and the largest size with any
 at W = 16 is 5696. A bank read in place of a pending store read
 costs at most 7 cycles a half, and the write queue never needs more than
@@ -166,9 +167,13 @@ blocks and mean iterations.
 
 The rule allows 21 failed blocks and 1.642 iterations at K = 40 and
 2.25 dB. Taking a pending hard decision when its write arrives (the fix of
-finding P5) left 245 and 3.21. Extra points at K = 104 (1,000 blocks) also
-miss the rule, by 11, 3 and 1 failed blocks and 5 to 8% more iterations,
-and points at K = 512 pass. These were not part of the decision.
+finding P5, ``--captured-agreement``) left P0 at 1,566 and 12.97, 833 and
+7.69, and 245 and 3.21 at the three points, and P1 at 1,547 and 12.86, 795
+and 7.43, and 227 and 3.09 (run again at commit 390bfa1 in 2 min 9 s, with
+the same blocks). Extra points at K = 104 (1,000 blocks) also miss the
+rule, by 11, 3 and 1 failed blocks and 5 to 8% more iterations, and points
+at K = 512 pass. These were not part of the decision, and their command
+lines and outputs were not kept.
 
 4. Decision
 ===========
@@ -177,7 +182,11 @@ The schedule meets the cycles at all 188 sizes, needs no macro, and adds
 an estimated 2,450 cells (P0) or 2,540 (P1), about 24,200 in the partition
 against 33,000. The estimate takes the pending table and the bank fetch
 path from small blocks synthesized for the purpose outside the repository,
-and the second engine context from V7's 150 flops. It fails the quality
+whose sources and logs were not kept, and the second engine context from
+V7's 150 flops. The model counts at most 42 steps issued and not yet
+written at W = 16 (50 at W = 20, 58 at W = 24; ``pending_schedule.py`` at
+commit 390bfa1), within the table of 50 entries (66 at W = 24) that the
+estimate sizes. It fails the quality
 rule at every point at K = 40, so it is not taken, and the RTL is
 unchanged. With three different attempts made, the iteration length stays
 listed in ``signoff/pending`` with its figure. The review of section 3.9

@@ -18,9 +18,10 @@ layout before the hot-spot work (``make ir-before``). This record holds:
 
 - a first release run of commit 41a3185, stopped when its machine was shut
   down during the pool's sign-off. Its partition ended SIGNOFF PASS (30
-  passed), and its final DEF, netlist and parasitics of both levels were
-  byte-identical to those of R24. Its ``make ir-before`` gave the same
-  figures as section 4. Its build was lost with the machine;
+  passed); its final DEF, netlist and parasitics of both levels compared
+  byte-identical with R24's build, and its ``make ir-before`` gave the
+  figures of section 4. Its build and logs were lost with the machine, so
+  none of this can be shown here;
 - the release sign-off: a clean clone of commit a42d3a2 in an empty
   build folder ran ``make signoff SIGNOFF_FLAGS=--release`` from the RTL to
   GDS and views, the partition's power on each instance's activity, the
@@ -36,7 +37,10 @@ layout before the hot-spot work (``make ir-before``). This record holds:
 ===================
 
 The verdicts (``excerpts/r26_signoff_tdec_subdecoder.txt``,
-``excerpts/r26_signoff_tdec_pool.txt``, ``excerpts/r26_own_checks.txt``):
+``excerpts/r26_signoff_tdec_pool.txt``, ``excerpts/r26_own_checks.txt``;
+the items of the size, slack, power, IR, goal and mutant checks, the
+instances' power runs and the floorplan check's utilization are in
+``excerpts/r26_report_items.txt``):
 
 ::
 
@@ -125,16 +129,18 @@ made.
      - 19,190
      - 19,190
      - not built
-   * - Failed blocks and mean iterations, K = 40 at 2.25 dB (2,000 blocks)
-     - 14, 1.61 (model)
-     - 14, 1.61 (model)
+   * - Failed blocks and mean iterations, K = 40 at 2.25 dB (2,000 blocks,
+       model runs of R25)
+     - 14, 1.61 (present schedule)
+     - 14, 1.61 (present schedule)
      - 245, 3.21
 
 The cycles of the present schedule are the formula's, counted from the
 start of one natural half to the next; the partition testbench's case
 ``iteration`` counts from the natural half's first read to the
 interleaved half's end and gives 4 cycles fewer (commit a42d3a2, run with
-``CASES=iteration`` of ``tests/unit/subdecoder/run.sh``). The third
+``CASES=iteration`` of ``tests/unit/subdecoder/run.sh``,
+``excerpts/r26_iteration_case.txt``). The third
 schedule's cycles are its model's, start to start.
 
 4. IR maps before and after
@@ -145,23 +151,24 @@ straps of the hot-spot work from the grid, and puts the clock buffers that
 the tree stage spread back where the tree builder placed them, keeping
 their routed nets through Metal1 bridges; it then runs sign-off's power
 and IR checks on that layout with the release run's virus activity and,
-at the pool, the same partition entry of 32.230 mW. The layout script's
-lines (``build/LEVEL/ir_before/ir_before.log``):
+at the pool, the same partition entry of 32.230 mW. It took 9 TopMetal1
+and 13 Metal5 strap pieces with 2,515 vias out of the partition and 160
+TopMetal1 and 21 Metal5 pieces with 20,385 vias out of the pool, and put
+44 and 427 clock buffers back. Some of the pool's lines
+(``build/tdec_pool/ir_before/ir_before.log``, both levels in
+``excerpts/r26_ir_before.txt``):
 
 ::
 
-   partition: local straps VDD Metal5 7 shapes, TopMetal1 5 shapes, 1399 vias
-   partition: local straps VSS Metal5 6 shapes, TopMetal1 4 shapes, 1116 vias
-   partition: 44 clock buffers back in place, furthest 102.1 um; 22 on free sites within 17.2 um
-   partition: 88 Metal1 bridges on 60 nets, 5068.9 um
-   pool: local straps VDD Metal5 12 shapes, TopMetal1 80 shapes, 10195 vias
-   pool: local straps VSS Metal5 9 shapes, TopMetal1 80 shapes, 10190 vias
-   pool: 427 clock buffers back in place, furthest 39.8 um; 16 on free sites within 19.6 um
-   pool: 843 Metal1 bridges on 644 nets, 10165.2 um
+   ir_before: local straps VDD TopMetal1 80 shapes, 88452.0 um2
+   ir_before: local straps VDD vias 10195
+   ir_before: 427 clock buffers back in place, furthest 39.8 um (clkbuf_12_2__f_clock_hub_net_0)
+   ir_before: 843 Metal1 bridges on 644 nets, 10165.2 um
 
 The table gives sign-off's figures at 1.0 times the virus power. The
-bridges add 0.03 mW to the partition (32.26 against 32.23 mW) and to the
-pool's own logic (143.43 against 143.40 mW).
+bridges add 0.03 mW to the partition (32.262 against 32.230 mW) and to the
+pool's own logic, whose total is 143.432 against 143.405 mW with the
+partitions counted at the same entry.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +192,8 @@ pool's own logic (143.43 against 143.40 mW).
 
 ``make ir-maps`` draws both states of each level at 1.25 times the virus
 power on one colour scale (``doc/images/LEVEL_ir_before.png``,
-``LEVEL_ir_after.png``): the partition's peaks fall from 0.74 and 0.91 mV
+``LEVEL_ir_after.png``, figures in ``excerpts/r26_ir_before.txt``): the
+partition's peaks fall from 0.74 and 0.91 mV
 to 0.45 and 0.43 mV, and the pool's from 4.89 and 3.33 mV to 4.53 and
 2.86 mV. The partition's hot spot in the dock, east of the extrinsic
 macros, is gone; the pool's drop is mostly that of its grid to the taps,
