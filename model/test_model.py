@@ -248,6 +248,36 @@ def test_pending_rule_replay():
     assert found
 
 
+def test_pending_decoder_without_rule_reads():
+    # The quality comparison decodes the present schedule with the reference
+    # decoder and the overlapped one with the rule decoder, so the two must
+    # agree wherever no read falls under the rule. Blocks without a valid
+    # CRC stop on agreement, the others mostly on the CRC.
+    generator = np.random.default_rng(29)
+    stops = set()
+    differs = 0
+    for index in range(16):
+        bits = generator.integers(0, 2, 40).tolist()
+        if index % 2:
+            bits = crc.attach(bits[:40 - crc.CRC_BITS], crc.CRC24B_POLY)
+        d0, d1, d2 = [channel.awgn_llrs(stream, 1.5, generator) for stream in encoder.turbo_encode(bits)]
+        reference = decoder.decode_block(d0, d1, d2, 40, decoder.MAX_ITER, False)
+        stops.add(reference.stop)
+        for captured in (False, True):
+            result = pending_schedule.decode_block_pending(d0, d1, d2, 40, decoder.MAX_ITER, False,
+                                                           captured=captured)
+            assert (result.iterations, result.bits, result.stop) == \
+                (reference.iterations, reference.bits, reference.stop), (index, captured)
+
+        # Every third position of every half under the rule must change some block
+        ruled = [np.arange(0, 40, 3, dtype=np.int64)] * (2 * decoder.MAX_ITER)
+        result = pending_schedule.decode_block_pending(d0, d1, d2, 40, decoder.MAX_ITER, False,
+                                                       pending=ruled)
+        differs += (result.iterations, result.bits) != (reference.iterations, reference.bits)
+    assert {"crc", "agreement"} <= stops, stops
+    assert differs
+
+
 # ---------------------------------------------------------------------------
 # Streams and output
 # ---------------------------------------------------------------------------
