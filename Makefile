@@ -13,6 +13,7 @@ SHELL       := /bin/bash
 BUILD  := build
 SUB    := $(BUILD)/tdec_subdecoder
 TOP    := $(BUILD)/tdec_pool
+ECO    := $(BUILD)/tdec_pool_eco
 RTL    := rtl/tdec_pkg.sv $(filter-out rtl/tdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 COMMON := $(sort $(wildcard flow/common/*.tcl))
 MODES  := func bist shift
@@ -40,7 +41,7 @@ STAGE_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=con
 .PHONY: ci-flow equivalence-sub equivalence-top early bench model signoff versions
 .PHONY: partition-designs power-by-instance partition-power ir-maps grid-cost
 
-all: gds-sub gds-top views ir-top
+all: gds-sub gds-top gds-eco views ir-top
 
 FORCE:
 
@@ -235,14 +236,15 @@ model:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?=
 
-signoff: all
+signoff: all $(ECO)/synth.v
 	status=0; \
 	$(MAKE) partition-power > $(BUILD)/partition_power.log 2>&1 & power=$$!; \
 	signoff run signoff/tdec_subdecoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$power || status=1; \
 	cat $(BUILD)/partition_power.log; \
 	signoff run signoff/tdec_pool.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top macro-power tap-sources || status=1; \
+	signoff run signoff/tdec_pool_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks-eco check-floorplan-sub check-floorplan-eco macro-power tap-sources || status=1; \
 	exit $$status
 
 # The pool's sign-off counts each partition copy at the power entry that the
@@ -392,16 +394,38 @@ clean:
 # The scan and flat timing checks read each level's last database; the stage
 # is named here so that they can run on a placed level before routing lands.
 CHECK_STAGE ?= final
-CHECKS      := $(BUILD)/checks
+CHECKS      ?= $(BUILD)/checks
 NETLISTS    := $(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder/netlist.v $(CHECKS)/$(CHECK_STAGE)/tdec_pool/netlist.v
 IR_SUB      ?= $(BUILD)/signoff/tdec_subdecoder/ir
 IR_TOP      ?= $(BUILD)/signoff/tdec_pool/ir
+
+# The pool's checks read the build, views and RTL named here: those of
+# release 1.3 by default, and those of the ECO from own-checks-eco.
+POOL       ?= $(TOP)
+POOL_RTL   ?= $(RTL)
+POOL_VIEWS  = $(POOL)/tdec_pool.lef $(foreach corner,$(CORNERS),$(POOL)/tdec_pool_$(corner).lib)
 
 .PHONY: macro-power tap-sources own-checks scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing
 
 own-checks: scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing model-timing
 
-$(NETLISTS): $(CHECKS)/$(CHECK_STAGE)/%/netlist.v: $(BUILD)/%/$(CHECK_STAGE).odb checks/scan_netlist.tcl
+# The same checks on the partition of release 1.3 and the ECO's pool, with
+# the IR maps of the ECO's sign-off, in a folder of their own
+.PHONY: own-checks-eco check-floorplan-eco
+
+own-checks-eco: $(ECO)/rtl/tdec_pool.sv
+	$(MAKE) own-checks POOL=$(ECO) POOL_RTL='$(ECO_RTL)' CHECKS=$(BUILD)/checks_eco \
+	  IR_TOP=$(BUILD)/signoff/tdec_pool_eco/ir
+
+check-floorplan-eco: $(ECO)/final.odb scripts/check_floorplan.tcl
+	LEVEL=tdec_pool RESULTS_DIR=$(ECO) CHECK_STAGE=final \
+	  $(call lay_out,scripts/check_floorplan.tcl,$(ECO)/check_floorplan.log)
+	grep -h '^check_floorplan: \(OPEN\|FAIL\)\|^check_floorplan: tdec\|spare groups' $(ECO)/check_floorplan.log
+
+$(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder/netlist.v: $(SUB)/$(CHECK_STAGE).odb checks/scan_netlist.tcl
+$(CHECKS)/$(CHECK_STAGE)/tdec_pool/netlist.v: $(POOL)/$(CHECK_STAGE).odb checks/scan_netlist.tcl
+
+$(NETLISTS):
 	@mkdir -p $(@D)
 	DATABASE=$< OUTPUT_DIR=$(@D) $(call lay_out,checks/scan_netlist.tcl,$(@D)/netlist.log)
 
@@ -416,26 +440,26 @@ scan-shift-top: $(NETLISTS)
 	  --partition-work $(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder --partition-chains $(SUB)/scan_chains.tsv
 
 # No unknown control output after reset
-four-state-rtl:
-	CHECK_SIMULATE='$(check_simulate)' python3 checks/four_state.py --view rtl --sources $(RTL) \
+four-state-rtl: $(POOL_RTL)
+	CHECK_SIMULATE='$(check_simulate)' python3 checks/four_state.py --view rtl --sources $(POOL_RTL) \
 	  --out $(CHECKS)/four_state
 
-four-state-netlist: $(TOP)/synth.v $(SUB)/synth.v
+four-state-netlist: $(POOL)/synth.v $(SUB)/synth.v
 	CHECK_SIMULATE='$(check_simulate)' python3 checks/four_state.py --view netlist \
-	  --sources $(TOP)/synth.v $(SUB)/synth.v --out $(CHECKS)/four_state
+	  --sources $(POOL)/synth.v $(SUB)/synth.v --out $(CHECKS)/four_state
 
 # Insertion, skew and slack across the hierarchy, one session a corner and
 # mode. A session that fails leaves its figures out, which the front end
 # reports, so the loop goes on to the others.
 # Each corner reads both levels' parasitics scaled to its own RC corner, as
 # the views and sign-off do.
-flat-timing: $(NETLISTS) $(TOP)/$(CHECK_STAGE)_max.spef $(SUB)/$(CHECK_STAGE)_max.spef
+flat-timing: $(NETLISTS) $(POOL)/$(CHECK_STAGE)_max.spef $(SUB)/$(CHECK_STAGE)_max.spef
 	rm -rf $(CHECKS)/flat_timing
 	mkdir -p $(CHECKS)/flat_timing
 	for mode in $(MODES); do for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%:*}; rc=$${pair#*:}; \
 	  CORNER=$$corner MODE=$$mode REPORT_DIR=$(CHECKS)/flat_timing \
-	  TOP_NETLIST=$(CHECKS)/$(CHECK_STAGE)/tdec_pool/netlist.v TOP_SPEF=$(TOP)/$(CHECK_STAGE)_$$rc.spef \
+	  TOP_NETLIST=$(CHECKS)/$(CHECK_STAGE)/tdec_pool/netlist.v TOP_SPEF=$(POOL)/$(CHECK_STAGE)_$$rc.spef \
 	  PARTITION_NETLIST=$(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder/netlist.v PARTITION_SPEF=$(SUB)/$(CHECK_STAGE)_$$rc.spef \
 	  IR_TOP_DIR=$(IR_TOP) IR_PARTITION_DIR=$(IR_SUB) \
 	    $(call lay_out,checks/flat_timing.tcl,$(CHECKS)/flat_timing/$${mode}_$$corner.log) || true; \
@@ -491,6 +515,71 @@ $(TOP)/eco.odb: $(TOP)/eco.sum
 $(TOP)/final.sum: $(TOP)/eco.odb
 
 eco-top: $(TOP)/eco.odb
+
+# =============================================================================
+# Release 1.4: descriptor-field ECO of the pool
+# =============================================================================
+
+# Release 1.3 is the frozen design: its RTL and scripts above rebuild both
+# levels, and the pool's final database is the ECO's start. The RTL change
+# stands as patches in eco/, which are applied to a copy. The copy is
+# synthesized for equivalence and simulated, and the change itself is made
+# on the routed pool with its spare cells.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
+
+.PHONY: eco-rtl synth-eco eco-layout finish-eco gds-eco
+
+$(ECO)/rtl.sum: $(RTL) $(ECO_PATCHES) FORCE
+	$(content_stamp)
+
+$(ECO)/rtl/tdec_pool.sv: $(ECO)/rtl.sum
+	rm -rf $(ECO)/rtl
+	cp -r rtl $(ECO)/rtl
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO) < $$patch; done
+
+$(filter-out $(ECO)/rtl/tdec_pool.sv,$(ECO_RTL)): $(ECO)/rtl/tdec_pool.sv
+	@test -f $@
+
+eco-rtl: $(ECO)/rtl/tdec_pool.sv
+
+$(ECO)/synth.sum: $(ECO)/rtl.sum constraints/tdec_pool.func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+$(ECO)/synth.v: $(ECO)/synth.sum $(ECO)/rtl/tdec_pool.sv
+	rm -rf $(@D)/stages $(@D)/hints
+	$(call synthesize,tdec_pool,$(@D),$(ECO_RTL),tdec_subdecoder,constraints/tdec_pool.func.sdc)
+	grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.rpt
+
+synth-eco: $(ECO)/synth.v
+
+# The change on the routed pool, then its extraction, netlist and constraints
+$(ECO)/eco.sum: $(TOP)/final.odb flow/tdec_pool/fields_eco.tcl constraints/tdec_pool.flow.sdc \
+                constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
+	$(content_stamp)
+
+$(ECO)/eco.odb: $(ECO)/eco.sum
+	LEVEL=tdec_pool RESULTS_DIR=$(ECO) START=$(TOP)/final.odb SDC=constraints/tdec_pool.flow.sdc PARTITION_DIR=$(SUB) \
+	  $(call lay_out,flow/tdec_pool/fields_eco.tcl,$(ECO)/eco.log)
+	$(call layout_summary,$(ECO)/eco.log,^fields_eco: [0-9]\|^worst slack\|,6)
+
+$(ECO)/final.sum: $(ECO)/eco.odb flow/tdec_pool/finish.tcl constraints/tdec_pool.flow.sdc \
+                  constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
+	$(content_stamp)
+
+$(ECO)/final.odb: $(ECO)/final.sum
+	LEVEL=tdec_pool RESULTS_DIR=$(ECO) SDC=constraints/tdec_pool.flow.sdc PARTITION_DIR=$(SUB) \
+	  $(call lay_out,flow/tdec_pool/finish.tcl,$(ECO)/finish.log)
+	grep -h '^worst slack\|^tns' $(ECO)/finish.log
+
+STREAM_LEFS_tdec_pool_eco  = $(STREAM_LEFS_tdec_pool)
+STREAM_GDS_tdec_pool_eco   = $(STREAM_GDS_tdec_pool)
+
+$(ECO)/gds.sum: $(SUB)/final.gds $(SUB)/tdec_subdecoder.lef
+
+eco-layout: $(ECO)/eco.odb
+finish-eco: $(ECO)/final.odb
+gds-eco: $(ECO)/final.gds
 
 # =============================================================================
 # Final database, netlist, parasitics and constraints
@@ -611,14 +700,28 @@ $(TOP)/views.sum: $(TOP)/final.odb $(TOP)/final_max.spef flow/tdec_pool/abstract
                   constraints/tdec_pool.flow.sdc constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
 	$(content_stamp)
 
-$(TOP_VIEWS) &: $(TOP)/views.sum
+# $(call pool_views,RESULTS_DIR)
+define pool_views
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%:*}; rc=$${pair#*:}; \
-	  CORNER=$$corner LEVEL=tdec_pool RESULTS_DIR=$(TOP) SPEF=$(TOP)/final_$$rc.spef SDC=constraints/tdec_pool.flow.sdc \
-	  PARTITION_DIR=$(SUB) MODEL_LIB=$(TOP)/tdec_pool_$$corner.model.lib \
-	    $(call lay_out,flow/tdec_pool/abstract.tcl,$(TOP)/views_$$corner.log) || exit 1; \
-	  $(call guard_view,$(TOP)/tdec_pool_$$corner.model.lib,$(TOP)/tdec_pool_$$corner.lib,$(TOP)/guard_band_$$corner.log); \
+	  CORNER=$$corner LEVEL=tdec_pool RESULTS_DIR=$(1) SPEF=$(1)/final_$$rc.spef SDC=constraints/tdec_pool.flow.sdc \
+	  PARTITION_DIR=$(SUB) MODEL_LIB=$(1)/tdec_pool_$$corner.model.lib \
+	    $(call lay_out,flow/tdec_pool/abstract.tcl,$(1)/views_$$corner.log) || exit 1; \
+	  $(call guard_view,$(1)/tdec_pool_$$corner.model.lib,$(1)/tdec_pool_$$corner.lib,$(1)/guard_band_$$corner.log); \
 	done
+endef
+
+$(TOP_VIEWS) &: $(TOP)/views.sum
+	$(call pool_views,$(TOP))
+
+ECO_VIEWS := $(ECO)/tdec_pool.lef $(foreach corner,$(CORNERS),$(ECO)/tdec_pool_$(corner).lib)
+
+$(ECO)/views.sum: $(ECO)/final.odb $(ECO)/final_max.spef flow/tdec_pool/abstract.tcl $(GUARD_BAND) \
+                  constraints/tdec_pool.flow.sdc constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
+	$(content_stamp)
+
+$(ECO_VIEWS) &: $(ECO)/views.sum
+	$(call pool_views,$(ECO))
 
 views-top: $(TOP_VIEWS)
 
@@ -630,11 +733,27 @@ $(BUILD)/%/constraints.sum: $(BUILD)/%/final.odb flow/mode_constraints.tcl \
 
 $(TOP)/constraints.sum: $(SUB_VIEWS)
 
-$(BUILD)/%/final_func.sdc $(BUILD)/%/final_bist.sdc $(BUILD)/%/final_shift.sdc: $(BUILD)/%/constraints.sum
+# $(call mode_constraints,LEVEL,RESULTS_DIR)
+define mode_constraints
 	for mode in $(MODES); do \
-	  MODE=$$mode LEVEL=$* RESULTS_DIR=$(@D) PARTITION_DIR=$(SUB) OUTPUT=$(@D)/final_$$mode.sdc \
-	    $(call lay_out,flow/mode_constraints.tcl,$(@D)/constraints_$$mode.log); \
+	  MODE=$$mode LEVEL=$(1) RESULTS_DIR=$(2) PARTITION_DIR=$(SUB) OUTPUT=$(2)/final_$$mode.sdc \
+	    $(call lay_out,flow/mode_constraints.tcl,$(2)/constraints_$$mode.log); \
 	done
+endef
+
+$(BUILD)/%/final_func.sdc $(BUILD)/%/final_bist.sdc $(BUILD)/%/final_shift.sdc: $(BUILD)/%/constraints.sum
+	$(call mode_constraints,$*,$(@D))
+
+# The ECO's pool is a layout of the level tdec_pool.
+$(ECO)/constraints.sum: $(ECO)/final.odb flow/mode_constraints.tcl \
+                        $(foreach mode,$(MODES),constraints/tdec_pool.$(mode).sdc) $(SUB_VIEWS) $(COMMON) FORCE
+	$(content_stamp)
+
+$(ECO)/final_func.sdc $(ECO)/final_bist.sdc $(ECO)/final_shift.sdc: $(ECO)/constraints.sum
+	$(call mode_constraints,tdec_pool,$(@D))
+
+$(ECO)/spares.csv: $(ECO)/final.odb scripts/spare_list.tcl
+	LEVEL=tdec_pool DATABASE=$< OUTPUT=$@ $(call lay_out,scripts/spare_list.tcl,$(@D)/spare_list.log)
 
 # =============================================================================
 # Hand-off views
@@ -652,9 +771,13 @@ IR_MAPS := $(sort $(foreach level,$(LEVELS),$(foreach stage,before after,doc/ima
 $(BUILD)/%/spares.csv: $(BUILD)/%/final.odb scripts/spare_list.tcl
 	LEVEL=$* DATABASE=$< OUTPUT=$@ $(call lay_out,scripts/spare_list.tcl,$(@D)/spare_list.log)
 
-views: $(SUB_VIEWS) $(TOP_VIEWS) \
-       $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.odb \
-         $(BUILD)/$(level)/final_max.spef $(BUILD)/$(level)/final_func.sdc $(BUILD)/$(level)/spares.csv)
+# Release 1.4 hands over the partition of release 1.3 and the ECO's pool.
+HANDOFF_tdec_subdecoder := $(SUB)
+HANDOFF_tdec_pool       := $(ECO)
+
+views: $(SUB_VIEWS) $(ECO_VIEWS) \
+       $(foreach level,$(LEVELS),$(HANDOFF_$(level))/final.gds $(HANDOFF_$(level))/final.odb \
+         $(HANDOFF_$(level))/final_max.spef $(HANDOFF_$(level))/final_func.sdc $(HANDOFF_$(level))/spares.csv)
 	missing=0; \
 	for map in $(IR_MAPS); do \
 	  if [ ! -f $$map ]; then echo "views: IR map $$map is missing" >&2; missing=1; fi; \
@@ -662,13 +785,14 @@ views: $(SUB_VIEWS) $(TOP_VIEWS) \
 	[ $$missing -eq 0 ]
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(SUB_VIEWS) $(TOP_VIEWS) $(IR_MAPS) $(VIEWS)
-	for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/final.gds $(VIEWS)/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $(VIEWS)/$$level.v; \
-	  for rc in $(RC_CORNERS); do cp $(BUILD)/$$level/final_$$rc.spef $(VIEWS)/$${level}_$$rc.spef; done; \
-	  for mode in $(MODES); do cp $(BUILD)/$$level/final_$$mode.sdc $(VIEWS)/$${level}_$$mode.sdc; done; \
-	  cp $(BUILD)/$$level/spares.csv $(VIEWS)/$${level}_spares.csv; \
+	cp $(SUB_VIEWS) $(ECO_VIEWS) $(IR_MAPS) $(VIEWS)
+	for pair in $(foreach level,$(LEVELS),$(level):$(HANDOFF_$(level))); do \
+	  level=$${pair%:*}; results=$${pair#*:}; \
+	  cp $$results/final.gds $(VIEWS)/$$level.gds; \
+	  cp $$results/final.v $(VIEWS)/$$level.v; \
+	  for rc in $(RC_CORNERS); do cp $$results/final_$$rc.spef $(VIEWS)/$${level}_$$rc.spef; done; \
+	  for mode in $(MODES); do cp $$results/final_$$mode.sdc $(VIEWS)/$${level}_$$mode.sdc; done; \
+	  cp $$results/spares.csv $(VIEWS)/$${level}_spares.csv; \
 	done
 	ls -l $(VIEWS)
 
@@ -682,25 +806,25 @@ views: $(SUB_VIEWS) $(TOP_VIEWS) \
 # The pool's own view is compared the same way on its ports. A session that
 # fails leaves its table out, which the front end reports. The three corners
 # run side by side.
-MODEL_TIMING := $(BUILD)/checks/model_timing
+MODEL_TIMING  = $(CHECKS)/model_timing
 
 .PHONY: model-timing
 
-model-timing: $(SUB_VIEWS) $(TOP_VIEWS) $(SUB)/final_max.spef $(TOP)/final_max.spef
+model-timing: $(SUB_VIEWS) $(POOL_VIEWS) $(SUB)/final_max.spef $(POOL)/final_max.spef
 	rm -rf $(MODEL_TIMING)
 	mkdir -p $(MODEL_TIMING)
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%:*}; rc=$${pair#*:}; \
 	  for view in model flat; do \
 	    CORNER=$$corner VIEW=$$view OUTPUT=$(MODEL_TIMING)/$${view}_$$corner.tsv \
-	    TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final_$$rc.spef \
+	    TOP_NETLIST=$(POOL)/final.v TOP_SPEF=$(POOL)/final_$$rc.spef \
 	    PARTITION_NETLIST=$(SUB)/final.v PARTITION_SPEF=$(SUB)/final_$$rc.spef \
 	    PARTITION_LEF=$(SUB)/tdec_subdecoder.lef PARTITION_LIB=$(SUB)/tdec_subdecoder_$$corner.lib \
 	      $(call lay_out,checks/model_timing.tcl,$(MODEL_TIMING)/$${view}_$$corner.log) || true; \
 	    CORNER=$$corner VIEW=$$view OUTPUT=$(MODEL_TIMING)/pool_$${view}_$$corner.tsv \
-	    TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final_$$rc.spef \
+	    TOP_NETLIST=$(POOL)/final.v TOP_SPEF=$(POOL)/final_$$rc.spef \
 	    PARTITION_NETLIST=$(SUB)/final.v PARTITION_SPEF=$(SUB)/final_$$rc.spef \
-	    POOL_LEF=$(TOP)/tdec_pool.lef POOL_LIB=$(TOP)/tdec_pool_$$corner.lib \
+	    POOL_LEF=$(POOL)/tdec_pool.lef POOL_LIB=$(POOL)/tdec_pool_$$corner.lib \
 	      $(call lay_out,checks/pool_view_timing.tcl,$(MODEL_TIMING)/pool_$${view}_$$corner.log) || true; \
 	  done & \
 	done; \
@@ -723,6 +847,20 @@ unit:
 	    || { tail -20 $(BUILD)/unit_$$bench.log; exit 1; }; \
 	  tail -1 $(BUILD)/unit_$$bench.log; \
 	done
+
+# The pool on the descriptor-field and LLR-framing cases, on rtl/ or on the
+# patched copy that RTL_DIR names. FIELD_CASES takes case names or the groups
+# budget, count, findings (both) and probe. With FIELD_EXPECT=fail a case
+# passes only when the testbench ran to its end and found a mismatch.
+RTL_DIR      ?= rtl
+FIELD_CASES  ?= findings probe
+FIELD_EXPECT ?= pass
+
+.PHONY: fields
+
+fields:
+	OUT=$(BUILD)/fields/$(subst /,_,$(RTL_DIR)) RTL=$(RTL_DIR) CASES='$(FIELD_CASES)' \
+	  EXPECT=$(FIELD_EXPECT) sh tests/unit/fields/run.sh
 
 # Every mutant that survived sign-off's draw, patched into a copy of the
 # RTL, must fail its unit test, and the test must pass on the RTL itself.

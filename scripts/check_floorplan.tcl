@@ -489,12 +489,27 @@ proc free_row_spans {block} {
   return $rows
 }
 
+# A logic cell or flop whose output drives a net has been taken by a fix and
+# is no longer spare.
+proc spare_used {inst} {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
+  }
+  return 0
+}
+
 set spare_groups [dict create]
 set spare_cells 0
+set used_spares 0
 set loose_flops {}
 set loose_cells {}
 foreach inst [expr {$unplaced ? {} : [$block getInsts]}] {
   if {![regexp {^spare_([^_]+)_} [$inst getName] -> group]} { continue }
+  if {[spare_used $inst]} {
+    incr used_spares
+    continue
+  }
   incr spare_cells
   lassign [$inst getLocation] x y
   set master [$inst getMaster]
@@ -542,8 +557,8 @@ if {!$unplaced && [dict size $spare_groups] == 0} {
       }
     }
   }
-  set summary [format "%d spare groups, %d cells, every free row point within %.1f um of a group (farthest at %s um)" \
-    [dict size $spare_groups] $spare_cells $spread $farthest]
+  set summary [format "%d spare groups, %d cells (%d used by fixes), every free row point within %.1f um of a group (farthest at %s um)" \
+    [dict size $spare_groups] $spare_cells $used_spares $spread $farthest]
   if {$spread > $spare_limit} {
     fail "$summary, limit [format %.0f $spare_limit] um"
   } else {
