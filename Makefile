@@ -259,14 +259,25 @@ macro-power:
 tap-sources: $(TOP)/grid.odb
 	python3 checks/tap_sources.py --config signoff/tdec_pool.toml --taps $(TOP)/taps.csv
 
-# Routed pictures of both levels and the pool's IR map before placement.
-# The map is a heat map of the layout viewer, which fills it only with the
-# GUI running. Its colour scale ends at the level's limit, 0.8% of 1.08 V.
-pictures: $(SUB)/final.def $(TOP)/final.def $(TOP)/ir/VDD_floorplan.csv
-	DEF=$(SUB)/final.def PICTURE=$(SUB)/tdec_subdecoder_routed.png WIDTH=450 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/routed_pictures.tcl > $(SUB)/pictures.log
-	DEF=$(TOP)/final.def PICTURE=$(TOP)/tdec_pool_routed.png WIDTH=700 BLOCK_LEF=$(SUB)/tdec_subdecoder.lef \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/routed_pictures.tcl > $(TOP)/pictures.log
+# Routed and supply grid pictures of both levels, the pool's of the ECO's
+# layout, and the pool's IR map before placement. The layout viewer covers the pool with the partitions'
+# abstracts and labels nothing, so these pictures are drawn from each
+# level's DEF with KLayout, and each partition with the macros of its own
+# DEF. The map is a heat map of the layout viewer, which fills it only with
+# the GUI running. Its colour scale ends at the level's limit, 0.8% of 1.08 V.
+PICTURE_LEFS = $(foreach lef,$(KIT_LEFS),--lef $(lef))
+
+pictures: $(SUB)/final.def $(ECO)/final.def $(SUB)/tdec_subdecoder.lef $(TOP)/ir/VDD_floorplan.csv
+	python3 scripts/routed_pictures.py --def $(SUB)/final.def $(PICTURE_LEFS) \
+	  --side 'south=pins' --width 450 \
+	  --routed doc/images/tdec_subdecoder_routed.png --grid doc/images/tdec_subdecoder_grid.png \
+	  > $(SUB)/pictures.log 2>&1
+	python3 scripts/routed_pictures.py --def $(ECO)/final.def $(PICTURE_LEFS) --lef $(SUB)/tdec_subdecoder.lef \
+	  --block-def $(SUB)/final.def --taps \
+	  --side 'west=stream inputs' --side 'east=decoded output' --side 'south=APB, clock and test' \
+	  --side 'north=supply taps' --width 700 \
+	  --routed doc/images/tdec_pool_routed.png --grid doc/images/tdec_pool_grid.png \
+	  > $(ECO)/pictures.log 2>&1
 	RESULTS_DIR=$(TOP) PARTITION_DIR=$(SUB) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/ir_map.tcl > $(TOP)/ir_map.log
 	for net in VDD VSS; do \
@@ -274,7 +285,8 @@ pictures: $(SUB)/final.def $(TOP)/final.def $(TOP)/ir/VDD_floorplan.csv
 	done
 	$(MAKE) spare-maps
 
-# Each level's spare groups over its outline and blocks, 100 um round each.
+# Each level's spare groups over its outline and blocks, 100 um round each,
+# the pool's as the ECO left them.
 # The layout viewer highlights cells only with its GUI running, which wrote
 # no picture offscreen, so the groups are drawn from the spare lists.
 SPARE_MAP_LEFS_SUB  = $(IR_MAP_LEFS_SUB)
@@ -282,11 +294,11 @@ SPARE_MAP_LEFS_TOP  = $(IR_MAP_LEFS_TOP)
 
 .PHONY: spare-maps
 
-spare-maps: $(SUB)/spares.csv $(TOP)/spares.csv $(SUB)/final.def $(TOP)/final.def
+spare-maps: $(SUB)/spares.csv $(ECO)/spares.csv $(SUB)/final.def $(ECO)/final.def
 	python3 scripts/spare_map.py --level tdec_subdecoder --def $(SUB)/final.def $(SPARE_MAP_LEFS_SUB) \
 	  --spares $(SUB)/spares.csv --width 4.5 --out doc/images/tdec_subdecoder_spares.png
-	python3 scripts/spare_map.py --level tdec_pool --def $(TOP)/final.def $(SPARE_MAP_LEFS_TOP) \
-	  --spares $(TOP)/spares.csv --width 6 --out doc/images/tdec_pool_spares.png
+	python3 scripts/spare_map.py --level tdec_pool --def $(ECO)/final.def $(SPARE_MAP_LEFS_TOP) \
+	  --spares $(ECO)/spares.csv --width 6 --out doc/images/tdec_pool_spares.png
 
 # Power and IR drop of the partition with each instance's activity. The
 # partition's design file names the bench instance whose activity counts, and

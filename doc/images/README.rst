@@ -17,8 +17,24 @@ generator and the build it was taken from.
    * - Picture
      - Generator
    * - ``tdec_pool_routed.png``, ``tdec_subdecoder_routed.png``
-     - ``make pictures`` (``scripts/routed_pictures.tcl`` on each level's
-       final DEF), build of the release run R26
+     - ``make pictures`` (``scripts/routed_pictures.py`` on each level's
+       final DEF), the rebuilt release 1.3 layout. The signal wires are
+       drawn by layer and the supply grid is left out. At the pool each
+       partition is drawn as its outline with the macros and dock fence of
+       the partition's own DEF, so the four orientations can be told apart.
+       The strip between the partition rows holds the pool's own wires and
+       macros, and the pool's TopMetal1 wires that cross the south
+       partitions are drawn pale. Cells are not drawn. Pins are marked
+       outside the edge they sit on: stream inputs west, decoded output
+       east, APB, clock and test south, and the supply taps north and south
+       in red (VDD) and blue (VSS). The partition shows its macros, the
+       logic band, the dock fence and its pins on the dock's south edge.
+   * - ``tdec_pool_grid.png``, ``tdec_subdecoder_grid.png``
+     - ``make pictures``, with the routed pictures, the rebuilt release 1.3
+       layout. The level's own supply wires alone, by layer, over the
+       outlines of the partitions and macros. The partitions' grid is not
+       drawn at the pool, and their TopMetal1 straps lie under the pool's
+       TopMetal2 straps.
    * - ``tdec_pool_spares.png``, ``tdec_subdecoder_spares.png``
      - ``make pictures`` (``scripts/spare_map.py`` on each level's spare
        list and final DEF), build of the release run R26: the outline, its
@@ -39,4 +55,6 @@ generator and the build it was taken from.
 
 ``scripts/ir_drop_map.py`` and ``scripts/spare_map.py`` draw with
 matplotlib, which is not part of the machine's Python and is installed with
-``python3 -m pip install matplotlib``.
+``python3 -m pip install matplotlib``. ``scripts/routed_pictures.py`` draws
+the layout with KLayout's Python module and writes its labels with Pillow,
+which that install brings along.
