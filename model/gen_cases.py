@@ -13,6 +13,7 @@ import numpy as np
 import channel
 import decoder
 import encoder
+import field_cases
 import pool
 import qpp
 import schedule
@@ -663,16 +664,20 @@ def accept(name, outcome):
 
 
 def main():
+    known = list(BUILDERS) + list(field_cases.BUILDERS)
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=list(BUILDERS))
+    parser.add_argument("cases", nargs="*", default=known)
     arguments = parser.parse_args()
     for name in arguments.cases:
-        if name not in BUILDERS:
-            sys.exit(f"unknown case {name}; known: {' '.join(BUILDERS)}")
+        if name not in known:
+            sys.exit(f"unknown case {name}; known: {' '.join(known)}")
     write_interleaver_table()
     write_engine_vectors()
     for name in arguments.cases:
-        generate(name, sys.stdout)
+        if name in field_cases.BUILDERS:
+            field_cases.generate(name, CASES / name, HEADER, sys.stdout)
+        else:
+            generate(name, sys.stdout)
         sys.stdout.flush()
 
 

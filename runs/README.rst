@@ -549,3 +549,12 @@ that the run did not reach.
      - -
      - -
      - 21,720 and 13,206 cells
+   * - R27
+     - pool RTL, 005a7bd, descriptor-field cases
+     - simulation, budget and count cases fail, two probes harm later TBs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

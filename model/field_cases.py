@@ -1,0 +1,472 @@
+# ---------------------------------------------------------------------------
+# field_cases.py : cases with descriptor fields and LLR blocks out of range
+# ---------------------------------------------------------------------------
+
+import types
+
+import numpy as np
+
+import decoder
+import pool
+import qpp
+import schedule
+import streams
+import transport
+
+SEED_ATTEMPTS   = 40
+EBN0_CLEAN      = 7.0
+EBN0_TAIL       = 1.0
+PROBE_BUDGET    = 2
+LENGTH_SIZE     = 104
+LENGTH_BUDGET   = 8
+
+BUDGET_SHIFT    = 13
+BUDGET_FIELD    = 0x1F << BUDGET_SHIFT
+HEADER_RESERVED = ((1 << 63) - 1) & ~((1 << 20) - 1)
+BLOCK_RESERVED  = ((1 << 63) - 1) & ~((1 << 18) - 1)
+LLR_DATA        = (1 << 54) - 1
+
+# Bits of an expected output word {tuser[8:0], tlast, tdata[31:0]}
+DATA_MASK       = 0xFFFFFFFF
+ITERATION_BITS  = 0x1F << 35
+BLOCK_CRC_BIT   = 1 << 40
+TB_CRC_BIT      = 1 << 41
+WORD_MASK       = (1 << 42) - 1
+
+# Output bits left unchecked in a probe TB: the bits and both CRC flags of
+# a block outside the table, and also the iterations of a block sent with a
+# beat missing.
+SIZE_UNCHECKED   = DATA_MASK | BLOCK_CRC_BIT | TB_CRC_BIT
+LENGTH_UNCHECKED = SIZE_UNCHECKED | ITERATION_BITS
+
+
+def limited_budget(value):
+    """Budget that the pool works with for a descriptor budget field.
+
+    A field of 0 is taken as 1, and 17 to 31 as 16."""
+    return min(max(value, 1), decoder.MAX_ITER)
+
+
+# ---------------------------------------------------------------------------
+# Transport blocks
+# ---------------------------------------------------------------------------
+
+# Legal transport blocks before and after the odd ones of every case
+BEFORE = (([512], 2), ([1024, 1024], 2), ([256], 2))
+AFTER  = (([512], 2), ([2048, 2048], 2), ([40], 2), ([1024], 3), ([3072, 3072, 3072], 1))
+
+
+def legal(tag, sizes, budget, generator):
+    return transport.sized_transport_block(tag, sizes, 0, budget, EBN0_CLEAN, generator)
+
+
+def with_budget_fields(tb, fields):
+    """Sends the given budget fields and decodes at the limited budgets."""
+    for block, value in zip(tb.blocks, fields):
+        block.budget = limited_budget(value)
+    tb.extra["fields"] = list(fields)
+    tb.extra["random"] = [block.bits is None for block in tb.blocks]
+    return tb
+
+
+def random_block(size, generator):
+    return transport.random_transport_block(0, [size], 1, generator).blocks[0]
+
+
+def surround(odd, generator):
+    """Legal transport blocks before and after the odd ones, tags in order."""
+    transports = []
+    for sizes, budget in BEFORE:
+        transports.append(legal(len(transports), sizes, budget, generator))
+    for tb in odd:
+        tb.tag = len(transports)
+        transports.append(tb)
+    for sizes, budget in AFTER:
+        transports.append(legal(len(transports), sizes, budget, generator))
+    return transports
+
+
+# ---------------------------------------------------------------------------
+# Iteration budget
+# ---------------------------------------------------------------------------
+
+
+def budget_case(value, generator):
+    """A lone block of random LLRs with the budget field, then a TB in which
+    clean blocks donate credit to a random block with the same field.
+
+    The random block comes after a 6144-bit block that loads for about 2,000
+    cycles, so the donations are made before its first request."""
+    lone = transport.random_transport_block(0, [512], 1, generator, note=f"random, budget field {value}")
+    with_budget_fields(lone, [value])
+
+    shared = legal(0, [256, 256, 6144, 1024], [16, 16, 1, 1], generator)
+    shared.blocks[3] = random_block(1024, generator)
+    shared.note = f"two donors, random block 3 at budget field {value}"
+    with_budget_fields(shared, [16, 16, 1, value])
+
+    odd = [lone, legal(0, [512], 2, generator), shared]
+    return surround(odd, generator)
+
+
+def budget_zero(generator):
+    return budget_case(0, generator)
+
+
+def budget_17(generator):
+    return budget_case(17, generator)
+
+
+def budget_31(generator):
+    return budget_case(31, generator)
+
+
+# ---------------------------------------------------------------------------
+# Code-block count
+# ---------------------------------------------------------------------------
+
+
+def count_zero(generator):
+    """A one-beat descriptor with C = 0 between legal transport blocks."""
+    empty = transport.TransportBlock(0, 0, [], note="header with C = 0, tlast on the header")
+    empty.extra["trailing"] = []
+    return surround([empty], generator)
+
+
+def count_zero_blocks(generator):
+    """A header with C = 0 followed by two code-block beats up to tlast.
+
+    Both beats have bits 13:8 non-zero, so an intake that took either of
+    them for a header would dispatch blocks from it."""
+    empty = transport.TransportBlock(0, 0, [], note="header with C = 0 and two code-block beats")
+    empty.extra["trailing"] = [512 | (2 << BUDGET_SHIFT), 1024 | (3 << BUDGET_SHIFT)]
+    return surround([empty], generator)
+
+
+# ---------------------------------------------------------------------------
+# Probes
+# ---------------------------------------------------------------------------
+
+
+def size_probe(size):
+    def build(generator):
+        tb = transport.random_transport_block(0, [size], PROBE_BUDGET, generator,
+                                              note=f"K = {size}, random LLRs")
+        tb.extra["unchecked"] = SIZE_UNCHECKED
+        return surround([tb], generator)
+    build.__doc__ = f"A single-block TB with K = {size}, outside the 188 sizes."
+    return build
+
+
+def last_beat_replaced(block, values):
+    """A copy of a block whose entries in its last LLR beat are replaced,
+    values holding d0, d1 and d2 of each triple in turn."""
+    streams_copy = [list(block.d0), list(block.d1), list(block.d2)]
+    first = 3 * (streams.llr_beat_count(block.size) - 1)
+    for position in range(first, block.size + 4):
+        for stream in range(3):
+            streams_copy[stream][position] = values[3 * (position - first) + stream]
+    return transport.CodeBlock(block.size, block.budget, *streams_copy, block.bits)
+
+
+def outcome_of(block):
+    result = decoder.decode_block(block.d0, block.d1, block.d2, block.size, block.budget, True)
+    return result.iterations, result.stop, result.crc_ok
+
+
+def signed_llr(field_value):
+    return field_value - 64 if field_value & 0x20 else field_value
+
+
+def llr_length_probe(offset):
+    """A single-block TB of 104 bits sent one LLR beat short or long.
+
+    The 104-bit block fills its last beat with tail entries. Its noise is
+    drawn again until zeroing that beat, or taking the added beat's LLRs in
+    its place, changes the block's iterations, stop or CRC result, so the
+    output shows whether the missing or the added beat reached the tail."""
+    def build(generator):
+        word = "long" if offset > 0 else "short"
+        tb = transport.sized_transport_block(0, [LENGTH_SIZE], 0, LENGTH_BUDGET, EBN0_TAIL, generator,
+                                             note=f"LLR block one beat {word}, decided by its tail")
+        while True:
+            extra = int(generator.integers(0, 1 << 54, dtype=np.uint64)) & LLR_DATA
+            values = [signed_llr((extra >> (6 * n)) & 0x3F) for n in range(9)]
+            variant = last_beat_replaced(tb.blocks[0], values if offset > 0 else [0] * 9)
+            if outcome_of(variant) != outcome_of(tb.blocks[0]):
+                break
+            transport.resend(tb, 0, EBN0_TAIL, generator)
+        tb.extra["llr_offset"] = {0: offset}
+        tb.extra["extra_beat"] = extra
+        if offset < 0:
+            tb.extra["unchecked"] = LENGTH_UNCHECKED
+        return surround([tb], generator)
+    return build
+
+
+def reserved_header(generator):
+    """A two-block TB whose header has every reserved bit set."""
+    tb = legal(0, [1024, 1024], 2, generator)
+    tb.note = "header bits 62:20 set"
+    tb.extra["header_reserved"] = HEADER_RESERVED
+    return surround([tb], generator)
+
+
+def reserved_block(generator):
+    """A two-block TB whose code-block beats have every reserved bit set."""
+    tb = legal(0, [1024, 1024], 2, generator)
+    tb.note = "code-block bits 62:18 set"
+    tb.extra["block_reserved"] = BLOCK_RESERVED
+    return surround([tb], generator)
+
+
+BUILDERS = {
+    "budget_zero":       (budget_zero,           1800),
+    "budget_17":         (budget_17,             1850),
+    "budget_31":         (budget_31,             1900),
+    "count_zero":        (count_zero,            1950),
+    "count_zero_blocks": (count_zero_blocks,     2000),
+    "size_0":            (size_probe(0),         2050),
+    "size_41":           (size_probe(41),        2100),
+    "size_6152":         (size_probe(6152),      2150),
+    "size_8191":         (size_probe(8191),      2200),
+    "llr_short":         (llr_length_probe(-1),  2250),
+    "llr_long":          (llr_length_probe(1),   2300),
+    "reserved_header":   (reserved_header,       2350),
+    "reserved_block":    (reserved_block,        2400),
+}
+
+# ---------------------------------------------------------------------------
+# Expected outcome
+# ---------------------------------------------------------------------------
+
+
+def decodable(tb, index):
+    return tb.blocks[index].size in qpp.BLOCK_SIZES
+
+
+def decode_case(transports):
+    """Results, output beats and check masks of a case.
+
+    A block whose size is outside the table is not decoded. It is planned as
+    a block that runs its budget, and its bits are left unchecked with the
+    rest of its TB."""
+    outcome = types.SimpleNamespace()
+    outcome.traces = [[pool.trace(tb, index) if decodable(tb, index) else None
+                       for index in range(tb.count)] for tb in transports]
+
+    plans = []
+    for number, tb in enumerate(transports):
+        for index, block in enumerate(tb.blocks):
+            trace = outcome.traces[number][index]
+            passes_at = trace[1] if trace else decoder.MAX_ITER + 1
+            plans.append(schedule.BlockPlan(number, index, block.size, block.budget, passes_at))
+    outcome.finish, outcome.credit_log = schedule.simulate(plans)
+    outcome.races = schedule.races(outcome.credit_log)
+    outcome.plans = plans
+
+    outcome.results = []
+    outcome.beats = []
+    outcome.masks = []
+    outcome.tb_crc = []
+    cursor = 0
+    for number, tb in enumerate(transports):
+        results = []
+        for index, block in enumerate(tb.blocks):
+            plan = plans[cursor]
+            cursor += 1
+            trace = outcome.traces[number][index]
+            if trace is None:
+                results.append(decoder.BlockResult(plan.end_iteration, False, [0] * block.size,
+                                                   "budget", plan.budget, 0))
+            else:
+                results.append(pool.result_at(trace[0], trace[1], plan.budget, plan.end_iteration))
+        beats, tb_crc_ok = pool.output_beats(tb, results)
+        unchecked = tb.extra.get("unchecked", 0)
+        words = [beat.word() & ~unchecked for beat in beats]
+        masks = [WORD_MASK & ~unchecked] * len(words)
+        if unchecked:
+            tb_crc_ok = False
+        outcome.results.append(results)
+        outcome.beats.append(words)
+        outcome.masks.append(masks)
+        outcome.tb_crc.append(tb_crc_ok and tb.count > 0)
+    return outcome
+
+
+def accept(transports, outcome):
+    """Random blocks never pass within 16 iterations, every clean block other
+    than a probe passes within its budget, and each donor passes at its first
+    iteration."""
+    cursor = 0
+    for tb in transports:
+        randoms = tb.extra.get("random", [False] * tb.count)
+        for index in range(tb.count):
+            plan = outcome.plans[cursor]
+            cursor += 1
+            if not decodable(tb, index) or "llr_offset" in tb.extra:
+                continue
+            if randoms[index]:
+                if plan.passes_at <= decoder.MAX_ITER:
+                    return False
+            elif plan.passes_at > plan.budget or (plan.budget == 16 and plan.passes_at != 1):
+                return False
+    return True
+
+
+# ---------------------------------------------------------------------------
+# Streams
+# ---------------------------------------------------------------------------
+
+
+def descriptor_beats(tb):
+    if tb.count == 0:
+        header = (tb.tag & 0xFF) | (1 << streams.HEADER_FLAG)
+        return [header] + list(tb.extra["trailing"])
+    beats = streams.descriptor_beats(tb)
+    for index, value in enumerate(tb.extra.get("fields", [])):
+        beats[1 + index] = (beats[1 + index] & ~BUDGET_FIELD) | (value << BUDGET_SHIFT)
+    beats[0] |= tb.extra.get("header_reserved", 0)
+    for index in range(1, len(beats)):
+        beats[index] |= tb.extra.get("block_reserved", 0)
+    return beats
+
+
+def llr_beats(tb, index):
+    """Beats of one code block, with one dropped or one of random LLRs added
+    where the case sends a block of the wrong length."""
+    beats = streams.llr_beats(tb, index)
+    offset = tb.extra.get("llr_offset", {}).get(index, 0)
+    if offset < 0:
+        beats = beats[:offset]
+    if offset > 0:
+        beats.append(((tb.tag & 0xFF) << streams.TAG_SHIFT) | tb.extra["extra_beat"])
+    return beats
+
+
+# ---------------------------------------------------------------------------
+# Writing a case
+# ---------------------------------------------------------------------------
+
+
+STOP_CODES = {"crc": 0, "agreement": 1, "budget": 2}
+
+
+def write_hex(path, header, words, digits):
+    lines = [header] + [f"{word:0{digits}x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_case(folder, header, name, seed, transports, outcome):
+    folder.mkdir(parents=True, exist_ok=True)
+    desc_words = []
+    llr_words = []
+    out_words = []
+    mask_words = []
+    result_words = []
+    tb_rows = []
+    cb_rows = []
+    for number, tb in enumerate(transports):
+        desc_first = len(desc_words)
+        llr_first = len(llr_words)
+        out_first = len(out_words)
+        desc_words.extend(descriptor_beats(tb))
+
+        ends = pool.output_bits(tb, outcome.results[number])[1]
+        for index, block in enumerate(tb.blocks):
+            block_first = len(llr_words)
+            llr_words.extend(llr_beats(tb, index))
+            result = outcome.results[number][index]
+            result_words.append((STOP_CODES[result.stop] << 6) | (int(result.crc_ok) << 5)
+                                | (result.iterations & 0x1F))
+            end_beat = out_first + (ends[index] - 1) // pool.OUTPUT_BITS
+            cb_rows.append((number, tb.tag, index, block.size, tb.filler if index == 0 else 0,
+                            block.budget, result.iterations, int(result.crc_ok),
+                            block_first, len(llr_words) - block_first, end_beat))
+
+        out_words.extend(outcome.beats[number])
+        mask_words.extend(outcome.masks[number])
+        tb_rows.append((number, tb.tag, tb.count, tb.filler,
+                        desc_first, len(desc_words) - desc_first,
+                        llr_first, len(llr_words) - llr_first,
+                        out_first, len(out_words) - out_first, int(outcome.tb_crc[number])))
+
+    write_hex(folder / "desc.hex", header, desc_words, 16)
+    write_hex(folder / "llr.hex", header, llr_words, 16)
+    write_hex(folder / "out.hex", header, out_words, 11)
+    write_hex(folder / "mask.hex", header, mask_words, 11)
+    write_hex(folder / "results.hex", header, result_words, 2)
+
+    (folder / "tbs.txt").write_text("".join(" ".join(str(v) for v in row) + "\n" for row in tb_rows))
+    (folder / "blocks.txt").write_text("".join(" ".join(str(v) for v in row) + "\n" for row in cb_rows))
+
+    iterations = sum(result.iterations for results in outcome.results for result in results)
+    failures = sum(1 for tb, ok in zip(transports, outcome.tb_crc) if tb.count and not ok)
+    summary = (len(desc_words), len(llr_words), len(out_words), len(transports), len(cb_rows),
+               iterations, failures, outcome.finish)
+    (folder / "summary.txt").write_text(" ".join(str(v) for v in summary) + "\n")
+    write_info(folder, header, name, seed, transports, outcome, summary, tb_rows)
+    return summary
+
+
+def write_info(folder, header, name, seed, transports, outcome, summary, tb_rows):
+    lines = [
+        header.removeprefix("// "),
+        "",
+        f"case               {name}",
+        f"seed               {seed}",
+        f"window             {decoder.WINDOW}",
+        f"desc_beats         {summary[0]}",
+        f"llr_beats          {summary[1]}",
+        f"out_beats          {summary[2]}",
+        f"transport_blocks   {summary[3]}",
+        f"code_blocks        {summary[4]}",
+        f"iterations         {summary[5]}",
+        f"tb_crc_failures    {summary[6]}",
+        f"estimated_cycles   {summary[7]}",
+        f"credit_races       {len(outcome.races)}",
+        "",
+        "tb  tag  blocks  desc  llr   out  checked  tb_crc  note",
+    ]
+    for number, tb in enumerate(transports):
+        row = tb_rows[number]
+        checked = "part" if tb.extra.get("unchecked") else "all"
+        lines.append(f"{number:<3} {tb.tag:<4} {tb.count:<7} {row[5]:<5} {row[7]:<5} {row[9]:<4} "
+                     f"{checked:<8} {int(outcome.tb_crc[number]):<7} {tb.note}".rstrip())
+
+    lines += ["", "tb  block  size  field  budget  iterations  grants  crc  stop       passes_at  "
+                  "start   done"]
+    cursor = 0
+    for number, tb in enumerate(transports):
+        fields = tb.extra.get("fields", [block.budget for block in tb.blocks])
+        for index, block in enumerate(tb.blocks):
+            result = outcome.results[number][index]
+            plan = outcome.plans[cursor]
+            cursor += 1
+            passes = str(plan.passes_at) if plan.passes_at <= decoder.MAX_ITER else "-"
+            lines.append(f"{number:<3} {index:<6} {block.size:<5} {fields[index]:<6} {block.budget:<7} "
+                         f"{result.iterations:<11} {result.grants:<7} {int(result.crc_ok):<4} "
+                         f"{result.stop:<10} {passes:<10} {plan.start:<7} {plan.done}")
+
+    if any(log for log in outcome.credit_log.values()):
+        lines += ["", "credit events (estimated cycle, kind, block, granted or amount)"]
+        for number, log in sorted(outcome.credit_log.items()):
+            for time, kind, index, value in log:
+                lines.append(f"tb {number:<3} {time:<8} {kind:<8} block {index:<3} {value}")
+    (folder / "info.txt").write_text("\n".join(lines) + "\n")
+
+
+def generate(name, folder, header, log):
+    builder, base_seed = BUILDERS[name]
+    for attempt in range(SEED_ATTEMPTS):
+        seed = base_seed + attempt
+        generator = np.random.default_rng(seed)
+        transports = builder(generator)
+        outcome = decode_case(transports)
+        if not outcome.races and accept(transports, outcome):
+            summary = write_case(folder, header, name, seed, transports, outcome)
+            log.write(f"{name:<13} seed {seed:<5} blocks {summary[4]:<3} "
+                      f"iterations {summary[5]:<4} cycles {summary[7]}\n")
+            return summary
+        log.write(f"{name:<13} seed {seed} rejected\n")
+    raise RuntimeError(f"{name}: no seed without credit races or with the wanted outcome")
