@@ -874,6 +874,14 @@ fields:
 	OUT=$(BUILD)/fields/$(subst /,_,$(RTL_DIR)) RTL=$(RTL_DIR) CASES='$(FIELD_CASES)' \
 	  EXPECT=$(FIELD_EXPECT) sh tests/unit/fields/run.sh
 
+# The cases of findings X1 and X2 must fail on release 1.3 and pass on the
+# ECO's patched copy.
+.PHONY: fields-findings
+
+fields-findings: $(ECO)/rtl/tdec_pool.sv
+	$(MAKE) fields FIELD_CASES=findings FIELD_EXPECT=fail
+	$(MAKE) fields FIELD_CASES=findings RTL_DIR=$(ECO)/rtl
+
 # Every mutant that survived sign-off's draw, patched into a copy of the
 # RTL, must fail its unit test, and the test must pass on the RTL itself.
 # SURVIVOR="NAME SCRIPT ARGUMENT" runs one survivor against a chosen test.
@@ -890,8 +898,17 @@ ci-signoff-top:
 	signoff run signoff/tdec_pool.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  -D partition_power=signoff/no_partition_power.toml --out $(BUILD)/signoff/ci_top
 
-# What every landing runs: the model's self-checks, the unit benches, both
-# levels' function checks, the partition through placement with every mode's
+# The ECO's function checks on the patched RTL
+.PHONY: ci-signoff-eco
+
+ci-signoff-eco: $(ECO)/rtl/tdec_pool.sv
+	signoff run signoff/tdec_pool_eco.toml --only lock,design,bench -j $(THREADS) \
+	  -D partition_power=signoff/no_partition_power.toml --out $(BUILD)/signoff/ci_eco
+
+# What every landing runs: the model's self-checks, the unit benches, the
+# function checks of both levels and of the ECO, the findings' cases on the
+# release and the ECO, the partition through placement with every mode's
 # constraints read on it, the proof of that netlist against the RTL, each
 # level's early sign-off and the floorplan and scan target check.
-ci: model unit survivors ci-signoff-sub ci-signoff-top ci-flow equivalence-sub early check-floorplan-sub
+ci: model unit survivors ci-signoff-sub ci-signoff-top ci-signoff-eco fields-findings ci-flow equivalence-sub \
+    early check-floorplan-sub

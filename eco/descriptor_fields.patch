@@ -16,7 +16,7 @@
  
    logic [5:0] header_count  [2];
    logic [5:0] header_filler [2];
-@@ -54,8 +58,25 @@
+@@ -54,8 +58,26 @@
    logic [5:0]  write_addr;
    logic [63:0] write_data;
  
@@ -29,9 +29,10 @@
 +
 +  // A header with C = 0 is popped with every beat after it up to tlast, and
 +  // none of them reaches the fill side, so no bank fills and nothing is
-+  // dispatched for it.
++  // dispatched for it. The fill side then still expects a header, so the
++  // beats after such a header are told apart by discarding alone.
 +  assign beat_empty = (beat_data[13:8] == 6'd0);
-+  assign discard    = expect_header ? beat_empty : discarding;
++  assign discard    = discarding || (expect_header && beat_empty);
 +  assign beat_taken = beat_offered && !discard;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -44,7 +45,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -103,7 +124,7 @@
+@@ -103,7 +125,7 @@
          header_count[b]  <= '0;
          header_filler[b] <= '0;
        end

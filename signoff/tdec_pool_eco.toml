@@ -33,9 +33,9 @@ reason = "a metal-only fix on spare cells: the cells, their places, the ports an
 # ECO targets
 # =============================================================================
 
-# The fix takes 21 spare cells (20 gates and a flop) and no other cell. It
-# connects 52 nets: 21 new ones, 21 of the release that gain or lose a pin
-# and the 10 tie nets of the seven groups used. The router may rip up and
+# The fix takes 22 spare cells (21 gates and a flop) and no other cell. It
+# connects 53 nets: 22 new ones, 21 of the release that gain or lose a pin
+# and the 10 tie nets of the eight groups used. The router may rip up and
 # route again a few neighbours where the new wires meet them, which the
 # bound allows for with 8 more.
 [[goal]]
@@ -56,4 +56,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 60
+max    = 61

@@ -185,9 +185,9 @@ foreach pin {clock reset scan_en} {
 
 # Budget limits: out4 = b4, out[i] = !b4 & b[i] for i = 1 to 3, and
 # out0 = !b4 & (b0 | !(b1 | b2 | b3)), which takes 0 to 1 and 17 to 31 to 16.
-# Empty descriptors: discard = expect_header ? (beat_data[13:8] == 0) :
-# discarding, the fill side takes a beat only when discard is low, and
-# discarding follows discard && !beat_last on every beat offered.
+# Empty descriptors: discard = discarding | (expect_header & beat_data[13:8]
+# == 0), the fill side takes a beat only when discard is low (keep), and
+# discarding follows discard & !beat_last on every beat offered.
 # Each entry: name, spare kind, anchor, then pin and net pairs, where a net
 # is a release net above or a new net of the fix.
 set fix_cells {
@@ -204,9 +204,10 @@ set fix_cells {
   none1213  nor2  store   {A count4 B count5 Y none1213}
   some811   nand2 store   {A none89 B none1011 Y some811}
   some1213  inv   store   {A none1213 Y some1213}
-  empty     nor2  store   {A some811 B some1213 Y empty}
-  discard   mux2  store   {A0 empty A1 discarding S expect_n X discard}
-  keep      inv   store   {A discard Y keep}
+  header811 nor2  store   {A some811 B expect_n Y header811}
+  other811  inv   store   {A header811 Y other811}
+  empty     nor2  store   {A other811 B some1213 Y empty}
+  keep      nor2  store   {A discarding B empty Y keep}
   taken     nand2 store   {A offered B keep Y taken_store_n}
   last      inv   store   {A last_n Y last}
   hold      nor2  store   {A keep B last Y hold}
