@@ -19,7 +19,7 @@ cells=$root/tests/unit/ctl/cells
 # Case groups
 budget="budget_zero budget_17 budget_31"
 count="count_zero count_zero_blocks"
-probe="size_0 size_41 size_6152 size_8191 llr_short llr_long reserved_header reserved_block"
+probe="size_0 size_16 size_17 size_41 size_6152 size_8128 size_8129 size_8191 llr_short llr_long reserved_header reserved_block"
 
 cases=""
 for word in ${CASES:-findings probe}; do
