@@ -874,6 +874,19 @@ fields:
 	OUT=$(BUILD)/fields/$(subst /,_,$(RTL_DIR)) RTL=$(RTL_DIR) CASES='$(FIELD_CASES)' \
 	  EXPECT=$(FIELD_EXPECT) sh tests/unit/fields/run.sh
 
+# The same cases on the ECO's routed netlist, with the partition's RTL and
+# the kit's cell and SRAM models, in the four-state simulator of the own
+# checks
+FIELD_MODELS := $(foreach model,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist \
+                  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_DIR)/sg13g2_sram/verilog/$(model).v) \
+                -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: fields-netlist
+
+fields-netlist: $(ECO)/final.v $(ECO)/rtl/tdec_pool.sv
+	OUT=$(BUILD)/fields/netlist RTL=$(ECO)/rtl POOL_FILES=$(abspath $(ECO)/final.v) CELL_FILES='$(FIELD_MODELS)' \
+	  CASES='$(FIELD_CASES)' EXPECT=$(FIELD_EXPECT) SIMULATE='$(check_simulate)' sh tests/unit/fields/run.sh
+
 # The cases of findings X1 and X2 must fail on release 1.3 and pass on the
 # ECO's patched copy.
 .PHONY: fields-findings

@@ -68,9 +68,16 @@ done
   done
 } > "$out/files.f"
 
-${VERILATOR:-verilator} --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  --top-module fields_tb -Mdir "$out/obj" -o fields_tb -f "$out/files.f" \
-  > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; echo "0 passed, 1 failed"; exit 1; }
+# A gate-level run goes through the four-state simulator's command in
+# SIMULATE, whose {top}, {files} and {plusargs} are filled in per case; the
+# RTL is built once with Verilator.
+if [ -n "${SIMULATE:-}" ]; then
+  { echo "+define+FUNCTIONAL"; cat "$out/files.f"; } > "$out/simulate.f"
+else
+  ${VERILATOR:-verilator} --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --top-module fields_tb -Mdir "$out/obj" -o fields_tb -f "$out/files.f" \
+    > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; echo "0 passed, 1 failed"; exit 1; }
+fi
 
 # Runs. A failed assertion of the RTL is counted and the run goes on, so
 # that a probe's effect on later TBs is still seen; the verdict is the
@@ -95,12 +102,25 @@ for name in $cases; do
     failures=$((failures + 1))
     continue
   fi
-  "$out/obj/fields_tb" +case="$root/tests/cases/$name" +seed="$seed" +gap="$gap" +ready="$ready" \
-    +verilator+seed+"$seed" +verilator+error+limit+1000000 ${PLUSARGS:-} > "$log" 2>&1
-  status=$?
+  plusargs="+case=$root/tests/cases/$name +seed=$seed +gap=$gap +ready=$ready ${PLUSARGS:-}"
+  if [ -n "${SIMULATE:-}" ]; then
+    eval "$(echo "$SIMULATE" | sed -e "s|{top}|fields_tb|" -e "s|{files}|-f $out/simulate.f|" -e "s|{plusargs}|$plusargs|")" \
+      > "$log" 2>&1
+    status=$?
+  else
+    "$out/obj/fields_tb" $plusargs +verilator+seed+"$seed" +verilator+error+limit+1000000 > "$log" 2>&1
+    status=$?
+  fi
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 | sed 's/ case [^ ]*//')
-  assertions=$(grep -c "Assertion failed" "$log")
+  assertions=$(grep -c -i "assertion failed" "$log")
   first=$(grep -m 1 "Assertion failed" "$log" | sed 's/.*Assertion failed in \([^:]*\):.*/, first in \1/')
+  first=${first:-$(grep -m 1 "assertion failed" "$log" | sed 's/^ERROR: \([^:]*\):.*/, first in \1/')}
+
+  # The four-state simulator ends with status 1 after a failed assertion,
+  # which the run counts as for Verilator.
+  if [ -n "${SIMULATE:-}" ] && [ $status -eq 1 ] && [ "$assertions" -gt 0 ] && [ -n "$verdict" ]; then
+    status=0
+  fi
   case "$expect:$status:$verdict" in
     pass:0:"BENCH PASS"*) result=PASS ;;
     fail:0:"BENCH FAIL"*) result=PASS ;;
