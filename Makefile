@@ -429,8 +429,10 @@ own-checks-eco: $(ECO)/rtl/tdec_pool.sv
 	$(MAKE) own-checks POOL=$(ECO) POOL_RTL='$(ECO_RTL)' CHECKS=$(BUILD)/checks_eco \
 	  IR_TOP=$(BUILD)/signoff/tdec_pool_eco/ir
 
+# The ECO's design takes 22 spare cells, a goal that sign-off has no figure
+# for.
 check-floorplan-eco: $(ECO)/final.odb scripts/check_floorplan.tcl
-	LEVEL=tdec_pool RESULTS_DIR=$(ECO) CHECK_STAGE=final \
+	LEVEL=tdec_pool RESULTS_DIR=$(ECO) CHECK_STAGE=final SPARES_USED=22 \
 	  $(call lay_out,scripts/check_floorplan.tcl,$(ECO)/check_floorplan.log)
 	grep -h '^check_floorplan: \(OPEN\|FAIL\)\|^check_floorplan: tdec\|spare groups' $(ECO)/check_floorplan.log
 

@@ -567,6 +567,11 @@ if {!$unplaced && [dict size $spare_groups] == 0} {
   if {[llength $loose_flops] > 0} {
     fail "[llength $loose_flops] spare flops with a clock not tied off, first [lindex $loose_flops 0]"
   }
+
+  # An ECO's design sets how many spares it takes.
+  if {[info exists ::env(SPARES_USED)] && $used_spares != $::env(SPARES_USED)} {
+    fail "$used_spares spare cells used by fixes, the fix's design takes $::env(SPARES_USED)"
+  }
   if {[llength $loose_cells] > 0} {
     fail "[llength $loose_cells] spare logic or tie cells not held by dont_touch, first [lindex $loose_cells 0]"
   }
