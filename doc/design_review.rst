@@ -501,3 +501,68 @@ repeated with the fix of P5, which changed no decision: at K = 40 and
      - Text corrected. The alpha buffer's reversal, which the text gave
        the same reason, was checked against the engine's RTL and stands.
      - None, a change of the text.
+
+7. Findings of the release 1.3 read-through
+===========================================
+
+The released RTL of the pool was read against section 3.2 of the interface
+specification, field by field, and every value of each field's width was
+then sent in mid-traffic between legal transport blocks (run R27). X1 and
+X2 were found by reading; X3 and X4 by the probes. X1 and X2 are fixed in
+release 1.4 by the ECO of the pool on its spare cells. X3 and X4 need a
+range check of K and a way to drop a block, which the spare cells near the
+scheduler cannot make, so they stay open in ``signoff/pending`` with their
+failing cases. The cases run with ``make fields``, on a netlist with
+``make fields-netlist``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - X1
+     - A code block of random LLRs with a budget field of 0 runs 32
+       iterations and reports 0, and with credits 48 and reports 16. With
+       a field of 17 or 31 it runs and reports that many, past the 16 a
+       block that the requirements allow.
+     - high
+     - Release 1.4: the scheduler takes a field of 0 as 1 and one of 17 to
+       31 as 16 before the block command and the block table, so credit
+       grants still end at 16.
+     - Cases budget_zero, budget_17, budget_31 (fail on release 1.3,
+       pass on the ECO's RTL and netlist).
+   * - X2
+     - A descriptor with C = 0 makes the scheduler dispatch 64 code blocks
+       from stale descriptor words, which take the LLR beats of the
+       transport blocks after it. Both streams stay out of step and the
+       pool hangs until a core reset.
+     - high
+     - Release 1.4: the descriptor store pops a header with C = 0 and the
+       beats after it up to ``desc_tlast`` without filling a bank, so no
+       block is dispatched and no LLR beat is taken.
+     - Cases count_zero and count_zero_blocks (fail on release 1.3, pass
+       on the ECO's RTL and netlist).
+   * - X3
+     - A code block with K = 0 or K = 16 fails the step feeder's
+       assertion that a block is longer than one window, never ends, and
+       every later transport block is lost. K = 17 is decoded.
+     - high
+     - None in release 1.4. A fix checks K against 17 and drops the block
+       with its LLR beats, which needs a comparator and a drop path in the
+       scheduler and the LLR crossbar, more than the spare cells near them.
+     - Cases size_0 and size_16, open in ``signoff/pending``; size_17
+       passes.
+   * - X4
+     - A code block with K = 8129 or 8191 needs 128 words of the reorder
+       buffer, which the scheduler's 7-bit word count takes as 0, so every
+       later transport block is decoded wrong and the pool does not return
+       to idle. K = 8128 is decoded.
+     - high
+     - None in release 1.4, for the reason of X3: the range check and the
+       drop of the block are more than the spare cells can make.
+     - Cases size_8129 and size_8191, open in ``signoff/pending``;
+       size_8128 passes.

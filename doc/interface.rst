@@ -281,7 +281,12 @@ triples of its last beat are ignored. The table gives the fields of
 
 An LLR is positive for a 0 bit. ``llr_tlast`` is set on the last beat of
 each code block. The pool ends a code block on ``llr_tlast`` and does not
-read bit 54. Entries K to K + 3 carry the twelve tail bits in the order of
+read bit 54. A code block sent one beat short is decoded with the entries
+of its missing beat taken from the last values that the sub-decoder's LLR
+bank held there, so its bits, iterations and CRC results are not
+specified. A beat sent after the last of ceil((K + 4) / 3) is ignored.
+Neither affects later transport blocks. Other lengths were not sent in any
+test case, and their outcome is not specified. Entries K to K + 3 carry the twelve tail bits in the order of
 36.212, section 5.1.3.2.2. The sub-decoder replaces the d0 LLR of each
 filler position by +31 and uses the d1 LLR as received, which is 0 for these
 entries because 36.212 marks them as null.
@@ -325,6 +330,62 @@ the second. Reserved bits must be 0.
      - reserved
    * - [63]
      - header flag, 0
+
+Every value that a field can carry has an outcome, given in the following
+table for the values outside the ranges above. A descriptor field is read
+when its beat is taken, so the outcome concerns only the transport block
+that carries it, except where the table says otherwise. The rows for K give
+the values that were sent in test cases; for the other values outside the
+188 sizes the outcome follows from the same logic but was not simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Field
+     - Value
+     - Outcome
+   * - C, header [13:8]
+     - 0
+     - The descriptor is dropped: its header and every beat after it up to
+       ``desc_tlast`` are taken and discarded. No code block is dispatched,
+       no LLR beat is taken and no output is given. Later transport blocks
+       are decoded as if it had not been sent.
+   * - Header [62:20], code-block [62:18]
+     - any bit set
+     - Ignored.
+   * - Header flag, bit 63
+     - 0 on a header, 1 on a code-block beat
+     - Read only by the resynchronization after a core reset
+       (section 5.3). Otherwise a beat is a header when it follows
+       ``desc_tlast``. No test case sends this.
+   * - Iteration budget, [17:13]
+     - 0
+     - Taken as 1.
+   * - Iteration budget, [17:13]
+     - 17 to 31
+     - Taken as 16. A block thus never runs more than 16 iterations, and
+       ``dec_tuser[6:2]`` and ``ITER_COUNT`` report the iterations run.
+   * - K, [12:0]
+     - 17, 41, 6152 and 8128 (not one of the 188 sizes)
+     - The block is decoded as a block of K bits and gives as many output
+       bits as a legal block of that size. Its bits, its CRC result and the
+       transport block's CRC result are not specified. Later transport
+       blocks are not affected.
+   * - K, [12:0]
+     - 0 and 16
+     - Open finding X3 (Glenwood-TDEC design review, section 7): the
+       sub-decoder never finishes the block, and this and every later
+       transport block are lost until a core reset.
+   * - K, [12:0]
+     - 8129 and 8191
+     - Open finding X4: the block's space in the reorder buffer is taken as
+       0 words, so the output of this and every later transport block is
+       wrong and the pool does not return to idle until a core reset.
+
+The filler F must leave at least one bit of code block 0 (F < K for C = 1,
+F < K - 24 for C > 1). A larger filler was not sent in any test case, and
+its outcome is not specified.
 
 A transport block with C = 1 carries CRC24A in its only code block and no
 code-block CRC. With C > 1 each code block carries CRC24B and the

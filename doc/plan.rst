@@ -1729,7 +1729,11 @@ self-checks each fail on a deliberately wrong input. The cases cover the
 sustained workload, the power virus, all size classes with and without
 filler, single-block transport blocks, CRC failures, mixed budgets with
 credits, slow and small head blocks, the reorder lock case and the
-resynchronization case.
+resynchronization case. Further cases send descriptor fields and LLR
+blocks outside the ranges of the interface specification (section 3)
+between legal transport blocks, with the outcome that the interface gives
+for each value, and ``tests/unit/fields/`` runs them on the RTL and on the
+pool's routed netlist.
 
 13.2 Testbench
 --------------
@@ -1836,7 +1840,23 @@ and lock checks, the flow through global placement of the partition with an
 equivalence check of its netlist, and the early sign-off of both levels.
 The tool versions and the commands of each step are listed in tools/.
 
-13.5 Status
+13.5 Changes after a release
+----------------------------
+
+A change to a released design is made as an ECO on its layout. The
+released RTL and scripts stay as they are, so that ``make`` rebuilds the
+released databases, and the RTL change stands as a patch in ``eco/`` that
+``make`` applies to a copy. The copy is synthesized, and sign-off proves
+the changed layout equal to that netlist. The change itself is a script on
+the released final database, with spare cells where they can make it and
+the base layers unchanged. It has its own sign-off configuration with the
+level's locked limits, a ``[frozen]`` table that names what the start
+database keeps, and goals for the cells and nets that the change may touch,
+set from its design before the run. The cases that show the fault fail on
+the released RTL and pass on the patched copy and on the ECO's netlist.
+Release 1.4 is the first such change (``doc/integration.rst``, section 11.4).
+
+13.6 Status
 -----------
 
 The runs made so far, with their figures, are recorded in runs/. Each
