@@ -244,7 +244,7 @@ signoff: all $(ECO)/synth.v
 	cat $(BUILD)/partition_power.log; \
 	signoff run signoff/tdec_pool.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tdec_pool_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks-eco check-floorplan-sub check-floorplan-eco macro-power tap-sources || status=1; \
+	$(MAKE) -k own-checks-eco check-floorplan-sub check-floorplan-eco macro-power tap-sources eco-paths || status=1; \
 	exit $$status
 
 # The pool's sign-off counts each partition copy at the power entry that the
@@ -590,6 +590,16 @@ STREAM_LEFS_tdec_pool_eco  = $(STREAM_LEFS_tdec_pool)
 STREAM_GDS_tdec_pool_eco   = $(STREAM_GDS_tdec_pool)
 
 $(ECO)/gds.sum: $(SUB)/final.gds $(SUB)/tdec_subdecoder.lef
+
+# Setup and hold at the registers that the ECO changes, before and after
+.PHONY: eco-paths
+
+eco-paths: $(TOP)/final.odb $(ECO)/final.odb scripts/eco_paths.tcl
+	for results in $(TOP) $(ECO); do \
+	  DATABASE=$$results/final.odb PARTITION_DIR=$(SUB) \
+	    $(call lay_out,scripts/eco_paths.tcl,$$results/eco_paths.log) || exit 1; \
+	  echo "$$results:"; grep -A 7 '^eco_paths:' $$results/eco_paths.log | grep 'eco_paths\|MET\|VIOLATED'; \
+	done
 
 eco-layout: $(ECO)/eco.odb
 finish-eco: $(ECO)/final.odb

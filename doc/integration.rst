@@ -627,7 +627,9 @@ specification, section 6.
 
 ``make views`` builds the views of both levels from a clean checkout,
 running the flow as far as it needs to, and copies them to
-``build/views/``. It stops with a message naming any IR map that is
+``build/views/``. Release 1.4 hands over the partition of release 1.3 and
+the pool of the descriptor-field ECO (section 11.4), whose layout is that
+of release 1.3 with 22 spare cells rewired. It stops with a message naming any IR map that is
 missing. The table lists the files, where LEVEL is ``tdec_subdecoder`` or
 ``tdec_pool``.
 
@@ -1230,3 +1232,49 @@ layers stay as they are. It goes as follows.
    sign-off with a ``[frozen]`` table that keeps the base layers, so that
    the check confirms a metal-only change. Then write the spare list again,
    since the used cells are no longer spare.
+
+11.4 The descriptor-field ECO of release 1.4
+--------------------------------------------
+
+Release 1.4 fixes findings X1 and X2 of the Glenwood-TDEC design review
+(section 7) in the pool alone, by the steps of section 11.3 on the routed
+pool of release 1.3. The RTL change is ``eco/descriptor_fields.patch``,
+which ``make`` applies to a copy of the RTL in ``build/tdec_pool_eco/rtl``.
+``flow/tdec_pool/fields_eco.tcl`` finds the nets that the change needs
+from the registers that the RTL names (``entry_budget``,
+``header_count``, ``write_valid``, ``write_last`` and
+``expect_header``), checks each against the structure that synthesis gave
+it, takes for each gate of the fix the nearest free spare of its kind, and
+stops if any net or spare is missing. The discard state is the spare flop
+of the group next to the descriptor store. It takes its clock, reset and
+scan enable from the branches of those trees that reach the store's
+registers, each from the branch with the fewest loads, which keeps every
+buffer within the fanout limit of 8. It joins no scan chain.
+
+The following table gives the change, from the ECO stage's log and the
+sign-off of the ECO's layout (run R28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - ECO of release 1.4
+   * - Spare cells used
+     - 22: 14 NOR2, 4 inverters, 2 NAND2, 1 MUX2 and 1 flop
+   * - Groups used, farthest cell from its anchor
+     - 8, 201 um
+   * - Nets routed again
+     - 53 of the fix (22 new, 21 of the release, 10 tie nets) and 3
+       neighbours that the router moved
+   * - Cells added, removed, moved or resized
+     - none
+   * - Worst setup slack through the fix, slow corner
+     - +3.605 ns (the FIFO's read pointer to ``fill_bank``)
+   * - Worst hold slack through the fix, fast corner
+     - +0.322 ns (the discard flop to itself)
+
+The spare list (``tdec_pool_spares.csv``) and the floorplan check leave out
+every spare whose output drives a net, so 698 spare cells remain, and the
+check still finds every free row point within 91.2 um of a group.
+
