@@ -1265,7 +1265,7 @@ sign-off of the ECO's layout (run R28).
    * - Groups used, farthest cell from its anchor
      - 8, 201 um
    * - Nets routed again
-     - 53 of the fix (22 new, 21 of the release, 10 tie nets) and 3
+     - 53 of the fix (22 new, 21 of the release, 10 tie nets) and 5
        neighbours that the router moved
    * - Cells added, removed, moved or resized
      - none

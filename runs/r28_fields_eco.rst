@@ -82,17 +82,26 @@ through the new nets:
    Endpoint: spare_g06_flop_0 (rising edge-triggered flip-flop clocked by clk)
                0.322   slack (MET)
 
+Sign-off counts 58 nets routed again: the fix's 53 and five neighbours
+that the router ripped up to clear the five violations that the new wires
+made at first (``net1910``, ``net5722``,
+``u_descriptor_store.bank0_rdata[3]``,
+``u_mbist_controller.u_desc_march.write_data[28]`` and
+``u_scheduler.block_index[4]``), within the goal of 61.
+
 Greedy choice in the order of the script's table gives the budget part the
 NOR2 cells of the groups between the two anchors first, so the store part's
 last NOR2 lies 201 um away. The setup slack through the fix (+3.605 ns)
 leaves that unimportant, and the order was kept.
 
-The full sign-off of this layout passed every check but two that the run
+A first full sign-off of this layout passed every check but two that it
 could not judge: LVS, which wants the partition signed off in the same
 build first (``make signoff`` runs it first), and the record, which had no
-rows for ``tdec_pool_eco`` yet. The figures that sign-off gives are in
-the release record R29, which ran all three configurations in one clean
-run. ``make fields`` on the patched RTL and ``make fields-netlist`` on the
+rows for ``tdec_pool_eco`` yet. With the partition signed off, a run with
+``--record`` ended ``SIGNOFF PASS tdec_pool_eco: 31 passed; not
+applicable: rebuilt, faults, record`` and wrote the ECO's 19 rows of
+``runs/signoff.csv``. The figures that sign-off gives are in the release
+record R29, which ran all three configurations in one clean run. ``make fields`` on the patched RTL and ``make fields-netlist`` on the
 ECO's netlist each gave 13 passed and the four size cases of findings X3
 and X4 open; the X1 and X2 cases fail on release 1.3's RTL and on its
 netlist (``make fields-findings``).

@@ -18,6 +18,25 @@ tdec_pool,setup_slack_ns,1.69822
 tdec_pool,synth_cells,13206
 tdec_pool,timed_endpoints,28947
 tdec_pool,wire_length_um,2.66724e+06
+tdec_pool_eco,bench_decoded_bits_per_kcycle,564.5
+tdec_pool_eco,bench_mixed_bits_per_kcycle,780.5
+tdec_pool_eco,bench_single_bits_per_kcycle,835.7
+tdec_pool_eco,bench_virus_cycles,19190
+tdec_pool_eco,bench_virus_end_ns,218004
+tdec_pool_eco,bench_virus_start_ns,125534
+tdec_pool_eco,cell_area_um2,432580
+tdec_pool_eco,core_area_um2,1.1861e+07
+tdec_pool_eco,die_area_um2,1.20098e+07
+tdec_pool_eco,excepted_endpoints,364
+tdec_pool_eco,exceptions,21
+tdec_pool_eco,hold_slack_ns,0.072974
+tdec_pool_eco,max_delays_ns,51.36
+tdec_pool_eco,period_ns,11.36
+tdec_pool_eco,power_mw,143.411
+tdec_pool_eco,setup_slack_ns,1.69819
+tdec_pool_eco,synth_cells,13203
+tdec_pool_eco,timed_endpoints,28953
+tdec_pool_eco,wire_length_um,2.67129e+06
 tdec_subdecoder,bench_decoded_bits_per_kcycle,564.5
 tdec_subdecoder,bench_mixed_bits_per_kcycle,780.5
 tdec_subdecoder,bench_single_bits_per_kcycle,835.7
