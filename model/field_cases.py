@@ -6,6 +6,7 @@ import types
 
 import numpy as np
 
+import case_files
 import decoder
 import pool
 import qpp
@@ -356,11 +357,6 @@ def llr_beats(tb, index):
 STOP_CODES = {"crc": 0, "agreement": 1, "budget": 2}
 
 
-def write_hex(path, header, words, digits):
-    lines = [header] + [f"{word:0{digits}x}" for word in words]
-    path.write_text("\n".join(lines) + "\n")
-
-
 def write_case(folder, header, name, seed, transports, outcome):
     folder.mkdir(parents=True, exist_ok=True)
     desc_words = []
@@ -395,11 +391,11 @@ def write_case(folder, header, name, seed, transports, outcome):
                         llr_first, len(llr_words) - llr_first,
                         out_first, len(out_words) - out_first, int(outcome.tb_crc[number])))
 
-    write_hex(folder / "desc.hex", header, desc_words, 16)
-    write_hex(folder / "llr.hex", header, llr_words, 16)
-    write_hex(folder / "out.hex", header, out_words, 11)
-    write_hex(folder / "mask.hex", header, mask_words, 11)
-    write_hex(folder / "results.hex", header, result_words, 2)
+    case_files.write_hex(folder / "desc.hex", header, desc_words, 16)
+    case_files.write_hex(folder / "llr.hex", header, llr_words, 16)
+    case_files.write_hex(folder / "out.hex", header, out_words, 11)
+    case_files.write_hex(folder / "mask.hex", header, mask_words, 11)
+    case_files.write_hex(folder / "results.hex", header, result_words, 2)
 
     (folder / "tbs.txt").write_text("".join(" ".join(str(v) for v in row) + "\n" for row in tb_rows))
     (folder / "blocks.txt").write_text("".join(" ".join(str(v) for v in row) + "\n" for row in cb_rows))
@@ -414,24 +410,9 @@ def write_case(folder, header, name, seed, transports, outcome):
 
 
 def write_info(folder, header, name, seed, transports, outcome, summary, tb_rows):
-    lines = [
-        header.removeprefix("// "),
-        "",
-        f"case               {name}",
-        f"seed               {seed}",
-        f"window             {decoder.WINDOW}",
-        f"desc_beats         {summary[0]}",
-        f"llr_beats          {summary[1]}",
-        f"out_beats          {summary[2]}",
-        f"transport_blocks   {summary[3]}",
-        f"code_blocks        {summary[4]}",
-        f"iterations         {summary[5]}",
-        f"tb_crc_failures    {summary[6]}",
-        f"estimated_cycles   {summary[7]}",
-        f"credit_races       {len(outcome.races)}",
-        "",
-        "tb  tag  blocks  desc  llr   out  checked  tb_crc  note",
-    ]
+    lines = [header.removeprefix("// "), ""]
+    lines += case_files.summary_lines(name, seed, summary, len(outcome.races))
+    lines += ["", "tb  tag  blocks  desc  llr   out  checked  tb_crc  note"]
     for number, tb in enumerate(transports):
         row = tb_rows[number]
         checked = "part" if tb.extra.get("unchecked") else "all"
