@@ -4,7 +4,8 @@
 The pool's grid stage writes each supply tap it draws (net, x, y in um) to a
 CSV file; the sign-off configuration names the IR check's source points by
 hand. This check fails unless both hold the same points for every net, to
-the grid's 0.01 um, or when either file can't be read.
+the grid's 0.01 um, or when either file can't be read. The points may stand
+in a file that the configuration includes.
 """
 
 import argparse
@@ -17,6 +18,25 @@ def points(rows):
     return sorted((round(float(x), 2), round(float(y), 2)) for x, y in rows)
 
 
+def configured_sources(config):
+    """[power.sources] of the configuration, or of a file that it includes."""
+    with open(config, "rb") as handle:
+        settings = tomllib.load(handle)
+    if "sources" in settings.get("power", {}):
+        return settings["power"]["sources"]
+    includes = settings.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    for include in includes:
+        if "$" in include:
+            continue
+        with open(include, "rb") as handle:
+            power = tomllib.load(handle).get("power", {})
+        if "sources" in power:
+            return power["sources"]
+    raise KeyError(f"neither {config} nor a file that it includes sets [power.sources]")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--config", required=True, help="the sign-off configuration with [power.sources]")
@@ -24,8 +44,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        with open(args.config, "rb") as handle:
-            sources = tomllib.load(handle)["power"]["sources"]
+        sources = configured_sources(args.config)
         drawn = {}
         with open(args.taps, newline="") as handle:
             for row in csv.reader(handle):
