@@ -17,8 +17,9 @@ generator and the build it was taken from.
    * - Picture
      - Generator
    * - ``tdec_pool_routed.png``, ``tdec_subdecoder_routed.png``
-     - ``make pictures`` (``scripts/routed_pictures.py`` on each level's
-       final DEF), the rebuilt release 1.3 layout. The signal wires are
+     - ``make pictures`` (``scripts/routed_pictures.py`` on the final DEF
+       of the partition and of the ECO's pool), build of the release run
+       R29 of release 1.4. The signal wires are
        drawn by layer and the supply grid is left out. At the pool each
        partition is drawn as its outline with the macros and dock fence of
        the partition's own DEF, so the four orientations can be told apart.
@@ -30,15 +31,17 @@ generator and the build it was taken from.
        in red (VDD) and blue (VSS). The partition shows its macros, the
        logic band, the dock fence and its pins on the dock's south edge.
    * - ``tdec_pool_grid.png``, ``tdec_subdecoder_grid.png``
-     - ``make pictures``, with the routed pictures, the rebuilt release 1.3
-       layout. The level's own supply wires alone, by layer, over the
+     - ``make pictures``, with the routed pictures, build of the release
+       run R29. The level's own supply wires alone, by layer, over the
        outlines of the partitions and macros. The partitions' grid is not
        drawn at the pool, and their TopMetal1 straps lie under the pool's
        TopMetal2 straps.
    * - ``tdec_pool_spares.png``, ``tdec_subdecoder_spares.png``
      - ``make pictures`` (``scripts/spare_map.py`` on each level's spare
-       list and final DEF), build of the release run R26: the outline, its
-       macros and each spare group's centre with a 100 um circle
+       list and final DEF, the pool's of the ECO), build of the release run
+       R29: the outline, its macros and each spare group's centre with a
+       100 um circle. The pool's list leaves out the 22 cells that the ECO
+       took.
    * - ``tdec_subdecoder_ir_before.png``, ``tdec_subdecoder_ir_after.png``,
        ``tdec_pool_ir_before.png``, ``tdec_pool_ir_after.png``
      - ``make ir-before`` and then ``make ir-maps``
