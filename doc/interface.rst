@@ -334,9 +334,11 @@ the second. Reserved bits must be 0.
 Every value that a field can carry has an outcome, given in the following
 table for the values outside the ranges above. A descriptor field is read
 when its beat is taken, so the outcome concerns only the transport block
-that carries it, except where the table says otherwise. The rows for K give
-the values that were sent in test cases; for the other values outside the
-188 sizes the outcome follows from the same logic but was not simulated.
+that carries it, except where the table says otherwise. For K the test
+cases sent the values in parentheses; the outcome of the other values of
+each range follows from the logic that the cases show (the window length
+of 16 at the lower end and the 7-bit word count at the upper), but was not
+simulated.
 
 .. list-table::
    :header-rows: 1
@@ -367,18 +369,18 @@ the values that were sent in test cases; for the other values outside the
      - Taken as 16. A block thus never runs more than 16 iterations, and
        ``dec_tuser[6:2]`` and ``ITER_COUNT`` report the iterations run.
    * - K, [12:0]
-     - 17, 41, 6152 and 8128 (not one of the 188 sizes)
+     - 17 to 8128, not one of the 188 sizes (17, 41, 6152, 8128)
      - The block is decoded as a block of K bits and gives as many output
        bits as a legal block of that size. Its bits, its CRC result and the
        transport block's CRC result are not specified. Later transport
        blocks are not affected.
    * - K, [12:0]
-     - 0 and 16
+     - 0 to 16 (0, 16)
      - Open finding X3 (Glenwood-TDEC design review, section 7): the
        sub-decoder never finishes the block, and this and every later
        transport block are lost until a core reset.
    * - K, [12:0]
-     - 8129 and 8191
+     - 8129 to 8191 (8129, 8191)
      - Open finding X4: the block's space in the reorder buffer is taken as
        0 words, so the output of this and every later transport block is
        wrong and the pool does not return to idle until a core reset.

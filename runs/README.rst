@@ -558,3 +558,39 @@ that the run did not reach.
      - -
      - -
      - -
+   * - R28
+     - pool ECO, dc9342f to 8f5ffbb
+     - fix on 22 spare cells, routed; sign-off PASS with ``--record``
+     - +1.698
+     - 0
+     - +0.073
+     - 0
+     - 0 (deck)
+     - 13,206 cells, 22 of 720 spares used
+   * - R29
+     - partition, 42006bc, clean release 1.4
+     - whole sign-off, PASS
+     - +0.922 (recovery)
+     - 0
+     - +0.113
+     - 0
+     - 0 (deck)
+     - 21,720 cells, 960 spares
+   * - R29
+     - top, 42006bc, clean release 1.4
+     - whole sign-off of release 1.3's pool, PASS
+     - +1.698
+     - 0
+     - +0.073
+     - 0
+     - 0 (deck)
+     - 13,206 cells, 720 spares
+   * - R29
+     - top ECO, 42006bc, clean release 1.4
+     - whole sign-off, PASS; own checks PASS but tap sources (script fault)
+     - +1.698
+     - 0
+     - +0.073 (flat +0.061)
+     - 0
+     - 0 (deck)
+     - 13,206 cells, 22 of 720 spares used

@@ -106,6 +106,12 @@ ECO's netlist each gave 13 passed and the four size cases of findings X3
 and X4 open; the X1 and X2 cases fail on release 1.3's RTL and on its
 netlist (``make fields-findings``).
 
+The floorplan check of the ECO's pool (``make check-floorplan-eco``) leaves
+out the spares whose output drives a net and wants exactly the 22 that the
+fix's design takes; it passed with 698 spare cells left, and failed as it
+must when told to expect 21 (``22 spare cells used by fixes, the fix's
+design takes 21``).
+
 4. Not done
 ===========
 
