@@ -594,3 +594,13 @@ that the run did not reach.
      - 0
      - 0 (deck)
      - 13,206 cells, 22 of 720 spares used
+   * - R30
+     - all three, 8c6045c, clean release 1.4
+     - whole sign-off of the partition, release 1.3's pool and the ECO's
+       pool, PASS; own checks PASS
+     - +0.922 (recovery), +1.698
+     - 0
+     - +0.113, +0.073 (flat +0.061)
+     - 0
+     - 0 (deck)
+     - as R29
