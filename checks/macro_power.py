@@ -13,23 +13,15 @@ include or the entry can't be read.
 import argparse
 import json
 import sys
-import tomllib
+
+from config_files import configuration_tables
 
 
 def included_entry(config, macro):
-    with open(config, "rb") as handle:
-        settings = tomllib.load(handle)
-    includes = settings.get("include", [])
-    if isinstance(includes, str):
-        includes = [includes]
-    variables = settings.get("vars", {})
-    for include in includes:
-        for name, value in variables.items():
-            include = include.replace(f"${name}", value)
-        with open(include, "rb") as handle:
-            power = tomllib.load(handle).get("power", {})
+    for path, settings in configuration_tables(config):
+        power = settings.get("power", {})
         if macro in power.get("macro_mw", {}):
-            return include, power["macro_mw"][macro]
+            return path, power["macro_mw"][macro]
     raise KeyError(f"no file that {config} includes sets [power] macro_mw.{macro}")
 
 

@@ -11,7 +11,8 @@ in a file that the configuration includes.
 import argparse
 import csv
 import sys
-import tomllib
+
+from config_files import configuration_tables
 
 
 def points(rows):
@@ -20,20 +21,9 @@ def points(rows):
 
 def configured_sources(config):
     """[power.sources] of the configuration, or of a file that it includes."""
-    with open(config, "rb") as handle:
-        settings = tomllib.load(handle)
-    if "sources" in settings.get("power", {}):
-        return settings["power"]["sources"]
-    includes = settings.get("include", [])
-    if isinstance(includes, str):
-        includes = [includes]
-    for include in includes:
-        if "$" in include:
-            continue
-        with open(include, "rb") as handle:
-            power = tomllib.load(handle).get("power", {})
-        if "sources" in power:
-            return power["sources"]
+    for _path, settings in configuration_tables(config):
+        if "sources" in settings.get("power", {}):
+            return settings["power"]["sources"]
     raise KeyError(f"neither {config} nor a file that it includes sets [power.sources]")
 
 
