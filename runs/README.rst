@@ -568,6 +568,16 @@ that the run did not reach.
      - 0 (deck)
      - 13,206 cells, 22 of 720 spares used
    * - R29
+     - partition, 8f5ffbb, release run stopped
+     - partition sign-off PASS with the lock not applicable (clone away
+       from the locked files); stopped and run again as R29
+     - +0.922 (recovery)
+     - 0
+     - +0.113
+     - 0
+     - 0 (deck)
+     - 21,720 cells, 960 spares
+   * - R29
      - partition, 42006bc, clean release 1.4
      - whole sign-off, PASS
      - +0.922 (recovery)
