@@ -8,6 +8,7 @@ import numpy as np
 
 import case_files
 import decoder
+import descriptor_rules
 import pool
 import qpp
 import schedule
@@ -221,6 +222,173 @@ def reserved_block(generator):
     return surround([tb], generator)
 
 
+# ---------------------------------------------------------------------------
+# Probes of release 1.5
+# ---------------------------------------------------------------------------
+
+# Sizes at the ends of 36.212's table and of findings X3 and X4
+SIZE_EDGES      = (16, 17, 39, 40, 6144, 6145, 8128, 8129)
+NEIGHBOUR_SIZE  = 512
+SHARED_END_SIZE = 528
+STALE_SIZE      = 1024
+STALE_BLOCKS    = 9
+RESET_SIZE      = 6145
+
+
+def odd_block_tb(sizes, generator, note, filler=0):
+    """A TB for a probe: clean blocks when every size is in the table and
+    the filler leaves room, random LLRs otherwise."""
+    if all(size in qpp.BLOCK_SIZES for size in sizes) and filler == 0:
+        tb = legal(0, sizes, PROBE_BUDGET, generator)
+        tb.note = note
+        return tb
+    tb = transport.random_transport_block(0, sizes, PROBE_BUDGET, generator, note=note)
+    tb.filler = filler
+    tb.extra["unchecked"] = SIZE_UNCHECKED
+    return tb
+
+
+def size_position_probe(size, position):
+    """K at the first or the middle of three code blocks.
+
+    A middle block of 40 bits gives 16 output bits, which would end in the
+    same output beat as a 512-bit block before it, so that block is 528 bits."""
+    def build(generator):
+        sizes = [NEIGHBOUR_SIZE] * 3
+        sizes[position] = size
+        if position > 0 and size == 40:
+            sizes[0] = SHARED_END_SIZE
+        where = "first" if position == 0 else "middle"
+        return surround([odd_block_tb(sizes, generator, f"K = {size} as the {where} of three blocks")], generator)
+    return build
+
+
+def single_size_probe(size):
+    def build(generator):
+        return surround([odd_block_tb([size], generator, f"K = {size}, one block")], generator)
+    return build
+
+
+def size_pair_tbs(generator):
+    """Two single-block TBs out of range, one after the other."""
+    first = odd_block_tb([39], generator, "K = 39, then a TB with K = 6145")
+    second = odd_block_tb([6145], generator, "K = 6145, after a TB with K = 39")
+    return surround([first, second], generator)
+
+
+def size_pair_blocks(generator):
+    """One TB with two adjacent code blocks out of range."""
+    sizes = [NEIGHBOUR_SIZE, 6145, 39, NEIGHBOUR_SIZE]
+    return surround([odd_block_tb(sizes, generator, "K = 6145 and 39 as blocks 1 and 2 of four")], generator)
+
+
+def filler_probe(sizes, filler):
+    def build(generator):
+        note = f"F = {filler} with K0 = {sizes[0]}, C = {len(sizes)}"
+        if len(sizes) > 1 and filler < sizes[0] - descriptor_rules.BLOCK_CRC:
+            tb = transport.sized_transport_block(0, sizes, filler, PROBE_BUDGET, EBN0_CLEAN, generator, note=note)
+        else:
+            tb = odd_block_tb(sizes, generator, note, filler)
+        return surround([tb], generator)
+    return build
+
+
+def tlast_probe(sizes, shift=0, late=False):
+    """tlast moved one beat earlier, or one code-block beat added with it."""
+    def build(generator):
+        if late:
+            note = f"C = {len(sizes)}, one more code-block beat (K = {NEIGHBOUR_SIZE}) with tlast"
+        else:
+            note = f"C = {len(sizes)}, tlast one beat early" + (", on the header" if len(sizes) == 1 else "")
+        tb = odd_block_tb(sizes, generator, note)
+        tb.extra["tlast_shift"] = shift
+        if late:
+            tb.extra["late_beat"] = NEIGHBOUR_SIZE | (PROBE_BUDGET << BUDGET_SHIFT)
+        return surround([tb], generator)
+    return build
+
+
+def flag_probe(generator):
+    """The header flag set on the middle code-block beat of three."""
+    tb = odd_block_tb([NEIGHBOUR_SIZE, 1024, NEIGHBOUR_SIZE], generator,
+                      "header flag on code-block beat 2 of 3")
+    tb.extra["flag_beats"] = [2]
+    return surround([tb], generator)
+
+
+def random_beats(count, generator):
+    return [int(generator.integers(0, 1 << 54, dtype=np.uint64)) & LLR_DATA for _ in range(count)]
+
+
+def llr_offset_probe(size, offset, word):
+    """A clean single-block TB sent with beats missing or added."""
+    def build(generator):
+        tb = legal(0, [size], PROBE_BUDGET, generator)
+        tb.note = f"LLR block {word}"
+        tb.extra["llr_offset"] = {0: offset}
+        if offset > 0:
+            tb.extra["extra_beats"] = random_beats(offset, generator)
+        else:
+            tb.extra["unchecked"] = LENGTH_UNCHECKED
+        return surround([tb], generator)
+    return build
+
+
+def llr_stale(generator):
+    """Nine 1024-bit blocks at one iteration, the last sent half short.
+
+    The first eight fill both banks of every sub-decoder, so the last one
+    waits for the first bank to free and lands on it with the second block
+    of that sub-decoder loaded in the other bank. Its missing half reads
+    the entries that the first block left."""
+    tb = legal(0, [STALE_SIZE] * STALE_BLOCKS, 1, generator)
+    tb.note = "nine 1024-bit blocks, the last half short"
+    last = STALE_BLOCKS - 1
+    tb.extra["llr_offset"] = {last: -(streams.llr_beat_count(STALE_SIZE) // 2)}
+    tb.extra["unchecked"] = LENGTH_UNCHECKED
+    return surround([tb], generator)
+
+
+def reset_probe(kind):
+    """A core or APB reset alone while the LLR beats of a K = 6145 block
+    are taken."""
+    def build(generator):
+        tb = odd_block_tb([RESET_SIZE], generator, f"K = {RESET_SIZE}, {kind} reset in its LLR beats")
+        tb.extra["reset"] = kind
+        return surround([tb], generator)
+    return build
+
+
+PROBE_BUILDERS = {
+    "filler_over_one":    (filler_probe([40], 50),                            2700),
+    "filler_equal_one":   (filler_probe([40], 40),                            2710),
+    "filler_over_many":   (filler_probe([40, 512, 512], 50),                  2720),
+    "filler_equal_many":  (filler_probe([40, 512, 512], 40),                  2730),
+    "filler_edge_many":   (filler_probe([40, 512, 512], 16),                  2740),
+    "filler_legal_many":  (filler_probe([40, 512, 512], 15),                  2750),
+    "tlast_early":        (tlast_probe([512, 1024, 512], shift=-1),           2760),
+    "tlast_early_header": (tlast_probe([512], shift=-1),                      2770),
+    "tlast_late":         (tlast_probe([512, 1024], late=True),               2780),
+    "tlast_late_one":     (tlast_probe([1024], late=True),                    2790),
+    "flag_block":         (flag_probe,                                        2800),
+    "llr_short_two":      (llr_offset_probe(1024, -2, "two beats short"),     2810),
+    "llr_long_two":       (llr_offset_probe(1024, 2, "two beats long"),       2820),
+    "llr_short_half":     (llr_offset_probe(1024, -172, "172 of 343 beats short"), 2830),
+    "llr_long_double":    (llr_offset_probe(1024, 343, "343 beats long"),     2840),
+    "llr_stale":          (llr_stale,                                         2850),
+    "size_pair_tbs":      (size_pair_tbs,                                     2860),
+    "size_pair_blocks":   (size_pair_blocks,                                  2870),
+    "reset_core":         (reset_probe("core"),                               2880),
+    "reset_apb":          (reset_probe("APB"),                                2890),
+}
+
+for number, size in enumerate(SIZE_EDGES):
+    if size in (39, 40, 6144, 6145):
+        PROBE_BUILDERS[f"size_{size}"] = (single_size_probe(size), 3000 + 30 * number)
+    PROBE_BUILDERS[f"size_{size}_first"] = (size_position_probe(size, 0), 3010 + 30 * number)
+    PROBE_BUILDERS[f"size_{size}_middle"] = (size_position_probe(size, 1), 3020 + 30 * number)
+
+
 BUILDERS = {
     "budget_zero":       (budget_zero,           1800),
     "budget_17":         (budget_17,             1850),
@@ -240,6 +408,7 @@ BUILDERS = {
     "reserved_header":   (reserved_header,       2350),
     "reserved_block":    (reserved_block,        2400),
 }
+BUILDERS.update(PROBE_BUILDERS)
 
 # ---------------------------------------------------------------------------
 # Expected outcome
@@ -250,22 +419,39 @@ def decodable(tb, index):
     return tb.blocks[index].size in qpp.BLOCK_SIZES
 
 
+def drop_reason(tb):
+    """Why the pool drops a TB's descriptor, or None."""
+    beats = descriptor_beats(tb)
+    descriptors, _ = descriptor_rules.split(beats, descriptor_lasts(tb, beats))
+    assert len(descriptors) == 1, "a TB of a case sends one header"
+    return descriptor_rules.drop_reason(*descriptors[0])
+
+
 def decode_case(transports):
     """Results, output beats and check masks of a case.
 
-    A block whose size is outside the table is not decoded. It is planned as
-    a block that runs its budget, and its bits are left unchecked with the
-    rest of its TB."""
+    A dropped TB, and one lost to a core reset, is not dispatched and gives
+    no output. A block whose size is outside the table is not decoded. It is
+    planned as a block that runs its budget, and its bits are left unchecked
+    with the rest of its TB."""
     outcome = types.SimpleNamespace()
-    outcome.traces = [[pool.trace(tb, index) if decodable(tb, index) else None
-                       for index in range(tb.count)] for tb in transports]
+    outcome.dropped = [drop_reason(tb) for tb in transports]
+    outcome.output = [reason is None and tb.extra.get("reset") != "core"
+                      for tb, reason in zip(transports, outcome.dropped)]
+    outcome.traces = [[pool.trace(tb, index) if outcome.output[number] and decodable(tb, index) else None
+                       for index in range(tb.count)] for number, tb in enumerate(transports)]
 
     plans = []
+    outcome.plan_of = {}
     for number, tb in enumerate(transports):
+        if not outcome.output[number]:
+            continue
         for index, block in enumerate(tb.blocks):
             trace = outcome.traces[number][index]
             passes_at = trace[1] if trace else decoder.MAX_ITER + 1
-            plans.append(schedule.BlockPlan(number, index, block.size, block.budget, passes_at))
+            plan = schedule.BlockPlan(number, index, block.size, block.budget, passes_at)
+            plans.append(plan)
+            outcome.plan_of[(number, index)] = plan
     outcome.finish, outcome.credit_log = schedule.simulate(plans)
     outcome.races = schedule.races(outcome.credit_log)
     outcome.plans = plans
@@ -274,12 +460,17 @@ def decode_case(transports):
     outcome.beats = []
     outcome.masks = []
     outcome.tb_crc = []
-    cursor = 0
     for number, tb in enumerate(transports):
+        if not outcome.output[number]:
+            outcome.results.append([decoder.BlockResult(0, False, [], "dropped", block.budget, 0)
+                                    for block in tb.blocks])
+            outcome.beats.append([])
+            outcome.masks.append([])
+            outcome.tb_crc.append(False)
+            continue
         results = []
         for index, block in enumerate(tb.blocks):
-            plan = plans[cursor]
-            cursor += 1
+            plan = outcome.plan_of[(number, index)]
             trace = outcome.traces[number][index]
             if trace is None:
                 results.append(decoder.BlockResult(plan.end_iteration, False, [0] * block.size,
@@ -303,20 +494,38 @@ def accept(transports, outcome):
     """Random blocks never pass within 16 iterations, every clean block other
     than a probe passes within its budget, and each donor passes at its first
     iteration."""
-    cursor = 0
-    for tb in transports:
-        randoms = tb.extra.get("random", [False] * tb.count)
-        for index in range(tb.count):
-            plan = outcome.plans[cursor]
-            cursor += 1
-            if not decodable(tb, index) or "llr_offset" in tb.extra:
-                continue
-            if randoms[index]:
-                if plan.passes_at <= decoder.MAX_ITER:
-                    return False
-            elif plan.passes_at > plan.budget or (plan.budget == 16 and plan.passes_at != 1):
+    for plan in outcome.plans:
+        tb = transports[plan.tb]
+        if not decodable(tb, plan.index) or "llr_offset" in tb.extra:
+            continue
+        if tb.extra.get("random", [False] * tb.count)[plan.index]:
+            if plan.passes_at <= decoder.MAX_ITER:
                 return False
+        elif plan.passes_at > plan.budget or (plan.budget == 16 and plan.passes_at != 1):
+            return False
     return True
+
+
+def register_values(transports, outcome):
+    """Counters at the end of a case, counted from the last core reset.
+
+    A count that rests on unchecked output bits is None."""
+    first = 0
+    for number, tb in enumerate(transports):
+        if tb.extra.get("reset") == "core":
+            first = number + 1
+    counted = [number for number in range(first, len(transports))
+               if outcome.output[number] and transports[number].count > 0]
+    unchecked = [transports[number].extra.get("unchecked", 0) for number in counted]
+    iterations = sum(result.iterations for number in counted for result in outcome.results[number])
+    failures = sum(1 for number in counted if not outcome.tb_crc[number])
+    return {
+        "TB_COUNT":     len(counted),
+        "CB_COUNT":     sum(transports[number].count for number in counted),
+        "TB_CRC_FAIL":  None if any(mask & TB_CRC_BIT for mask in unchecked) else failures,
+        "ITER_COUNT":   None if any(mask & ITERATION_BITS for mask in unchecked) else iterations,
+        "DESC_DROPPED": sum(1 for number in range(first, len(transports)) if outcome.dropped[number]) & 0xFFFFFFFF,
+    }
 
 
 # ---------------------------------------------------------------------------
@@ -334,19 +543,46 @@ def descriptor_beats(tb):
     beats[0] |= tb.extra.get("header_reserved", 0)
     for index in range(1, len(beats)):
         beats[index] |= tb.extra.get("block_reserved", 0)
+    for index in tb.extra.get("flag_beats", []):
+        beats[index] |= 1 << streams.HEADER_FLAG
+    if "late_beat" in tb.extra:
+        beats.append(tb.extra["late_beat"])
     return beats
 
 
+def descriptor_lasts(tb, beats):
+    lasts = [False] * len(beats)
+    lasts[len(beats) - 1 + tb.extra.get("tlast_shift", 0)] = True
+    return lasts
+
+
 def llr_beats(tb, index):
-    """Beats of one code block, with one dropped or one of random LLRs added
-    where the case sends a block of the wrong length."""
+    """Beats of one code block, with some dropped or some of random LLRs
+    added where the case sends a block of the wrong length."""
     beats = streams.llr_beats(tb, index)
     offset = tb.extra.get("llr_offset", {}).get(index, 0)
     if offset < 0:
         beats = beats[:offset]
     if offset > 0:
-        beats.append(((tb.tag & 0xFF) << streams.TAG_SHIFT) | tb.extra["extra_beat"])
+        tag = (tb.tag & 0xFF) << streams.TAG_SHIFT
+        beats += [tag | data for data in tb.extra.get("extra_beats", [tb.extra.get("extra_beat")])]
     return beats
+
+
+def reset_line(transports, desc_first, llr_first):
+    """Reset probe of a case: kind, the LLR beat at which the reset is
+    asserted (half-way through the odd block), the descriptor beat that is
+    held back until the reset ends (-1 for none) and the first TB decoded
+    after it."""
+    for number, tb in enumerate(transports):
+        kind = tb.extra.get("reset")
+        if kind is None:
+            continue
+        trigger = llr_first[number] + streams.llr_beat_count(tb.blocks[0].size) // 2
+        if kind == "core":
+            return f"core {trigger} {desc_first[number + 1]} {number + 1}\n"
+        return f"apb {trigger} -1 -1\n"
+    return None
 
 
 # ---------------------------------------------------------------------------
@@ -354,32 +590,40 @@ def llr_beats(tb, index):
 # ---------------------------------------------------------------------------
 
 
-STOP_CODES = {"crc": 0, "agreement": 1, "budget": 2}
+STOP_CODES = {"crc": 0, "agreement": 1, "budget": 2, "dropped": 3}
 
 
 def write_case(folder, header, name, seed, transports, outcome):
     folder.mkdir(parents=True, exist_ok=True)
     desc_words = []
+    desc_lasts = []
     llr_words = []
     out_words = []
     mask_words = []
     result_words = []
     tb_rows = []
     cb_rows = []
+    desc_firsts = []
+    llr_firsts = []
     for number, tb in enumerate(transports):
         desc_first = len(desc_words)
         llr_first = len(llr_words)
         out_first = len(out_words)
-        desc_words.extend(descriptor_beats(tb))
+        desc_firsts.append(desc_first)
+        llr_firsts.append(llr_first)
+        beats = descriptor_beats(tb)
+        desc_words.extend(beats)
+        desc_lasts.extend(descriptor_lasts(tb, beats))
 
-        ends = pool.output_bits(tb, outcome.results[number])[1]
+        if outcome.output[number]:
+            ends = pool.output_bits(tb, outcome.results[number])[1]
         for index, block in enumerate(tb.blocks):
             block_first = len(llr_words)
             llr_words.extend(llr_beats(tb, index))
             result = outcome.results[number][index]
             result_words.append((STOP_CODES[result.stop] << 6) | (int(result.crc_ok) << 5)
                                 | (result.iterations & 0x1F))
-            end_beat = out_first + (ends[index] - 1) // pool.OUTPUT_BITS
+            end_beat = out_first + (ends[index] - 1) // pool.OUTPUT_BITS if outcome.output[number] else -1
             cb_rows.append((number, tb.tag, index, block.size, tb.filler if index == 0 else 0,
                             block.budget, result.iterations, int(result.crc_ok),
                             block_first, len(llr_words) - block_first, end_beat))
@@ -400,8 +644,28 @@ def write_case(folder, header, name, seed, transports, outcome):
     (folder / "tbs.txt").write_text("".join(" ".join(str(v) for v in row) + "\n" for row in tb_rows))
     (folder / "blocks.txt").write_text("".join(" ".join(str(v) for v in row) + "\n" for row in cb_rows))
 
+    # The testbench puts tlast before each header unless the case lists it.
+    derived = [index == len(desc_words) - 1 or descriptor_rules.is_header(desc_words[index + 1])
+               for index in range(len(desc_words))]
+    lasts_file = folder / "desc_last.txt"
+    if desc_lasts != derived:
+        lasts_file.write_text("".join(f"{index}\n" for index, last in enumerate(desc_lasts) if last))
+    elif lasts_file.exists():
+        lasts_file.unlink()
+
+    registers = register_values(transports, outcome)
+    (folder / "registers.txt").write_text("".join(f"{key} {'-' if value is None else value}\n"
+                                                  for key, value in registers.items()))
+    reset_file = folder / "reset.txt"
+    reset = reset_line(transports, desc_firsts, llr_firsts)
+    if reset:
+        reset_file.write_text(reset)
+    elif reset_file.exists():
+        reset_file.unlink()
+
     iterations = sum(result.iterations for results in outcome.results for result in results)
-    failures = sum(1 for tb, ok in zip(transports, outcome.tb_crc) if tb.count and not ok)
+    failures = sum(1 for number, tb in enumerate(transports)
+                   if tb.count and outcome.output[number] and not outcome.tb_crc[number])
     summary = (len(desc_words), len(llr_words), len(out_words), len(transports), len(cb_rows),
                iterations, failures, outcome.finish)
     (folder / "summary.txt").write_text(" ".join(str(v) for v in summary) + "\n")
@@ -416,22 +680,31 @@ def write_info(folder, header, name, seed, transports, outcome, summary, tb_rows
     for number, tb in enumerate(transports):
         row = tb_rows[number]
         checked = "part" if tb.extra.get("unchecked") else "all"
+        note = tb.note
+        if outcome.dropped[number]:
+            checked = "none"
+            note = f"{note}; dropped, {outcome.dropped[number]}"
+        elif not outcome.output[number]:
+            checked = "none"
+            note = f"{note}; lost to the reset"
         lines.append(f"{number:<3} {tb.tag:<4} {tb.count:<7} {row[5]:<5} {row[7]:<5} {row[9]:<4} "
-                     f"{checked:<8} {int(outcome.tb_crc[number]):<7} {tb.note}".rstrip())
+                     f"{checked:<8} {int(outcome.tb_crc[number]):<7} {note}".rstrip())
 
     lines += ["", "tb  block  size  field  budget  iterations  grants  crc  stop       passes_at  "
                   "start   done"]
-    cursor = 0
     for number, tb in enumerate(transports):
         fields = tb.extra.get("fields", [block.budget for block in tb.blocks])
         for index, block in enumerate(tb.blocks):
             result = outcome.results[number][index]
-            plan = outcome.plans[cursor]
-            cursor += 1
-            passes = str(plan.passes_at) if plan.passes_at <= decoder.MAX_ITER else "-"
+            plan = outcome.plan_of.get((number, index))
+            if plan is None:
+                timing = "-         -       -"
+            else:
+                passes = str(plan.passes_at) if plan.passes_at <= decoder.MAX_ITER else "-"
+                timing = f"{passes:<10} {plan.start:<7} {plan.done}"
             lines.append(f"{number:<3} {index:<6} {block.size:<5} {fields[index]:<6} {block.budget:<7} "
                          f"{result.iterations:<11} {result.grants:<7} {int(result.crc_ok):<4} "
-                         f"{result.stop:<10} {passes:<10} {plan.start:<7} {plan.done}")
+                         f"{result.stop:<10} {timing}")
 
     if any(log for log in outcome.credit_log.values()):
         lines += ["", "credit events (estimated cycle, kind, block, granted or amount)"]
