@@ -14,11 +14,24 @@ module fields_tb;
   localparam int RESET_CYCLES = 12;
   localparam int APB_TIMEOUT  = 256;
 
+  // Reset probes: the core reset is held for at least CORE_RESET_HOLD clk
+  // cycles and the APB reset for APB_RESET_HOLD pclk cycles.
+  localparam int CORE_RESET_HOLD  = 48;
+  localparam int APB_RESET_HOLD   = 8;
+  localparam int READY_AFTER_RESET = 4;
+  localparam logic [31:0] ID_VALUE      = 32'h7DEC_0001;
+  localparam logic [31:0] SCRATCH_VALUE = 32'hA5C3_0F1E;
+
+  localparam logic [11:0] REG_ID         = 12'h000;
   localparam logic [11:0] REG_STATUS     = 12'h004;
   localparam logic [11:0] REG_TB_COUNT   = 12'h014;
   localparam logic [11:0] REG_CB_COUNT   = 12'h018;
   localparam logic [11:0] REG_TB_CRC     = 12'h01C;
   localparam logic [11:0] REG_ITER_COUNT = 12'h020;
+  localparam logic [11:0] REG_SCRATCH    = 12'h024;
+  localparam logic [11:0] REG_DROPPED    = 12'h028;
+
+  localparam int REGISTERS = 7;
 
   // -------------------------------------------------------------------------
   // Clocks and resets
@@ -62,7 +75,9 @@ module fields_tb;
   logic [8:0]  dec_tuser;
   logic        apb_psel    = 1'b0;
   logic        apb_penable = 1'b0;
+  logic        apb_pwrite  = 1'b0;
   logic [11:0] apb_paddr   = '0;
+  logic [31:0] apb_pwdata  = '0;
   logic [31:0] apb_prdata;
   logic        apb_pready;
   logic        apb_pslverr;
@@ -88,9 +103,9 @@ module fields_tb;
     .dec_tuser   (dec_tuser),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
-    .apb_pwrite  (1'b0),
+    .apb_pwrite  (apb_pwrite),
     .apb_paddr   (apb_paddr),
-    .apb_pwdata  (32'd0),
+    .apb_pwdata  (apb_pwdata),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
@@ -104,19 +119,27 @@ module fields_tb;
   // Run state
   // -------------------------------------------------------------------------
 
+  typedef enum int {
+    KIND_OUTPUT,
+    KIND_REGISTER,
+    KIND_RESET
+  } error_kind_t;
+
   longint cycle       = 0;
   longint idle_cycles = 0;
   int     errors      = 0;
   int     reported    = 0;
+  int     kind_errors [3] = '{0, 0, 0};
   bit     drivers_on  = 1'b0;
   bit     stopped     = 1'b0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // Beat mismatches are printed up to the limit, the end-of-run findings
-  // always.
-  task automatic report(input string message, input bit always_shown = 1'b0);
+  // Mismatches are printed up to the limit, the end-of-run findings always.
+  task automatic report(input string message, input bit always_shown = 1'b0,
+                        input error_kind_t kind = KIND_OUTPUT);
     errors++;
+    kind_errors[kind]++;
     if (always_shown || reported < REPORT_LIMIT) begin
       $display("ERROR at cycle %0d: %s", cycle, message);
     end
@@ -160,16 +183,34 @@ module fields_tb;
   int tb_out_first [TB_LIMIT];
   int tb_out_count [TB_LIMIT];
 
-  // Expected TBs that give output, in order; the n-th TB the pool closes
-  // with dec_tlast is compared with the n-th of these.
+  // Expected TBs that give output, in order
   int output_tb [$];
 
+  // Expected registers at the end, in the order of register_address; -1
+  // leaves one unchecked. Without registers.txt only DESC_DROPPED = 0 and
+  // SCRATCH = 0 are checked.
+  string       register_name  [REGISTERS] = '{"STATUS", "TB_COUNT", "CB_COUNT", "TB_CRC_FAIL", "ITER_COUNT",
+                                              "SCRATCH", "DESC_DROPPED"};
+  logic [11:0] register_address [REGISTERS] = '{REG_STATUS, REG_TB_COUNT, REG_CB_COUNT, REG_TB_CRC,
+                                                REG_ITER_COUNT, REG_SCRATCH, REG_DROPPED};
+  longint      register_expected [REGISTERS] = '{-1, -1, -1, -1, -1, 0, 0};
+
+  // Reset probe: kind, the LLR beat whose taking asserts it, the descriptor
+  // beat held back until it ends, and the first TB decoded after a core reset
+  string reset_kind       = "";
+  int    reset_llr_beat   = -1;
+  int    reset_desc_gate  = -1;
+  int    resume_tb        = -1;
+
   task automatic load_case(input string folder);
-    int file;
-    int row [11];
-    int blocks;
-    int iterations;
-    int failures;
+    int    file;
+    int    row [11];
+    int    blocks;
+    int    iterations;
+    int    failures;
+    int    index;
+    string name;
+    string value;
 
     file = $fopen({folder, "/summary.txt"}, "r");
     if (file == 0) $fatal(1, "case %s has no summary.txt", folder);
@@ -205,12 +246,42 @@ module fields_tb;
     end
     $fclose(file);
 
-    // tlast goes with the beat before each header and each code-block
-    // start, and with the last beat of each stream.
-    for (int i = 0; i < desc_total; i++)
-      desc_last[i] = (i == desc_total - 1) || desc_word[i + 1][63];
+    // Descriptor tlast goes with the beats that desc_last.txt lists, or else
+    // with the beat before each header. LLR tlast goes with the beat before
+    // each code-block start. Both go with the last beat of their stream.
+    file = $fopen({folder, "/desc_last.txt"}, "r");
+    if (file != 0) begin
+      for (int i = 0; i < desc_total; i++) desc_last[i] = 1'b0;
+      while ($fscanf(file, "%d", index) == 1) begin
+        if (index < 0 || index >= desc_total) $fatal(1, "case %s: desc_last.txt names beat %0d", folder, index);
+        desc_last[index] = 1'b1;
+      end
+      $fclose(file);
+    end else begin
+      for (int i = 0; i < desc_total; i++)
+        desc_last[i] = (i == desc_total - 1) || desc_word[i + 1][63];
+    end
     for (int i = 0; i < llr_total; i++)
       llr_last[i] = (i == llr_total - 1) || llr_word[i + 1][54];
+
+    file = $fopen({folder, "/registers.txt"}, "r");
+    if (file != 0) begin
+      while ($fscanf(file, "%s %s", name, value) == 2) begin
+        index = -1;
+        foreach (register_name[n]) if (register_name[n] == name) index = n;
+        if (index < 0) $fatal(1, "case %s: registers.txt names %s", folder, name);
+        register_expected[index] = (value == "-") ? -1 : value.atoi();
+      end
+      $fclose(file);
+    end
+
+    file = $fopen({folder, "/reset.txt"}, "r");
+    if (file != 0) begin
+      if ($fscanf(file, "%s %d %d %d", reset_kind, reset_llr_beat, reset_desc_gate, resume_tb) != 4)
+        $fatal(1, "case %s: reset.txt is not 'kind llr_beat desc_gate resume_tb'", folder);
+      if (reset_kind != "core" && reset_kind != "apb") $fatal(1, "case %s: reset kind %s", folder, reset_kind);
+      $fclose(file);
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -219,13 +290,15 @@ module fields_tb;
 
   int desc_taken = 0;
   int llr_taken  = 0;
+  bit desc_gated = 1'b0;
 
   always @(posedge clk) begin
     automatic bit taken = desc_tvalid && desc_tready;
     automatic int next  = desc_taken + int'(taken);
     if (taken) desc_taken <= next;
     if (!desc_tvalid || taken) begin
-      if (drivers_on && !stopped && next < desc_total && !chance(desc_state, gap_percent)) begin
+      if (drivers_on && !stopped && next < desc_total && !(desc_gated && next >= reset_desc_gate)
+          && !chance(desc_state, gap_percent)) begin
         desc_tvalid <= 1'b1;
         desc_tdata  <= desc_word[next];
         desc_tlast  <= desc_last[next];
@@ -258,15 +331,32 @@ module fields_tb;
   // Output monitor
   // -------------------------------------------------------------------------
 
-  // Beats are grouped into the TBs that dec_tlast closes. got_count and
-  // got_iterations hold each closed or open TB in that order.
-  int     out_taken    = 0;
-  int     group        = 0;
-  int     group_beat   = 0;
-  int     got_count    [TB_LIMIT + 1];
-  int     got_wrong    [TB_LIMIT + 1];
-  string  got_iterations [TB_LIMIT + 1];
-  longint got_end_cycle [TB_LIMIT + 1];
+  // Beats are grouped into the TBs that dec_tlast closes. A closed group is
+  // matched with the first expected TB, from the next one on, that it equals
+  // under the mask; the expected TBs that it passes are missing, unless a
+  // core reset lost them. A group that equals none is reported as extra.
+  typedef enum int {
+    TB_WAITING,
+    TB_EXACT,
+    TB_MISSING,
+    TB_LOST
+  } tb_result_t;
+
+  int          out_taken     = 0;
+  int          groups        = 0;
+  int          next_expected = 0;
+  logic [41:0] group_beats [$];
+  longint      group_first_cycle;
+  tb_result_t  tb_result     [TB_LIMIT];
+  int          tb_group      [TB_LIMIT];
+  string       tb_iterations [TB_LIMIT];
+  longint      tb_end_cycle  [TB_LIMIT];
+  string       extra_groups  [$];
+
+  // Reset state seen by the monitor
+  bit in_core_reset   = 1'b0;
+  bit in_apb_reset    = 1'b0;
+  bit core_reset_done = 1'b0;
 
   logic [41:0] held_beat;
   bit          held     = 1'b0;
@@ -276,50 +366,94 @@ module fields_tb;
     return $sformatf("user %03h last %0d data %08h", word[41:33], word[32], word[31:0]);
   endfunction
 
+  function automatic int beats_differing(input int tb);
+    automatic int count = tb_out_count[tb];
+    automatic int wrong = 0;
+    for (int beat = 0; beat < group_beats.size() || beat < count; beat++) begin
+      if (beat >= group_beats.size() || beat >= count) begin
+        wrong++;
+      end else if (((group_beats[beat] ^ out_word[tb_out_first[tb] + beat]) & out_mask[tb_out_first[tb] + beat]) != '0) begin
+        wrong++;
+      end
+    end
+    return wrong;
+  endfunction
+
+  function automatic string group_iterations();
+    string text = "";
+    foreach (group_beats[beat]) begin
+      if (group_beats[beat][34]) begin
+        if (text != "") text = {text, ","};
+        text = {text, $sformatf("%0d", group_beats[beat][39:35])};
+      end
+    end
+    return text == "" ? "-" : text;
+  endfunction
+
+  function automatic string last_matched();
+    return next_expected == 0 ? "before the first TB" : $sformatf("after TB %0d", output_tb[next_expected - 1]);
+  endfunction
+
+  task automatic pass_over(input int tb);
+    if (core_reset_done && tb < resume_tb) begin
+      tb_result[tb] = TB_LOST;
+    end else begin
+      tb_result[tb] = TB_MISSING;
+      report($sformatf("TB %0d gave no output that equals its expected %0d beats", tb, tb_out_count[tb]));
+    end
+  endtask
+
+  task automatic close_group(input bit cut);
+    automatic int found = -1;
+    groups++;
+    if (cut) begin
+      extra_groups.push_back($sformatf("%0d beats cut by the core reset at cycle %0d, %s, iterations %s",
+                                       group_beats.size(), cycle, last_matched(), group_iterations()));
+      group_beats.delete();
+      return;
+    end
+    for (int n = next_expected; n < output_tb.size() && found < 0; n++) begin
+      if (beats_differing(output_tb[n]) == 0) found = n;
+    end
+    if (found >= 0) begin
+      for (int n = next_expected; n < found; n++) pass_over(output_tb[n]);
+      tb_result[output_tb[found]]     = TB_EXACT;
+      tb_iterations[output_tb[found]] = group_iterations();
+      tb_end_cycle[output_tb[found]]  = cycle;
+      if (core_reset_done && output_tb[found] < resume_tb && group_first_cycle > 0)
+        report($sformatf("TB %0d gave output after the core reset that was to lose it", output_tb[found]));
+      next_expected = found + 1;
+    end else begin
+      automatic string against = "";
+      if (next_expected < output_tb.size()) begin
+        against = $sformatf(", %0d beats differ from TB %0d (%0d beats)", beats_differing(output_tb[next_expected]),
+                            output_tb[next_expected], tb_out_count[output_tb[next_expected]]);
+      end
+      extra_groups.push_back($sformatf("%0d beats ending at cycle %0d, %s, iterations %s%s", group_beats.size(),
+                                       cycle, last_matched(), group_iterations(), against));
+      report($sformatf("output of %0d beats, %s, equals no expected TB%s", group_beats.size(), last_matched(),
+                       against));
+    end
+    group_beats.delete();
+  endtask
+
   always @(posedge clk) begin
     automatic logic [41:0] word = {dec_tuser, dec_tlast, dec_tdata};
-    automatic int expected_tb;
-    automatic int position;
 
-    // A beat once offered stays unchanged until it is taken.
-    if (held && (!dec_tvalid || word !== held_beat))
+    // A beat once offered stays unchanged until it is taken, except that a
+    // core reset withdraws it.
+    if (held && !in_core_reset && (!dec_tvalid || word !== held_beat))
       report($sformatf("output beat changed or withdrawn before it was taken: %s, then valid %0d %s",
                        beat_text(held_beat), dec_tvalid, beat_text(word)));
-    held      <= dec_tvalid && !dec_tready;
+    held      <= dec_tvalid && !dec_tready && !in_core_reset;
     held_beat <= word;
 
     if (dec_tvalid && dec_tready) begin
       out_taken <= out_taken + 1;
       if (dump != 0) $fdisplay(dump, "%011h", word);
-      if (group > TB_LIMIT) begin
-        report($sformatf("output beat %0d beyond every table: %s", out_taken, beat_text(word)));
-      end else begin
-        got_count[group]     <= got_count[group] + 1;
-        got_end_cycle[group] <= cycle;
-        if (word[34])
-          got_iterations[group] <= {got_iterations[group], got_iterations[group] == "" ? "" : ",",
-                                    $sformatf("%0d", word[39:35])};
-        if (group < output_tb.size() && group_beat < tb_out_count[output_tb[group]]) begin
-          expected_tb = output_tb[group];
-          position    = tb_out_first[expected_tb] + group_beat;
-          if (((word ^ out_word[position]) & out_mask[position]) != '0) begin
-            got_wrong[group] <= got_wrong[group] + 1;
-            report($sformatf("TB %0d beat %0d: got %s, expected %s under mask %011h", expected_tb,
-                             group_beat, beat_text(word), beat_text(out_word[position]),
-                             out_mask[position]));
-          end
-        end else begin
-          got_wrong[group] <= got_wrong[group] + 1;
-          report($sformatf("output group %0d beat %0d is beyond the expected TB: %s", group,
-                           group_beat, beat_text(word)));
-        end
-      end
-      if (dec_tlast) begin
-        group      <= group + 1;
-        group_beat <= 0;
-      end else begin
-        group_beat <= group_beat + 1;
-      end
+      if (group_beats.size() == 0) group_first_cycle = core_reset_done ? cycle : 0;
+      group_beats.push_back(word);
+      if (dec_tlast) close_group(1'b0);
     end
   end
 
@@ -330,34 +464,181 @@ module fields_tb;
       idle_cycles <= idle_cycles + 1;
   end
 
-  task automatic report_end(input string message);
-    report(message, 1'b1);
+  task automatic report_end(input string message, input error_kind_t kind = KIND_OUTPUT);
+    report(message, 1'b1, kind);
   endtask
 
   // -------------------------------------------------------------------------
-  // APB reads
+  // APB transfers
   // -------------------------------------------------------------------------
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, output bit good);
-    int waited;
+  // An access starts with its setup phase at the next pclk edge. done is
+  // low when apb_pready did not come within the timeout.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] value, output bit done, output bit error, output int waits);
     @(negedge pclk);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
+    apb_pwrite  = write;
     apb_paddr   = address;
+    apb_pwdata  = data;
     @(negedge pclk);
     apb_penable = 1'b1;
-    waited      = 0;
-    good        = 1'b1;
+    waits       = 0;
     do begin
       @(posedge pclk);
-      waited++;
-    end while (apb_pready !== 1'b1 && waited < APB_TIMEOUT);
+      waits++;
+    end while (apb_pready !== 1'b1 && waits < APB_TIMEOUT);
     value = apb_prdata;
-    good  = (apb_pready === 1'b1) && !apb_pslverr;
+    done  = (apb_pready === 1'b1);
+    error = (apb_pslverr !== 1'b0);
     @(negedge pclk);
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
   endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] value, output bit good);
+    bit done;
+    bit error;
+    int waits;
+    apb_access(1'b0, address, '0, value, done, error, waits);
+    good = done && !error;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Reset probes
+  // -------------------------------------------------------------------------
+
+  bit          reset_busy       = 1'b0;
+  bit          reset_applied    = 1'b0;
+  logic [31:0] scratch_expected = '0;
+
+  // No port may accept a transfer while the logic behind it is in reset.
+  bit core_ports_reported = 1'b0;
+  bit apb_port_reported   = 1'b0;
+
+  always @(posedge clk) begin
+    if (in_core_reset && !core_ports_reported && (desc_tready || llr_tready || dec_tvalid)) begin
+      core_ports_reported <= 1'b1;
+      report_end($sformatf("in the core reset desc_tready %0d, llr_tready %0d, dec_tvalid %0d",
+                           desc_tready, llr_tready, dec_tvalid), KIND_RESET);
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (in_apb_reset && !apb_port_reported && apb_pready !== 1'b0) begin
+      apb_port_reported <= 1'b1;
+      report_end($sformatf("in the APB reset apb_pready is %b", apb_pready), KIND_RESET);
+    end
+  end
+
+  task automatic core_reset_probe();
+    automatic longint asserted;
+    automatic int     ready_cycle = -1;
+    logic [31:0] value;
+    bit          done;
+    bit          error;
+    int          waits;
+
+    #1;
+    rst_n         = 1'b0;
+    in_core_reset = 1'b1;
+    asserted      = cycle;
+    $display("core reset asserted at cycle %0d, %0d descriptor and %0d LLR beats taken, %0d output beats",
+             cycle, desc_taken, llr_taken, out_taken);
+
+    // The TBs in flight are lost from here, with any output already begun.
+    if (group_beats.size() > 0) close_group(1'b1);
+    core_reset_done = 1'b1;
+
+    repeat (2) @(posedge pclk);
+    apb_access(1'b0, REG_ID, '0, value, done, error, waits);
+    if (!done) report_end("an APB read started in the core reset did not end", KIND_RESET);
+    else if (!error) report_end($sformatf("an APB read started in the core reset ended without pslverr, data %h", value),
+                                KIND_RESET);
+    while (cycle - asserted < CORE_RESET_HOLD) @(posedge clk);
+
+    // Release just after a pclk edge, so that the access set up at the next
+    // edge is in the first cycle after the reset.
+    @(posedge pclk);
+    #1;
+    rst_n         = 1'b1;
+    in_core_reset = 1'b0;
+    desc_gated    = 1'b0;
+    $display("core reset released at cycle %0d", cycle);
+    fork
+      begin
+        for (int n = 1; n <= READY_AFTER_RESET && ready_cycle < 0; n++) begin
+          @(posedge clk);
+          if (desc_tready && llr_tready) ready_cycle = n;
+        end
+        if (ready_cycle < 0)
+          report_end($sformatf("desc_tready and llr_tready not both high within %0d clk cycles of the core reset",
+                               READY_AFTER_RESET), KIND_RESET);
+      end
+    join_none
+
+    // In the first cycle after the reset the access may end either way.
+    apb_access(1'b1, REG_SCRATCH, SCRATCH_VALUE, value, done, error, waits);
+    if (!done) report_end("the SCRATCH write after the core reset did not end", KIND_RESET);
+    scratch_expected = (done && !error) ? SCRATCH_VALUE : '0;
+    $display("SCRATCH write in the first pclk cycle after the core reset: %0d wait states, pslverr %0d", waits, error);
+    apb_access(1'b0, REG_ID, '0, value, done, error, waits);
+    if (!done || error || value !== ID_VALUE)
+      report_end($sformatf("ID read after the core reset: done %0d pslverr %0d data %h", done, error, value), KIND_RESET);
+  endtask
+
+  task automatic apb_reset_probe();
+    logic [31:0] value;
+    bit          done;
+    bit          error;
+    int          waits;
+
+    #1;
+    presetn      = 1'b0;
+    in_apb_reset = 1'b1;
+    $display("APB reset asserted at cycle %0d, %0d descriptor and %0d LLR beats taken, %0d output beats",
+             cycle, desc_taken, llr_taken, out_taken);
+    repeat (APB_RESET_HOLD) @(posedge pclk);
+    #1;
+    presetn      = 1'b1;
+    in_apb_reset = 1'b0;
+    $display("APB reset released at cycle %0d", cycle);
+
+    // An access in the first cycle after the reset is held and then
+    // completes normally.
+    apb_access(1'b1, REG_SCRATCH, SCRATCH_VALUE, value, done, error, waits);
+    $display("SCRATCH write in the first pclk cycle after the APB reset: %0d wait states, pslverr %0d", waits, error);
+    if (!done || error)
+      report_end($sformatf("the SCRATCH write after the APB reset: done %0d pslverr %0d", done, error), KIND_RESET);
+    else
+      scratch_expected = SCRATCH_VALUE;
+    apb_access(1'b0, REG_SCRATCH, '0, value, done, error, waits);
+    if (!done || error || value !== scratch_expected)
+      report_end($sformatf("SCRATCH read after the APB reset: done %0d pslverr %0d data %h", done, error, value),
+                 KIND_RESET);
+    apb_access(1'b0, REG_ID, '0, value, done, error, waits);
+    if (!done || error || value !== ID_VALUE)
+      report_end($sformatf("ID read after the APB reset: done %0d pslverr %0d data %h", done, error, value), KIND_RESET);
+  endtask
+
+  initial begin
+    wait (drivers_on);
+    if (reset_kind != "") begin
+      reset_busy = 1'b1;
+      desc_gated = (reset_desc_gate >= 0);
+      do @(posedge clk);
+      while (!stopped && !(llr_taken >= reset_llr_beat && (reset_desc_gate < 0 || desc_taken >= reset_desc_gate)));
+      if (!stopped) begin
+        reset_applied = 1'b1;
+        if (reset_kind == "core") core_reset_probe();
+        else apb_reset_probe();
+      end
+      desc_gated = 1'b0;
+      reset_busy = 1'b0;
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Summary
@@ -377,31 +658,27 @@ module fields_tb;
 
   task automatic print_summary();
     $display("");
-    $display("tb   tag  blocks  beats      iterations            mismatches  last_beat_cycle");
+    $display("tb   tag  blocks  beats  result     iterations            last_beat_cycle");
     for (int tb = 0; tb < tb_total; tb++) begin
-      automatic int    index = -1;
-      automatic int    got   = 0;
-      automatic int    wrong = 0;
+      automatic string result;
       automatic string seen  = "-";
       automatic string ended = "-";
-      foreach (output_tb[n]) if (output_tb[n] == tb) index = n;
-      if (index >= 0) begin
-        got   = got_count[index];
-        wrong = got_wrong[index];
-        if (got_iterations[index] != "") seen = got_iterations[index];
-        if (got < tb_out_count[tb]) wrong += tb_out_count[tb] - got;
-        if (got > 0) ended = $sformatf("%0d", got_end_cycle[index]);
+      case (tb_result[tb])
+        TB_EXACT:   result = "exact";
+        TB_MISSING: result = "missing";
+        TB_LOST:    result = "lost";
+        default:    result = tb_out_count[tb] == 0 ? "none" : "missing";
+      endcase
+      if (tb_result[tb] == TB_EXACT) begin
+        seen  = tb_iterations[tb];
+        ended = $sformatf("%0d", tb_end_cycle[tb]);
       end
-      $display("%-4d %-4d %-7d %-10s %-21s %-11d %s", tb, tb_tag[tb], tb_blocks[tb],
-               $sformatf("%0d/%0d", got, tb_out_count[tb]),
-               $sformatf("%s/%s", seen, expected_iterations(tb)), wrong, ended);
+      $display("%-4d %-4d %-7d %-6d %-10s %-21s %s", tb, tb_tag[tb], tb_blocks[tb], tb_out_count[tb], result,
+               $sformatf("%s/%s", seen, expected_iterations(tb)), ended);
     end
-    for (int n = output_tb.size(); n <= group && n <= TB_LIMIT; n++) begin
-      if (got_count[n] > 0) begin
-        $display("extra output group %0d: %0d beats, iterations %s, last beat at cycle %0d", n,
-                 got_count[n], got_iterations[n] == "" ? "-" : got_iterations[n], got_end_cycle[n]);
-      end
-    end
+    foreach (extra_groups[n]) $display("extra output: %s", extra_groups[n]);
+    if (group_beats.size() > 0)
+      $display("extra output: %0d beats without dec_tlast at the end, %s", group_beats.size(), last_matched());
     $display("");
   endtask
 
@@ -419,9 +696,9 @@ module fields_tb;
   initial begin
     automatic string    ending = "";
     automatic bit       good;
-    automatic bit       read_good = 1'b1;
     automatic logic [31:0] value;
-    automatic logic [31:0] registers [5];
+    automatic logic [31:0] registers [REGISTERS];
+    automatic bit          read_good [REGISTERS];
 
     if (!$value$plusargs("case=%s", folder)) $fatal(1, "no +case=FOLDER given");
     void'($value$plusargs("seed=%d", seed));
@@ -433,11 +710,10 @@ module fields_tb;
     desc_state  = 32'h1234_5678 ^ seed;
     llr_state   = 32'h9ABC_DEF1 ^ (seed * 3);
     ready_state = 32'h0F1E_2D3C ^ (seed * 7);
-    for (int n = 0; n <= TB_LIMIT; n++) begin
-      got_count[n]      = 0;
-      got_wrong[n]      = 0;
-      got_iterations[n] = "";
-      got_end_cycle[n]  = 0;
+    for (int n = 0; n < TB_LIMIT; n++) begin
+      tb_result[n]     = TB_WAITING;
+      tb_iterations[n] = "";
+      tb_end_cycle[n]  = 0;
     end
 
     load_case(folder);
@@ -453,12 +729,14 @@ module fields_tb;
     repeat (4) @(posedge clk);
     drivers_on = 1'b1;
 
-    // The run ends once every input beat is taken and every expected beat
-    // has come, and then stays open for the quiet period to catch extra
-    // output. A pool that moves no beat for the stall limit has hung.
+    // The run ends once every input beat is taken and every expected TB is
+    // matched or passed over, or as many beats as expected have come, and
+    // then stays open for the quiet period to catch extra output. A pool
+    // that moves no beat for the stall limit has hung.
     while (ending == "") begin
       @(posedge clk);
-      if (desc_taken >= desc_total && llr_taken >= llr_total && out_taken >= out_total)
+      if (desc_taken >= desc_total && llr_taken >= llr_total && !reset_busy
+          && (next_expected >= output_tb.size() || out_taken >= out_total))
         ending = "done";
       else if (idle_cycles >= stall_limit)
         ending = "stall";
@@ -469,40 +747,47 @@ module fields_tb;
       repeat (quiet) @(posedge clk);
     end
     stopped = 1'b1;
+    wait (!reset_busy);
 
     if (ending == "stall")
       report_end($sformatf("hang: no beat moved for %0d cycles, %0d of %0d descriptor beats, %0d of %0d LLR beats and %0d of %0d output beats taken",
                        stall_limit, desc_taken, desc_total, llr_taken, llr_total, out_taken, out_total));
     if (ending == "limit")
       report_end($sformatf("watchdog at cycle %0d, %0d of %0d output beats taken", cycle, out_taken, out_total));
+    if (reset_kind != "" && !reset_applied)
+      report_end("the reset probe was never applied", KIND_RESET);
 
-    // Counts by TB
-    for (int n = 0; n < output_tb.size(); n++) begin
-      if (got_count[n] < tb_out_count[output_tb[n]])
-        report_end($sformatf("TB %0d gave %0d of its %0d output beats", output_tb[n], got_count[n],
-                         tb_out_count[output_tb[n]]));
-      else if (got_count[n] > tb_out_count[output_tb[n]])
-        report_end($sformatf("TB %0d gave %0d output beats, %0d expected", output_tb[n], got_count[n],
-                         tb_out_count[output_tb[n]]));
-    end
-    if (out_taken > out_total)
-      report_end($sformatf("%0d output beats taken, %0d expected", out_taken, out_total));
+    // Expected TBs not yet seen
+    for (int n = next_expected; n < output_tb.size(); n++) pass_over(output_tb[n]);
+    next_expected = output_tb.size();
+    if (group_beats.size() > 0)
+      report_end($sformatf("%0d output beats without dec_tlast at the end", group_beats.size()));
 
     // Registers, and the pool's idle flag after the quiet period
-    foreach (registers[n]) begin
-      apb_read(n == 0 ? REG_STATUS : n == 1 ? REG_TB_COUNT : n == 2 ? REG_CB_COUNT :
-               n == 3 ? REG_TB_CRC : REG_ITER_COUNT, value, good);
+    register_expected[5] = scratch_expected;
+    for (int n = 0; n < REGISTERS; n++) begin
+      apb_read(register_address[n], value, good);
       registers[n] = value;
-      read_good &= good;
+      read_good[n] = good;
     end
-    $display("registers: STATUS %h TB_COUNT %0d CB_COUNT %0d TB_CRC_FAIL %0d ITER_COUNT %0d",
-             registers[0], registers[1], registers[2], registers[3], registers[4]);
-    if (!read_good) report_end("an APB read of the registers failed");
-    else if (!registers[0][0]) report_end("the pool is not idle at the end of the run");
+    $display("registers: STATUS %h TB_COUNT %0d CB_COUNT %0d TB_CRC_FAIL %0d ITER_COUNT %0d SCRATCH %h DESC_DROPPED %0d%s",
+             registers[0], registers[1], registers[2], registers[3], registers[4], registers[5], registers[6],
+             read_good[6] ? "" : " (read failed)");
+    for (int n = 0; n < REGISTERS; n++) begin
+      if (!read_good[n]) begin
+        report_end($sformatf("the APB read of %s ended with pslverr or no pready", register_name[n]), KIND_REGISTER);
+      end else if (register_expected[n] >= 0 && registers[n] != 32'(register_expected[n])) begin
+        report_end($sformatf("%s is %0d, expected %0d", register_name[n], registers[n], register_expected[n]),
+                   KIND_REGISTER);
+      end
+    end
+    if (read_good[0] && !registers[0][0]) report_end("the pool is not idle at the end of the run", KIND_REGISTER);
 
     print_summary();
     if (reported > REPORT_LIMIT) $display("(%0d further errors not shown)", reported - REPORT_LIMIT);
     $display("ended by %s at cycle %0d", ending, cycle);
+    $display("errors: output %0d, registers %0d, reset %0d", kind_errors[KIND_OUTPUT], kind_errors[KIND_REGISTER],
+             kind_errors[KIND_RESET]);
     if (errors == 0) begin
       $display("BENCH PASS case %s", folder);
     end else begin

@@ -20,14 +20,24 @@ cells=$root/tests/unit/ctl/cells
 budget="budget_zero budget_17 budget_31"
 count="count_zero count_zero_blocks"
 probe="size_0 size_16 size_17 size_41 size_6152 size_8128 size_8129 size_8191 llr_short llr_long reserved_header reserved_block"
+sizes="size_0 size_16 size_16_first size_16_middle size_8129 size_8129_first size_8129_middle size_8191"
+probe15="filler_over_one filler_equal_one filler_over_many filler_equal_many filler_edge_many filler_legal_many
+  tlast_early tlast_early_header tlast_late tlast_late_one flag_block
+  llr_short_two llr_long_two llr_short_half llr_long_double llr_stale
+  size_39 size_40 size_6144 size_6145
+  size_16_first size_16_middle size_17_first size_17_middle size_39_first size_39_middle size_40_first size_40_middle
+  size_6144_first size_6144_middle size_6145_first size_6145_middle size_8128_first size_8128_middle
+  size_8129_first size_8129_middle size_pair_tbs size_pair_blocks reset_core reset_apb"
 
 cases=""
-for word in ${CASES:-findings probe}; do
+for word in ${CASES:-findings probe probe15}; do
   case $word in
     budget)   cases="$cases $budget" ;;
     count)    cases="$cases $count" ;;
     findings) cases="$cases $budget $count" ;;
     probe)    cases="$cases $probe" ;;
+    probe15)  cases="$cases $probe15" ;;
+    sizes)    cases="$cases $sizes" ;;
     *)        cases="$cases $word" ;;
   esac
 done
@@ -112,6 +122,8 @@ for name in $cases; do
     status=$?
   fi
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 | sed 's/ case [^ ]*//')
+  kinds=$(grep -m 1 "^errors: " "$log" | sed 's/^errors: //')
+  [ -n "$kinds" ] && verdict="$verdict [$kinds]"
   assertions=$(grep -c -i "assertion failed" "$log")
   first=$(grep -m 1 "Assertion failed" "$log" | sed 's/.*Assertion failed in \([^:]*\):.*/, first in \1/')
   first=${first:-$(grep -m 1 "assertion failed" "$log" | sed 's/^ERROR: \([^:]*\):.*/, first in \1/')}
