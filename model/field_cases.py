@@ -27,6 +27,7 @@ BUDGET_FIELD    = 0x1F << BUDGET_SHIFT
 HEADER_RESERVED = ((1 << 63) - 1) & ~((1 << 20) - 1)
 BLOCK_RESERVED  = ((1 << 63) - 1) & ~((1 << 18) - 1)
 LLR_DATA        = (1 << 54) - 1
+EMPTY_REPEATS   = 65540
 
 # Bits of an expected output word {tuser[8:0], tlast, tdata[31:0]}
 DATA_MASK       = 0xFFFFFFFF
@@ -142,6 +143,15 @@ def count_zero_blocks(generator):
     them for a header would dispatch blocks from it."""
     empty = transport.TransportBlock(0, 0, [], note="header with C = 0 and two code-block beats")
     empty.extra["trailing"] = [512 | (2 << BUDGET_SHIFT), 1024 | (3 << BUDGET_SHIFT)]
+    return surround([empty], generator)
+
+
+def count_zero_many(generator):
+    """65,540 one-beat descriptors with C = 0, so that DESC_DROPPED passes
+    16 bits."""
+    empty = transport.TransportBlock(0, 0, [], note=f"{EMPTY_REPEATS} headers with C = 0, tlast on each")
+    empty.extra["trailing"] = []
+    empty.extra["repeats"] = EMPTY_REPEATS
     return surround([empty], generator)
 
 
@@ -380,6 +390,7 @@ PROBE_BUILDERS = {
     "size_pair_blocks":   (size_pair_blocks,                                  2870),
     "reset_core":         (reset_probe("core"),                               2880),
     "reset_apb":          (reset_probe("APB"),                                2890),
+    "count_zero_many":    (count_zero_many,                                   2900),
 }
 
 for number, size in enumerate(SIZE_EDGES):
@@ -419,12 +430,14 @@ def decodable(tb, index):
     return tb.blocks[index].size in qpp.BLOCK_SIZES
 
 
-def drop_reason(tb):
-    """Why the pool drops a TB's descriptor, or None."""
+def drop_reasons(tb):
+    """Why the pool drops each descriptor that a TB sends, None for one
+    that it decodes. Only a TB of empty descriptors sends more than one."""
     beats = descriptor_beats(tb)
     descriptors, _ = descriptor_rules.split(beats, descriptor_lasts(tb, beats))
-    assert len(descriptors) == 1, "a TB of a case sends one header"
-    return descriptor_rules.drop_reason(*descriptors[0])
+    reasons = [descriptor_rules.drop_reason(*descriptor) for descriptor in descriptors]
+    assert len(reasons) == 1 or all(reasons), "a TB with code blocks sends one header"
+    return reasons
 
 
 def decode_case(transports):
@@ -435,7 +448,12 @@ def decode_case(transports):
     planned as a block that runs its budget, and its bits are left unchecked
     with the rest of its TB."""
     outcome = types.SimpleNamespace()
-    outcome.dropped = [drop_reason(tb) for tb in transports]
+    outcome.drop_counts = []
+    outcome.dropped = []
+    for tb in transports:
+        reasons = drop_reasons(tb)
+        outcome.drop_counts.append(sum(1 for reason in reasons if reason))
+        outcome.dropped.append(reasons[0])
     outcome.output = [reason is None and tb.extra.get("reset") != "core"
                       for tb, reason in zip(transports, outcome.dropped)]
     outcome.traces = [[pool.trace(tb, index) if outcome.output[number] and decodable(tb, index) else None
@@ -524,7 +542,7 @@ def register_values(transports, outcome):
         "CB_COUNT":     sum(transports[number].count for number in counted),
         "TB_CRC_FAIL":  None if any(mask & TB_CRC_BIT for mask in unchecked) else failures,
         "ITER_COUNT":   None if any(mask & ITERATION_BITS for mask in unchecked) else iterations,
-        "DESC_DROPPED": sum(1 for number in range(first, len(transports)) if outcome.dropped[number]) & 0xFFFFFFFF,
+        "DESC_DROPPED": sum(outcome.drop_counts[first:]) & 0xFFFFFFFF,
     }
 
 
@@ -536,7 +554,7 @@ def register_values(transports, outcome):
 def descriptor_beats(tb):
     if tb.count == 0:
         header = (tb.tag & 0xFF) | (1 << streams.HEADER_FLAG)
-        return [header] + list(tb.extra["trailing"])
+        return [header] * tb.extra.get("repeats", 1) + list(tb.extra["trailing"])
     beats = streams.descriptor_beats(tb)
     for index, value in enumerate(tb.extra.get("fields", [])):
         beats[1 + index] = (beats[1 + index] & ~BUDGET_FIELD) | (value << BUDGET_SHIFT)
@@ -551,6 +569,8 @@ def descriptor_beats(tb):
 
 
 def descriptor_lasts(tb, beats):
+    if tb.extra.get("repeats", 1) > 1:
+        return [True] * len(beats)
     lasts = [False] * len(beats)
     lasts[len(beats) - 1 + tb.extra.get("tlast_shift", 0)] = True
     return lasts

@@ -6,7 +6,7 @@
 
 module fields_tb;
 
-  localparam int DESC_WORDS   = 4096;
+  localparam int DESC_WORDS   = 131072;
   localparam int LLR_WORDS    = 65536;
   localparam int OUT_WORDS    = 16384;
   localparam int TB_LIMIT     = 256;
@@ -533,6 +533,17 @@ module fields_tb;
     end
   end
 
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit          done;
+    bit          error;
+    int          waits;
+    apb_access(1'b0, address, '0, value, done, error, waits);
+    if (!done || error || value !== expected)
+      report_end($sformatf("%s: done %0d pslverr %0d data %h, expected %h", what, done, error, value, expected),
+                 KIND_RESET);
+  endtask
+
   task automatic core_reset_probe();
     automatic longint asserted;
     automatic int     ready_cycle = -1;
@@ -584,9 +595,7 @@ module fields_tb;
     if (!done) report_end("the SCRATCH write after the core reset did not end", KIND_RESET);
     scratch_expected = (done && !error) ? SCRATCH_VALUE : '0;
     $display("SCRATCH write in the first pclk cycle after the core reset: %0d wait states, pslverr %0d", waits, error);
-    apb_access(1'b0, REG_ID, '0, value, done, error, waits);
-    if (!done || error || value !== ID_VALUE)
-      report_end($sformatf("ID read after the core reset: done %0d pslverr %0d data %h", done, error, value), KIND_RESET);
+    expect_read(REG_ID, ID_VALUE, "ID read after the core reset");
   endtask
 
   task automatic apb_reset_probe();
@@ -614,13 +623,8 @@ module fields_tb;
       report_end($sformatf("the SCRATCH write after the APB reset: done %0d pslverr %0d", done, error), KIND_RESET);
     else
       scratch_expected = SCRATCH_VALUE;
-    apb_access(1'b0, REG_SCRATCH, '0, value, done, error, waits);
-    if (!done || error || value !== scratch_expected)
-      report_end($sformatf("SCRATCH read after the APB reset: done %0d pslverr %0d data %h", done, error, value),
-                 KIND_RESET);
-    apb_access(1'b0, REG_ID, '0, value, done, error, waits);
-    if (!done || error || value !== ID_VALUE)
-      report_end($sformatf("ID read after the APB reset: done %0d pslverr %0d data %h", done, error, value), KIND_RESET);
+    expect_read(REG_SCRATCH, scratch_expected, "SCRATCH read after the APB reset");
+    expect_read(REG_ID, ID_VALUE, "ID read after the APB reset");
   endtask
 
   initial begin
