@@ -14,6 +14,7 @@ BUILD  := build
 SUB    := $(BUILD)/tdec_subdecoder
 TOP    := $(BUILD)/tdec_pool
 ECO    := $(BUILD)/tdec_pool_eco
+ECO2   := $(BUILD)/tdec_pool_eco2
 RTL    := rtl/tdec_pkg.sv $(filter-out rtl/tdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 COMMON := $(sort $(wildcard flow/common/*.tcl))
 MODES  := func bist shift
@@ -415,6 +416,7 @@ IR_TOP      ?= $(BUILD)/signoff/tdec_pool/ir
 # release 1.3 by default, and those of the ECO from own-checks-eco.
 POOL       ?= $(TOP)
 POOL_RTL   ?= $(RTL)
+POOL_CHAINS ?= $(TOP)/scan_chains.tsv
 POOL_VIEWS  = $(POOL)/tdec_pool.lef $(foreach corner,$(CORNERS),$(POOL)/tdec_pool_$(corner).lib)
 
 .PHONY: macro-power tap-sources own-checks scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing
@@ -428,6 +430,21 @@ own-checks: scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat
 own-checks-eco: $(ECO)/rtl/tdec_pool.sv
 	$(MAKE) own-checks POOL=$(ECO) POOL_RTL='$(ECO_RTL)' CHECKS=$(BUILD)/checks_eco \
 	  IR_TOP=$(BUILD)/signoff/tdec_pool_eco/ir
+
+# The same checks on the code-block size ECO's pool, with its scan chains
+.PHONY: own-checks-eco2 check-floorplan-eco2
+
+own-checks-eco2: $(ECO2)/rtl/tdec_pool.sv $(ECO2)/scan_chains.tsv
+	$(MAKE) own-checks POOL=$(ECO2) POOL_RTL='$(ECO2_RTL)' POOL_CHAINS=$(ECO2)/scan_chains.tsv \
+	  CHECKS=$(BUILD)/checks_eco2 IR_TOP=$(BUILD)/signoff/tdec_pool_eco2/ir
+
+# The spare cells that the ECOs use, which sign-off has no figure for: 22
+# for release 1.4, and no more for release 1.5, whose new cells stand on fill
+# sites.
+check-floorplan-eco2: $(ECO2)/final.odb scripts/check_floorplan.tcl
+	LEVEL=tdec_pool RESULTS_DIR=$(ECO2) CHECK_STAGE=final SPARES_USED=22 \
+	  $(call lay_out,scripts/check_floorplan.tcl,$(ECO2)/check_floorplan.log)
+	grep -h '^check_floorplan: \(OPEN\|FAIL\)\|^check_floorplan: tdec\|spare groups' $(ECO2)/check_floorplan.log
 
 # The ECO's design takes 22 spare cells, a goal that sign-off has no figure
 # for.
@@ -450,7 +467,7 @@ scan-shift-sub: $(NETLISTS)
 
 scan-shift-top: $(NETLISTS)
 	CHECK_SIMULATE='$(check_simulate)' python3 checks/scan_shift.py --level tdec_pool \
-	  --work $(CHECKS)/$(CHECK_STAGE)/tdec_pool --chains $(TOP)/scan_chains.tsv \
+	  --work $(CHECKS)/$(CHECK_STAGE)/tdec_pool --chains $(POOL_CHAINS) \
 	  --partition-work $(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder --partition-chains $(SUB)/scan_chains.tsv
 
 # No unknown control output after reset
@@ -539,7 +556,7 @@ eco-top: $(TOP)/eco.odb
 # stands as patches in eco/, which are applied to a copy. The copy is
 # synthesized for equivalence and simulated, and the change itself is made
 # on the routed pool with its spare cells.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/descriptor_fields.patch
 ECO_RTL     := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
 
 .PHONY: eco-rtl synth-eco eco-layout finish-eco gds-eco
@@ -604,6 +621,100 @@ eco-paths: $(TOP)/final.odb $(ECO)/final.odb scripts/eco_paths.tcl
 eco-layout: $(ECO)/eco.odb
 finish-eco: $(ECO)/final.odb
 gds-eco: $(ECO)/final.gds
+
+# =============================================================================
+# Release 1.5: code-block size ECO of the pool
+# =============================================================================
+
+# Release 1.4's pool is the start. Its patch and then the second one are
+# applied to a copy of rtl/, and the copy's netlist gives the cells that the
+# change adds to the routed pool.
+ECO2_PATCHES := $(ECO_PATCHES) eco/code_block_sizes.patch
+ECO2_RTL     := $(patsubst rtl/%,$(ECO2)/rtl/%,$(RTL))
+
+.PHONY: eco2-rtl synth-eco2
+
+$(ECO2)/rtl.sum: $(RTL) $(ECO2_PATCHES) FORCE
+	$(content_stamp)
+
+$(ECO2)/rtl/tdec_pool.sv: $(ECO2)/rtl.sum
+	rm -rf $(ECO2)/rtl
+	cp -r rtl $(ECO2)/rtl
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2) < $$patch; done
+
+$(filter-out $(ECO2)/rtl/tdec_pool.sv,$(ECO2_RTL)): $(ECO2)/rtl/tdec_pool.sv
+	@test -f $@
+
+eco2-rtl: $(ECO2)/rtl/tdec_pool.sv
+
+$(ECO2)/synth.sum: $(ECO2)/rtl.sum constraints/tdec_pool.func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+$(ECO2)/synth.v: $(ECO2)/synth.sum $(ECO2)/rtl/tdec_pool.sv
+	rm -rf $(@D)/stages $(@D)/hints
+	$(call synthesize,tdec_pool,$(@D),$(ECO2_RTL),tdec_subdecoder,constraints/tdec_pool.func.sdc)
+	grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.rpt
+
+synth-eco2: $(ECO2)/synth.v
+
+# The patch: the new netlist's changed logic mapped onto the routed pool of
+# release 1.4, with the DESC_DROPPED read port mapped by hand, cells on fill
+# sites next to the logic they serve, and the new flops on scan chains
+ECO2_VIEWS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+              $(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+                $(KIT_DIR)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+$(ECO2)/patch.sum: $(ECO2)/synth.v $(ECO)/final.v $(ECO)/final.def $(TOP)/scan_chains.tsv scripts/eco_patch.py \
+                   flow/tdec_pool/sizes_read_port.v rtl/tdec_subdecoder.sv FORCE
+	$(content_stamp)
+
+$(ECO2)/patch/patch.tcl: $(ECO2)/patch.sum
+	python3 scripts/eco_patch.py --new $(ECO2)/synth.v --layout $(ECO)/final.v --def $(ECO)/final.def \
+	  --liberty $(ECO2_VIEWS) --lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  --block tdec_subdecoder rtl/tdec_subdecoder.sv --alias spare_g06_flop_0 u_descriptor_store.discarding \
+	  --unchained spare_g06_flop_0 --delta flow/tdec_pool/sizes_read_port.v --chains $(TOP)/scan_chains.tsv \
+	  --prefix eco15 --out $(ECO2)/patch > $(ECO2)/patch.log 2>&1 || { tail -3 $(ECO2)/patch.log; exit 1; }
+	cat $(ECO2)/patch.log
+
+$(ECO2)/scan_chains.tsv: $(ECO2)/patch/patch.tcl
+	cp $(ECO2)/patch/scan_chains.tsv $@
+
+$(ECO2)/eco.sum: $(ECO)/final.odb $(ECO2)/patch/patch.tcl flow/tdec_pool/sizes_eco.tcl constraints/tdec_pool.flow.sdc \
+                 constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
+	$(content_stamp)
+
+$(ECO2)/eco.odb: $(ECO2)/eco.sum
+	LEVEL=tdec_pool RESULTS_DIR=$(ECO2) START=$(ECO)/final.odb PATCH_DIR=$(ECO2)/patch SDC=constraints/tdec_pool.flow.sdc \
+	  PARTITION_DIR=$(SUB) $(call lay_out,flow/tdec_pool/sizes_eco.tcl,$(ECO2)/eco.log)
+	$(call layout_summary,$(ECO2)/eco.log,^sizes_eco: [0-9]\|^worst slack\|,6)
+
+$(ECO2)/final.sum: $(ECO2)/eco.odb flow/tdec_pool/finish.tcl constraints/tdec_pool.flow.sdc \
+                   constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
+	$(content_stamp)
+
+$(ECO2)/final.odb: $(ECO2)/final.sum
+	LEVEL=tdec_pool RESULTS_DIR=$(ECO2) SDC=constraints/tdec_pool.flow.sdc PARTITION_DIR=$(SUB) \
+	  $(call lay_out,flow/tdec_pool/finish.tcl,$(ECO2)/finish.log)
+	grep -h '^worst slack\|^tns' $(ECO2)/finish.log
+
+STREAM_LEFS_tdec_pool_eco2 = $(STREAM_LEFS_tdec_pool)
+STREAM_GDS_tdec_pool_eco2  = $(STREAM_GDS_tdec_pool)
+
+$(ECO2)/gds.sum: $(SUB)/final.gds $(SUB)/tdec_subdecoder.lef
+
+$(ECO2)/constraints.sum: $(ECO2)/final.odb flow/mode_constraints.tcl \
+                         $(foreach mode,$(MODES),constraints/tdec_pool.$(mode).sdc) $(SUB_VIEWS) $(COMMON) FORCE
+	$(content_stamp)
+
+$(ECO2)/final_func.sdc $(ECO2)/final_bist.sdc $(ECO2)/final_shift.sdc: $(ECO2)/constraints.sum
+	$(call mode_constraints,tdec_pool,$(@D))
+
+.PHONY: patch-eco2 eco2-layout finish-eco2 gds-eco2
+
+patch-eco2: $(ECO2)/patch/patch.tcl
+eco2-layout: $(ECO2)/eco.odb
+finish-eco2: $(ECO2)/final.odb
+gds-eco2: $(ECO2)/final.gds
 
 # =============================================================================
 # Final database, netlist, parasitics and constraints

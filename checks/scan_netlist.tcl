@@ -46,6 +46,19 @@ proc root_of {net} {
   }
 }
 
+# A spare flop that a fix has put to use sits on a chain like any other,
+# while an unused one keeps its scan input on a tie cell.
+proc tied_scan_in {inst} {
+  set net [[$inst findITerm SCD] getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 1
+}
+
 set block [ord::get_db_block]
 set roots [open $output/clock_roots.tsv w]
 puts $roots "# instance\tkind\troot"
@@ -53,7 +66,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] ne "NULL"} {
     set pin [$inst findITerm CLK]
-    set kind [expr {[string match spare_* [$inst getName]] ? "spare" : "flop"}]
+    set kind flop
+    if {[string match spare_* [$inst getName]] && [tied_scan_in $inst]} { set kind spare }
   } elseif {[string match sg13g2_dllrq_* [$master getName]]} {
     set pin [$inst findITerm GATE_N]
     set kind latch
