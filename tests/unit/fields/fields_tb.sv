@@ -372,7 +372,7 @@ module fields_tb;
     for (int beat = 0; beat < group_beats.size() || beat < count; beat++) begin
       if (beat >= group_beats.size() || beat >= count) begin
         wrong++;
-      end else if (((group_beats[beat] ^ out_word[tb_out_first[tb] + beat]) & out_mask[tb_out_first[tb] + beat]) != '0) begin
+      end else if (((group_beats[beat] ^ out_word[tb_out_first[tb] + beat]) & out_mask[tb_out_first[tb] + beat]) !== '0) begin
         wrong++;
       end
     end
@@ -780,12 +780,12 @@ module fields_tb;
     for (int n = 0; n < REGISTERS; n++) begin
       if (!read_good[n]) begin
         report_end($sformatf("the APB read of %s ended with pslverr or no pready", register_name[n]), KIND_REGISTER);
-      end else if (register_expected[n] >= 0 && registers[n] != 32'(register_expected[n])) begin
+      end else if (register_expected[n] >= 0 && registers[n] !== 32'(register_expected[n])) begin
         report_end($sformatf("%s is %0d, expected %0d", register_name[n], registers[n], register_expected[n]),
                    KIND_REGISTER);
       end
     end
-    if (read_good[0] && !registers[0][0]) report_end("the pool is not idle at the end of the run", KIND_REGISTER);
+    if (read_good[0] && registers[0][0] !== 1'b1) report_end("the pool is not idle at the end of the run", KIND_REGISTER);
 
     print_summary();
     if (reported > REPORT_LIMIT) $display("(%0d further errors not shown)", reported - REPORT_LIMIT);
