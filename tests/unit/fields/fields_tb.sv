@@ -29,7 +29,7 @@ module fields_tb;
   localparam logic [11:0] REG_TB_CRC     = 12'h01C;
   localparam logic [11:0] REG_ITER_COUNT = 12'h020;
   localparam logic [11:0] REG_SCRATCH    = 12'h024;
-  localparam logic [11:0] REG_DROPPED    = 12'h028;
+  localparam logic [11:0] REG_DROPPED    = 12'h02C;
 
   localparam int REGISTERS = 7;
 
