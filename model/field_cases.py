@@ -42,6 +42,12 @@ WORD_MASK       = (1 << 42) - 1
 SIZE_UNCHECKED   = DATA_MASK | BLOCK_CRC_BIT | TB_CRC_BIT
 LENGTH_UNCHECKED = SIZE_UNCHECKED | ITERATION_BITS
 
+# Block-end fields, dec_tuser[7:1], of a beat in which two code blocks end.
+# The interface gives no outcome for such a beat, so the bench leaves them
+# unchecked there and prints what it got.
+BLOCK_END_BIT    = 1 << 34
+SHARED_UNCHECKED = BLOCK_END_BIT | ITERATION_BITS | BLOCK_CRC_BIT
+
 
 def limited_budget(value):
     """Budget that the pool works with for a descriptor budget field.
@@ -273,6 +279,30 @@ def size_position_probe(size, position):
     return build
 
 
+def two_ends_probe(size):
+    """Blocks of K = 40 or 48 in TBs with C > 1, whose 16 or 24 output bits
+    end in the same beat as the block before them: in the middle of a TB,
+    on its last beat and, for K = 40, on its first beat.
+
+    Block 0 of each TB carries an inverted CRC24B, so that it ends with
+    other iterations and another CRC flag than block 1, and the shared
+    beat shows whose fields it carries."""
+    def build(generator):
+        layouts = [([NEIGHBOUR_SIZE, size, NEIGHBOUR_SIZE], "in the middle"),
+                   ([NEIGHBOUR_SIZE, size], "on the last beat")]
+        if size == 40:
+            layouts.append(([size, size, NEIGHBOUR_SIZE], "on the first beat"))
+        odd = []
+        for sizes, where in layouts:
+            note = f"blocks {'+'.join(str(value) for value in sizes)}, two block ends {where}"
+            tb = transport.sized_transport_block(0, sizes, 0, PROBE_BUDGET, EBN0_CLEAN, generator,
+                                                 note=note, break_block_crc=(0,))
+            tb.extra["shared_ends"] = True
+            odd.append(tb)
+        return surround(odd, generator)
+    return build
+
+
 def single_size_probe(size):
     def build(generator):
         return surround([odd_block_tb([size], generator, f"K = {size}, one block")], generator)
@@ -391,6 +421,8 @@ PROBE_BUILDERS = {
     "reset_core":         (reset_probe("core"),                               2880),
     "reset_apb":          (reset_probe("APB"),                                2890),
     "count_zero_many":    (count_zero_many,                                   2900),
+    "size_40_two_ends":   (two_ends_probe(40),                                2910),
+    "size_48_two_ends":   (two_ends_probe(48),                                2920),
 }
 
 for number, size in enumerate(SIZE_EDGES):
@@ -438,6 +470,11 @@ def drop_reasons(tb):
     reasons = [descriptor_rules.drop_reason(*descriptor) for descriptor in descriptors]
     assert len(reasons) == 1 or all(reasons), "a TB with code blocks sends one header"
     return reasons
+
+
+def shared_end_beats(tb, results):
+    end_beats = [(end - 1) // pool.OUTPUT_BITS for end in pool.output_bits(tb, results)[1]]
+    return sorted({beat for beat in end_beats if end_beats.count(beat) > 1})
 
 
 def decode_case(transports):
@@ -495,10 +532,16 @@ def decode_case(transports):
                                                    "budget", plan.budget, 0))
             else:
                 results.append(pool.result_at(trace[0], trace[1], plan.budget, plan.end_iteration))
-        beats, tb_crc_ok = pool.output_beats(tb, results)
+        beats, tb_crc_ok = pool.output_beats(tb, results, tb.extra.get("shared_ends", False))
         unchecked = tb.extra.get("unchecked", 0)
         words = [beat.word() & ~unchecked for beat in beats]
         masks = [WORD_MASK & ~unchecked] * len(words)
+        if tb.extra.get("shared_ends"):
+            shared = shared_end_beats(tb, results)
+            assert shared, f"{tb.note}: no beat holds two block ends"
+            for beat in shared:
+                words[beat] &= ~SHARED_UNCHECKED
+                masks[beat] &= ~SHARED_UNCHECKED
         if unchecked:
             tb_crc_ok = False
         outcome.results.append(results)

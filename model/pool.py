@@ -103,7 +103,9 @@ def output_bits(transport, results):
     return stream, ends
 
 
-def output_beats(transport, results):
+def output_beats(transport, results, shared_ends=False):
+    """Output beats of a TB. With shared_ends a beat may hold the ends of
+    two code blocks, and it then carries the later block's fields."""
     stream, ends = output_bits(transport, results)
     tb_crc_ok = crc.check(stream, crc.CRC24A_POLY)
     count = -(-len(stream) // OUTPUT_BITS)
@@ -111,7 +113,7 @@ def output_beats(transport, results):
     block_end = {}
     for index, end in enumerate(ends):
         beat = (end - 1) // OUTPUT_BITS
-        assert beat not in block_end, "two code block ends share an output beat"
+        assert shared_ends or beat not in block_end, "two code block ends share an output beat"
         block_end[beat] = results[index]
 
     beats = []

@@ -394,6 +394,15 @@ module fields_tb;
     return next_expected == 0 ? "before the first TB" : $sformatf("after TB %0d", output_tb[next_expected - 1]);
   endfunction
 
+  // A beat whose block-end flag the case leaves unchecked holds two block
+  // ends, for which the interface gives no outcome, so it is printed.
+  task automatic show_unchecked_ends(input int tb);
+    for (int beat = 0; beat < tb_out_count[tb]; beat++) begin
+      if (!out_mask[tb_out_first[tb] + beat][34])
+        $display("TB %0d beat %0d, two block ends: %s", tb, beat, beat_text(group_beats[beat]));
+    end
+  endtask
+
   task automatic pass_over(input int tb);
     if (core_reset_done && tb < resume_tb) begin
       tb_result[tb] = TB_LOST;
@@ -420,6 +429,7 @@ module fields_tb;
       tb_result[output_tb[found]]     = TB_EXACT;
       tb_iterations[output_tb[found]] = group_iterations();
       tb_end_cycle[output_tb[found]]  = cycle;
+      show_unchecked_ends(output_tb[found]);
       if (core_reset_done && output_tb[found] < resume_tb && group_first_cycle > 0)
         report($sformatf("TB %0d gave output after the core reset that was to lose it", output_tb[found]));
       next_expected = found + 1;

@@ -27,7 +27,8 @@ probe15="filler_over_one filler_equal_one filler_over_many filler_equal_many fil
   size_39 size_40 size_6144 size_6145
   size_16_first size_16_middle size_17_first size_17_middle size_39_first size_39_middle size_40_first size_40_middle
   size_6144_first size_6144_middle size_6145_first size_6145_middle size_8128_first size_8128_middle
-  size_8129_first size_8129_middle size_pair_tbs size_pair_blocks reset_core reset_apb count_zero_many"
+  size_8129_first size_8129_middle size_pair_tbs size_pair_blocks reset_core reset_apb count_zero_many
+  size_40_two_ends size_48_two_ends"
 
 cases=""
 for word in ${CASES:-findings probe probe15}; do
