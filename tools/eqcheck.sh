@@ -11,6 +11,7 @@ boxes=$4
 kit=$5
 macros=$6
 threads=$7
+placed_mode=${8:-replace}
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
@@ -56,7 +57,9 @@ cp -r "$(realpath "$results/hints")" "$work/in/hints"
 cp "$(realpath "$results/synth.v")" "$work/in/synth.v"
 
 # The RTL ties scan_out low, so the stitched outputs are taken off the two
-# netlists that the second proof compares.
+# netlists that the second proof compares. A lock-up latch of a chain has no
+# partner register, so one that drives scan data pins alone becomes a buffer
+# here; any other load stops the proof.
 cut_scan_out() {
   python3 - "$1" "$2" <<'CUT'
 import re
@@ -66,6 +69,12 @@ header = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
 ports = re.sub(r"\bscan_out\s*,\s*|,\s*scan_out\b", "", header.group(1), count=1)
 text = text[:header.start(1)] + ports + text[header.end(1):]
 text = re.sub(r"^(\s*)output(\s*\[\d+:\d+\])?\s*scan_out\s*;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
+for match in list(re.finditer(r"sg13g2_dllrq_1 (scan_lockup_\w+) \(\.D\(([^)]*)\),.*?\.Q\(([^)]*)\)\);", text, re.S)):
+    name, data, output = match.groups()
+    loads = re.findall(r"\.(\w+)\(" + re.escape(output) + r"\)", text)
+    if set(loads) - {"SCD", "Q"} or loads.count("Q") != 1:
+        sys.exit(f"cut_scan_out: lock-up latch {name} drives {loads}")
+    text = text.replace(match.group(0), f"sg13g2_buf_1 {name} (.A({data}), .X({output}));")
 open(sys.argv[2], "w").write(text)
 CUT
 }
@@ -102,6 +111,13 @@ JOB
 
 # Scan is held off. The lock-up latches are clocked cells that the
 # synthesized netlist lacks, so the rule on control pulses is turned off.
+# An ECO's netlist keeps every register name of its synthesis, so its proof
+# pairs them one to one (mode strict), from the first cycle. Its clock gates
+# are numbered anew by each synthesis, so they count as the enables of their
+# flops there.
+placed_reset="reset: {$resets}
+reset_cycles: 2"
+[ "$placed_mode" = strict ] && placed_reset="clock_gates: as_enables"
 cat > "$work/synth_placed.yaml" <<JOB
 input_paths:
   - ['in/synth_cut.v', 'in/rtl.v.boxes']
@@ -109,10 +125,9 @@ input_paths:
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [$liberty_list]
-mode: replace
+mode: $placed_mode
 clock: [$clocks]
-reset: {$resets}
-reset_cycles: 2
+$placed_reset
 constants: {scan_en: 0}
 control_rule: off
 report_json: 'synth_placed.json'

@@ -44,10 +44,16 @@ simulate = python3 tools/bench.py --design $(1) --out $(2) --threads $(THREADS)
 
 PROVE_SCRIPTS := tools/eqcheck.sh tools/eqcheck_netlist.tcl
 
-# $(call prove,LEVEL,RESULTS_DIR,SOURCES,BLACKBOXES)
-prove = RESULTS_DIR='$(2)' laypnr -exit -no_init -no_splash -threads $(THREADS) \
+# $(call compare,NEW_NETLIST,LAYOUT_NETLIST,RTL_DIR,WORK) writes WORK/changed.txt,
+# the registers whose data differ, register by register with scan held off
+compare = tools/eqcheck_diff.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(KIT_DIR)' '$(SRAM_MACROS)' $(THREADS)
+
+# $(call prove,LEVEL,RESULTS_DIR,SOURCES,BLACKBOXES[,STAGE[,MODE]]) with the
+# placed database, or the one of STAGE, against the RTL through the netlist,
+# the last step in eqcheck's mode replace or MODE
+prove = RESULTS_DIR='$(2)' STAGE='$(5)' laypnr -exit -no_init -no_splash -threads $(THREADS) \
             -log $(2)/eqcheck_netlist.log tools/eqcheck_netlist.tcl > /dev/null && \
-        tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(KIT_DIR)' '$(SRAM_MACROS)' $(THREADS)
+        tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(KIT_DIR)' '$(SRAM_MACROS)' $(THREADS) $(6)
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
 
