@@ -42,7 +42,7 @@ STAGE_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=con
 .PHONY: ci-flow equivalence-sub equivalence-top early bench model signoff versions
 .PHONY: partition-designs power-by-instance partition-power ir-maps grid-cost
 
-all: gds-sub gds-top gds-eco views ir-top
+all: gds-sub gds-top gds-eco gds-eco2 views ir-top
 
 FORCE:
 
@@ -229,15 +229,16 @@ model:
 # =============================================================================
 
 # The whole sign-off of both levels: the partition, with its power on each
-# instance's activity beside it, then the pool, which counts each partition
-# copy at the most of those, then the own checks, which read the IR maps of
-# these runs. It runs outside CI.
+# instance's activity beside it, then each pool configuration (release 1.3
+# and the two ECOs), which counts each partition copy at the most of those,
+# then the own checks of the partition and the latest pool, which read the IR
+# maps of these runs. It runs outside CI.
 # Every part runs even where one before it fails, so one run shows all the
 # misses. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?=
 
-signoff: all $(ECO)/synth.v
+signoff: all $(ECO)/synth.v $(ECO2)/synth.v
 	status=0; \
 	$(MAKE) partition-power > $(BUILD)/partition_power.log 2>&1 & power=$$!; \
 	signoff run signoff/tdec_subdecoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -245,7 +246,9 @@ signoff: all $(ECO)/synth.v
 	cat $(BUILD)/partition_power.log; \
 	signoff run signoff/tdec_pool.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tdec_pool_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks-eco check-floorplan-sub check-floorplan-eco macro-power tap-sources eco-paths || status=1; \
+	signoff run signoff/tdec_pool_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks-eco2 check-floorplan-sub check-floorplan-eco2 equivalence-eco2 macro-power tap-sources \
+	  eco-paths || status=1; \
 	exit $$status
 
 # The pool's sign-off counts each partition copy at the power entry that the
@@ -664,8 +667,16 @@ ECO2_VIEWS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
               $(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
                 $(KIT_DIR)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
+# Registers whose data the new netlist changes, found formally, since some
+# changes show only on input values that random signatures rarely reach
+$(ECO2)/diff.sum: $(ECO2)/synth.v $(ECO)/final.v $(ECO2)/rtl.sum tools/eqcheck_diff.sh FORCE
+	$(content_stamp)
+
+$(ECO2)/diff/changed.txt: $(ECO2)/diff.sum
+	$(call compare,$(ECO2)/synth.v,$(ECO)/final.v,$(ECO2)/rtl,$(ECO2)/diff)
+
 $(ECO2)/patch.sum: $(ECO2)/synth.v $(ECO)/final.v $(ECO)/final.def $(TOP)/scan_chains.tsv scripts/eco_patch.py \
-                   flow/tdec_pool/sizes_read_port.v rtl/tdec_subdecoder.sv FORCE
+                   flow/tdec_pool/sizes_read_port.v rtl/tdec_subdecoder.sv $(ECO2)/diff/changed.txt FORCE
 	$(content_stamp)
 
 $(ECO2)/patch/patch.tcl: $(ECO2)/patch.sum
@@ -673,7 +684,8 @@ $(ECO2)/patch/patch.tcl: $(ECO2)/patch.sum
 	  --liberty $(ECO2_VIEWS) --lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  --block tdec_subdecoder rtl/tdec_subdecoder.sv --alias spare_g06_flop_0 u_descriptor_store.discarding \
 	  --unchained spare_g06_flop_0 --delta flow/tdec_pool/sizes_read_port.v --chains $(TOP)/scan_chains.tsv \
-	  --prefix eco15 --out $(ECO2)/patch > $(ECO2)/patch.log 2>&1 || { tail -3 $(ECO2)/patch.log; exit 1; }
+	  --changed $(ECO2)/diff/changed.txt --prefix eco15 --out $(ECO2)/patch > $(ECO2)/patch.log 2>&1 \
+	  || { tail -3 $(ECO2)/patch.log; exit 1; }
 	cat $(ECO2)/patch.log
 
 $(ECO2)/scan_chains.tsv: $(ECO2)/patch/patch.tcl
@@ -687,6 +699,17 @@ $(ECO2)/eco.odb: $(ECO2)/eco.sum
 	LEVEL=tdec_pool RESULTS_DIR=$(ECO2) START=$(ECO)/final.odb PATCH_DIR=$(ECO2)/patch SDC=constraints/tdec_pool.flow.sdc \
 	  PARTITION_DIR=$(SUB) $(call lay_out,flow/tdec_pool/sizes_eco.tcl,$(ECO2)/eco.log)
 	$(call layout_summary,$(ECO2)/eco.log,^sizes_eco: [0-9]\|^worst slack\|,6)
+
+# The patched and repaired pool against the doubly patched RTL through its
+# netlist, before the finish stage, scan held off
+$(ECO2)/equivalence.sum: $(ECO2)/eco.odb $(ECO2)/synth.v $(ECO2)/rtl.sum $(PROVE_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(ECO2)/equivalence.pass: $(ECO2)/equivalence.sum
+	$(call prove,tdec_pool,$(@D),$(ECO2_RTL),tdec_subdecoder,eco,strict)
+	touch $@
+
+equivalence-eco2: $(ECO2)/equivalence.pass
 
 $(ECO2)/final.sum: $(ECO2)/eco.odb flow/tdec_pool/finish.tcl constraints/tdec_pool.flow.sdc \
                    constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
@@ -709,7 +732,7 @@ $(ECO2)/constraints.sum: $(ECO2)/final.odb flow/mode_constraints.tcl \
 $(ECO2)/final_func.sdc $(ECO2)/final_bist.sdc $(ECO2)/final_shift.sdc: $(ECO2)/constraints.sum
 	$(call mode_constraints,tdec_pool,$(@D))
 
-.PHONY: patch-eco2 eco2-layout finish-eco2 gds-eco2
+.PHONY: patch-eco2 eco2-layout finish-eco2 gds-eco2 equivalence-eco2
 
 patch-eco2: $(ECO2)/patch/patch.tcl
 eco2-layout: $(ECO2)/eco.odb
@@ -858,6 +881,15 @@ $(ECO)/views.sum: $(ECO)/final.odb $(ECO)/final_max.spef flow/tdec_pool/abstract
 $(ECO_VIEWS) &: $(ECO)/views.sum
 	$(call pool_views,$(ECO))
 
+ECO2_POOL_VIEWS := $(ECO2)/tdec_pool.lef $(foreach corner,$(CORNERS),$(ECO2)/tdec_pool_$(corner).lib)
+
+$(ECO2)/views.sum: $(ECO2)/final.odb $(ECO2)/final_max.spef flow/tdec_pool/abstract.tcl $(GUARD_BAND) \
+                   constraints/tdec_pool.flow.sdc constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
+	$(content_stamp)
+
+$(ECO2_POOL_VIEWS) &: $(ECO2)/views.sum
+	$(call pool_views,$(ECO2))
+
 views-top: $(TOP_VIEWS)
 
 # Each mode's constraints, with the port budgets written against the routed
@@ -906,11 +938,12 @@ IR_MAPS := $(sort $(foreach level,$(LEVELS),$(foreach stage,before after,doc/ima
 $(BUILD)/%/spares.csv: $(BUILD)/%/final.odb scripts/spare_list.tcl
 	LEVEL=$* DATABASE=$< OUTPUT=$@ $(call lay_out,scripts/spare_list.tcl,$(@D)/spare_list.log)
 
-# Release 1.4 hands over the partition of release 1.3 and the ECO's pool.
+# Release 1.5 hands over the partition of release 1.3 and the pool of the
+# code-block size ECO.
 HANDOFF_tdec_subdecoder := $(SUB)
-HANDOFF_tdec_pool       := $(ECO)
+HANDOFF_tdec_pool       := $(ECO2)
 
-views: $(SUB_VIEWS) $(ECO_VIEWS) \
+views: $(SUB_VIEWS) $(ECO2_POOL_VIEWS) \
        $(foreach level,$(LEVELS),$(HANDOFF_$(level))/final.gds $(HANDOFF_$(level))/final.odb \
          $(HANDOFF_$(level))/final_max.spef $(HANDOFF_$(level))/final_func.sdc $(HANDOFF_$(level))/spares.csv)
 	missing=0; \
@@ -920,7 +953,7 @@ views: $(SUB_VIEWS) $(ECO_VIEWS) \
 	[ $$missing -eq 0 ]
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(SUB_VIEWS) $(ECO_VIEWS) $(IR_MAPS) $(VIEWS)
+	cp $(SUB_VIEWS) $(ECO2_POOL_VIEWS) $(IR_MAPS) $(VIEWS)
 	for pair in $(foreach level,$(LEVELS),$(level):$(HANDOFF_$(level))); do \
 	  level=$${pair%:*}; results=$${pair#*:}; \
 	  cp $$results/final.gds $(VIEWS)/$$level.gds; \
@@ -997,26 +1030,30 @@ fields:
 	OUT=$(BUILD)/fields/$(subst /,_,$(RTL_DIR)) RTL=$(RTL_DIR) CASES='$(FIELD_CASES)' \
 	  EXPECT=$(FIELD_EXPECT) sh tests/unit/fields/run.sh
 
-# The same cases on the ECO's routed netlist, with the partition's RTL and
-# the kit's cell and SRAM models, in the four-state simulator of the own
-# checks
+# The same cases on an ECO's routed netlist (FIELD_POOL, the latest by
+# default), with the partition's RTL and the kit's cell and SRAM models, in
+# the four-state simulator of the own checks
+FIELD_POOL ?= $(ECO2)
 FIELD_MODELS := $(foreach model,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist \
                   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_DIR)/sg13g2_sram/verilog/$(model).v) \
                 -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 .PHONY: fields-netlist
 
-fields-netlist: $(ECO)/final.v $(ECO)/rtl/tdec_pool.sv
-	OUT=$(BUILD)/fields/netlist RTL=$(ECO)/rtl POOL_FILES=$(abspath $(ECO)/final.v) CELL_FILES='$(FIELD_MODELS)' \
+fields-netlist: $(FIELD_POOL)/final.v $(FIELD_POOL)/rtl/tdec_pool.sv
+	OUT=$(BUILD)/fields/netlist_$(notdir $(FIELD_POOL)) RTL=$(FIELD_POOL)/rtl POOL_FILES=$(abspath $(FIELD_POOL)/final.v) CELL_FILES='$(FIELD_MODELS)' \
 	  CASES='$(FIELD_CASES)' EXPECT=$(FIELD_EXPECT) SIMULATE='$(check_simulate)' sh tests/unit/fields/run.sh
 
 # The cases of findings X1 and X2 must fail on release 1.3 and pass on the
-# ECO's patched copy.
+# first ECO's patched copy, and those of X3 and X4 fail on that copy and pass
+# on the second ECO's.
 .PHONY: fields-findings
 
-fields-findings: $(ECO)/rtl/tdec_pool.sv
+fields-findings: $(ECO)/rtl/tdec_pool.sv $(ECO2)/rtl/tdec_pool.sv
 	$(MAKE) fields FIELD_CASES=findings FIELD_EXPECT=fail
 	$(MAKE) fields FIELD_CASES=findings RTL_DIR=$(ECO)/rtl
+	$(MAKE) fields FIELD_CASES=sizes FIELD_EXPECT=fail RTL_DIR=$(ECO)/rtl
+	$(MAKE) fields FIELD_CASES=sizes RTL_DIR=$(ECO2)/rtl
 
 # Every mutant that survived sign-off's draw, patched into a copy of the
 # RTL, must fail its unit test, and the test must pass on the RTL itself.
@@ -1041,10 +1078,17 @@ ci-signoff-eco: $(ECO)/rtl/tdec_pool.sv
 	signoff run signoff/tdec_pool_eco.toml --only lock,design,bench -j $(THREADS) \
 	  -D partition_power=signoff/no_partition_power.toml --out $(BUILD)/signoff/ci_eco
 
+# The code-block size ECO's function checks on the doubly patched RTL
+.PHONY: ci-signoff-eco2
+
+ci-signoff-eco2: $(ECO2)/rtl/tdec_pool.sv
+	signoff run signoff/tdec_pool_eco2.toml --only lock,design,bench -j $(THREADS) \
+	  -D partition_power=signoff/no_partition_power.toml --out $(BUILD)/signoff/ci_eco2
+
 # What every landing runs: the model's self-checks, the unit benches, the
-# function checks of both levels and of the ECO, the findings' cases on the
-# release and the ECO, the partition through placement with every mode's
+# function checks of both levels and of both ECOs, the findings' cases on
+# each release that they fail and the one that fixes them, the partition through placement with every mode's
 # constraints read on it, the proof of that netlist against the RTL, each
 # level's early sign-off and the floorplan and scan target check.
-ci: model unit survivors ci-signoff-sub ci-signoff-top ci-signoff-eco fields-findings ci-flow equivalence-sub \
+ci: model unit survivors ci-signoff-sub ci-signoff-top ci-signoff-eco ci-signoff-eco2 fields-findings ci-flow equivalence-sub \
     early check-floorplan-sub

@@ -16,7 +16,7 @@
    localparam logic [11:0] ADDR_TB_CRC_FAIL = 12'h01C;
    localparam logic [11:0] ADDR_ITER_COUNT  = 12'h020;
    localparam logic [11:0] ADDR_SCRATCH     = 12'h024;
-+  localparam logic [11:0] ADDR_DESC_DROPPED = 12'h028;
++  localparam logic [11:0] ADDR_DESC_DROPPED = 12'h02C;
  
    localparam logic [31:0] ID_VALUE         = 32'h7DEC_0001;
  
@@ -24,7 +24,7 @@
    logic [31:0]   cb_count;
    logic [31:0]   tb_crc_fail_count;
    logic [31:0]   iteration_count;
-+  logic [15:0]   dropped_count;
++  logic [31:0]   dropped_count;
  
    always_ff @(posedge clk) begin
      if (access_state == ACCESS_IDLE) begin
@@ -32,7 +32,7 @@
        ADDR_CB_COUNT:    read_value = cb_count;
        ADDR_TB_CRC_FAIL: read_value = tb_crc_fail_count;
        ADDR_ITER_COUNT:  read_value = iteration_count;
-+      ADDR_DESC_DROPPED: read_value = {16'd0, dropped_count};
++      ADDR_DESC_DROPPED: read_value = dropped_count;
        ADDR_SCRATCH: begin
          read_value       = scratch;
          address_writable = 1'b1;

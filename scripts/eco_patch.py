@@ -13,6 +13,11 @@ import sys
 WIDTH      = 8192
 MASK       = (1 << WIDTH) - 1
 MIN_COUNT  = 24
+# A net of the layout stands for a net of the new netlist when their
+# signatures agree and both depend on the same few sources. With at most
+# SUPPORT_MAX sources the random words hit every input combination many
+# times, so equal words mean equal functions; wider cones are copied.
+SUPPORT_MAX = 8
 MAX_FANOUT = 7
 SITE_X     = 0.48
 ROW_HEIGHT = 3.78
@@ -30,6 +35,7 @@ FILL_CELLS = re.compile(r"^sg13g2_fill_\d+$")
 PAD        = 1
 CROWD_BIN  = 20.0
 CROWD_MAX  = 2
+UNIT_PULL  = 0
 
 
 def fail(message):
@@ -282,6 +288,7 @@ class Graph:
                 self.flops[flop_key(name, aliases)] = name
         self.held = held
         self.signature = {}
+        self.supports = {}
 
     def direction(self, cell_name, pin):
         if cell_name in self.blocks:
@@ -362,6 +369,78 @@ class Graph:
         if missing:
             return None, missing
         return eval(compiled(function), {}, inputs) & MASK, []
+
+    def support(self, net):
+        """The sources that a net depends on, or None when they are more than
+        SUPPORT_MAX."""
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.supports:
+                stack.pop()
+                continue
+            inputs = []
+            leaf = None
+            if top in ("<0>", "<1>"):
+                leaf = frozenset()
+            elif top in self.netlist.ports and self.netlist.ports[top] == "input":
+                leaf = frozenset() if pin_base(top) in self.held else frozenset([f"port/{top}"])
+            else:
+                source = self.driver.get(top)
+                if source is None:
+                    leaf = frozenset()
+                elif source[0] == "assign":
+                    inputs = [source[1]]
+                else:
+                    name, pin = source
+                    cell_name, pins = self.netlist.insts[name]
+                    kind = self.kind(name)
+                    function = self.cells[cell_name].functions.get(pin) if cell_name in self.cells else None
+                    if kind in ("block", "macro", "flop", "latch", "gate") or function is None:
+                        leaf = frozenset([self.source_key(name, pin)])
+                    else:
+                        inputs = [pins.get(input_pin, "<0>") for input_pin in re.findall(r"[A-Za-z_]\w*", function)]
+            if leaf is not None:
+                self.supports[top] = leaf
+                stack.pop()
+                continue
+            missing = [input_net for input_net in inputs if input_net not in self.supports]
+            if missing:
+                stack += missing
+                continue
+            result = frozenset()
+            for input_net in inputs:
+                part = self.supports[input_net]
+                if part is None:
+                    result = None
+                    break
+                result = result | part
+                if len(result) > SUPPORT_MAX:
+                    result = None
+                    break
+            self.supports[top] = result
+            stack.pop()
+        return self.supports[net]
+
+    def constant(self, net):
+        """True when a net is constant by its structure: a constant, a held
+        port, or a tie cell, through assignments. A net that is constant only
+        in its signature may be a rare function, which is copied instead."""
+        for _ in range(64):
+            if net in ("<0>", "<1>"):
+                return True
+            if self.netlist.ports.get(net) == "input":
+                return pin_base(net) in self.held
+            source = self.driver.get(net)
+            if source is None:
+                return False
+            if source[0] != "assign":
+                cell_name = self.netlist.insts[source[0]][0]
+                cell = self.cells.get(cell_name)
+                function = cell.functions.get(source[1]) if cell is not None else None
+                return function is not None and function.strip() in ("0", "1")
+            net = source[1]
+        return False
 
     def clock_gate(self, name):
         """The clock gate that clocks a flop, through buffers and inverters."""
@@ -479,6 +558,7 @@ class Patch:
                 continue
             self.index.setdefault(word, []).append(net)
         self.new_flops = {}
+        self.owner = None
         self.delta = None
         self.delta_made = {}
         self.delta_words = {}
@@ -489,7 +569,7 @@ class Patch:
 
     def add_cell(self, master, pins, name=None, anchor=None):
         name = name or f"{self.prefix}_cell_{len(self.cells) + 1}"
-        self.cells.append({"name": name, "master": master, "pins": pins, "anchor": anchor})
+        self.cells.append({"name": name, "master": master, "pins": pins, "anchor": anchor, "owner": self.owner})
         return name
 
     def existing(self, word):
@@ -523,17 +603,21 @@ class Patch:
                     result = ("new", self.new_flops[key]["q"])
                     if pin == "Q_N":
                         result = self.invert(result)
-        if result is None and word in (0, MASK):
+        if result is None and self.new.netlist.ports.get(pin_base(net)) == "input" \
+                and self.layout.netlist.ports.get(pin_base(net)) == "input":
+            result = ("existing", [net])
+        if result is None and word in (0, MASK) and self.new.constant(net):
             tie = TIE_CELLS["1" if word == MASK else "0"]
             output = self.net_name()
             self.add_cell(tie, {TIE_PINS[tie]: ("new", output)})
             result = ("new", output)
-        if result is None and not degenerate(word):
-            nets = self.existing(word)
+        support = self.new.support(net)
+        if result is None and not degenerate(word) and support is not None:
+            nets = [other for other in self.existing(word) if self.layout.support(other) == support]
             if nets:
                 result = ("existing", nets)
             else:
-                nets = self.existing(~word & MASK)
+                nets = [other for other in self.existing(~word & MASK) if self.layout.support(other) == support]
                 if nets:
                     result = self.invert(("existing", nets))
         if result is None:
@@ -703,6 +787,17 @@ def mean(points):
     return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
 
 
+def median(points):
+    """Coordinate-wise median, which stays inside a cluster of points where
+    the mean of two clusters can fall on a partition between them."""
+    points = [point for point in points if point is not None]
+    if not points:
+        return None
+    xs = sorted(point[0] for point in points)
+    ys = sorted(point[1] for point in points)
+    return xs[len(xs) // 2], ys[len(ys) // 2]
+
+
 def distance(first, second):
     if first is None or second is None:
         return 0.0
@@ -740,6 +835,7 @@ def main():
     parser.add_argument("--alias", nargs=2, action="append", default=[], metavar=("LAYOUT", "NEW"))
     parser.add_argument("--unchained", action="append", default=[])
     parser.add_argument("--delta")
+    parser.add_argument("--changed")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--clock-root", default="clk")
     parser.add_argument("--prefix", default="eco")
@@ -818,7 +914,18 @@ def main():
                                    if new.direction(cell_name, input_pin) == "input")
         return reaches[net]
 
+    # Registers that a formal comparison of the two netlists found changed,
+    # which catches a change that only rare input values show
+    proved_changed = set()
+    if arguments.changed:
+        for line in pathlib.Path(arguments.changed).read_text().split():
+            key = flop_key(line.rsplit(":", 1)[0], {})
+            if key not in new.flops or key not in layout.flops:
+                fail(f"changed point {line} is not a register of both netlists")
+            proved_changed.add(key)
+
     changed_flops = []
+    signature_changed = set()
     gated = set()
     gate_changes = {}
     for key, name in sorted(new.flops.items()):
@@ -828,6 +935,9 @@ def main():
         data, enable = new.next_state(name)
         touched = new.next_value(name) != layout.next_value(layout_name)
         touched = touched or reaches_new(data) or (enable is not None and reaches_new(enable))
+        if touched:
+            signature_changed.add(key)
+        touched = touched or key in proved_changed
         if touched:
             layout_enable = layout.next_state(layout_name)[1]
             if layout_enable is not None:
@@ -901,6 +1011,7 @@ def main():
 
     rewires = []
     for key in new_flops:
+        patch.owner = key
         entry = patch.new_flops[key]
         new_pins = new.netlist.insts[entry["name"]][1]
         pins = {"Q": ("new", entry["q"]),
@@ -922,6 +1033,7 @@ def main():
                 fail(f"the delta netlist does not give the new data of {key}")
 
     for key in changed_flops:
+        patch.owner = key
         layout_name = layout.flops[key]
         q_net = layout.netlist.insts[layout_name][1].get("Q")
         if key in delta_outputs:
@@ -935,6 +1047,7 @@ def main():
     for name, pin in changed_pins:
         rewires.append((name, pin, patch.build(new.netlist.insts[name][1][pin])))
     for gate, enable, keys in gate_rewires:
+        patch.owner = sorted(keys)[0]
         rewires.append((gate, "GATE", patch.build(enable)))
 
     # =========================================================================
@@ -956,12 +1069,27 @@ def main():
             if driven[0] == "new" and cells[cell["master"]].pins.get(pin_base(pin)) == "output":
                 driver_of_new[driven[1]] = cell["name"]
 
+    # Each new cell is pulled to the registers of the unit whose logic it
+    # serves as well as to its neighbours. Pins on the clock, reset and scan
+    # trees pull nowhere, since their nets span the die.
+    unit_points = {}
+    for key, name in layout.flops.items():
+        if name in places and "." in key:
+            unit_points.setdefault(key.split(".")[0], []).append((places[name][1], places[name][2]))
+    unit_centre = {unit: median(points) for unit, points in unit_points.items()}
+    tree_pins = {"CLK", "RESET_B", "SCE", "SCD"}
+
     position = {}
     for _ in range(30):
         for cell in patch.cells:
             points = []
+            owner = cell["owner"]
+            if owner is not None and "." in owner and owner.split(".")[0] in unit_centre:
+                points += [unit_centre[owner.split(".")[0]]] * UNIT_PULL
             for pin, driven in cell["pins"].items():
                 direction = cells[cell["master"]].pins.get(pin_base(pin))
+                if pin in tree_pins:
+                    continue
                 if driven[0] == "existing":
                     points.append(driver_place(layout, places, driven[1][0]))
                 elif driven[0] == "new" and direction == "output":
@@ -970,7 +1098,7 @@ def main():
                                       (places[name][1], places[name][2]) if name in places else None)
                 elif driven[0] == "new":
                     points.append(position.get(driver_of_new.get(driven[1])))
-            point = mean(points)
+            point = median(points)
             if point is not None:
                 position[cell["name"]] = point
 
@@ -993,8 +1121,20 @@ def main():
             point = (places[name][1], places[name][2]) if name in places else None
             rewires[index] = (name, pin, ("net", choose(driven[1], point)))
 
-    # Clock, scan enable and chain of each new flop, from the nearest
-    # ungated register of the clock root whose leaf has room.
+    # =========================================================================
+    # Placement of the new cells on fill sites
+    # =========================================================================
+
+    floor = Floor(rows, places, sizes)
+    located = {}
+    for cell in sorted(patch.cells, key=lambda cell: cell["name"]):
+        point = position.get(cell["name"])
+        if point is None:
+            fail(f"no place for {cell['name']}")
+        located[cell["name"]] = floor.place(sizes[cell["master"]][0], point[0], point[1])
+
+    # Clock, scan enable and chain of each new flop at its place, from the
+    # nearest ungated registers of the clock root whose nets have room.
     header, chain_rows = read_chains(arguments.chains)
     chained = {}
     for index, row in enumerate(chain_rows):
@@ -1013,14 +1153,32 @@ def main():
             continue
         anchors.append(name)
 
+    # Leaves of the clock tree by the place of their buffer. A new flop takes
+    # the nearest one with fewer than eight sinks, so that its wire stays
+    # short and the leaf keeps to the kit's fanout limit.
+    leaves = {}
+    for name in anchors:
+        net = layout.netlist.insts[name][1]["CLK"]
+        place = driver_place(layout, places, net)
+        if place is not None:
+            leaves[net] = place
+
+    def nearest_leaf(point):
+        roomy_leaves = [net for net in leaves if fanout.get(net, 0) < 8]
+        if not roomy_leaves:
+            fail("no leaf of the clock tree has room")
+        net = min(roomy_leaves, key=lambda net: distance(leaves[net], point))
+        fanout[net] = fanout.get(net, 0) + 1
+        return net
+
     inserts = {}
     flops_to_chain = [(entry["cell"], True) for entry in patch.new_flops.values()]
     flops_to_chain += [(name, False) for name in arguments.unchained]
     for cell_name, is_new in flops_to_chain:
-        point = position.get(cell_name) if is_new else (places[cell_name][1], places[cell_name][2])
+        point = located[cell_name][:2] if is_new else (places[cell_name][1], places[cell_name][2])
         anchor = min(anchors, key=lambda name: distance((places[name][1], places[name][2]), point))
         inserts.setdefault(anchor, []).append((cell_name, is_new))
-        near = sorted(anchors, key=lambda name: distance((places[name][1], places[name][2]), point))[:60]
+        near = sorted(anchors, key=lambda name: distance((places[name][1], places[name][2]), point))[:300]
 
         def roomy(pin, limit=8):
             """The nearest such pin's net of a register near by that has room for one more load."""
@@ -1032,7 +1190,7 @@ def main():
             fail(f"no {pin} net with room near {cell_name}")
 
         if is_new:
-            cells_by_name[cell_name]["pins"]["CLK"] = ("net", roomy("CLK"))
+            cells_by_name[cell_name]["pins"]["CLK"] = ("net", nearest_leaf(point))
             cells_by_name[cell_name]["pins"]["SCE"] = ("net", roomy("SCE"))
             reset = cells_by_name[cell_name]["pins"].get("RESET_B")
             if reset is not None and reset[0] == "net":
@@ -1147,18 +1305,6 @@ def main():
                 queue.append(input_net)
 
     # =========================================================================
-    # Placement of the new cells on fill sites
-    # =========================================================================
-
-    floor = Floor(rows, places, sizes)
-    located = {}
-    for cell in sorted(patch.cells, key=lambda cell: cell["name"]):
-        point = position.get(cell["name"])
-        if point is None:
-            fail(f"no place for {cell['name']}")
-        located[cell["name"]] = floor.place(sizes[cell["master"]][0], point[0], point[1])
-
-    # =========================================================================
     # Tcl
     # =========================================================================
 
@@ -1234,7 +1380,8 @@ def main():
     (out / "cells.txt").write_text("\n".join(sorted(cell["name"] for cell in patch.cells)) + "\n")
     (out / "fill_taken.txt").write_text("\n".join(sorted(floor.removed)) + "\n")
 
-    report.append(f"registers changed {len(changed_flops)}")
+    report.append(f"registers changed {len(changed_flops)}, "
+                  f"{len(proved_changed - signature_changed)} of them seen by the formal comparison alone")
     report.append(f"registers added {len(new_flops)}")
     report.append(f"pins of blocks and macros changed {len(changed_pins)}")
     report.append(f"clock gates with a new enable {len(gate_rewires)}")

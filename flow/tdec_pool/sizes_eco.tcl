@@ -97,9 +97,82 @@ set fill_after [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst 
 puts "sizes_eco: fill cells $fill_before before, $fill_after after"
 global_connect
 
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/sizes_eco_congestion.rpt
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
   -output_drc $reports/sizes_eco_drc.rpt -verbose 1
+
+# =============================================================================
+# Post-route repair
+# =============================================================================
+
+# Wires of the patch add coupling to old nets beside them, which can put an
+# old driver over its load limit, and the router can leave a patch net in a
+# short. Each net over a slew, load or fanout limit gets a buffer after its
+# driver, each net of the patch or its repairs in a violation is routed
+# again, and the router then mends the region. Old cells stay where they are.
+proc drc_nets {path} {
+  set nets {}
+  set report [open $path]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
+      }
+    }
+  }
+  close $report
+  return [lsort -unique $nets]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  with_output_to_variable listing {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set over_nets {}
+  foreach line [split $listing \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin ne ""} { lappend over_nets [get_full_name [get_nets -of_objects $pin]] }
+    }
+  }
+  set over_nets [lsort -unique $over_nets]
+  set redo_nets {}
+  foreach name [drc_nets $reports/sizes_eco_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $over_nets $name] >= 0} { continue }
+    if {[dict exists $touched_set $name] || [string match net* $name]} { lappend redo_nets $name }
+  }
+  puts "sizes_eco: round $round, [llength $over_nets] nets over a limit, [llength $redo_nets] patch nets to route again"
+  if {[llength $over_nets] == 0 && [llength $redo_nets] == 0} { break }
+
+  global_route -start_incremental
+  remove_fillers
+  set locked_insts {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked_insts $inst
+    }
+  }
+  set index 0
+  foreach name $over_nets {
+    insert_buffer -net [get_nets $name] -buffer_cell sg13g2_buf_4 \
+      -buffer_name eco15_fix_${round}_$index -net_name eco15_fix_net_${round}_$index
+    incr index
+  }
+  foreach name $redo_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_placement
+  foreach inst $locked_insts { $inst setPlacementStatus PLACED }
+  filler_placement $fill_cells
+  global_connect
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+    -output_drc $reports/sizes_eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/sizes_eco_antenna.rpt
 
 # =============================================================================
