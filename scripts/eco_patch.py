@@ -36,6 +36,8 @@ PAD        = 1
 CROWD_BIN  = 20.0
 CROWD_MAX  = 2
 UNIT_PULL  = 0
+LEAF_REACH = 60.0
+RESET_BUFFER = "sg13g2_buf_1"
 
 
 def fail(message):
@@ -1154,23 +1156,72 @@ def main():
         anchors.append(name)
 
     # Leaves of the clock tree by the place of their buffer. A new flop takes
-    # the nearest one with fewer than eight sinks, so that its wire stays
-    # short and the leaf keeps to the kit's fanout limit.
+    # the nearest one within LEAF_REACH that has fewer than eight sinks, so
+    # that its wire stays short and the leaf keeps to the kit's fanout limit.
+    # Where none has room, a copy of the nearest leaf buffer, fed from the
+    # same branch, becomes a new leaf for the new flops around it.
     leaves = {}
     for name in anchors:
         net = layout.netlist.insts[name][1]["CLK"]
         place = driver_place(layout, places, net)
         if place is not None:
             leaves[net] = place
+    clock_copies = []
 
     def nearest_leaf(point):
-        roomy_leaves = [net for net in leaves if fanout.get(net, 0) < 8]
+        roomy_leaves = [net for net in leaves
+                        if fanout.get(net, 0) < 8 and distance(leaves[net], point) <= LEAF_REACH]
         if not roomy_leaves:
-            fail("no leaf of the clock tree has room")
+            models = [net for net in leaves if net in layout.driver
+                      and fanout.get(layout.netlist.insts[layout.driver[net][0]][1].get("A"), 0) < 8]
+            if not models:
+                fail("no leaf of the clock tree has a branch with room for a copy")
+            model = min(models, key=lambda net: distance(leaves[net], point))
+            driver = layout.driver[model][0]
+            if driver is None or driver == "assign":
+                fail(f"leaf {model} has no driver to copy")
+            master, pins = layout.netlist.insts[driver]
+            inputs = [pin for pin in pins if layout.direction(master, pin) == "input"]
+            outputs = [pin for pin in pins if layout.direction(master, pin) == "output"]
+            if len(inputs) != 1 or len(outputs) != 1:
+                fail(f"leaf buffer {driver} is not a buffer")
+            output = patch.net_name()
+            name = patch.add_cell(master, {inputs[0]: ("net", pins[inputs[0]]), outputs[0]: ("new", output)},
+                                  name=f"{arguments.prefix}_clock_{len(clock_copies)}")
+            cells_by_name[name] = patch.cells[-1]
+            located[name] = floor.place(sizes[master][0], point[0], point[1])
+            position[name] = point
+            fanout[pins[inputs[0]]] = fanout.get(pins[inputs[0]], 0) + 1
+            clock_copies.append(name)
+            leaves[output] = located[name][:2]
+            roomy_leaves = [output]
         net = min(roomy_leaves, key=lambda net: distance(leaves[net], point))
         fanout[net] = fanout.get(net, 0) + 1
         return net
 
+    # The new flops take their reset through a buffer of their own on a
+    # branch of the reset tree, which keeps the removal check at the fast
+    # corner met and leaves the repairs a net that they may change.
+    reset_branches = {}
+
+    def reset_branch(net, point):
+        branch = reset_branches.get(net)
+        if branch is None or branch["loads"] >= 8:
+            output = patch.net_name()
+            name = patch.add_cell(RESET_BUFFER, {"A": ("net", net), "X": ("new", output)},
+                                  name=f"{arguments.prefix}_reset_{len(reset_copies)}")
+            cells_by_name[name] = patch.cells[-1]
+            located[name] = floor.place(sizes[RESET_BUFFER][0], point[0], point[1])
+            position[name] = point
+            reset_copies.append(name)
+            branch = {"net": output, "loads": 0}
+            reset_branches[net] = branch
+        else:
+            fanout[net] -= 1
+        branch["loads"] += 1
+        return branch["net"]
+
+    reset_copies = []
     inserts = {}
     flops_to_chain = [(entry["cell"], True) for entry in patch.new_flops.values()]
     flops_to_chain += [(name, False) for name in arguments.unchained]
@@ -1190,7 +1241,8 @@ def main():
             fail(f"no {pin} net with room near {cell_name}")
 
         if is_new:
-            cells_by_name[cell_name]["pins"]["CLK"] = ("net", nearest_leaf(point))
+            leaf = nearest_leaf(point)
+            cells_by_name[cell_name]["pins"]["CLK"] = ("new" if leaf.startswith(arguments.prefix) else "net", leaf)
             cells_by_name[cell_name]["pins"]["SCE"] = ("net", roomy("SCE"))
             reset = cells_by_name[cell_name]["pins"].get("RESET_B")
             if reset is not None and reset[0] == "net":
@@ -1199,7 +1251,7 @@ def main():
                 same = [name for name in near if layout.value(layout.netlist.insts[name][1]["RESET_B"]) == word]
                 if same:
                     near = same
-                    cells_by_name[cell_name]["pins"]["RESET_B"] = ("net", roomy("RESET_B"))
+                    cells_by_name[cell_name]["pins"]["RESET_B"] = ("new", reset_branch(roomy("RESET_B"), point))
         else:
             rewires.append((cell_name, "SCE", ("net", roomy("SCE"))))
 
@@ -1387,6 +1439,8 @@ def main():
     report.append(f"clock gates with a new enable {len(gate_rewires)}")
     report.append(f"cells added {len(patch.cells)}")
     report.append(f"cells removed {len(removed)}")
+    report.append(f"clock leaves added {len(clock_copies)}")
+    report.append(f"reset branches added {len(reset_copies)}")
     report.append(f"fill cells removed {len(floor.removed)}")
     report.append(f"fill sites left open {floor.orphans()}")
     report.append(f"nets touched {len(touched)}")

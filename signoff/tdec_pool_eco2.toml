@@ -24,8 +24,9 @@ def_file        = "build/tdec_pool_eco2/final.def"
 # The ECO starts from the routed pool of release 1.4 and adds cells on
 # former fill sites. The cells of the release keep their places, but for
 # the dead logic that the new logic replaces and the fill cells that give
-# way, and the new flops join leaves of the clock tree. The removed gates
-# are the dead logic that scripts/eco_patch.py lists for this patch.
+# way. The new flops join leaves of the clock tree near them, or new leaves
+# (eco15_clock_*) copied from a leaf whose branch has room. The removed
+# gates are the dead logic that scripts/eco_patch.py lists for this patch.
 [frozen]
 start  = "build/tdec_pool_eco/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -37,15 +38,17 @@ except = ["_11401_", "_14306_", "_14305_", "_14304_", "_12242_", "_12241_", "_12
           "_15229_", "_15251_", "_15317_", "_15316_", "_15313_", "_15315_", "_15314_", "_15312_", "_15303_",
           "_15302_", "_15288_", "_15299_", "_13941_", "_15295_", "u_control_registers.dropped_count*",
           "u_control_registers.count_dropped_q*", "u_descriptor_store.bank_bad*",
-          "u_descriptor_store.desc_dropped*", "u_llr_crossbar.active_drop*"]
-reason = "an all-layer fix on the routed pool: fill cells give way to the new cells, the gates whose logic the fix replaces are removed, and the 37 new flops hang on existing leaves of the clock tree next to them"
+          "u_descriptor_store.desc_dropped*", "u_llr_crossbar.active_drop*",
+          "eco15_clock_*"]
+reason = "an all-layer fix on the routed pool: fill cells give way to the new cells, the gates whose logic the fix replaces are removed, and the 37 new flops hang on leaves of the clock tree next to them, six of them new"
 
 # =============================================================================
 # ECO targets
 # =============================================================================
 
-# The patch maps the changed logic to 372 cells (37 of them flops) and
-# removes 58 gates that it leaves dead. The repairs on the patch nets may
+# The patch maps the changed logic to 372 cells (37 of them flops), adds 6
+# clock leaves and 12 reset buffers for the new flops, and removes 58 gates
+# that it leaves dead. The repairs on the patch nets may
 # buffer up to 230 of its nets and resize only new cells, so no cell of the
 # release changes size. The patch touches 669 nets. The bound on rerouted
 # nets adds the nets that the repairs split and the neighbours that the
