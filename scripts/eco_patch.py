@@ -35,7 +35,6 @@ FILL_CELLS = re.compile(r"^sg13g2_fill_\d+$")
 PAD        = 1
 CROWD_BIN  = 20.0
 CROWD_MAX  = 2
-UNIT_PULL  = 0
 LEAF_REACH = 60.0
 RESET_BUFFER = "sg13g2_buf_1"
 
@@ -560,7 +559,6 @@ class Patch:
                 continue
             self.index.setdefault(word, []).append(net)
         self.new_flops = {}
-        self.owner = None
         self.delta = None
         self.delta_made = {}
         self.delta_words = {}
@@ -571,7 +569,7 @@ class Patch:
 
     def add_cell(self, master, pins, name=None, anchor=None):
         name = name or f"{self.prefix}_cell_{len(self.cells) + 1}"
-        self.cells.append({"name": name, "master": master, "pins": pins, "anchor": anchor, "owner": self.owner})
+        self.cells.append({"name": name, "master": master, "pins": pins, "anchor": anchor})
         return name
 
     def existing(self, word):
@@ -781,12 +779,6 @@ def driver_place(layout, places, net):
     place = places.get(source[0])
     return None if place is None else (place[1], place[2])
 
-
-def mean(points):
-    points = [point for point in points if point is not None]
-    if not points:
-        return None
-    return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
 
 
 def median(points):
@@ -1013,7 +1005,6 @@ def main():
 
     rewires = []
     for key in new_flops:
-        patch.owner = key
         entry = patch.new_flops[key]
         new_pins = new.netlist.insts[entry["name"]][1]
         pins = {"Q": ("new", entry["q"]),
@@ -1035,7 +1026,6 @@ def main():
                 fail(f"the delta netlist does not give the new data of {key}")
 
     for key in changed_flops:
-        patch.owner = key
         layout_name = layout.flops[key]
         q_net = layout.netlist.insts[layout_name][1].get("Q")
         if key in delta_outputs:
@@ -1049,7 +1039,6 @@ def main():
     for name, pin in changed_pins:
         rewires.append((name, pin, patch.build(new.netlist.insts[name][1][pin])))
     for gate, enable, keys in gate_rewires:
-        patch.owner = sorted(keys)[0]
         rewires.append((gate, "GATE", patch.build(enable)))
 
     # =========================================================================
@@ -1071,23 +1060,15 @@ def main():
             if driven[0] == "new" and cells[cell["master"]].pins.get(pin_base(pin)) == "output":
                 driver_of_new[driven[1]] = cell["name"]
 
-    # Each new cell is pulled to the registers of the unit whose logic it
-    # serves as well as to its neighbours. Pins on the clock, reset and scan
-    # trees pull nowhere, since their nets span the die.
-    unit_points = {}
-    for key, name in layout.flops.items():
-        if name in places and "." in key:
-            unit_points.setdefault(key.split(".")[0], []).append((places[name][1], places[name][2]))
-    unit_centre = {unit: median(points) for unit, points in unit_points.items()}
+    # Each new cell goes to the median of the pins that it connects to. Pins
+    # on the clock, reset and scan trees pull nowhere, since their nets span
+    # the die.
     tree_pins = {"CLK", "RESET_B", "SCE", "SCD"}
 
     position = {}
     for _ in range(30):
         for cell in patch.cells:
             points = []
-            owner = cell["owner"]
-            if owner is not None and "." in owner and owner.split(".")[0] in unit_centre:
-                points += [unit_centre[owner.split(".")[0]]] * UNIT_PULL
             for pin, driven in cell["pins"].items():
                 direction = cells[cell["master"]].pins.get(pin_base(pin))
                 if pin in tree_pins:
