@@ -61,22 +61,7 @@ cp "$(realpath "$results/synth.v")" "$work/in/synth.v"
 # partner register, so one that drives scan data pins alone becomes a buffer
 # here; any other load stops the proof.
 cut_scan_out() {
-  python3 - "$1" "$2" <<'CUT'
-import re
-import sys
-text = open(sys.argv[1]).read()
-header = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
-ports = re.sub(r"\bscan_out\s*,\s*|,\s*scan_out\b", "", header.group(1), count=1)
-text = text[:header.start(1)] + ports + text[header.end(1):]
-text = re.sub(r"^(\s*)output(\s*\[\d+:\d+\])?\s*scan_out\s*;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
-for match in list(re.finditer(r"sg13g2_dllrq_1 (scan_lockup_\w+) \(\.D\(([^)]*)\),.*?\.Q\(([^)]*)\)\);", text, re.S)):
-    name, data, output = match.groups()
-    loads = re.findall(r"\.(\w+)\(" + re.escape(output) + r"\)", text)
-    if set(loads) - {"SCD", "Q"} or loads.count("Q") != 1:
-        sys.exit(f"cut_scan_out: lock-up latch {name} drives {loads}")
-    text = text.replace(match.group(0), f"sg13g2_buf_1 {name} (.A({data}), .X({output}));")
-open(sys.argv[2], "w").write(text)
-CUT
+  python3 "$(dirname "$0")/cut_scan_out.py" "$1" "$2"
 }
 cut_scan_out "$work/in/synth.v" "$work/in/synth_cut.v"
 cut_scan_out "$work/placed.v" "$work/in/placed_cut.v"

@@ -33,18 +33,8 @@ gatesyn ref --top tdec_pool $lib_flags --blackbox tdec_subdecoder --threads "$th
   -o "$work/in/rtl.v" $sources > "$work/ref.log" 2>&1
 
 # Scan outputs off both netlists
-for pair in "$new:new" "$layout:layout"; do
-  python3 - "${pair%:*}" "$work/in/${pair#*:}.v" <<'CUT'
-import re
-import sys
-text = open(sys.argv[1]).read()
-header = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
-ports = re.sub(r"\bscan_out\s*,\s*|,\s*scan_out\b", "", header.group(1), count=1)
-text = text[:header.start(1)] + ports + text[header.end(1):]
-text = re.sub(r"^(\s*)output(\s*\[\d+:\d+\])?\s*scan_out\s*;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
-open(sys.argv[2], "w").write(text)
-CUT
-done
+python3 "$(dirname "$0")/cut_scan_out.py" "$new" "$work/in/new.v"
+python3 "$(dirname "$0")/cut_scan_out.py" "$layout" "$work/in/layout.v"
 
 # Register by register, one sweep that lists every point that differs.
 # Points that rest on a register of one netlist alone are left open here.

@@ -42,7 +42,7 @@ simulate = python3 tools/bench.py --design $(1) --out $(2) --threads $(THREADS)
 # Equivalence
 # =============================================================================
 
-PROVE_SCRIPTS := tools/eqcheck.sh tools/eqcheck_netlist.tcl
+PROVE_SCRIPTS := tools/eqcheck.sh tools/eqcheck_netlist.tcl tools/cut_scan_out.py
 
 # $(call compare,NEW_NETLIST,LAYOUT_NETLIST,RTL_DIR,WORK) writes WORK/changed.txt,
 # the registers whose data differ, register by register with scan held off
