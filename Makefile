@@ -669,7 +669,7 @@ ECO2_VIEWS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # Registers whose data the new netlist changes, found formally, since some
 # changes show only on input values that random signatures rarely reach
-$(ECO2)/diff.sum: $(ECO2)/synth.v $(ECO)/final.v $(ECO2)/rtl.sum tools/eqcheck_diff.sh FORCE
+$(ECO2)/diff.sum: $(ECO2)/synth.v $(ECO)/final.v $(ECO2)/rtl.sum tools/eqcheck_diff.sh tools/cut_scan_out.py FORCE
 	$(content_stamp)
 
 $(ECO2)/diff/changed.txt: $(ECO2)/diff.sum
