@@ -232,7 +232,8 @@ model:
 # instance's activity beside it, then each pool configuration (release 1.3
 # and the two ECOs), which counts each partition copy at the most of those,
 # then the own checks of the partition and the latest pool, which read the IR
-# maps of these runs. It runs outside CI.
+# maps of these runs, the ECO's proof and every field case on the latest
+# pool. It runs outside CI.
 # Every part runs even where one before it fails, so one run shows all the
 # misses. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_THREADS ?= 8
@@ -247,8 +248,8 @@ signoff: all $(ECO)/synth.v $(ECO2)/synth.v
 	signoff run signoff/tdec_pool.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tdec_pool_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tdec_pool_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks-eco2 check-floorplan-sub check-floorplan-eco2 equivalence-eco2 macro-power tap-sources \
-	  eco-paths || status=1; \
+	$(MAKE) -k own-checks-eco2 check-floorplan-sub check-floorplan-eco2 equivalence-eco2 fields-eco2 macro-power \
+	  tap-sources eco-paths || status=1; \
 	exit $$status
 
 # The pool's sign-off counts each partition copy at the power entry that the
@@ -450,7 +451,8 @@ check-floorplan-eco2: $(ECO2)/final.odb scripts/check_floorplan.tcl
 	grep -h '^check_floorplan: \(OPEN\|FAIL\)\|^check_floorplan: tdec\|spare groups' $(ECO2)/check_floorplan.log
 
 # The ECO's design takes 22 spare cells, a goal that sign-off has no figure
-# for.
+# for. Release 1.4 left its used spare flop off the chains, which this
+# check reports as a scan flop missing from them.
 check-floorplan-eco: $(ECO)/final.odb scripts/check_floorplan.tcl
 	LEVEL=tdec_pool RESULTS_DIR=$(ECO) CHECK_STAGE=final SPARES_USED=22 \
 	  $(call lay_out,scripts/check_floorplan.tcl,$(ECO)/check_floorplan.log)
@@ -1038,11 +1040,18 @@ FIELD_MODELS := $(foreach model,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_
                   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_DIR)/sg13g2_sram/verilog/$(model).v) \
                 -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-.PHONY: fields-netlist
+.PHONY: fields-netlist fields-eco2
 
 fields-netlist: $(FIELD_POOL)/final.v $(FIELD_POOL)/rtl/tdec_pool.sv
 	OUT=$(BUILD)/fields/netlist_$(notdir $(FIELD_POOL)) RTL=$(FIELD_POOL)/rtl POOL_FILES=$(abspath $(FIELD_POOL)/final.v) CELL_FILES='$(FIELD_MODELS)' \
 	  CASES='$(FIELD_CASES)' EXPECT=$(FIELD_EXPECT) SIMULATE='$(check_simulate)' sh tests/unit/fields/run.sh
+
+# Every field case on the latest pool's RTL and routed netlist
+FIELD_ALL := findings probe probe15
+
+fields-eco2: $(ECO2)/rtl/tdec_pool.sv $(ECO2)/final.v
+	$(MAKE) fields RTL_DIR=$(ECO2)/rtl FIELD_CASES='$(FIELD_ALL)'
+	$(MAKE) fields-netlist FIELD_POOL=$(ECO2) FIELD_CASES='$(FIELD_ALL)'
 
 # The cases of findings X1 and X2 must fail on release 1.3 and pass on the
 # first ECO's patched copy, and those of X3 and X4 fail on that copy and pass

@@ -372,6 +372,16 @@ proc chain_step {net depth} {
   return ""
 }
 
+# A logic cell or flop whose output drives a net has been taken by a fix and
+# is no longer spare.
+proc spare_used {inst} {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
+  }
+  return 0
+}
+
 set chained 0
 set chained_spares {}
 set chains 0
@@ -394,7 +404,7 @@ foreach name [lsort -dictionary $scan_inputs] {
       flop {
         incr length
         set last [$item getName]
-        if {[string match spare_* $last]} { lappend chained_spares $last }
+        if {[string match spare_* $last] && ![spare_used $item]} { lappend chained_spares $last }
         set net [output_net $item {Q}]
       }
       port {
@@ -424,7 +434,7 @@ foreach name [lsort -dictionary $scan_inputs] {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst] && ![string match spare_* [$inst getName]]} { incr scan_flops }
+  if {[is_scan_flop $inst] && (![string match spare_* [$inst getName]] || [spare_used $inst])} { incr scan_flops }
 }
 set partition_chains 0
 foreach inst [$block getInsts] {
@@ -487,16 +497,6 @@ proc free_row_spans {block} {
     lappend rows [list [expr {([$box yMin] + [$box yMax]) / 2}] $spans]
   }
   return $rows
-}
-
-# A logic cell or flop whose output drives a net has been taken by a fix and
-# is no longer spare.
-proc spare_used {inst} {
-  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { return 0 }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
-  }
-  return 0
 }
 
 set spare_groups [dict create]
