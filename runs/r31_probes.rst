@@ -143,6 +143,33 @@ then completed:
 The four size cases of findings X3 and X4 (size_0, size_16, size_8129,
 size_8191) pass on release 1.5 in every setting.
 
+Release 1.5's routed netlist ran every case at seed 1 in the four-state
+simulator, with the partition as RTL (``build/tdec_pool_eco2/rtl``) and the
+kit's cell and SRAM models. The run script was called with the variables
+of ``make fields-netlist``, because the prerequisites of that target would
+have rebuilt synthesis and layout. The netlist was rebuilt after the first
+run, so the cases ran again on the new one, from a copy of it, because
+another layout build had started by then. The following table gives both
+runs.
+
+=======  ==============  ================================  ======  ======
+Run      Built from      md5sum of ``final.v``             Passed  Failed
+=======  ==============  ================================  ======  ======
+first    commit 990203d  39ff454aa61d7d89587aa9d834373e3c  60      0
+second   commit fadf2ba  fc32c34fb6219285afbef2f62307ace8  60      0
+=======  ==============  ================================  ======  ======
+
+Both netlists gave the RTL's results at seed 1 in every case.
+count_zero_many read 65,540, size_41 failed ``queue_overflow`` once,
+the shared beats were those of section 3, and the resets gave the same
+cycles and wait states as the RTL. In llr_short_two and llr_short_half
+``TB_CRC_FAIL`` read X, as on release 1.4's netlist (section 4), because
+the missing beats read LLR words that no block had written. These cases
+do not check that counter. The second netlist's ``eco.sum`` holds the
+hash of commit fadf2ba's ECO layout script. The first netlist was written
+39 s after commit 990203d, and its inputs were not compared with that
+commit.
+
 3. Two block ends in one beat (X8)
 ==================================
 
@@ -163,7 +190,9 @@ no outcome for that beat, so the model leaves its ``dec_tuser[7:1]``
 unchecked. Its data bits, ``dec_tlast``, ``dec_tuser[0]`` and
 ``dec_tuser[8]``, every other beat and the counters are checked, and the
 testbench prints the beat as it came. Release 1.5 gave the following
-beats in all seven settings, and release 1.4 gave the same at seed 1 on
+beats in all seven settings on the committed RTL and on the 16-bit
+revision, at seeds 1 to 3 on the earlier 32-bit revision and at seed 1 on
+both routed netlists, and release 1.4 gave the same at seed 1 on
 its RTL and on its routed netlist (``build/tdec_pool_eco/final.v``):
 
 ::
@@ -310,8 +339,8 @@ sizes put no two block ends in one beat (tried with K = 56).
 7. Not run
 ==========
 
-Release 1.5's routed netlist (``build/tdec_pool_eco2/final.v``) has not
-yet been run on these cases. The core reset was placed at one point of
+Release 1.5's routed netlists ran at seed 1 only, and not in the other
+six settings. The core reset was placed at one point of
 one case, during the LLR beats of a dropped block, and a reset during
 output, during a credit grant or in the first cycle of a dropped
 descriptor was not tried. The wrap of a 32-bit counter cannot be reached
