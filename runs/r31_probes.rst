@@ -3,9 +3,9 @@
    r31_probes.rst : probe cases of release 1.5 on releases 1.4 and 1.5
    ---------------------------------------------------------------------------
 
-=====================================================
+======================================================
 R31 Probe cases of release 1.5 on releases 1.4 and 1.5
-=====================================================
+======================================================
 
 1. Run
 ======
