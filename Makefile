@@ -1025,12 +1025,13 @@ unit:
 RTL_DIR      ?= rtl
 FIELD_CASES  ?= findings probe
 FIELD_EXPECT ?= pass
+FIELD_PLUSARGS ?=
 
 .PHONY: fields
 
 fields:
 	OUT=$(BUILD)/fields/$(subst /,_,$(RTL_DIR)) RTL=$(RTL_DIR) CASES='$(FIELD_CASES)' \
-	  EXPECT=$(FIELD_EXPECT) sh tests/unit/fields/run.sh
+	  EXPECT=$(FIELD_EXPECT) PLUSARGS='$(FIELD_PLUSARGS)' sh tests/unit/fields/run.sh
 
 # The same cases on an ECO's routed netlist (FIELD_POOL, the latest by
 # default), with the partition's RTL and the kit's cell and SRAM models, in
@@ -1059,9 +1060,9 @@ fields-eco2: $(ECO2)/rtl/tdec_pool.sv $(ECO2)/final.v
 .PHONY: fields-findings
 
 fields-findings: $(ECO)/rtl/tdec_pool.sv $(ECO2)/rtl/tdec_pool.sv
-	$(MAKE) fields FIELD_CASES=findings FIELD_EXPECT=fail
-	$(MAKE) fields FIELD_CASES=findings RTL_DIR=$(ECO)/rtl
-	$(MAKE) fields FIELD_CASES=sizes FIELD_EXPECT=fail RTL_DIR=$(ECO)/rtl
+	$(MAKE) fields FIELD_CASES=findings FIELD_EXPECT=fail FIELD_PLUSARGS=+no_dropped=1
+	$(MAKE) fields FIELD_CASES=findings RTL_DIR=$(ECO)/rtl FIELD_PLUSARGS=+no_dropped=1
+	$(MAKE) fields FIELD_CASES=sizes FIELD_EXPECT=fail RTL_DIR=$(ECO)/rtl FIELD_PLUSARGS=+no_dropped=1
 	$(MAKE) fields FIELD_CASES=sizes RTL_DIR=$(ECO2)/rtl
 
 # Every mutant that survived sign-off's draw, patched into a copy of the

@@ -195,6 +195,10 @@ module fields_tb;
                                                 REG_ITER_COUNT, REG_SCRATCH, REG_DROPPED};
   longint      register_expected [REGISTERS] = '{-1, -1, -1, -1, -1, 0, 0};
 
+  // Releases 1.3 and 1.4 have no DESC_DROPPED, so +no_dropped=1 leaves its
+  // read unchecked there
+  int          no_dropped = 0;
+
   // Reset probe: kind, the LLR beat whose taking asserts it, the descriptor
   // beat held back until it ends, and the first TB decoded after a core reset
   string reset_kind       = "";
@@ -720,6 +724,7 @@ module fields_tb;
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("quiet=%d", quiet));
     void'($value$plusargs("stall=%d", stall_limit));
+    void'($value$plusargs("no_dropped=%d", no_dropped));
     if ($value$plusargs("dump=%s", dump_file)) dump = $fopen(dump_file, "w");
     desc_state  = 32'h1234_5678 ^ seed;
     llr_state   = 32'h9ABC_DEF1 ^ (seed * 3);
@@ -788,6 +793,7 @@ module fields_tb;
              registers[0], registers[1], registers[2], registers[3], registers[4], registers[5], registers[6],
              read_good[6] ? "" : " (read failed)");
     for (int n = 0; n < REGISTERS; n++) begin
+      if (no_dropped && n == 6) continue;
       if (!read_good[n]) begin
         report_end($sformatf("the APB read of %s ended with pslverr or no pready", register_name[n]), KIND_REGISTER);
       end else if (register_expected[n] >= 0 && registers[n] !== 32'(register_expected[n])) begin
