@@ -1,6 +1,6 @@
 ..
    ---------------------------------------------------------------------------
-   README.rst : table of layout and sign-off runs
+   README.rst : layout and sign-off runs, history of closed items
    ---------------------------------------------------------------------------
 
 ====
@@ -614,3 +614,194 @@ that the run did not reach.
      - 0
      - 0 (deck)
      - as R29
+
+History of closed items
+=======================
+
+The items below were closed up to release 1.4, each by the runs named.
+Where a run record gives the details, only the outcome is kept here.
+
+Releases 1.3 and 1.4
+--------------------
+
+Release 1.3 (commit a42d3a2, R26) is the design that later releases keep
+frozen. Its RTL and layout scripts stay as they were, and ``make`` rebuilds
+its databases, from which the ECOs start. The commits between b4cc045 and
+a42d3a2 change no design input of release 1.3, and R26 rebuilt its layout
+and views with every figure of R24.
+
+Release 1.4 (R29, R30) is the partition of release 1.3 and, as the pool,
+the routed pool of release 1.3 with 22 spare cells rewired and nothing else
+changed. It passes sign-off at the release bars at both levels and for the
+pool's ECO, but the design is not signed off against its whole
+specification, since the iteration time is missed and findings X3 and X4
+were left open. R30 signed off commit
+8c6045c, after R29 had failed the own check of the pool's supply taps on a
+fault of that script (``r29_release.rst``). Commit bcca4f2 then let the tap
+sources and macro power checks share one reader of the configuration's
+includes, and both passed again on R30's build. The commits of release 1.4
+leave ``rtl/`` and the layout scripts of release 1.3 as they were. They add
+the ECO, its patch, its sign-off configuration and the field cases, move
+the pool's shared sign-off settings to ``signoff/tdec_pool_common.toml``,
+and let the spare list, the floorplan check, the own checks and the views
+take the ECO's build.
+
+Closed items
+------------
+
+- Findings X1 and X2 (R27 to R30). A budget field of 0 ran a block 32
+  iterations or more and reported 0, and one of 17 to 31 ran that many. It
+  is now taken as 1, and 17 to 31 as 16. A descriptor with C = 0
+  dispatched 64 code blocks from stale words and put the two streams out
+  of step until a core reset. It is now dropped with its beats up to
+  ``desc_tlast``, with no output and no LLR beat taken. The ECO of the
+  routed pool uses 22 spare cells of eight groups, adds, moves, removes
+  and resizes no cell, and routes 58 nets again (``r28_fields_eco.rst``).
+  Sign-off's ``[frozen]`` check keeps the ports, placement, base layers,
+  pins, pin order, outline and clock tree of release 1.3, apart from the
+  one spare flop that joins a clock leaf. Sign-off proves the ECO's netlist
+  equal to the patched RTL's, and the locked system testbench passes on
+  the patched RTL and on the ECO's netlist, with coverage and mutants on
+  the patched RTL. The budget and count cases fail on release 1.3's RTL
+  and netlist and pass on the ECO's (``make fields-findings``, ``make
+  fields-netlist``).
+- The outcome of every descriptor field value (interface, section 3.2) and
+  of an LLR block one beat short or long (section 3.1), each backed by a
+  case that the model writes (R27). The harmless probes (K = 17, 41, 6152
+  and 8128, a short or long LLR block, reserved bits) pass with the
+  release's behaviour as their outcome. Release 1.4 simulated K at 0, 16,
+  17, 41, 6152, 8128, 8129 and 8191 only, sent no filler larger than code
+  block 0, no header flag out of place and no LLR block more than one beat
+  short or long, and gave its short block a fresh bank. R31 sent these.
+- The full-size design (R02): every unit at full size with all 19 kit
+  macros, WINDOW set to 16 from the first synthesis, the RTL frozen with
+  the outline it gives (plan, section 7.3), and the planned sizes set to
+  the synthesized ones (plan, section 11). The design has 100,086
+  synthesized cells against first estimates of about 79,000 (the partition
+  21,720 against about 16,500), within the sign-off ceilings of 33,000 and
+  26,000 cells a level. The excess lies in flip-flop arrays, chiefly the
+  engine's alpha buffer and input slots.
+- Function (R15): the reference model's 18 self-checks, the unit
+  testbenches, including memory BIST with a fault forced on one macro of
+  each kind, and all eleven system testbench runs pass on the RTL, with
+  each code block's iteration count and stop reason compared with the
+  model. Coverage is 99.5% of lines and 99.3% of branches at the partition.
+- Every finding of the design review (R1 to R15, S1 to S4) has its fix in
+  the design and its test in a testbench run (design review).
+- The findings of the read-through of the landed design, each at its
+  cause. The engine clock enable is set in reset, so the engine's
+  registers take their reset from any power-up state, and gate-level runs
+  from every start pass (V1). The reset synchronizers lose their test
+  bypass and stay off the chains, so the pool's enables get 282 clock
+  gates and the virus power of the pool's own logic falls from 16.32 mW
+  (R12) to 12.19 mW (R15) (V2). There are 24 scan chains of at most 1,117
+  flops (V3). A BIST length check and new tail, saturation and per-block
+  cases bring the partition's mutant score to 26 of 30 (V4, R11). The
+  partition's power and IR are run on each instance's activity and the
+  worst one is signed off (V5, R14). The planned sizes are set (V6). The
+  IR hot spots are named and cleared with local straps and spread clock
+  buffers, with the maps before and after (V8, R14, drawn again on the
+  released layout in R26).
+- Layout (R16 to R20): both levels route to GDS from ``make`` with no
+  router or antenna fault. The pool's TopMetal1 spacing markers beside the
+  partitions' dock straps (R16, R17) are gone since the partition's
+  abstract closes the TopMetal1 boxes of the straps' end vias too (R19).
+  The one load miss that the ECO's hold repair caused by sizing a driver
+  down is gone since that repair inserts buffers only and load is repaired
+  after it (R20).
+- Sign-off (R30): the partition, release 1.3's pool and the ECO's pool pass
+  at the release bars from one clean ``make signoff
+  SIGNOFF_FLAGS=--release`` (both levels of release 1.3 also in R24 and
+  R26 on the same layout), with the recorded figures of each and the
+  iteration time and findings X3 and X4 in ``signoff/pending``. The exit
+  criteria were met in that one run (``r29_release.rst``): static
+  IR drop at the top and in each of the four instances from the run's own
+  virus activity, flat timing, insertion and droop on the final grid at
+  every mode and corner, and memory BIST of all 19 macros and scan shift
+  through all 24 chains on the final netlists.
+- The own checks on the final netlists of the partition and the ECO's pool
+  (R30, and of release 1.3 in R26): scan shift through all 24 chains with
+  no spare flop on a chain, four-state start-up on RTL and netlists, flat
+  timing with insertion, droop and skew at every mode and corner, each
+  corner at its own RC extraction, and the ECO's output hold margin (the
+  advance of the pool's own registers' mean clock arrival, at most
+  0.2 ns). They also compare the timing views of both levels with flat
+  timing, check the floorplan and scan targets of both levels with the
+  spare groups' count and reach, the pool's IR sources against the taps
+  its grid draws, and the pool's derived power entry against every
+  instance's power run.
+- Timing views (R26, R30): each handed view carries a guard band (late
+  clock-to-output +5 ps and +5% transition, early -5 ps and -5%, input
+  constraints +5 ps), which compares a view's early and late tables at the
+  early table's own load points. The view check allows no optimism. Every
+  partition path reads 4.9 ps or more and every pool port 3.1 ps or more
+  worse in the view than flat (integration notes, section 9).
+- Hand-off (R26, R30): ``make views`` writes every view of the partition
+  and of the ECO's pool with the spare lists, and the integration notes
+  give the chip team's figures, from R26 where the layout sets them, which
+  R30 repeats for the ECO's pool.
+- A copied build folder that redid the pool's stages with unchanged inputs,
+  seen once before R21. Make judges a stage by the dates of its content
+  stamp and its database, and a copy that does not keep dates (``cp -r``)
+  leaves some stamps newer than their databases. A ``cp -r`` copy of the
+  R21 build had the floorplan's and the tree's stamps newer than their
+  databases, and a ``cp -a`` copy had none (R22). How the earlier copy was
+  made was not recorded.
+- The APB registers' shift clock at its cause (R24): the test clock mux's
+  input moves after the trees to the core tree's tap where the APB
+  registers meet the core registers' mean arrival. No shift hold miss runs
+  from an APB register into the core any more (37 in R22), and the ECO's
+  shift hold repair fell from 294 buffers to 130. Every hold repair reports
+  its misses by start and end domain (``r24_release.rst``, section 2).
+- Spare cells in both levels (R23, R24): groups of NAND, NOR, inverter,
+  buffer, mux and scan flop with tied inputs, 2% of each level's cell area
+  or more where a group must lie within 90 um of every free row, off the
+  chains and trees. The floorplan check counts them and their reach, the
+  scan check keeps them off the chains, and ``make views`` lists them
+  (integration notes, section 11).
+- The pool's power entry for each partition copy is derived in the build
+  from the partition's power runs on all four instances' activity and
+  included by the pool's configuration, where the macro power check reads
+  it (R24, R26).
+- Sign-off's eight mutant survivors of R22 are each killed by a unit test,
+  run on the mutant and on the RTL by ``make survivors``, which CI runs
+  (design review, section 5). Sign-off's own score is unchanged, since it
+  judges mutants with the pool's testbench alone.
+- The iteration length's floor and a third schedule (R25): section 3.4 of
+  the specification names each term that a half spends beyond K + W, and
+  the overlapped schedule of section 3.9 was modelled bit-exact, reviewed
+  (ten faults, all fixed in its text) and judged by the decision rule of
+  section 12.1 before any RTL. It was not taken. The schedule of finding
+  V7 holds the pending reads and meets the estimate at 131 of 188 sizes,
+  and that of R25 takes them by a rule and meets it at every size but
+  loses decoding quality at small K.
+- IR maps of the released layout (R26): after, from the release sign-off,
+  and before, from the same layout with each level's local straps taken
+  out and the spread clock buffers put back where the tree builder placed
+  them, by sign-off's own power and IR checks on the same workload
+  (``make ir-before``, integration notes, section 8).
+- The routed pictures show the four partitions, the macros, the strip, the
+  column channel and the pin sides, with the supply grid in pictures of
+  its own (``make pictures``, ``doc/images/``).
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed from a fresh clone with an empty HOME at the commits in
+the following table.
+
+=========  ==============================================  ==============
+Commit     Note                                            Time
+=========  ==============================================  ==============
+c08a31a                                                    12 min 34 s
+af87abc                                                    16 min 10 s
+a26e88d                                                    17 min 29 s
+41a3185                                                    15 min 52 s
+0268ad0    release record                                  10 min 16 s
+5760366    the model's table count                         11 min 2 s
+b0af9ae    the rule decoder's self-check                   12 min 19 s
+2762e6e    the ECO's function checks, the X1 and X2 cases  15 min 15 s
+42006bc    the commit before release 1.4's                 10 min 58 s
+0862b0b    release record                                  14 min 16 s
+bcca4f2    the checks' shared configuration reader         10 min 55 s
+=========  ==============================================  ==============
