@@ -509,11 +509,16 @@ The released RTL of the pool was read against section 3.2 of the interface
 specification, field by field, and every value of each field's width was
 then sent in mid-traffic between legal transport blocks (run R27). X1 and
 X2 were found by reading; X3 and X4 by the probes. X1 and X2 are fixed in
-release 1.4 by the ECO of the pool on its spare cells. X3 and X4 need a
+release 1.4 by the ECO of the pool on its spare cells. X3 and X4 needed a
 range check of K and a way to drop a block, which the spare cells near the
-scheduler cannot make, so they stay open in ``signoff/pending`` with their
-failing cases. The cases run with ``make fields``, on a netlist with
-``make fields-netlist``.
+scheduler cannot make. Release 1.5 drops such a descriptor with its LLR
+blocks (interface section 3.2) by an all-layer ECO of the pool. The probes
+of run R31 on release 1.4 found X5 to X7, which the same drop covers, and
+X9, and the read-through of section 3.3 against the smallest legal block
+found X8, which the cases of R31 then showed on both releases.
+The cases run with ``make fields``, on a netlist with ``make
+fields-netlist``, and ``make fields-findings`` shows each finding's cases
+failing on the release before its fix and passing on the fixed one.
 
 .. list-table::
    :header-rows: 1
@@ -549,20 +554,74 @@ failing cases. The cases run with ``make fields``, on a netlist with
    * - X3
      - A code block with K = 0 or K = 16 fails the step feeder's
        assertion that a block is longer than one window, never ends, and
-       every later transport block is lost. K = 17 is decoded.
+       every later transport block is lost.
      - high
-     - None in release 1.4. A fix checks K against 17 and drops the block
-       with its LLR beats, which needs a comparator and a drop path in the
-       scheduler and the LLR crossbar, more than the spare cells near them.
-     - Cases size_0 and size_16, open in ``signoff/pending``; size_17
-       passes.
+     - Release 1.5: the descriptor store marks a bank whose block has K
+       below 40, and the scheduler sends that descriptor's blocks to a drop
+       route of the LLR crossbar, which takes and discards their beats.
+       ``DESC_DROPPED`` counts it.
+     - Cases size_0, size_16, size_39 and their first and middle variants
+       (fail on release 1.4, pass on the 1.5 RTL); size_40 passes on both.
    * - X4
      - A code block with K = 8129 or 8191 needs 128 words of the reorder
        buffer, which the scheduler's 7-bit word count takes as 0, so every
        later transport block is decoded wrong and the pool does not return
-       to idle. K = 8128 is decoded.
+       to idle.
      - high
-     - None in release 1.4, for the reason of X3: the range check and the
-       drop of the block are more than the spare cells can make.
-     - Cases size_8129 and size_8191, open in ``signoff/pending``;
-       size_8128 passes.
+     - Release 1.5: as X3 for K above 6144.
+     - Cases size_6145, size_8129, size_8191 and variants (fail on release
+       1.4, pass on the 1.5 RTL); size_6144 passes on both.
+   * - X5
+     - With C > 1, a code block with K from 17 to 23 wraps the output
+       reassembly's count of bits to keep (K - 24), so its transport block
+       gives 287 beats and every later one is wrong. Release 1.4's
+       interface said such a block harmed nothing.
+     - high
+     - Release 1.5: dropped with every K below 40 (X3).
+     - Cases size_16_first, size_16_middle, size_17_first and
+       size_17_middle.
+   * - X6
+     - With C > 1, a filler F of K0 - 24 or more leaves code block 0 no
+       payload, and the pool hangs with every later transport block lost.
+     - high
+     - Release 1.5: the descriptor store compares F with the first block's
+       K and drops the descriptor.
+     - Cases filler_over_many and filler_equal_many. With F = K0 - 24
+       (filler_edge_many) release 1.4 harmed only the block's own transport
+       block, which release 1.5 drops.
+   * - X7
+     - A descriptor whose ``desc_tlast`` comes one beat early takes its
+       last block's words from the bank's stale entries and the stray beat
+       as the next header, so the pool hangs (C = 3) or every later
+       transport block is wrong (tlast on the header).
+     - high
+     - Release 1.5: a beat where a header is due without the header flag
+       is discarded alone, and a descriptor whose beats up to tlast are not
+       C is dropped.
+     - Cases tlast_early and tlast_early_header; tlast_late, tlast_late_one
+       and flag_block are dropped by release 1.5 and harmed nothing on 1.4.
+   * - X8
+     - Section 3.3 of the interface said that with C > 1 every code block
+       gives at least 32 output bits, so that two block ends never share a
+       beat. A legal block of K = 40 or 48 gives 16 or 24, so two ends fall
+       on one beat. That beat reports only the later block in
+       ``dec_tuser[7:1]``, so a failed CRC24B of the earlier block does not
+       reach the port. Data, ``dec_tlast``, the counters and every later
+       transport block are exact, on releases 1.4 and 1.5.
+     - medium
+     - None. Section 3.3 now states the outcome. Keeping both ends would
+       need a second status field in output reassembly, and a rule of K of
+       56 or more for C > 1 would still leave block 0 with a large filler.
+     - Cases size_40_two_ends and size_48_two_ends (run R31), which check
+       every bit but ``dec_tuser[7:1]`` of the shared beat and print it.
+   * - X9
+     - A code block with K = 41, which is not one of the 188 sizes, makes
+       one extrinsic write queue of its sub-decoder overflow (assertion
+       ``queue_overflow``), so an extrinsic value is lost. Its decoded bits
+       are unspecified for such a K (interface section 3.2) and every later
+       transport block is exact, on releases 1.4 and 1.5.
+     - low
+     - None: the partition is frozen, and a check of K against the 188
+       sizes is more logic than the ECO warrants for a block whose bits are
+       unspecified. Other sizes outside the table were not swept.
+     - Case size_41 (run R31) passes its checks with the assertion logged.

@@ -281,12 +281,16 @@ triples of its last beat are ignored. The table gives the fields of
 
 An LLR is positive for a 0 bit. ``llr_tlast`` is set on the last beat of
 each code block. The pool ends a code block on ``llr_tlast`` and does not
-read bit 54. A code block sent one beat short is decoded with the entries
-of its missing beat taken from the last values that the sub-decoder's LLR
-bank held there, so its bits, iterations and CRC results are not
-specified. A beat sent after the last of ceil((K + 4) / 3) is ignored.
-Neither affects later transport blocks. Other lengths were not sent in any
-test case, and their outcome is not specified. Entries K to K + 3 carry the twelve tail bits in the order of
+read bit 54. A code block sent with fewer beats than ceil((K + 4) / 3) is
+decoded with the entries of its missing beats taken from the last values
+that the sub-decoder's LLR bank held there, which may be those of an
+earlier block, so its bits, iterations and CRC results are not specified.
+Beats sent after the last of ceil((K + 4) / 3) are taken and ignored.
+Neither affects later transport blocks. The test cases sent blocks one, two
+and half their beats short, one and two beats long and twice as long, and a
+short block right after a full one on the same sub-decoder. The LLR blocks
+of a dropped descriptor (section 3.2) are taken up to each ``llr_tlast``
+and discarded. Entries K to K + 3 carry the twelve tail bits in the order of
 36.212, section 5.1.3.2.2. The sub-decoder replaces the d0 LLR of each
 filler position by +31 and uses the d1 LLR as received, which is 0 for these
 entries because 36.212 marks them as null.
@@ -331,14 +335,28 @@ the second. Reserved bits must be 0.
    * - [63]
      - header flag, 0
 
-Every value that a field can carry has an outcome, given in the following
-table for the values outside the ranges above. A descriptor field is read
-when its beat is taken, so the outcome concerns only the transport block
-that carries it, except where the table says otherwise. For K the test
-cases sent the values in parentheses; the outcome of the other values of
-each range follows from the logic that the cases show (the window length
-of 16 at the lower end and the 7-bit word count at the upper), but was not
-simulated.
+A descriptor is decoded when its block sizes lie from 40 to 6144, the
+range of table 5.1.3-3 of 36.212, its filler leaves at least one bit of
+code block 0 (F < K for C = 1, F < K - 24 for C > 1) and ``desc_tlast``
+comes on its C-th code-block beat. The sub-decoders cannot run a block
+shorter than two windows of 16, and the reorder buffer counts a block's
+words in seven bits, so the range of the standard is also the range
+that the hardware takes safely. Any other descriptor is dropped:
+
+* every beat of it up to ``desc_tlast`` is taken,
+* none of its code blocks is decoded, and the next C LLR blocks, C from its
+  header, are taken up to each ``llr_tlast`` and discarded,
+* its transport block gives no beat on ``dec_`` and is not counted by
+  ``TB_COUNT``, ``CB_COUNT``, ``TB_CRC_FAIL`` or ``ITER_COUNT``,
+* ``DESC_DROPPED`` counts it (section 4.2),
+* the next transport block is decoded as if it had not been sent.
+
+``STATUS[0]`` stays low until the dropped LLR blocks have been taken. Every
+value that a field can carry has an outcome, given in the following table
+for the values outside the ranges above. A descriptor field is read when
+its beat is taken, so the outcome concerns only the transport block that
+carries it. For K the test cases sent the values in parentheses, each as
+the first and as a middle block of a transport block.
 
 .. list-table::
    :header-rows: 1
@@ -351,16 +369,25 @@ simulated.
      - 0
      - The descriptor is dropped: its header and every beat after it up to
        ``desc_tlast`` are taken and discarded. No code block is dispatched,
-       no LLR beat is taken and no output is given. Later transport blocks
-       are decoded as if it had not been sent.
+       no LLR beat is taken, no output is given and ``DESC_DROPPED``
+       counts it. Later transport blocks are decoded as if it had not been
+       sent.
    * - Header [62:20], code-block [62:18]
      - any bit set
      - Ignored.
    * - Header flag, bit 63
-     - 0 on a header, 1 on a code-block beat
-     - Read only by the resynchronization after a core reset
-       (section 5.3). Otherwise a beat is a header when it follows
-       ``desc_tlast``. No test case sends this.
+     - 0 on a beat that follows ``desc_tlast``
+     - The beat is taken and discarded alone, and is not counted. A
+       descriptor whose ``desc_tlast`` came one beat early thus loses only
+       itself, and its last beat is discarded this way.
+   * - Header flag, bit 63
+     - 1 on a code-block beat
+     - The descriptor is dropped.
+   * - ``desc_tlast``
+     - on a beat other than the C-th code-block beat, or on the header
+       with C > 0
+     - The descriptor is dropped. A beat after the C-th is taken into the
+       dropped descriptor, up to ``desc_tlast``.
    * - Iteration budget, [17:13]
      - 0
      - Taken as 1.
@@ -369,25 +396,21 @@ simulated.
      - Taken as 16. A block thus never runs more than 16 iterations, and
        ``dec_tuser[6:2]`` and ``ITER_COUNT`` report the iterations run.
    * - K, [12:0]
-     - 17 to 8128, not one of the 188 sizes (17, 41, 6152, 8128)
+     - 40 to 6144, not one of the 188 sizes (41)
      - The block is decoded as a block of K bits and gives as many output
        bits as a legal block of that size. Its bits, its CRC result and the
-       transport block's CRC result are not specified. Later transport
-       blocks are not affected.
+       transport block's CRC result are not specified (with K = 41 an
+       extrinsic write of the sub-decoder is lost). Later transport blocks
+       are not affected.
    * - K, [12:0]
-     - 0 to 16 (0, 16)
-     - Open finding X3 (Glenwood-TDEC design review, section 7): the
-       sub-decoder never finishes the block, and this and every later
-       transport block are lost until a core reset.
+     - 0 to 39 (0, 16, 17, 39)
+     - The descriptor is dropped.
    * - K, [12:0]
-     - 8129 to 8191 (8129, 8191)
-     - Open finding X4: the block's space in the reorder buffer is taken as
-       0 words, so the output of this and every later transport block is
-       wrong and the pool does not return to idle until a core reset.
-
-The filler F must leave at least one bit of code block 0 (F < K for C = 1,
-F < K - 24 for C > 1). A larger filler was not sent in any test case, and
-its outcome is not specified.
+     - 6145 to 8191 (6145, 6152, 8128, 8129, 8191)
+     - The descriptor is dropped.
+   * - F, header [19:14]
+     - K or more for C = 1, K - 24 or more for C > 1, K of code block 0
+     - The descriptor is dropped.
 
 A transport block with C = 1 carries CRC24A in its only code block and no
 code-block CRC. With C > 1 each code block carries CRC24B and the
@@ -426,8 +449,13 @@ the last beat. The table gives the fields of ``dec_tuser``.
      - with ``dec_tlast``, the transport block passed its CRC24A check
 
 Bits [6:2] and [7] are 0 on a beat without [1], and bit [8] is 0 on a beat
-without ``dec_tlast``. With C > 1 each code block gives at least 32 output
-bits, so two code-block ends never fall on one beat. The code-block CRC
+without ``dec_tlast``. A code block that gives fewer than 32 output bits (K
+of 40 or 48 with C > 1, or block 0 with a large filler) can end on the same
+beat as the block before it. That beat then reports the later block alone
+in [6:2] and [7], and the earlier block is seen only in ``CB_COUNT`` and
+``ITER_COUNT``, so a failed CRC24B of the earlier block does not appear at
+the port. The data bits of the beat and every later beat are not affected.
+The code-block CRC
 reported in [7] is that of the last natural half the block ran (section 2.4
 of the Glenwood-TDEC specification), and the transport-block CRC in [8] is
 computed over the delivered stream.
@@ -537,7 +565,15 @@ only, and all counters wrap.
      - RW
      - 0x0
      - 32 bits with no function
+   * - 0x02C
+     - ``DESC_DROPPED``
+     - RO
+     - 0x0
+     - descriptors dropped (section 3.2)
 
+``DESC_DROPPED`` counts a descriptor when its ``desc_tlast`` beat is taken,
+and one with C = 0 when its header is taken. Like the other counters, it is
+32 bits wide and wraps. Address 0x028 stays unmapped, as in release 1.4.
 ``STATUS[0]`` is high when nothing is held in the intake, no code block is
 dispatched, loading, decoding or draining, and the reorder buffer and the
 output buffer are empty. ``TB_COUNT`` and ``TB_CRC_FAIL`` count a transport
