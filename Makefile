@@ -614,7 +614,7 @@ STREAM_GDS_tdec_pool_eco   = $(STREAM_GDS_tdec_pool)
 $(ECO)/gds.sum: $(SUB)/final.gds $(SUB)/tdec_subdecoder.lef
 
 # Setup and hold at the registers that the ECO changes, before and after
-.PHONY: eco-paths
+.PHONY: eco-paths sizes-paths
 
 eco-paths: $(TOP)/final.odb $(ECO)/final.odb scripts/eco_paths.tcl
 	for results in $(TOP) $(ECO); do \
@@ -622,6 +622,24 @@ eco-paths: $(TOP)/final.odb $(ECO)/final.odb scripts/eco_paths.tcl
 	    $(call lay_out,scripts/eco_paths.tcl,$$results/eco_paths.log) || exit 1; \
 	  echo "$$results:"; grep -A 7 '^eco_paths:' $$results/eco_paths.log | grep 'eco_paths\|MET\|VIOLATED'; \
 	done
+
+# Slack at the registers that the size ECO changes and adds, in release
+# 1.4's pool and in the ECO's
+sizes-paths: $(ECO)/final.odb $(ECO2)/final.odb $(ECO2)/patch/patch.tcl scripts/sizes_paths.tcl
+	for results in $(ECO) $(ECO2); do \
+	  DATABASE=$$results/final.odb PARTITION_DIR=$(SUB) PATCH_REPORT=$(ECO2)/patch/patch.rpt \
+	  ALIASES="spare_g06_flop_0=u_descriptor_store.discarding" \
+	    $(call lay_out,scripts/sizes_paths.tcl,$$results/sizes_paths.log) || exit 1; \
+	  echo "$$results:"; grep '^sizes_paths:' $$results/sizes_paths.log; \
+	done
+
+# Utilization of the rows where the size ECO placed its cells, before and
+# after, in bins of 100 um
+.PHONY: eco-region
+
+eco-region: $(ECO)/final.def $(ECO2)/final.def scripts/eco_region.py
+	python3 scripts/eco_region.py --start $(ECO)/final.def --final $(ECO2)/final.def \
+	  --lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 eco-layout: $(ECO)/eco.odb
 finish-eco: $(ECO)/final.odb
