@@ -176,8 +176,9 @@ commit.
 With C > 1 a block of K = 40 or 48 gives 16 or 24 output bits, so its end
 can fall in the output beat that also holds the end of the block before
 it, and ``dec_tuser`` has room for one block end only. Interface section
-3.3 states that this never happens, which is not true for these sizes.
-At most two ends can share a beat, since every block after block 0 gives
+3.3 said at the time of the runs that this never happens, and now gives
+the outcome that the runs below show (the later block alone in
+``dec_tuser[6:2]`` and ``dec_tuser[7]``). At most two ends can share a beat, since every block after block 0 gives
 at least 16 bits.
 
 size_40_two_ends sends three TBs with a shared beat (blocks 512 + 40 + 512
@@ -185,9 +186,9 @@ in the middle of the TB, 512 + 40 on the last beat, 40 + 40 + 512 on the
 first beat), and size_48_two_ends the first two with K = 48. Block 0 of
 each of these TBs carries an inverted CRC24B, so it stops by agreement
 after two iterations with a failed CRC while block 1 passes after one, and
-the shared beat shows whose fields it carries. The specification gives
-no outcome for that beat, so the model leaves its ``dec_tuser[7:1]``
-unchecked. Its data bits, ``dec_tlast``, ``dec_tuser[0]`` and
+the shared beat shows whose fields it carries. The model was written
+when the interface gave no outcome for that beat, and it still leaves
+that beat's ``dec_tuser[7:1]`` unchecked. Its data bits, ``dec_tlast``, ``dec_tuser[0]`` and
 ``dec_tuser[8]``, every other beat and the counters are checked, and the
 testbench prints the beat as it came. Release 1.5 gave the following
 beats in all seven settings on the committed RTL and on the 16-bit
