@@ -1433,6 +1433,7 @@ def main():
     report.append("masters " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
     report += [f"  changed {key}" for key in changed_flops]
     report += [f"  added {key}" for key in new_flops]
+    report += [f"  formal {key}" for key in sorted(proved_changed - signature_changed)]
     report += [f"  pin {name}/{pin}" for name, pin in changed_pins]
     report += [f"  gate {gate} of {', '.join(sorted(keys))}" for gate, _, keys in gate_rewires]
     report += [f"  chained {cell_name} before {anchor}" for anchor, members in inserts.items()
