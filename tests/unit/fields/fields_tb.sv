@@ -398,12 +398,16 @@ module fields_tb;
     return next_expected == 0 ? "before the first TB" : $sformatf("after TB %0d", output_tb[next_expected - 1]);
   endfunction
 
-  // A beat whose block-end flag the case leaves unchecked holds two block
-  // ends, for which the interface gives no outcome, so it is printed.
-  task automatic show_unchecked_ends(input int tb);
-    for (int beat = 0; beat < tb_out_count[tb]; beat++) begin
-      if (!out_mask[tb_out_first[tb] + beat][34])
-        $display("TB %0d beat %0d, two block ends: %s", tb, beat, beat_text(group_beats[beat]));
+  // Differing beats of an output against a TB
+  task automatic show_differing(input int tb);
+    automatic int shown = 0;
+    for (int beat = 0; beat < group_beats.size() && beat < tb_out_count[tb] && shown < 3; beat++) begin
+      automatic int position = tb_out_first[tb] + beat;
+      if (((group_beats[beat] ^ out_word[position]) & out_mask[position]) !== '0) begin
+        $display("TB %0d beat %0d: got %s, expected %s, mask %011h", tb, beat, beat_text(group_beats[beat]),
+                 beat_text(out_word[position]), out_mask[position]);
+        shown++;
+      end
     end
   endtask
 
@@ -433,7 +437,6 @@ module fields_tb;
       tb_result[output_tb[found]]     = TB_EXACT;
       tb_iterations[output_tb[found]] = group_iterations();
       tb_end_cycle[output_tb[found]]  = cycle;
-      show_unchecked_ends(output_tb[found]);
       if (core_reset_done && output_tb[found] < resume_tb && group_first_cycle > 0)
         report($sformatf("TB %0d gave output after the core reset that was to lose it", output_tb[found]));
       next_expected = found + 1;
@@ -442,6 +445,7 @@ module fields_tb;
       if (next_expected < output_tb.size()) begin
         against = $sformatf(", %0d beats differ from TB %0d (%0d beats)", beats_differing(output_tb[next_expected]),
                             output_tb[next_expected], tb_out_count[output_tb[next_expected]]);
+        show_differing(output_tb[next_expected]);
       end
       extra_groups.push_back($sformatf("%0d beats ending at cycle %0d, %s, iterations %s%s", group_beats.size(),
                                        cycle, last_matched(), group_iterations(), against));
