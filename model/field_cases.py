@@ -42,12 +42,6 @@ WORD_MASK       = (1 << 42) - 1
 SIZE_UNCHECKED   = DATA_MASK | BLOCK_CRC_BIT | TB_CRC_BIT
 LENGTH_UNCHECKED = SIZE_UNCHECKED | ITERATION_BITS
 
-# Block-end fields, dec_tuser[7:1], of a beat in which two code blocks end.
-# The interface gives no outcome for such a beat, so the bench leaves them
-# unchecked there and prints what it got.
-BLOCK_END_BIT    = 1 << 34
-SHARED_UNCHECKED = BLOCK_END_BIT | ITERATION_BITS | BLOCK_CRC_BIT
-
 
 def limited_budget(value):
     """Budget that the pool works with for a descriptor budget field.
@@ -285,8 +279,8 @@ def two_ends_probe(size):
     on its last beat and, for K = 40, on its first beat.
 
     Block 0 of each TB carries an inverted CRC24B, so that it ends with
-    other iterations and another CRC flag than block 1, and the shared
-    beat shows whose fields it carries."""
+    other iterations and another CRC flag than block 1. The shared beat
+    must carry block 1's fields."""
     def build(generator):
         layouts = [([NEIGHBOUR_SIZE, size, NEIGHBOUR_SIZE], "in the middle"),
                    ([NEIGHBOUR_SIZE, size], "on the last beat")]
@@ -472,9 +466,9 @@ def drop_reasons(tb):
     return reasons
 
 
-def shared_end_beats(tb, results):
+def shared_end_blocks(tb, results):
     end_beats = [(end - 1) // pool.OUTPUT_BITS for end in pool.output_bits(tb, results)[1]]
-    return sorted({beat for beat in end_beats if end_beats.count(beat) > 1})
+    return [(index - 1, index) for index in range(1, len(end_beats)) if end_beats[index] == end_beats[index - 1]]
 
 
 def decode_case(transports):
@@ -532,16 +526,20 @@ def decode_case(transports):
                                                    "budget", plan.budget, 0))
             else:
                 results.append(pool.result_at(trace[0], trace[1], plan.budget, plan.end_iteration))
-        beats, tb_crc_ok = pool.output_beats(tb, results, tb.extra.get("shared_ends", False))
+        beats, tb_crc_ok = pool.output_beats(tb, results)
+
+        # Shared beat probe. Both blocks must end with other fields, or the
+        # beat cannot tell which of them it reports.
+        if tb.extra.get("shared_ends"):
+            pairs = shared_end_blocks(tb, results)
+            assert pairs, f"{tb.note}: no beat holds two block ends"
+            for earlier, later in pairs:
+                fields = [(results[index].iterations, results[index].crc_ok) for index in (earlier, later)]
+                assert fields[0] != fields[1], f"{tb.note}: blocks {earlier} and {later} end with equal fields"
+
         unchecked = tb.extra.get("unchecked", 0)
         words = [beat.word() & ~unchecked for beat in beats]
         masks = [WORD_MASK & ~unchecked] * len(words)
-        if tb.extra.get("shared_ends"):
-            shared = shared_end_beats(tb, results)
-            assert shared, f"{tb.note}: no beat holds two block ends"
-            for beat in shared:
-                words[beat] &= ~SHARED_UNCHECKED
-                masks[beat] &= ~SHARED_UNCHECKED
         if unchecked:
             tb_crc_ok = False
         outcome.results.append(results)

@@ -103,18 +103,17 @@ def output_bits(transport, results):
     return stream, ends
 
 
-def output_beats(transport, results, shared_ends=False):
-    """Output beats of a TB. With shared_ends a beat may hold the ends of
-    two code blocks, and it then carries the later block's fields."""
+def output_beats(transport, results):
     stream, ends = output_bits(transport, results)
     tb_crc_ok = crc.check(stream, crc.CRC24A_POLY)
     count = -(-len(stream) // OUTPUT_BITS)
 
+    # A block of fewer than 32 output bits can end on the beat of the block
+    # before it. That beat carries the later block's iterations and CRC flag
+    # only, so the later block replaces the earlier one here.
     block_end = {}
     for index, end in enumerate(ends):
-        beat = (end - 1) // OUTPUT_BITS
-        assert shared_ends or beat not in block_end, "two code block ends share an output beat"
-        block_end[beat] = results[index]
+        block_end[(end - 1) // OUTPUT_BITS] = results[index]
 
     beats = []
     for number in range(count):

@@ -2,6 +2,7 @@
 # test_model.py : self-checks of the reference model
 # ---------------------------------------------------------------------------
 
+import dataclasses
 import random
 import sys
 
@@ -310,6 +311,18 @@ def test_output_beats():
     assert beats[0].user & 1 and beats[-1].last and beats[-1].user >> 8 == 1
     marked = [number for number, beat in enumerate(beats) if beat.user & 2]
     assert marked == [(end - 1) // 32 for end in ends]
+
+
+def test_shared_end_beat():
+    generator = np.random.default_rng(23)
+    tb = transport.sized_transport_block(4, [512, 40], 0, 2, 7.0, generator)
+    results = pool.decode_in_dispatch_order(tb)
+    results[0] = dataclasses.replace(results[0], iterations=2, crc_ok=False)
+    results[1] = dataclasses.replace(results[1], iterations=1, crc_ok=True)
+    beats, _ = pool.output_beats(tb, results)
+    ends = [(end - 1) // 32 for end in pool.output_bits(tb, results)[1]]
+    assert ends == [15, 15] and len(beats) == 16
+    assert beats[15].user == (1 << 1) | (1 << 2) | (1 << 7) | (1 << 8)
 
 
 # ---------------------------------------------------------------------------
