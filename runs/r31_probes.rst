@@ -186,15 +186,14 @@ in the middle of the TB, 512 + 40 on the last beat, 40 + 40 + 512 on the
 first beat), and size_48_two_ends the first two with K = 48. Block 0 of
 each of these TBs carries an inverted CRC24B, so it stops by agreement
 after two iterations with a failed CRC while block 1 passes after one, and
-the shared beat shows whose fields it carries. The model was written
-when the interface gave no outcome for that beat, and it still leaves
-that beat's ``dec_tuser[7:1]`` unchecked. Its data bits, ``dec_tlast``, ``dec_tuser[0]`` and
-``dec_tuser[8]``, every other beat and the counters are checked, and the
-testbench prints the beat as it came. Release 1.5 gave the following
-beats in all seven settings on the committed RTL and on the 16-bit
-revision, at seeds 1 to 3 on the earlier 32-bit revision and at seed 1 on
-both routed netlists, and release 1.4 gave the same at seed 1 on
-its RTL and on its routed netlist (``build/tdec_pool_eco/final.v``):
+the shared beat shows whose fields it carries. In the first runs the model
+left that beat's ``dec_tuser[7:1]`` unchecked, because the interface then
+gave no outcome for it, and the testbench printed the beat as it came.
+Release 1.5 gave the following beats in all seven settings on the
+committed RTL and on the 16-bit revision, at seeds 1 to 3 on the earlier
+32-bit revision and at seed 1 on both routed netlists, and release 1.4
+gave the same at seed 1 on its RTL and on its routed netlist
+(``build/tdec_pool_eco/final.v``):
 
 ::
 
@@ -212,6 +211,38 @@ being packed. ``CB_COUNT`` and ``ITER_COUNT`` still count both blocks
 (20 blocks and 24 iterations in size_40_two_ends). Every later TB was exact
 in each of these runs. A failed code-block CRC can thus be hidden at the
 port, and no later TB is harmed.
+
+The model now predicts the shared beat as interface section 3.3 gives it,
+with ``dec_tuser[1]`` set and the iterations and CRC flag of the later
+block, and both cases were regenerated with every bit of every beat
+checked. The expected words of the five shared beats changed from
+``user 000``, ``200`` (with ``tlast``) and ``001`` under a mask to
+``user 086``, ``186`` and ``087``, and no other line of the cases changed.
+The model refuses a two-ends TB whose two blocks would end with equal
+fields, since the beat could then not tell them apart. The following
+table gives the runs of the checked cases at commit e0902e5. Release
+1.4 lacks ``DESC_DROPPED``, so it ran with ``+no_dropped=1`` and once
+without it.
+
+==========================  ==================  ===========  ======  ======
+Design                      Settings            Cases        Passed  Failed
+==========================  ==================  ===========  ======  ======
+Release 1.5 RTL             all seven           two ends     2       0
+Release 1.5 RTL             seed 1              probe15      43      0
+Release 1.5 netlist         seed 1              two ends     2       0
+Release 1.4 RTL             seed 1, no_dropped  two ends     2       0
+Release 1.4 RTL             seed 1              two ends     0       2
+==========================  ==================  ===========  ======  ======
+
+The release 1.5 RTL is ``build/tdec_pool_eco2/rtl`` (patch sha256
+5d0c2ccd), and the netlist is the copy of ``final.v`` with md5sum
+fc32c34fb6219285afbef2f62307ace8 (section 2), with its RTL partition. The
+two failures on release 1.4 are its unmapped ``DESC_DROPPED`` alone:
+
+::
+
+   ERROR at cycle 74896: the APB read of DESC_DROPPED ended with pslverr or no pready
+   FAIL size_40_two_ends: BENCH FAIL (1 errors) [output 0, registers 1, reset 0], 0 RTL assertion failures
 
 4. Results on release 1.4
 =========================
@@ -337,11 +368,28 @@ its 16-bit count wrap to 4 and with the 16-bit revision that stops
 (65,535). The model refuses a two-ends case whose
 sizes put no two block ends in one beat (tried with K = 56).
 
+The check of the shared beat failed on release 1.5's RTL at seed 1 with
+two expectations edited by hand, the earlier block's fields in TB 3 of
+size_40_two_ends and ``dec_tuser[1]`` cleared in TB 4 of
+size_48_two_ends. Both cases failed on that beat alone, and both passed
+with ``EXPECT=fail``. The cases were then regenerated and equal the
+committed ones.
+
+::
+
+   TB 3 beat 15: got user 086 last 0 data 8710095f, expected user 00a last 0 data 8710095f, mask 3ffffffffff
+   TB 4 beat 15: got user 186 last 1 data e3ff1ebf, expected user 184 last 1 data e3ff1ebf, mask 3ffffffffff
+   0 passed, 2 failed, 0 open
+
+In the model, a rule that keeps the earlier block's fields fails the new
+model test of the shared beat.
+
 7. Not run
 ==========
 
 Release 1.5's routed netlists ran at seed 1 only, and not in the other
-six settings. The core reset was placed at one point of
+six settings. The checked shared beat ran on the second netlist only, and
+not on any netlist built after it. The core reset was placed at one point of
 one case, during the LLR beats of a dropped block, and a reset during
 output, during a credit grant or in the first cycle of a dropped
 descriptor was not tried. The wrap of a 32-bit counter cannot be reached
