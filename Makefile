@@ -272,17 +272,17 @@ tap-sources: $(TOP)/grid.odb
 # the GUI running. Its colour scale ends at the level's limit, 0.8% of 1.08 V.
 PICTURE_LEFS = $(foreach lef,$(KIT_LEFS),--lef $(lef))
 
-pictures: $(SUB)/final.def $(ECO)/final.def $(SUB)/tdec_subdecoder.lef $(TOP)/ir/VDD_floorplan.csv
+pictures: $(SUB)/final.def $(ECO2)/final.def $(SUB)/tdec_subdecoder.lef $(TOP)/ir/VDD_floorplan.csv
 	python3 scripts/routed_pictures.py --def $(SUB)/final.def $(PICTURE_LEFS) \
 	  --side 'south=pins' --width 450 \
 	  --routed doc/images/tdec_subdecoder_routed.png --grid doc/images/tdec_subdecoder_grid.png \
 	  > $(SUB)/pictures.log 2>&1
-	python3 scripts/routed_pictures.py --def $(ECO)/final.def $(PICTURE_LEFS) --lef $(SUB)/tdec_subdecoder.lef \
+	python3 scripts/routed_pictures.py --def $(ECO2)/final.def $(PICTURE_LEFS) --lef $(SUB)/tdec_subdecoder.lef \
 	  --block-def $(SUB)/final.def --taps \
 	  --side 'west=stream inputs' --side 'east=decoded output' --side 'south=APB, clock and test' \
 	  --side 'north=supply taps' --width 700 \
 	  --routed doc/images/tdec_pool_routed.png --grid doc/images/tdec_pool_grid.png \
-	  > $(ECO)/pictures.log 2>&1
+	  > $(ECO2)/pictures.log 2>&1
 	RESULTS_DIR=$(TOP) PARTITION_DIR=$(SUB) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/ir_map.tcl > $(TOP)/ir_map.log
 	for net in VDD VSS; do \
