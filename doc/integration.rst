@@ -20,6 +20,10 @@ registers are specified in the Glenwood-TDEC interface specification, and
 its floorplan, clock tree and power grid in the Glenwood-TDEC
 specification, sections 7 to 9.
 
+Release 1.5 hands over the partition of release 1.3 and the pool of the
+code-block size ECO (section 11.5), whose layout is that of release 1.4
+with cells added on former fill sites.
+
 Figures measured on the layout come from the release run R26 of release
 1.3, a clean ``make signoff SIGNOFF_FLAGS=--release`` of commit a42d3a2,
 which laid out both levels from the RTL, wrote the views and ran the
@@ -28,8 +32,11 @@ model-timing`` and ``make flat-timing`` among them). The layout is that of
 release 1.2 (run R24), whose figures R26 repeated, and the outline and pin
 map are those of run R20. The memory BIST time comes from the testbench of
 run R20, whose RTL is unchanged. A table that takes a figure from an
-earlier run names it. Figures that rest on the kit's SRAM models are marked as
-estimates where those models are abstract (section 10).
+earlier run names it. The figures of the size ECO and of the pool's scan
+chains in release 1.5 come from the release run R32, a clean build of
+commit ca1c23e (sections 7.2 and 11.5). Figures that rest on the kit's SRAM
+models are marked as estimates where those models are abstract (section
+10).
 
 2. Outline and pins
 ===================
@@ -597,13 +604,23 @@ The table gives the test ports and how each mode sets them.
 ---------------
 
 Every register but the reset synchronizers' flops is a scan flop in full
-scan. The block brings out 24 chains on ``scan_in[23:0]`` and
+scan and lies on a chain. In release 1.5 that includes the pool's discard
+flop (section 11.4) and the 37 flops that the size ECO adds (section 11.5),
+while the unused spare flops (section 11.1) stay off the chains.
+The block brings out 24 chains on ``scan_in[23:0]`` and
 ``scan_out[23:0]``: bits 5k to 5k + 4 carry the five chains of
 ``u_subdecoder_k``, and bits 20 to 23 the four chains of the pool's own
-logic. In run R26 the partition chains hold 1,117
-flops each and the pool's own chains 902, 902, 902 and 899, within the
-plan's 1,200. Chain 23 also holds one lock-up latch. A full load at 25 MHz
+logic. The partition chains hold 1,117 flops each (run R26). The pool's own
+chains hold 905, 903, 935 and 900 flops in release 1.5, counted along the
+scan path of the final netlist of run R32, against 902, 902, 902 and 899 in
+release 1.4. All are within the plan's 1,200. Chain 22 holds the discard
+flop, and chain 23 also holds one lock-up latch. A full load at 25 MHz
 takes the longest chain times 40 ns, about 45 us.
+
+The chain file that the size ECO's patch step writes (``scan_chains.tsv``)
+lists only 2 of the 38 flops that the patch stitches in, so it gives 902,
+902, 904 and 899 flops. The netlist is the reference for the order of the
+pool's chains in release 1.5.
 
 7.3 Memory BIST
 ---------------
@@ -627,11 +644,11 @@ specification, section 6.
 
 ``make views`` builds the views of both levels from a clean checkout,
 running the flow as far as it needs to, and copies them to
-``build/views/``. Release 1.4 hands over the partition of release 1.3 and
-the pool of the descriptor-field ECO (section 11.4), whose layout is that
-of release 1.3 with 22 spare cells rewired. It stops with a message naming any IR map that is
-missing. The table lists the files, where LEVEL is ``tdec_subdecoder`` or
-``tdec_pool``.
+``build/views/``. It stops with a message naming any IR map that is
+missing. Release 1.5 hands over the partition of release 1.3 and the pool
+of the code-block size ECO (section 11.5), whose layout is that of release
+1.4 with cells added on former fill sites. The table lists the files, where
+LEVEL is ``tdec_subdecoder`` or ``tdec_pool``.
 
 .. list-table::
    :header-rows: 1
@@ -1249,7 +1266,9 @@ stops if any net or spare is missing. The discard state is the spare flop
 of the group next to the descriptor store. It takes its clock, reset and
 scan enable from the branches of those trees that reach the store's
 registers, each from the branch with the fewest loads, which keeps every
-buffer within the fanout limit of 8. It joins no scan chain.
+buffer within the fanout limit of 8. In release 1.4 it joins no scan
+chain, and the size ECO of release 1.5 stitches it into chain 22 (section
+11.5).
 
 The following table gives the change, from the ECO stage's log and the
 sign-off of the ECO's layout (run R28).
@@ -1276,5 +1295,142 @@ sign-off of the ECO's layout (run R28).
 
 The spare list (``tdec_pool_spares.csv``) and the floorplan check leave out
 every spare whose output drives a net, so 698 spare cells remain, and the
-check still finds every free row point within 91.2 um of a group.
+check still finds every free row point within 91.2 um of a group. The ECO
+of release 1.5 uses no further spare cell, and its spare list in run R32
+again holds 698 cells, with 22 used by fixes.
 
+11.5 The code-block size ECO of release 1.5
+-------------------------------------------
+
+Release 1.5 fixes findings X3 to X7 of the Glenwood-TDEC design review
+(section 7) by an ECO of the pool on all layers, made on the routed pool of
+release 1.4, with the sign-off configuration ``tdec_pool_eco2``. A
+descriptor is dropped with its LLR blocks when a code block has K outside
+40 to 6144, when the filler reaches past code block 0, when a code-block
+beat carries the header flag, or when ``desc_tlast`` contradicts the block
+count. The new register ``DESC_DROPPED`` (0x02C, 32 bits, wrapping) counts
+such descriptors. The rules are given in the Glenwood-TDEC interface
+specification, sections 3 and 4.2.
+
+The RTL change is ``eco/code_block_sizes.patch``, which ``make`` applies
+after ``eco/descriptor_fields.patch`` to a copy of the RTL in
+``build/tdec_pool_eco2/rtl`` and then synthesizes. A formal comparison of
+the new netlist with release 1.4's routed pool lists, register by register,
+the registers whose next state changes. It cannot compare in full a point
+that rests on a new register (48 points in run R32), so
+``scripts/eco_patch.py`` also compares the next-state functions of both
+netlists by random signatures, and a register counts as changed where
+either comparison finds a difference. The script then maps the changed
+logic onto the routed pool. A cone of up to eight
+sources reuses an existing net of equal signature, and every other cone is
+built from copied gates. Each new cell is placed on a former fill site at
+the median of the pins that it connects. A new flop takes the nearest clock
+leaf within 60 um that has fewer than eight sinks, or a copy of the nearest
+leaf buffer where no leaf has room, and it takes its reset through a buffer
+of its own. The new flops and release 1.4's discard flop
+(``spare_g06_flop_0``) are stitched into the nearest scan chain, and logic
+left without a load is removed.
+
+``flow/tdec_pool/sizes_eco.tcl`` applies the patch to release 1.4's final
+database with every old cell held and locked, so the repairs can only size
+the new cells and buffer the patch's nets. Global and detailed routing are
+incremental. A post-route stage then runs for up to three rounds. It checks
+slew, load and fanout on parasitics of the maximum RC corner plus 2%, puts
+a buffer after the driver of each net over a limit except on clock nets,
+and routes again every patch net that the router left in a violation.
+``make equivalence-eco2`` proves the patched pool equal to the new netlist
+in the strict mode, and that netlist equal to release 1.5's RTL.
+
+The following table gives the change in the build of the release run R32.
+The patch report is written by the patch script, and the ECO stage log by
+``sizes_eco.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Figure
+     - ECO of release 1.5
+     - Source
+   * - Registers changed
+     - 63, of which 2 found by the formal comparison alone
+     - patch report
+   * - Registers added
+     - 37
+     - patch report
+   * - Clock gates with a new enable
+     - 1, the gate of ``expect_header`` and ``write_index``
+     - patch report
+   * - Cells added by the patch
+     - 390, of which 37 flops, 6 clock leaf buffers and 12 reset buffers
+     - patch report
+   * - Cells removed as dead logic
+     - 58
+     - patch report
+   * - Buffers added by the repairs
+     - 164: 113 by the design repair, 48 by the timing repair, 3 after
+       routing
+     - ECO stage log
+   * - Buffers removed by the repairs
+     - 46, by the timing repair
+     - ECO stage log
+   * - Nets touched, all routed again
+     - 680
+     - patch report
+   * - Farthest move of a new cell from its median point
+     - 849.9 um (``u_descriptor_store.bank_bad[0]``), and 325 cells more
+       than 50 um
+     - patch report
+   * - Utilization of the 52 bins of 100 um that received cells
+     - 69.0% before, 70.9% after (509 new cells), the fullest bin 96.9%
+       before and 97.3% after
+     - ``make eco-region``
+   * - Post-route rounds
+     - 3: 3 nets buffered and 13 patch nets routed again in round 1, 13
+       patch nets routed again in round 2, none in round 3
+     - ECO stage log
+   * - Router and antenna violations at the end
+     - 0 and 0
+     - ECO stage log
+   * - Spare cells used
+     - 22, those of release 1.4, and none more
+     - spare list
+
+The repairs removed 10 of the 12 reset buffers that the patch added. In the
+final netlist of R32, 7 new flops take their reset through the two that
+remain, 24 through buffers that the repairs added, and 6 straight from
+buffers of release 1.4's reset tree. The ECO stage's own timing of the
+whole pool gives a worst setup slack of 1.02 ns and a worst hold slack of
+0.06 ns. Its antenna check left 61 nets that have routing guides but no
+wire unchecked.
+
+The next table gives the worst slack at the registers that the ECO changes
+and adds, in release 1.4's pool and in release 1.5's, from ``make
+sizes-paths`` on the build of R32. Both pools are timed with the flow's own
+extraction, not sign-off's, setup at the slow corner and hold at the fast
+one. The added registers do not exist in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Registers
+     - Check
+     - Release 1.4 (ns)
+     - Release 1.5 (ns)
+   * - 63 changed
+     - setup
+     - +3.062 (``u_scheduler.block_index[3]``)
+     - +1.016 (``u_control_registers.link_rdata[16]``)
+   * - 63 changed
+     - hold
+     - +0.209 (``u_control_registers.link_rdata[19]``)
+     - +0.261 (``u_descriptor_store.write_index[0]``)
+   * - 37 added
+     - setup
+     - none
+     - +1.501 (``u_control_registers.dropped_count[31]``)
+   * - 37 added
+     - hold
+     - none
+     - +0.377 (``u_control_registers.dropped_count[0]``)
