@@ -1238,7 +1238,7 @@ def main():
 
     chain_lines = list(header)
     for index, row in enumerate(chain_rows):
-        anchor = next((name for name in inserts if name.replace("\\", "") == row[3]), None)
+        anchor = next((name for name in inserts if name.replace("\\", "") == row[3].replace("\\", "")), None)
         if anchor is not None:
             for cell_name, _ in inserts[anchor]:
                 chain_rows_new = [row[0], "-", "flop", cell_name, arguments.clock_root]
