@@ -617,10 +617,11 @@ release 1.4. All are within the plan's 1,200. Chain 22 holds the discard
 flop, and chain 23 also holds one lock-up latch. A full load at 25 MHz
 takes the longest chain times 40 ns, about 45 us.
 
-The chain file that the size ECO's patch step writes (``scan_chains.tsv``)
-lists only 2 of the 38 flops that the patch stitches in, so it gives 902,
-902, 904 and 899 flops. The netlist is the reference for the order of the
-pool's chains in release 1.5.
+In run R32 the chain file that the size ECO's patch step writes
+(``scan_chains.tsv``) listed only 2 of the 38 flops that the patch stitches
+in, because the script compared names with escaped brackets on one side
+only. Commit 854df94 mends the script without changing the patch, and the
+file then gives 905, 903, 935 and 900 flops, as the netlist does.
 
 7.3 Memory BIST
 ---------------
@@ -1326,8 +1327,9 @@ sources reuses an existing net of equal signature, and every other cone is
 built from copied gates. Each new cell is placed on a former fill site at
 the median of the pins that it connects. A new flop takes the nearest clock
 leaf within 60 um that has fewer than eight sinks, or a copy of the nearest
-leaf buffer where no leaf has room, and it takes its reset through a buffer
-of its own. The new flops and release 1.4's discard flop
+leaf buffer where no leaf has room, and it takes its reset through a new
+buffer on a branch of the reset tree, which the repairs may resize, replace
+or remove. The new flops and release 1.4's discard flop
 (``spare_g06_flop_0``) are stitched into the nearest scan chain, and logic
 left without a load is removed.
 
@@ -1401,8 +1403,10 @@ final netlist of R32, 7 new flops take their reset through the two that
 remain, 24 through buffers that the repairs added, and 6 straight from
 buffers of release 1.4's reset tree. The ECO stage's own timing of the
 whole pool gives a worst setup slack of 1.02 ns and a worst hold slack of
-0.06 ns. Its antenna check left 61 nets that have routing guides but no
-wire unchecked.
+0.06 ns. Its antenna check passed over 61 nets that have routing guides
+but no wire. On the final database every signal net without a wire has one
+pin or none (the nets of the removed gates and of unused outputs), so no
+connection is left unrouted.
 
 The next table gives the worst slack at the registers that the ECO changes
 and adds, in release 1.4's pool and in release 1.5's, from ``make
