@@ -37,6 +37,25 @@ tdec_pool_eco,setup_slack_ns,1.69819
 tdec_pool_eco,synth_cells,13203
 tdec_pool_eco,timed_endpoints,28953
 tdec_pool_eco,wire_length_um,2.67129e+06
+tdec_pool_eco2,bench_decoded_bits_per_kcycle,564.5
+tdec_pool_eco2,bench_mixed_bits_per_kcycle,780.5
+tdec_pool_eco2,bench_single_bits_per_kcycle,835.7
+tdec_pool_eco2,bench_virus_cycles,19190
+tdec_pool_eco2,bench_virus_end_ns,218004
+tdec_pool_eco2,bench_virus_start_ns,125534
+tdec_pool_eco2,cell_area_um2,439094
+tdec_pool_eco2,core_area_um2,1.1861e+07
+tdec_pool_eco2,die_area_um2,1.20098e+07
+tdec_pool_eco2,excepted_endpoints,364
+tdec_pool_eco2,exceptions,21
+tdec_pool_eco2,hold_slack_ns,0.074247
+tdec_pool_eco2,max_delays_ns,51.36
+tdec_pool_eco2,period_ns,11.36
+tdec_pool_eco2,power_mw,143.67
+tdec_pool_eco2,setup_slack_ns,0.621195
+tdec_pool_eco2,synth_cells,13604
+tdec_pool_eco2,timed_endpoints,29289
+tdec_pool_eco2,wire_length_um,2.86412e+06
 tdec_subdecoder,bench_decoded_bits_per_kcycle,564.5
 tdec_subdecoder,bench_mixed_bits_per_kcycle,780.5
 tdec_subdecoder,bench_single_bits_per_kcycle,835.7
