@@ -614,6 +614,37 @@ that the run did not reach.
      - 0
      - 0 (deck)
      - as R29
+   * - R31
+     - pool, 680cdd6 to daf22dc
+     - probe cases on releases 1.4 and 1.5, RTL and routed netlists; no
+       layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R32
+     - all four, ca1c23e, clean release 1.5
+     - whole sign-off of the partition and the three pools; own checks,
+       proof and field cases PASS; ``tdec_pool_eco2`` FAIL on its goal of
+       rerouted nets and the missing record row
+     - +0.922 (recovery), +0.621 (1.5's pool)
+     - 0
+     - +0.113, +0.074 (flat +0.057)
+     - 0
+     - 0 (deck)
+     - 13,604 synthesized cells, 509 added and 58 removed by the ECO
+   * - R33
+     - all four, 8992741, clean release 1.5
+     - whole sign-off of the partition and the three pools, PASS; own
+       checks, proof and field cases PASS
+     - as R32
+     - 0
+     - as R32
+     - 0
+     - 0 (deck)
+     - as R32
 
 History of closed items
 =======================
