@@ -561,7 +561,8 @@ failing on the release before its fix and passing on the fixed one.
        route of the LLR crossbar, which takes and discards their beats.
        ``DESC_DROPPED`` counts it.
      - Cases size_0, size_16, size_39 and their first and middle variants
-       (fail on release 1.4, pass on the 1.5 RTL); size_40 passes on both.
+       (fail on release 1.4, pass on release 1.5's RTL and routed netlist,
+       run R33); size_40 passes on both.
    * - X4
      - A code block with K = 8129 or 8191 needs 128 words of the reorder
        buffer, which the scheduler's 7-bit word count takes as 0, so every
@@ -570,7 +571,8 @@ failing on the release before its fix and passing on the fixed one.
      - high
      - Release 1.5: as X3 for K above 6144.
      - Cases size_6145, size_8129, size_8191 and variants (fail on release
-       1.4, pass on the 1.5 RTL); size_6144 passes on both.
+       1.4, pass on release 1.5's RTL and routed netlist, run R33);
+       size_6144 passes on both.
    * - X5
      - With C > 1, a code block with K from 17 to 23 wraps the output
        reassembly's count of bits to keep (K - 24), so its transport block
