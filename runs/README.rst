@@ -835,4 +835,6 @@ b0af9ae    the rule decoder's self-check                   12 min 19 s
 42006bc    the commit before release 1.4's                 10 min 58 s
 0862b0b    release record                                  14 min 16 s
 bcca4f2    the checks' shared configuration reader         10 min 55 s
+f6fd709    release 1.5's ECO, before its release run       9 min 54 s
+efbd4a3    release 1.5's release record                    9 min 10 s
 =========  ==============================================  ==============
