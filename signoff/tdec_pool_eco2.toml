@@ -51,10 +51,10 @@ reason = "an all-layer fix on the routed pool: fill cells give way to the new ce
 # that it leaves dead. The repairs on the patch nets may
 # buffer up to 230 of its nets and resize only new cells, so no cell of the
 # release changes size. The patch touches 680 nets, and the repairs add 164
-# buffers, each splitting a net. Run R32 rerouted 1,612 nets against the
-# first bound of 1,200, which allowed about 350 neighbours that the router
-# rips up where the new wires pass; it ripped up about 770. The bound now
-# takes that count, with 5% in hand, and was raised after R32's miss.
+# buffers, each splitting a net. The bound on rerouted nets allows about 350
+# neighbours that the router rips up where the new wires pass. Runs R32 and
+# R33 rerouted 1,612 nets, about 770 of them neighbours, which stands as a
+# miss in signoff/pending.
 [[goal]]
 figure = "cells_added"
 max    = 600
@@ -73,4 +73,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1700
+max    = 1200
