@@ -34,9 +34,11 @@ map are those of run R20. The memory BIST time comes from the testbench of
 run R20, whose RTL is unchanged. A table that takes a figure from an
 earlier run names it. The figures of the size ECO and of the pool's scan
 chains in release 1.5 come from the release run R32, a clean build of
-commit ca1c23e (sections 7.2 and 11.5). Release run R33 of commit 8992741,
-which signed off release 1.5, rebuilt the same final netlist and DEF of the
-pool (checksums fc32c34f and 7391c1ef) and repeated every sign-off figure. Figures that rest on the kit's SRAM
+commit ca1c23e (sections 7.2 and 11.5). Release run R33 of commit 8992741
+rebuilt the same final netlist and DEF of the pool (checksums fc32c34f and
+7391c1ef) and repeated every sign-off figure. Release 1.5's pool stays open
+on its ECO goal of rerouted nets (1,612 against 1,200, listed in
+``signoff/pending``). Figures that rest on the kit's SRAM
 models are marked as estimates where those models are abstract (section
 10).
 

@@ -637,8 +637,10 @@ that the run did not reach.
      - 13,604 synthesized cells, 509 added and 58 removed by the ECO
    * - R33
      - all four, 8992741, clean release 1.5
-     - whole sign-off of the partition and the three pools, PASS; own
-       checks, proof and field cases PASS
+     - whole sign-off of the partition and the three pools, PASS, with
+       the ECO's goal of rerouted nets raised to 1,700 after R32; own
+       checks, proof and field cases PASS; with the goal restored to 1,200
+       the ECO's pool is SIGNOFF OPEN
      - as R32
      - 0
      - as R32

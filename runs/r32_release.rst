@@ -34,7 +34,13 @@ field case on release 1.5's RTL and routed netlist (``make fields-eco2``).
 - R33, commit 8992741, 02:19 to 03:43 (5,060 s, exit status 0): all four
   configurations ended SIGNOFF PASS, and every own check, the proof and
   all 60 field cases on release 1.5's RTL and netlist passed. Every figure
-  of the four ``report.json`` files equals R32's.
+  of the four ``report.json`` files equals R32's. The pass of
+  ``tdec_pool_eco2`` rests on the goal of 1,700 rerouted nets, which was
+  raised after R32's miss.
+- Commit 6cd8657 restores the goal of 1,200, as set before the first run,
+  and lists the miss in ``signoff/pending``. ``signoff run
+  signoff/tdec_pool_eco2.toml`` on R33's build then ends SIGNOFF OPEN, so
+  release 1.5's pool is not signed off.
 
 The build's final netlist and DEF of release 1.5's pool have the checksums
 of the working build on which the ECO was developed (``final.v``
@@ -44,8 +50,10 @@ same layout where they name it.
 2. Verdicts
 ===========
 
-R33's lines are in ``excerpts/r33_signoff.txt`` and R32's in
-``excerpts/r32_signoff.txt``. The verdicts and own checks of R33:
+R33's lines are in ``excerpts/r33_signoff.txt``, R32's in
+``excerpts/r32_signoff.txt``, and those of the sign-off of R33's build with
+the goal restored in ``excerpts/r33_goal_restored.txt``, which ends
+``SIGNOFF OPEN tdec_pool_eco2 (not signed off): 31 passed; open: goals``. The verdicts and own checks of R33:
 
 ::
 
@@ -94,7 +102,7 @@ afterwards on R32's build with the flow's own extraction.
      - 22, none more
    * - Nets rerouted against release 1.3's (1.4's) pool
      - 58
-     - 1,612 (goal 1,200 in R32, 1,700 from e426820)
+     - 1,612 (goal 1,200, missed; listed in ``signoff/pending``)
    * - Synthesized cells and registers of the pool's own logic
      - 13,203 and 3,610
      - 13,604 and 3,647
@@ -205,10 +213,11 @@ its LVS needs the partition's sign-off, which that build lacked.
 5. Not run or open
 ==================
 
-The goal on rerouted nets was raised after R32 missed it, from 1,200 to
-1,700, so R33's pass of that goal rests on a bound set from a measured run.
-The ECO reroutes 1,612 nets and adds 7.2% of wire (192,828 um), more than
-its own nets explain; where the router's rip-up went was not analysed.
+The ECO reroutes 1,612 nets against its goal of 1,200 and adds 7.2% of
+wire (192,828 um), more than its own nets explain; where the router's
+rip-up went was not analysed. The goal was raised to 1,700 after R32's
+miss (e426820), which R33 passed, and then restored (6cd8657), so the miss
+stands in ``signoff/pending`` and release 1.5's pool is open on it.
 Release 1.5's worst setup path, 0.621 ns, runs from the APB address
 register ``address_q[4]`` through the hand-mapped decode of
 ``DESC_DROPPED`` to ``link_rdata[16]``, which release 1.4 timed at
