@@ -839,4 +839,5 @@ b0af9ae    the rule decoder's self-check                   12 min 19 s
 bcca4f2    the checks' shared configuration reader         10 min 55 s
 f6fd709    release 1.5's ECO, before its release run       9 min 54 s
 efbd4a3    release 1.5's release record                    9 min 10 s
+e330f0f    release 1.5's ECO goal restored, its miss open  9 min 35 s
 =========  ==============================================  ==============
