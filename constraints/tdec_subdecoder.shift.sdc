@@ -53,8 +53,10 @@ set_output_delay {*}$shift -max $boundary [get_ports scan_out*]
 # clk : reset
 # =============================================================================
 
-# In test mode the pool passes its reset pin straight through, and the tester
-# holds it released while shifting.
+# rst_n comes from the pool's core reset synchronizer, a clk register that is
+# on no scan chain and has no test-mode bypass. The tester holds the pool's
+# reset released while shifting, so the pin stays high, and it is timed here
+# as an input launched by a clk register of the pool.
 set_input_delay {*}$shift -min 0.0       [get_ports rst_n]
 set_input_delay {*}$shift -max $boundary [get_ports rst_n]
 
