@@ -13,8 +13,6 @@ SHELL       := /bin/bash
 BUILD  := build
 SUB    := $(BUILD)/tdec_subdecoder
 TOP    := $(BUILD)/tdec_pool
-ECO    := $(BUILD)/tdec_pool_eco
-ECO2   := $(BUILD)/tdec_pool_eco2
 RTL    := rtl/tdec_pkg.sv $(filter-out rtl/tdec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 COMMON := $(sort $(wildcard flow/common/*.tcl))
 MODES  := func bist shift
@@ -42,7 +40,7 @@ STAGE_ENV = LEVEL=$* RESULTS_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=con
 .PHONY: ci-flow equivalence-sub equivalence-top early bench model signoff versions
 .PHONY: partition-designs power-by-instance partition-power ir-maps grid-cost
 
-all: gds-sub gds-top gds-eco gds-eco2 views ir-top
+all: gds-sub gds-top views ir-top
 
 FORCE:
 
@@ -60,8 +58,46 @@ define content_stamp
 endef
 
 # =============================================================================
+# Pool RTL
+# =============================================================================
+
+# rtl/ holds release 1.3's RTL. The pool's later changes stand as patches in
+# eco/, applied in release order to a copy, from which the pool is laid out.
+POOL_PATCHES := eco/descriptor_fields.patch eco/code_block_sizes.patch eco/intake_resync.patch
+POOL_RTL     := $(patsubst rtl/%,$(TOP)/rtl/%,$(RTL))
+
+$(TOP)/rtl.sum: $(RTL) $(POOL_PATCHES) FORCE
+	$(content_stamp)
+
+$(TOP)/rtl/tdec_pool.sv: $(TOP)/rtl.sum
+	rm -rf $(TOP)/rtl
+	cp -r rtl $(TOP)/rtl
+	for patch in $(POOL_PATCHES); do patch -p1 -s -d $(TOP) < $$patch; done
+
+$(filter-out $(TOP)/rtl/tdec_pool.sv,$(POOL_RTL)): $(TOP)/rtl/tdec_pool.sv
+
+.PHONY: pool-rtl
+
+pool-rtl: $(TOP)/rtl/tdec_pool.sv
+
+# The RTL of releases 1.4 and 1.5, for the cases of findings that they fail
+PATCHES_1v4 := $(word 1,$(POOL_PATCHES))
+PATCHES_1v5 := $(wordlist 1,2,$(POOL_PATCHES))
+
+$(BUILD)/release_%/rtl.sum: $(RTL) $(POOL_PATCHES) FORCE
+	$(content_stamp)
+
+$(BUILD)/release_%/rtl/tdec_pool.sv: $(BUILD)/release_%/rtl.sum
+	rm -rf $(BUILD)/release_$*/rtl
+	cp -r rtl $(BUILD)/release_$*/rtl
+	for patch in $(PATCHES_$*); do patch -p1 -s -d $(BUILD)/release_$* < $$patch; done
+
+# =============================================================================
 # Synthesis
 # =============================================================================
+
+SOURCES_tdec_subdecoder := $(RTL)
+SOURCES_tdec_pool       := $(POOL_RTL)
 
 $(BUILD)/%/synth.sum: $(RTL) constraints/%.func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(content_stamp)
@@ -69,8 +105,13 @@ $(BUILD)/%/synth.sum: $(RTL) constraints/%.func.sdc tools/synth.tcl tools/tools.
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 	rm -rf $(@D)/stages $(@D)/hints
-	$(call synthesize,$*,$(@D),$(RTL),$(BLACKBOXES_$*),constraints/$*.func.sdc)
+	$(call synthesize,$*,$(@D),$(SOURCES_$*),$(BLACKBOXES_$*),constraints/$*.func.sdc)
 	grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.rpt
+
+$(TOP)/synth.sum: $(TOP)/rtl.sum
+$(TOP)/synth.v: $(TOP)/rtl/tdec_pool.sv
+$(TOP)/equivalence.sum: $(TOP)/rtl.sum
+$(TOP)/equivalence.pass: $(TOP)/rtl/tdec_pool.sv
 
 synth-sub: $(SUB)/synth.v
 synth-top: $(TOP)/synth.v
@@ -202,7 +243,7 @@ $(BUILD)/%/equivalence.sum: $(BUILD)/%/placed.odb $(BUILD)/%/synth.v $(RTL) $(PR
 	$(content_stamp)
 
 $(BUILD)/%/equivalence.pass: $(BUILD)/%/equivalence.sum
-	$(call prove,$*,$(@D),$(RTL),$(BLACKBOXES_$*))
+	$(call prove,$*,$(@D),$(SOURCES_$*),$(BLACKBOXES_$*))
 	touch $@
 
 equivalence-sub: $(SUB)/equivalence.pass
@@ -229,27 +270,24 @@ model:
 # =============================================================================
 
 # The whole sign-off of both levels: the partition, with its power on each
-# instance's activity beside it, then each pool configuration (release 1.3
-# and the two ECOs), which counts each partition copy at the most of those,
-# then the own checks of the partition and the latest pool, which read the IR
-# maps of these runs, the ECO's proof and every field case on the latest
-# pool. It runs outside CI.
+# instance's activity beside it, then the pool, which counts each partition
+# copy at the most of those, then the own checks of both levels, which read
+# the IR maps of these runs, the pool's proof against its RTL and every field
+# case on the pool's RTL and routed netlist. It runs outside CI.
 # Every part runs even where one before it fails, so one run shows all the
 # misses. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS   ?=
 
-signoff: all $(ECO)/synth.v $(ECO2)/synth.v
+signoff: all
 	status=0; \
 	$(MAKE) partition-power > $(BUILD)/partition_power.log 2>&1 & power=$$!; \
 	signoff run signoff/tdec_subdecoder.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$power || status=1; \
 	cat $(BUILD)/partition_power.log; \
 	signoff run signoff/tdec_pool.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/tdec_pool_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/tdec_pool_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks-eco2 check-floorplan-sub check-floorplan-eco2 equivalence-eco2 fields-eco2 macro-power \
-	  tap-sources eco-paths || status=1; \
+	$(MAKE) -k own-checks check-floorplan-sub check-floorplan-top equivalence-top fields-all macro-power \
+	  tap-sources || status=1; \
 	exit $$status
 
 # The pool's sign-off counts each partition copy at the power entry that the
@@ -264,25 +302,25 @@ macro-power:
 tap-sources: $(TOP)/grid.odb
 	python3 checks/tap_sources.py --config signoff/tdec_pool.toml --taps $(TOP)/taps.csv
 
-# Routed and supply grid pictures of both levels, the pool's of the ECO's
-# layout, and the pool's IR map before placement. The layout viewer covers the pool with the partitions'
+# Routed and supply grid pictures of both levels, and the pool's IR map
+# before placement. The layout viewer covers the pool with the partitions'
 # abstracts and labels nothing, so these pictures are drawn from each
 # level's DEF with KLayout, and each partition with the macros of its own
 # DEF. The map is a heat map of the layout viewer, which fills it only with
 # the GUI running. Its colour scale ends at the level's limit, 0.8% of 1.08 V.
 PICTURE_LEFS = $(foreach lef,$(KIT_LEFS),--lef $(lef))
 
-pictures: $(SUB)/final.def $(ECO2)/final.def $(SUB)/tdec_subdecoder.lef $(TOP)/ir/VDD_floorplan.csv
+pictures: $(SUB)/final.def $(TOP)/final.def $(SUB)/tdec_subdecoder.lef $(TOP)/ir/VDD_floorplan.csv
 	python3 scripts/routed_pictures.py --def $(SUB)/final.def $(PICTURE_LEFS) \
 	  --side 'south=pins' --width 450 \
 	  --routed doc/images/tdec_subdecoder_routed.png --grid doc/images/tdec_subdecoder_grid.png \
 	  > $(SUB)/pictures.log 2>&1
-	python3 scripts/routed_pictures.py --def $(ECO2)/final.def $(PICTURE_LEFS) --lef $(SUB)/tdec_subdecoder.lef \
+	python3 scripts/routed_pictures.py --def $(TOP)/final.def $(PICTURE_LEFS) --lef $(SUB)/tdec_subdecoder.lef \
 	  --block-def $(SUB)/final.def --taps \
 	  --side 'west=stream inputs' --side 'east=decoded output' --side 'south=APB, clock and test' \
 	  --side 'north=supply taps' --width 700 \
 	  --routed doc/images/tdec_pool_routed.png --grid doc/images/tdec_pool_grid.png \
-	  > $(ECO2)/pictures.log 2>&1
+	  > $(TOP)/pictures.log 2>&1
 	RESULTS_DIR=$(TOP) PARTITION_DIR=$(SUB) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/ir_map.tcl > $(TOP)/ir_map.log
 	for net in VDD VSS; do \
@@ -290,8 +328,7 @@ pictures: $(SUB)/final.def $(ECO2)/final.def $(SUB)/tdec_subdecoder.lef $(TOP)/i
 	done
 	$(MAKE) spare-maps
 
-# Each level's spare groups over its outline and blocks, 100 um round each,
-# the pool's as the ECO left them.
+# Each level's spare groups over its outline and blocks, 100 um round each
 # The layout viewer highlights cells only with its GUI running, which wrote
 # no picture offscreen, so the groups are drawn from the spare lists.
 SPARE_MAP_LEFS_SUB  = $(IR_MAP_LEFS_SUB)
@@ -299,11 +336,11 @@ SPARE_MAP_LEFS_TOP  = $(IR_MAP_LEFS_TOP)
 
 .PHONY: spare-maps
 
-spare-maps: $(SUB)/spares.csv $(ECO)/spares.csv $(SUB)/final.def $(ECO)/final.def
+spare-maps: $(SUB)/spares.csv $(TOP)/spares.csv $(SUB)/final.def $(TOP)/final.def
 	python3 scripts/spare_map.py --level tdec_subdecoder --def $(SUB)/final.def $(SPARE_MAP_LEFS_SUB) \
 	  --spares $(SUB)/spares.csv --width 4.5 --out doc/images/tdec_subdecoder_spares.png
-	python3 scripts/spare_map.py --level tdec_pool --def $(ECO)/final.def $(SPARE_MAP_LEFS_TOP) \
-	  --spares $(ECO)/spares.csv --width 6 --out doc/images/tdec_pool_spares.png
+	python3 scripts/spare_map.py --level tdec_pool --def $(TOP)/final.def $(SPARE_MAP_LEFS_TOP) \
+	  --spares $(TOP)/spares.csv --width 6 --out doc/images/tdec_pool_spares.png
 
 # Power and IR drop of the partition with each instance's activity. The
 # partition's design file names the bench instance whose activity counts, and
@@ -416,47 +453,14 @@ NETLISTS    := $(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder/netlist.v $(CHECKS)/$(CH
 IR_SUB      ?= $(BUILD)/signoff/tdec_subdecoder/ir
 IR_TOP      ?= $(BUILD)/signoff/tdec_pool/ir
 
-# The pool's checks read the build, views and RTL named here: those of
-# release 1.3 by default, and those of the ECO from own-checks-eco.
+# The pool's checks read the build, views and RTL named here.
 POOL       ?= $(TOP)
-POOL_RTL   ?= $(RTL)
 POOL_CHAINS ?= $(TOP)/scan_chains.tsv
 POOL_VIEWS  = $(POOL)/tdec_pool.lef $(foreach corner,$(CORNERS),$(POOL)/tdec_pool_$(corner).lib)
 
 .PHONY: macro-power tap-sources own-checks scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing
 
 own-checks: scan-shift-sub scan-shift-top four-state-rtl four-state-netlist flat-timing model-timing
-
-# The same checks on the partition of release 1.3 and the ECO's pool, with
-# the IR maps of the ECO's sign-off, in a folder of their own
-.PHONY: own-checks-eco check-floorplan-eco
-
-own-checks-eco: $(ECO)/rtl/tdec_pool.sv
-	$(MAKE) own-checks POOL=$(ECO) POOL_RTL='$(ECO_RTL)' CHECKS=$(BUILD)/checks_eco \
-	  IR_TOP=$(BUILD)/signoff/tdec_pool_eco/ir
-
-# The same checks on the code-block size ECO's pool, with its scan chains
-.PHONY: own-checks-eco2 check-floorplan-eco2
-
-own-checks-eco2: $(ECO2)/rtl/tdec_pool.sv $(ECO2)/scan_chains.tsv
-	$(MAKE) own-checks POOL=$(ECO2) POOL_RTL='$(ECO2_RTL)' POOL_CHAINS=$(ECO2)/scan_chains.tsv \
-	  CHECKS=$(BUILD)/checks_eco2 IR_TOP=$(BUILD)/signoff/tdec_pool_eco2/ir
-
-# The spare cells that the ECOs use, which sign-off has no figure for: 22
-# for release 1.4, and no more for release 1.5, whose new cells stand on fill
-# sites.
-check-floorplan-eco2: $(ECO2)/final.odb scripts/check_floorplan.tcl
-	LEVEL=tdec_pool RESULTS_DIR=$(ECO2) CHECK_STAGE=final SPARES_USED=22 \
-	  $(call lay_out,scripts/check_floorplan.tcl,$(ECO2)/check_floorplan.log)
-	grep -h '^check_floorplan: \(OPEN\|FAIL\)\|^check_floorplan: tdec\|spare groups' $(ECO2)/check_floorplan.log
-
-# The ECO's design takes 22 spare cells, a goal that sign-off has no figure
-# for. Release 1.4 left its used spare flop off the chains, which this
-# check reports as a scan flop missing from them.
-check-floorplan-eco: $(ECO)/final.odb scripts/check_floorplan.tcl
-	LEVEL=tdec_pool RESULTS_DIR=$(ECO) CHECK_STAGE=final SPARES_USED=22 \
-	  $(call lay_out,scripts/check_floorplan.tcl,$(ECO)/check_floorplan.log)
-	grep -h '^check_floorplan: \(OPEN\|FAIL\)\|^check_floorplan: tdec\|spare groups' $(ECO)/check_floorplan.log
 
 $(CHECKS)/$(CHECK_STAGE)/tdec_subdecoder/netlist.v: $(SUB)/$(CHECK_STAGE).odb checks/scan_netlist.tcl
 $(CHECKS)/$(CHECK_STAGE)/tdec_pool/netlist.v: $(POOL)/$(CHECK_STAGE).odb checks/scan_netlist.tcl
@@ -551,213 +555,6 @@ $(TOP)/eco.odb: $(TOP)/eco.sum
 $(TOP)/final.sum: $(TOP)/eco.odb
 
 eco-top: $(TOP)/eco.odb
-
-# =============================================================================
-# Release 1.4: descriptor-field ECO of the pool
-# =============================================================================
-
-# Release 1.3 is the frozen design: its RTL and scripts above rebuild both
-# levels, and the pool's final database is the ECO's start. The RTL change
-# stands as patches in eco/, which are applied to a copy. The copy is
-# synthesized for equivalence and simulated, and the change itself is made
-# on the routed pool with its spare cells.
-ECO_PATCHES := eco/descriptor_fields.patch
-ECO_RTL     := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
-
-.PHONY: eco-rtl synth-eco eco-layout finish-eco gds-eco
-
-$(ECO)/rtl.sum: $(RTL) $(ECO_PATCHES) FORCE
-	$(content_stamp)
-
-$(ECO)/rtl/tdec_pool.sv: $(ECO)/rtl.sum
-	rm -rf $(ECO)/rtl
-	cp -r rtl $(ECO)/rtl
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO) < $$patch; done
-
-$(filter-out $(ECO)/rtl/tdec_pool.sv,$(ECO_RTL)): $(ECO)/rtl/tdec_pool.sv
-	@test -f $@
-
-eco-rtl: $(ECO)/rtl/tdec_pool.sv
-
-$(ECO)/synth.sum: $(ECO)/rtl.sum constraints/tdec_pool.func.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(content_stamp)
-
-$(ECO)/synth.v: $(ECO)/synth.sum $(ECO)/rtl/tdec_pool.sv
-	rm -rf $(@D)/stages $(@D)/hints
-	$(call synthesize,tdec_pool,$(@D),$(ECO_RTL),tdec_subdecoder,constraints/tdec_pool.func.sdc)
-	grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.rpt
-
-synth-eco: $(ECO)/synth.v
-
-# The change on the routed pool, then its extraction, netlist and constraints
-$(ECO)/eco.sum: $(TOP)/final.odb flow/tdec_pool/fields_eco.tcl constraints/tdec_pool.flow.sdc \
-                constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
-	$(content_stamp)
-
-$(ECO)/eco.odb: $(ECO)/eco.sum
-	LEVEL=tdec_pool RESULTS_DIR=$(ECO) START=$(TOP)/final.odb SDC=constraints/tdec_pool.flow.sdc PARTITION_DIR=$(SUB) \
-	  $(call lay_out,flow/tdec_pool/fields_eco.tcl,$(ECO)/eco.log)
-	$(call layout_summary,$(ECO)/eco.log,^fields_eco: [0-9]\|^worst slack\|,6)
-
-$(ECO)/final.sum: $(ECO)/eco.odb flow/tdec_pool/finish.tcl constraints/tdec_pool.flow.sdc \
-                  constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
-	$(content_stamp)
-
-$(ECO)/final.odb: $(ECO)/final.sum
-	LEVEL=tdec_pool RESULTS_DIR=$(ECO) SDC=constraints/tdec_pool.flow.sdc PARTITION_DIR=$(SUB) \
-	  $(call lay_out,flow/tdec_pool/finish.tcl,$(ECO)/finish.log)
-	grep -h '^worst slack\|^tns' $(ECO)/finish.log
-
-STREAM_LEFS_tdec_pool_eco  = $(STREAM_LEFS_tdec_pool)
-STREAM_GDS_tdec_pool_eco   = $(STREAM_GDS_tdec_pool)
-
-$(ECO)/gds.sum: $(SUB)/final.gds $(SUB)/tdec_subdecoder.lef
-
-# Setup and hold at the registers that the ECO changes, before and after
-.PHONY: eco-paths sizes-paths
-
-eco-paths: $(TOP)/final.odb $(ECO)/final.odb scripts/eco_paths.tcl
-	for results in $(TOP) $(ECO); do \
-	  DATABASE=$$results/final.odb PARTITION_DIR=$(SUB) \
-	    $(call lay_out,scripts/eco_paths.tcl,$$results/eco_paths.log) || exit 1; \
-	  echo "$$results:"; grep -A 7 '^eco_paths:' $$results/eco_paths.log | grep 'eco_paths\|MET\|VIOLATED'; \
-	done
-
-# Slack at the registers that the size ECO changes and adds, in release
-# 1.4's pool and in the ECO's
-sizes-paths: $(ECO)/final.odb $(ECO2)/final.odb $(ECO2)/patch/patch.tcl scripts/sizes_paths.tcl
-	for results in $(ECO) $(ECO2); do \
-	  DATABASE=$$results/final.odb PARTITION_DIR=$(SUB) PATCH_REPORT=$(ECO2)/patch/patch.rpt \
-	  ALIASES="spare_g06_flop_0=u_descriptor_store.discarding" \
-	    $(call lay_out,scripts/sizes_paths.tcl,$$results/sizes_paths.log) || exit 1; \
-	  echo "$$results:"; grep '^sizes_paths:' $$results/sizes_paths.log; \
-	done
-
-# Utilization of the rows where the size ECO placed its cells, before and
-# after, in bins of 100 um
-.PHONY: eco-region
-
-eco-region: $(ECO)/final.def $(ECO2)/final.def scripts/eco_region.py
-	python3 scripts/eco_region.py --start $(ECO)/final.def --final $(ECO2)/final.def \
-	  --lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-
-eco-layout: $(ECO)/eco.odb
-finish-eco: $(ECO)/final.odb
-gds-eco: $(ECO)/final.gds
-
-# =============================================================================
-# Release 1.5: code-block size ECO of the pool
-# =============================================================================
-
-# Release 1.4's pool is the start. Its patch and then the second one are
-# applied to a copy of rtl/, and the copy's netlist gives the cells that the
-# change adds to the routed pool.
-ECO2_PATCHES := $(ECO_PATCHES) eco/code_block_sizes.patch
-ECO2_RTL     := $(patsubst rtl/%,$(ECO2)/rtl/%,$(RTL))
-
-.PHONY: eco2-rtl synth-eco2
-
-$(ECO2)/rtl.sum: $(RTL) $(ECO2_PATCHES) FORCE
-	$(content_stamp)
-
-$(ECO2)/rtl/tdec_pool.sv: $(ECO2)/rtl.sum
-	rm -rf $(ECO2)/rtl
-	cp -r rtl $(ECO2)/rtl
-	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2) < $$patch; done
-
-$(filter-out $(ECO2)/rtl/tdec_pool.sv,$(ECO2_RTL)): $(ECO2)/rtl/tdec_pool.sv
-	@test -f $@
-
-eco2-rtl: $(ECO2)/rtl/tdec_pool.sv
-
-$(ECO2)/synth.sum: $(ECO2)/rtl.sum constraints/tdec_pool.func.sdc tools/synth.tcl tools/tools.mk FORCE
-	$(content_stamp)
-
-$(ECO2)/synth.v: $(ECO2)/synth.sum $(ECO2)/rtl/tdec_pool.sv
-	rm -rf $(@D)/stages $(@D)/hints
-	$(call synthesize,tdec_pool,$(@D),$(ECO2_RTL),tdec_subdecoder,constraints/tdec_pool.func.sdc)
-	grep -h '^cells\|^registers\|^area\|^worst' $(@D)/results.rpt
-
-synth-eco2: $(ECO2)/synth.v
-
-# The patch: the new netlist's changed logic mapped onto the routed pool of
-# release 1.4, with the DESC_DROPPED read port mapped by hand, cells on fill
-# sites next to the logic they serve, and the new flops on scan chains
-ECO2_VIEWS := $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-              $(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
-                $(KIT_DIR)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
-
-# Registers whose data the new netlist changes, found formally, since some
-# changes show only on input values that random signatures rarely reach
-$(ECO2)/diff.sum: $(ECO2)/synth.v $(ECO)/final.v $(ECO2)/rtl.sum tools/eqcheck_diff.sh tools/cut_scan_out.py FORCE
-	$(content_stamp)
-
-$(ECO2)/diff/changed.txt: $(ECO2)/diff.sum
-	$(call compare,$(ECO2)/synth.v,$(ECO)/final.v,$(ECO2)/rtl,$(ECO2)/diff)
-
-$(ECO2)/patch.sum: $(ECO2)/synth.v $(ECO)/final.v $(ECO)/final.def $(TOP)/scan_chains.tsv scripts/eco_patch.py \
-                   flow/tdec_pool/sizes_read_port.v rtl/tdec_subdecoder.sv $(ECO2)/diff/changed.txt FORCE
-	$(content_stamp)
-
-$(ECO2)/patch/patch.tcl: $(ECO2)/patch.sum
-	python3 scripts/eco_patch.py --new $(ECO2)/synth.v --layout $(ECO)/final.v --def $(ECO)/final.def \
-	  --liberty $(ECO2_VIEWS) --lef $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	  --block tdec_subdecoder rtl/tdec_subdecoder.sv --alias spare_g06_flop_0 u_descriptor_store.discarding \
-	  --unchained spare_g06_flop_0 --delta flow/tdec_pool/sizes_read_port.v --chains $(TOP)/scan_chains.tsv \
-	  --changed $(ECO2)/diff/changed.txt --prefix eco15 --out $(ECO2)/patch > $(ECO2)/patch.log 2>&1 \
-	  || { tail -3 $(ECO2)/patch.log; exit 1; }
-	cat $(ECO2)/patch.log
-
-$(ECO2)/scan_chains.tsv: $(ECO2)/patch/patch.tcl
-	cp $(ECO2)/patch/scan_chains.tsv $@
-
-$(ECO2)/eco.sum: $(ECO)/final.odb $(ECO2)/patch/patch.tcl flow/tdec_pool/sizes_eco.tcl constraints/tdec_pool.flow.sdc \
-                 constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
-	$(content_stamp)
-
-$(ECO2)/eco.odb: $(ECO2)/eco.sum
-	LEVEL=tdec_pool RESULTS_DIR=$(ECO2) START=$(ECO)/final.odb PATCH_DIR=$(ECO2)/patch SDC=constraints/tdec_pool.flow.sdc \
-	  PARTITION_DIR=$(SUB) $(call lay_out,flow/tdec_pool/sizes_eco.tcl,$(ECO2)/eco.log)
-	$(call layout_summary,$(ECO2)/eco.log,^sizes_eco: [0-9]\|^worst slack\|,6)
-
-# The patched and repaired pool against the doubly patched RTL through its
-# netlist, before the finish stage, scan held off
-$(ECO2)/equivalence.sum: $(ECO2)/eco.odb $(ECO2)/synth.v $(ECO2)/rtl.sum $(PROVE_SCRIPTS) FORCE
-	$(content_stamp)
-
-$(ECO2)/equivalence.pass: $(ECO2)/equivalence.sum
-	$(call prove,tdec_pool,$(@D),$(ECO2_RTL),tdec_subdecoder,eco,strict)
-	touch $@
-
-equivalence-eco2: $(ECO2)/equivalence.pass
-
-$(ECO2)/final.sum: $(ECO2)/eco.odb flow/tdec_pool/finish.tcl constraints/tdec_pool.flow.sdc \
-                   constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
-	$(content_stamp)
-
-$(ECO2)/final.odb: $(ECO2)/final.sum
-	LEVEL=tdec_pool RESULTS_DIR=$(ECO2) SDC=constraints/tdec_pool.flow.sdc PARTITION_DIR=$(SUB) \
-	  $(call lay_out,flow/tdec_pool/finish.tcl,$(ECO2)/finish.log)
-	grep -h '^worst slack\|^tns' $(ECO2)/finish.log
-
-STREAM_LEFS_tdec_pool_eco2 = $(STREAM_LEFS_tdec_pool)
-STREAM_GDS_tdec_pool_eco2  = $(STREAM_GDS_tdec_pool)
-
-$(ECO2)/gds.sum: $(SUB)/final.gds $(SUB)/tdec_subdecoder.lef
-
-$(ECO2)/constraints.sum: $(ECO2)/final.odb flow/mode_constraints.tcl \
-                         $(foreach mode,$(MODES),constraints/tdec_pool.$(mode).sdc) $(SUB_VIEWS) $(COMMON) FORCE
-	$(content_stamp)
-
-$(ECO2)/final_func.sdc $(ECO2)/final_bist.sdc $(ECO2)/final_shift.sdc: $(ECO2)/constraints.sum
-	$(call mode_constraints,tdec_pool,$(@D))
-
-.PHONY: patch-eco2 eco2-layout finish-eco2 gds-eco2 equivalence-eco2
-
-patch-eco2: $(ECO2)/patch/patch.tcl
-eco2-layout: $(ECO2)/eco.odb
-finish-eco2: $(ECO2)/final.odb
-gds-eco2: $(ECO2)/final.gds
 
 # =============================================================================
 # Final database, netlist, parasitics and constraints
@@ -892,24 +689,6 @@ endef
 $(TOP_VIEWS) &: $(TOP)/views.sum
 	$(call pool_views,$(TOP))
 
-ECO_VIEWS := $(ECO)/tdec_pool.lef $(foreach corner,$(CORNERS),$(ECO)/tdec_pool_$(corner).lib)
-
-$(ECO)/views.sum: $(ECO)/final.odb $(ECO)/final_max.spef flow/tdec_pool/abstract.tcl $(GUARD_BAND) \
-                  constraints/tdec_pool.flow.sdc constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
-	$(content_stamp)
-
-$(ECO_VIEWS) &: $(ECO)/views.sum
-	$(call pool_views,$(ECO))
-
-ECO2_POOL_VIEWS := $(ECO2)/tdec_pool.lef $(foreach corner,$(CORNERS),$(ECO2)/tdec_pool_$(corner).lib)
-
-$(ECO2)/views.sum: $(ECO2)/final.odb $(ECO2)/final_max.spef flow/tdec_pool/abstract.tcl $(GUARD_BAND) \
-                   constraints/tdec_pool.flow.sdc constraints/tdec_pool.func.sdc $(SUB_VIEWS) $(COMMON) FORCE
-	$(content_stamp)
-
-$(ECO2_POOL_VIEWS) &: $(ECO2)/views.sum
-	$(call pool_views,$(ECO2))
-
 views-top: $(TOP_VIEWS)
 
 # Each mode's constraints, with the port budgets written against the routed
@@ -931,17 +710,6 @@ endef
 $(BUILD)/%/final_func.sdc $(BUILD)/%/final_bist.sdc $(BUILD)/%/final_shift.sdc: $(BUILD)/%/constraints.sum
 	$(call mode_constraints,$*,$(@D))
 
-# The ECO's pool is a layout of the level tdec_pool.
-$(ECO)/constraints.sum: $(ECO)/final.odb flow/mode_constraints.tcl \
-                        $(foreach mode,$(MODES),constraints/tdec_pool.$(mode).sdc) $(SUB_VIEWS) $(COMMON) FORCE
-	$(content_stamp)
-
-$(ECO)/final_func.sdc $(ECO)/final_bist.sdc $(ECO)/final_shift.sdc: $(ECO)/constraints.sum
-	$(call mode_constraints,tdec_pool,$(@D))
-
-$(ECO)/spares.csv: $(ECO)/final.odb scripts/spare_list.tcl
-	LEVEL=tdec_pool DATABASE=$< OUTPUT=$@ $(call lay_out,scripts/spare_list.tcl,$(@D)/spare_list.log)
-
 # =============================================================================
 # Hand-off views
 # =============================================================================
@@ -958,12 +726,10 @@ IR_MAPS := $(sort $(foreach level,$(LEVELS),$(foreach stage,before after,doc/ima
 $(BUILD)/%/spares.csv: $(BUILD)/%/final.odb scripts/spare_list.tcl
 	LEVEL=$* DATABASE=$< OUTPUT=$@ $(call lay_out,scripts/spare_list.tcl,$(@D)/spare_list.log)
 
-# Release 1.5 hands over the partition of release 1.3 and the pool of the
-# code-block size ECO.
 HANDOFF_tdec_subdecoder := $(SUB)
-HANDOFF_tdec_pool       := $(ECO2)
+HANDOFF_tdec_pool       := $(TOP)
 
-views: $(SUB_VIEWS) $(ECO2_POOL_VIEWS) \
+views: $(SUB_VIEWS) $(TOP_VIEWS) \
        $(foreach level,$(LEVELS),$(HANDOFF_$(level))/final.gds $(HANDOFF_$(level))/final.odb \
          $(HANDOFF_$(level))/final_max.spef $(HANDOFF_$(level))/final_func.sdc $(HANDOFF_$(level))/spares.csv)
 	missing=0; \
@@ -973,7 +739,7 @@ views: $(SUB_VIEWS) $(ECO2_POOL_VIEWS) \
 	[ $$missing -eq 0 ]
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(SUB_VIEWS) $(ECO2_POOL_VIEWS) $(IR_MAPS) $(VIEWS)
+	cp $(SUB_VIEWS) $(TOP_VIEWS) $(IR_MAPS) $(VIEWS)
 	for pair in $(foreach level,$(LEVELS),$(level):$(HANDOFF_$(level))); do \
 	  level=$${pair%:*}; results=$${pair#*:}; \
 	  cp $$results/final.gds $(VIEWS)/$$level.gds; \
@@ -1036,52 +802,55 @@ unit:
 	  tail -1 $(BUILD)/unit_$$bench.log; \
 	done
 
-# The pool on the descriptor-field and LLR-framing cases, on rtl/ or on the
-# patched copy that RTL_DIR names. FIELD_CASES takes case names or the groups
+# The pool on the descriptor-field and LLR-framing cases, on its patched RTL
+# or on the copy that RTL_DIR names. FIELD_CASES takes case names or the groups
 # budget, count, findings (both) and probe. With FIELD_EXPECT=fail a case
 # passes only when the testbench ran to its end and found a mismatch.
-RTL_DIR      ?= rtl
+RTL_DIR      ?= $(TOP)/rtl
 FIELD_CASES  ?= findings probe
 FIELD_EXPECT ?= pass
 FIELD_PLUSARGS ?=
 
 .PHONY: fields
 
-fields:
+fields: $(POOL_RTL)
 	OUT=$(BUILD)/fields/$(subst /,_,$(RTL_DIR)) RTL=$(RTL_DIR) CASES='$(FIELD_CASES)' \
 	  EXPECT=$(FIELD_EXPECT) PLUSARGS='$(FIELD_PLUSARGS)' sh tests/unit/fields/run.sh
 
-# The same cases on an ECO's routed netlist (FIELD_POOL, the latest by
-# default), with the partition's RTL and the kit's cell and SRAM models, in
-# the four-state simulator of the own checks
-FIELD_POOL ?= $(ECO2)
+# The same cases on the pool's routed netlist (FIELD_POOL), with the
+# partition's RTL and the kit's cell and SRAM models, in the four-state
+# simulator of the own checks
+FIELD_POOL ?= $(TOP)
 FIELD_MODELS := $(foreach model,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist \
                   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_DIR)/sg13g2_sram/verilog/$(model).v) \
                 -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-.PHONY: fields-netlist fields-eco2
+.PHONY: fields-netlist fields-all
 
-fields-netlist: $(FIELD_POOL)/final.v $(FIELD_POOL)/rtl/tdec_pool.sv
-	OUT=$(BUILD)/fields/netlist_$(notdir $(FIELD_POOL)) RTL=$(FIELD_POOL)/rtl POOL_FILES=$(abspath $(FIELD_POOL)/final.v) CELL_FILES='$(FIELD_MODELS)' \
+fields-netlist: $(FIELD_POOL)/final.v $(POOL_RTL)
+	OUT=$(BUILD)/fields/netlist_$(notdir $(FIELD_POOL)) RTL=$(TOP)/rtl POOL_FILES=$(abspath $(FIELD_POOL)/final.v) CELL_FILES='$(FIELD_MODELS)' \
 	  CASES='$(FIELD_CASES)' EXPECT=$(FIELD_EXPECT) SIMULATE='$(check_simulate)' sh tests/unit/fields/run.sh
 
-# Every field case on the latest pool's RTL and routed netlist
-FIELD_ALL := findings probe probe15
+# Every field case on the pool's RTL and routed netlist
+FIELD_ALL := findings probe probe15 intake
 
-fields-eco2: $(ECO2)/rtl/tdec_pool.sv $(ECO2)/final.v
-	$(MAKE) fields RTL_DIR=$(ECO2)/rtl FIELD_CASES='$(FIELD_ALL)'
-	$(MAKE) fields-netlist FIELD_POOL=$(ECO2) FIELD_CASES='$(FIELD_ALL)'
+fields-all: $(TOP)/final.v
+	$(MAKE) fields FIELD_CASES='$(FIELD_ALL)'
+	$(MAKE) fields-netlist FIELD_CASES='$(FIELD_ALL)'
 
-# The cases of findings X1 and X2 must fail on release 1.3 and pass on the
-# first ECO's patched copy, and those of X3 and X4 fail on that copy and pass
-# on the second ECO's.
+# The cases of findings X1 and X2 must fail on release 1.3 and pass on
+# release 1.4, those of X3 and X4 fail on release 1.4 and pass on release
+# 1.5, and those of X10 and X11 fail on release 1.5. Every field case then
+# runs on the pool's RTL.
 .PHONY: fields-findings
 
-fields-findings: $(ECO)/rtl/tdec_pool.sv $(ECO2)/rtl/tdec_pool.sv
-	$(MAKE) fields FIELD_CASES=findings FIELD_EXPECT=fail FIELD_PLUSARGS=+no_dropped=1
-	$(MAKE) fields FIELD_CASES=findings RTL_DIR=$(ECO)/rtl FIELD_PLUSARGS=+no_dropped=1
-	$(MAKE) fields FIELD_CASES=sizes FIELD_EXPECT=fail RTL_DIR=$(ECO)/rtl FIELD_PLUSARGS=+no_dropped=1
-	$(MAKE) fields FIELD_CASES=sizes RTL_DIR=$(ECO2)/rtl
+fields-findings: $(BUILD)/release_1v4/rtl/tdec_pool.sv $(BUILD)/release_1v5/rtl/tdec_pool.sv $(POOL_RTL)
+	$(MAKE) fields FIELD_CASES=findings FIELD_EXPECT=fail RTL_DIR=rtl FIELD_PLUSARGS=+no_dropped=1
+	$(MAKE) fields FIELD_CASES=findings RTL_DIR=$(BUILD)/release_1v4/rtl FIELD_PLUSARGS=+no_dropped=1
+	$(MAKE) fields FIELD_CASES=sizes FIELD_EXPECT=fail RTL_DIR=$(BUILD)/release_1v4/rtl FIELD_PLUSARGS=+no_dropped=1
+	$(MAKE) fields FIELD_CASES=sizes RTL_DIR=$(BUILD)/release_1v5/rtl
+	$(MAKE) fields FIELD_CASES=intake FIELD_EXPECT=fail RTL_DIR=$(BUILD)/release_1v5/rtl
+	$(MAKE) fields FIELD_CASES='$(FIELD_ALL)'
 
 # Every mutant that survived sign-off's draw, patched into a copy of the
 # RTL, must fail its unit test, and the test must pass on the RTL itself.
@@ -1095,28 +864,15 @@ ci-signoff-sub:
 	signoff run signoff/tdec_subdecoder.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/ci_sub
 
-ci-signoff-top:
+ci-signoff-top: $(POOL_RTL)
 	signoff run signoff/tdec_pool.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  -D partition_power=signoff/no_partition_power.toml --out $(BUILD)/signoff/ci_top
 
-# The ECO's function checks on the patched RTL
-.PHONY: ci-signoff-eco
-
-ci-signoff-eco: $(ECO)/rtl/tdec_pool.sv
-	signoff run signoff/tdec_pool_eco.toml --only lock,design,bench -j $(THREADS) \
-	  -D partition_power=signoff/no_partition_power.toml --out $(BUILD)/signoff/ci_eco
-
-# The code-block size ECO's function checks on the doubly patched RTL
-.PHONY: ci-signoff-eco2
-
-ci-signoff-eco2: $(ECO2)/rtl/tdec_pool.sv
-	signoff run signoff/tdec_pool_eco2.toml --only lock,design,bench -j $(THREADS) \
-	  -D partition_power=signoff/no_partition_power.toml --out $(BUILD)/signoff/ci_eco2
-
 # What every landing runs: the model's self-checks, the unit benches, the
-# function checks of both levels and of both ECOs, the findings' cases on
-# each release that they fail and the one that fixes them, the partition through placement with every mode's
-# constraints read on it, the proof of that netlist against the RTL, each
-# level's early sign-off and the floorplan and scan target check.
-ci: model unit survivors ci-signoff-sub ci-signoff-top ci-signoff-eco ci-signoff-eco2 fields-findings ci-flow equivalence-sub \
-    early check-floorplan-sub
+# function checks of both levels, the findings' cases on each release that
+# they fail, every field case on the pool's RTL, the partition through
+# placement with every mode's constraints read on it, the proof of that
+# netlist against the RTL, each level's early sign-off and the floorplan and
+# scan target check.
+ci: model unit survivors ci-signoff-sub ci-signoff-top fields-findings ci-flow equivalence-sub early \
+    check-floorplan-sub

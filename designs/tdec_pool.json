@@ -1,41 +1,41 @@
 {
   "top": "tdec_pool",
   "files": [
-    "rtl/tdec_pkg.sv",
-    "rtl/clock_mux.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sync_cell.sv",
-    "rtl/apb_bridge.sv",
-    "rtl/control_registers.sv",
-    "rtl/sram_sp.sv",
-    "rtl/descriptor_store.sv",
-    "rtl/hd_collector.sv",
-    "rtl/llr_crossbar.sv",
-    "rtl/march_test.sv",
-    "rtl/mbist_controller.sv",
-    "rtl/beat_fifo.sv",
-    "rtl/output_reassembly.sv",
-    "rtl/reorder_buffer.sv",
-    "rtl/scheduler.sv",
-    "rtl/stream_intake.sv",
-    "rtl/clock_gate.sv",
-    "rtl/register_queue.sv",
-    "rtl/sram_tp_1024x32.sv",
-    "rtl/extrinsic_store.sv",
-    "rtl/hd_drain.sv",
-    "rtl/llr_buffer.sv",
-    "rtl/mbist_engine.sv",
-    "rtl/qpp_interleaver.sv",
-    "rtl/result_writer.sv",
-    "rtl/siso_acs.sv",
-    "rtl/siso_llr_output.sv",
-    "rtl/siso_register_file.sv",
-    "rtl/siso_engine.sv",
-    "rtl/step_feeder.sv",
-    "rtl/stop_unit.sv",
-    "rtl/subdecoder_control.sv",
-    "rtl/tdec_subdecoder.sv",
-    "rtl/tdec_pool.sv"
+    "build/tdec_pool/rtl/tdec_pkg.sv",
+    "build/tdec_pool/rtl/clock_mux.sv",
+    "build/tdec_pool/rtl/reset_sync.sv",
+    "build/tdec_pool/rtl/sync_cell.sv",
+    "build/tdec_pool/rtl/apb_bridge.sv",
+    "build/tdec_pool/rtl/control_registers.sv",
+    "build/tdec_pool/rtl/sram_sp.sv",
+    "build/tdec_pool/rtl/descriptor_store.sv",
+    "build/tdec_pool/rtl/hd_collector.sv",
+    "build/tdec_pool/rtl/llr_crossbar.sv",
+    "build/tdec_pool/rtl/march_test.sv",
+    "build/tdec_pool/rtl/mbist_controller.sv",
+    "build/tdec_pool/rtl/beat_fifo.sv",
+    "build/tdec_pool/rtl/output_reassembly.sv",
+    "build/tdec_pool/rtl/reorder_buffer.sv",
+    "build/tdec_pool/rtl/scheduler.sv",
+    "build/tdec_pool/rtl/stream_intake.sv",
+    "build/tdec_pool/rtl/clock_gate.sv",
+    "build/tdec_pool/rtl/register_queue.sv",
+    "build/tdec_pool/rtl/sram_tp_1024x32.sv",
+    "build/tdec_pool/rtl/extrinsic_store.sv",
+    "build/tdec_pool/rtl/hd_drain.sv",
+    "build/tdec_pool/rtl/llr_buffer.sv",
+    "build/tdec_pool/rtl/mbist_engine.sv",
+    "build/tdec_pool/rtl/qpp_interleaver.sv",
+    "build/tdec_pool/rtl/result_writer.sv",
+    "build/tdec_pool/rtl/siso_acs.sv",
+    "build/tdec_pool/rtl/siso_llr_output.sv",
+    "build/tdec_pool/rtl/siso_register_file.sv",
+    "build/tdec_pool/rtl/siso_engine.sv",
+    "build/tdec_pool/rtl/step_feeder.sv",
+    "build/tdec_pool/rtl/stop_unit.sv",
+    "build/tdec_pool/rtl/subdecoder_control.sv",
+    "build/tdec_pool/rtl/tdec_subdecoder.sv",
+    "build/tdec_pool/rtl/tdec_pool.sv"
   ],
   "inc": [],
   "clocks": [

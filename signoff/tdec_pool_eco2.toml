@@ -2,6 +2,9 @@
 # tdec_pool_eco2.toml : sign-off of the pool's code-block size ECO
 # -----------------------------------------------------------------------------
 
+# The build makes this configuration's layout at commit 346beaf only, where
+# make signoff signs it off. Release 1.6 lays the pool out anew.
+
 include = ["signoff/tdec_pool.limits.toml", "signoff/tdec_pool_common.toml", "$partition_power"]
 name    = "tdec_pool_eco2"
 design  = "designs/tdec_pool_eco2.json"
