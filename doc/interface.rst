@@ -466,7 +466,9 @@ computed over the delivered stream.
 A beat is transferred in a cycle in which its ``tvalid`` and ``tready`` are
 both high. ``desc_tready`` and ``llr_tready`` come from registers, and a
 source may present a beat in any cycle. The two input streams are
-handshaken separately and need no fixed timing relation.
+handshaken separately. A source may hold a transport block's LLR blocks
+until its descriptor has been taken, but must present the descriptor
+without waiting for LLR beats of its transport block.
 
 ``dec_tready`` drives only the load enable of a two-entry output buffer,
 whose outputs are the ``dec_*`` registers. Once ``dec_tvalid`` is high it
@@ -496,7 +498,7 @@ in the following cases:
 * the access writes a read-only register,
 * the access writes 1 to ``BIST_CTRL[0]`` and the start is refused
   (section 6),
-* the core is in reset when the access reaches it (section 5.1).
+* the access meets a core reset as section 5.1 gives.
 
 4.2 Register map
 ----------------
@@ -571,9 +573,15 @@ only, and all counters wrap.
      - 0x0
      - descriptors dropped (section 3.2)
 
-``DESC_DROPPED`` counts a descriptor when its ``desc_tlast`` beat is taken,
-and one with C = 0 when its header is taken. Like the other counters, it is
-32 bits wide and wraps. Address 0x028 stays unmapped, as in release 1.4.
+``DESC_DROPPED`` counts a descriptor when the descriptor store takes its
+``desc_tlast`` beat, and one with C = 0 when the store takes its header.
+The store takes no beat while both descriptor banks hold transport blocks
+not yet dispatched in full, so the count can follow the transfer at the
+port by that long. The count is exact and in descriptor order. After
+power-up or a core reset, a descriptor that the store takes before the
+intake has matched the two streams is counted instead when it is dropped
+at dispatch (section 5.3), which can come after the count of a later
+descriptor. Like the other counters, it is 32 bits wide and wraps. Address 0x028 stays unmapped, as in release 1.4.
 ``STATUS[0]`` is high when nothing is held in the intake, no code block is
 dispatched, loading, decoding or draining, and the reorder buffer and the
 output buffer are empty. ``TB_COUNT`` and ``TB_CRC_FAIL`` count a transport
@@ -629,12 +637,14 @@ block in flight is lost, including one whose output had already begun.
 within four ``clk`` cycles after the release. A core reset during memory
 BIST stops the test and clears its results. The APB slave keeps running.
 
-An APB access that starts while ``rst_n`` is asserted ends with
-``apb_pslverr`` and has no effect. An access in progress when ``rst_n`` is
-asserted may end either way, and its effect is lost with the reset. An
-access whose setup phase starts four or more ``pclk`` cycles after the
-release of ``rst_n`` never ends with ``apb_pslverr`` for this reason, and
-one that starts earlier may end either way.
+An APB access whose setup phase starts while ``rst_n`` is asserted, two or
+more ``pclk`` cycles before its release, ends with ``apb_pslverr`` and has
+no effect. An access in progress when ``rst_n`` is asserted, or whose setup
+phase starts less than two ``pclk`` cycles before the release or less than
+four after it, may end either way, and a write among them may be lost with
+the reset or take effect after it. An access whose setup phase starts four
+or more ``pclk`` cycles after the release never ends with ``apb_pslverr``
+for this reason.
 
 5.2 APB reset alone
 -------------------
@@ -657,22 +667,28 @@ The HARQ combiner is not reset with the pool, so after the release of
 ``rst_n`` the intake realigns both streams to one transport block by itself:
 
 1. On the descriptor stream, beats are discarded until a header, that is a
-   beat with the header flag (bit 63) set.
+   beat with the header flag (bit 63) set. From that header on, the
+   descriptors pass to the descriptor store, which holds up to two of them
+   undispatched, and one with C = 0 is discarded there.
 2. On the LLR stream, beats are discarded until a beat with the
    transport-block start (bit 55) set.
-3. The tags at the two heads are then compared as
-   d = (descriptor tag - LLR tag) mod 256. With d = 0 both streams are
-   aligned and normal operation resumes. With d from 1 to 127 the LLR
-   transport block is older and is discarded up to the next beat with
-   bit 55 set. With d from 128 to 255 the descriptor is older and is
-   discarded up to the next header. The comparison is repeated until the
-   tags are equal.
+3. The tag of that LLR beat is then compared with the tag of the oldest
+   descriptor in the store as d = (descriptor tag - LLR tag) mod 256. With
+   d = 0 both streams are aligned and normal operation resumes, starting
+   with that descriptor. With d from 1 to 127 the LLR transport block is
+   older and is discarded up to the next beat with bit 55 set. With d from
+   128 to 255 the descriptor is older and is discarded from the store. The
+   comparison is repeated until the tags are equal.
 
 The first transport block decoded after a reset is therefore the first one
 that both streams present from its start, and a source that resumes at a
-transport-block boundary loses nothing. The same holds after power-up. The
-rule applies only after a core reset, and in normal operation no beat is
-discarded.
+transport-block boundary loses nothing, whichever stream it presents first.
+The same holds after power-up. Beats discarded here are not counted, so a
+descriptor with C = 0 discarded here is not counted by ``DESC_DROPPED``. A
+descriptor that section 3.2 drops and that the store took before the tags
+matched is counted when it is dropped at dispatch, since until then it
+could still be discarded here. The rule applies only after power-up or a
+core reset, and in normal operation no beat is discarded.
 
 6. Memory BIST
 ==============
