@@ -393,6 +393,95 @@ def reset_probe(kind):
     return build
 
 
+# ---------------------------------------------------------------------------
+# Intake
+# ---------------------------------------------------------------------------
+
+# A source that writes each descriptor before its LLRs, as the HARQ combiner
+# does, and TBs of three and of 63 code blocks for it to open with. The long
+# TB cycles through sizes that give 32 output bits or more, so no output
+# beat holds two block ends.
+OPENING_SIZES   = (112, 224, 512)
+OPENING_BUDGETS = (3, 2, 2)
+LONG_COUNT      = 63
+LONG_SIZES      = (112, 224, 104, 512, 64, 256, 160, 1024, 88)
+RESET_SIZES     = (1024, 1024)
+HELD_SIZE       = 640
+HELD_IDLE       = 600
+HEADER_IDLE     = 400
+
+
+def opening_tb(count, generator):
+    if count == len(OPENING_SIZES):
+        sizes, budgets = list(OPENING_SIZES), list(OPENING_BUDGETS)
+    else:
+        sizes = [LONG_SIZES[index % len(LONG_SIZES)] for index in range(count)]
+        budgets = [OPENING_BUDGETS[index % len(OPENING_BUDGETS)] for index in range(count)]
+    tb = transport.sized_transport_block(0, sizes, 0, budgets, EBN0_CLEAN, generator)
+    tb.note = f"C = {count}, descriptor before its LLRs"
+    return tb
+
+
+def descriptor_first(transports):
+    for tb in transports:
+        tb.extra["descriptor_first"] = True
+    return transports
+
+
+def after_only(odd, generator):
+    """The odd TBs first, then the legal TBs that follow them in every case."""
+    transports = list(odd)
+    for number, tb in enumerate(transports):
+        tb.tag = number
+    for sizes, budget in AFTER:
+        transports.append(legal(len(transports), sizes, budget, generator))
+    return transports
+
+
+def reset_at_end(generator):
+    """A two-block TB lost to a core reset asserted once its last LLR beat
+    is taken, so that both streams resume at the next TB's start."""
+    tb = legal(0, list(RESET_SIZES), PROBE_BUDGET, generator)
+    tb.note = "core reset after its last LLR beat"
+    tb.extra["reset"] = "core"
+    tb.extra["reset_at"] = "end"
+    return tb
+
+
+def intake_first(count):
+    """A descriptor-first source from power-up, opening with C = count."""
+    def build(generator):
+        return descriptor_first(after_only([opening_tb(count, generator)], generator))
+    return build
+
+
+def intake_reset(count):
+    """A descriptor-first source that resumes after a core reset with a TB
+    of C = count."""
+    def build(generator):
+        return descriptor_first(surround([reset_at_end(generator), opening_tb(count, generator)], generator))
+    return build
+
+
+def intake_status_header(generator):
+    """After one TB has left the pool, the header of a C = 3 descriptor alone
+    is taken, and STATUS is read with nothing else sent."""
+    first = legal(0, [NEIGHBOUR_SIZE], PROBE_BUDGET, generator)
+    held = opening_tb(len(OPENING_SIZES), generator)
+    held.note = "C = 3, header held alone for a STATUS read"
+    held.extra["status"] = (1, HEADER_IDLE)
+    return after_only([first, held], generator)
+
+
+def intake_status_reset(generator):
+    """After a core reset the next TB's descriptor is taken while its LLR
+    blocks are held back, and STATUS is read meanwhile."""
+    held = legal(0, [HELD_SIZE], PROBE_BUDGET, generator)
+    held.note = f"K = {HELD_SIZE}, descriptor held {HELD_IDLE} cycles before its LLRs"
+    held.extra["status"] = (2, HELD_IDLE)
+    return surround([reset_at_end(generator), held], generator)
+
+
 PROBE_BUILDERS = {
     "filler_over_one":    (filler_probe([40], 50),                            2700),
     "filler_equal_one":   (filler_probe([40], 40),                            2710),
@@ -417,6 +506,12 @@ PROBE_BUILDERS = {
     "count_zero_many":    (count_zero_many,                                   2900),
     "size_40_two_ends":   (two_ends_probe(40),                                2910),
     "size_48_two_ends":   (two_ends_probe(48),                                2920),
+    "intake_first_3":     (intake_first(3),                                   2930),
+    "intake_first_63":    (intake_first(63),                                  2940),
+    "intake_reset_3":     (intake_reset(3),                                   2950),
+    "intake_reset_63":    (intake_reset(63),                                  2960),
+    "intake_status_header": (intake_status_header,                            2970),
+    "intake_status_reset":  (intake_status_reset,                             2980),
 }
 
 for number, size in enumerate(SIZE_EDGES):
@@ -632,7 +727,8 @@ def llr_beats(tb, index):
 
 def reset_line(transports, desc_first, llr_first):
     """Reset probe of a case: kind, the LLR beat at which the reset is
-    asserted (half-way through the odd block), the descriptor beat that is
+    asserted (half-way through the odd block, or once its last beat is
+    taken), the descriptor beat that is
     held back until the reset ends (-1 for none) and the first TB decoded
     after it."""
     for number, tb in enumerate(transports):
@@ -640,10 +736,26 @@ def reset_line(transports, desc_first, llr_first):
         if kind is None:
             continue
         trigger = llr_first[number] + streams.llr_beat_count(tb.blocks[0].size) // 2
+        if tb.extra.get("reset_at") == "end":
+            trigger = llr_first[number + 1]
         if kind == "core":
             return f"core {trigger} {desc_first[number + 1]} {number + 1}\n"
         return f"apb {trigger} -1 -1\n"
     return None
+
+
+def intake_lines(transports):
+    """Source order and STATUS probe of a case: the order line when every
+    TB's descriptor goes ahead of its LLRs, and for a held descriptor the
+    TB, its beats taken and the cycles for which the rest is held back."""
+    lines = []
+    if all(tb.extra.get("descriptor_first") for tb in transports):
+        lines.append("order descriptor_first\n")
+    for number, tb in enumerate(transports):
+        if "status" in tb.extra:
+            beats, idle = tb.extra["status"]
+            lines.append(f"status {number} {beats} {idle}\n")
+    return "".join(lines)
 
 
 # ---------------------------------------------------------------------------
@@ -717,6 +829,12 @@ def write_case(folder, header, name, seed, transports, outcome):
     registers = register_values(transports, outcome)
     (folder / "registers.txt").write_text("".join(f"{key} {'-' if value is None else value}\n"
                                                   for key, value in registers.items()))
+    intake_file = folder / "intake.txt"
+    intake = intake_lines(transports)
+    if intake:
+        intake_file.write_text(intake)
+    elif intake_file.exists():
+        intake_file.unlink()
     reset_file = folder / "reset.txt"
     reset = reset_line(transports, desc_firsts, llr_firsts)
     if reset:

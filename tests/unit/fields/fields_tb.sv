@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// fields_tb.sv : pool testbench for out-of-range descriptor and LLR cases
+// fields_tb.sv : pool testbench for field, framing and intake cases
 // ---------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -19,6 +19,11 @@ module fields_tb;
   localparam int CORE_RESET_HOLD  = 48;
   localparam int APB_RESET_HOLD   = 8;
   localparam int READY_AFTER_RESET = 4;
+
+  // STATUS probe timing, in clk cycles and reads
+  localparam int STATUS_DELAY = 60;
+  localparam int IDLE_READS   = 64;
+  localparam int NO_HOLD      = 32'h7FFF_FFFF;
   localparam logic [31:0] ID_VALUE      = 32'h7DEC_0001;
   localparam logic [31:0] SCRATCH_VALUE = 32'hA5C3_0F1E;
 
@@ -172,16 +177,23 @@ module fields_tb;
   bit          desc_last [DESC_WORDS];
   bit          llr_last  [LLR_WORDS];
 
+  // Descriptor beats that must be taken before each LLR beat is offered
+  int          llr_wait  [LLR_WORDS];
+
   int desc_total;
   int llr_total;
   int out_total;
   int tb_total;
   int estimated_cycles;
 
-  int tb_tag       [TB_LIMIT];
-  int tb_blocks    [TB_LIMIT];
-  int tb_out_first [TB_LIMIT];
-  int tb_out_count [TB_LIMIT];
+  int tb_tag        [TB_LIMIT];
+  int tb_blocks     [TB_LIMIT];
+  int tb_desc_first [TB_LIMIT];
+  int tb_desc_count [TB_LIMIT];
+  int tb_llr_first  [TB_LIMIT];
+  int tb_llr_count  [TB_LIMIT];
+  int tb_out_first  [TB_LIMIT];
+  int tb_out_count  [TB_LIMIT];
 
   // Expected TBs that give output, in order
   int output_tb [$];
@@ -205,6 +217,15 @@ module fields_tb;
   int    reset_llr_beat   = -1;
   int    reset_desc_gate  = -1;
   int    resume_tb        = -1;
+
+  // Source order and STATUS probe. A descriptor-first source offers the LLR
+  // beats of a TB only once the tlast beat of its descriptor is taken. The
+  // STATUS probe lets status_beats beats of TB status_tb's descriptor in,
+  // holds both streams for status_idle cycles and reads STATUS meanwhile.
+  bit    descriptor_first = 1'b0;
+  int    status_tb        = -1;
+  int    status_beats     = 0;
+  int    status_idle      = 0;
 
   task automatic load_case(input string folder);
     int    file;
@@ -242,10 +263,14 @@ module fields_tb;
       if ($fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d", row[0], row[1], row[2], row[3], row[4],
                   row[5], row[6], row[7], row[8], row[9], row[10]) != 11)
         $fatal(1, "case %s: tbs.txt ends at row %0d", folder, tb);
-      tb_tag[tb]       = row[1];
-      tb_blocks[tb]    = row[2];
-      tb_out_first[tb] = row[8];
-      tb_out_count[tb] = row[9];
+      tb_tag[tb]        = row[1];
+      tb_blocks[tb]     = row[2];
+      tb_desc_first[tb] = row[4];
+      tb_desc_count[tb] = row[5];
+      tb_llr_first[tb]  = row[6];
+      tb_llr_count[tb]  = row[7];
+      tb_out_first[tb]  = row[8];
+      tb_out_count[tb]  = row[9];
       if (row[9] > 0) output_tb.push_back(tb);
     end
     $fclose(file);
@@ -286,6 +311,30 @@ module fields_tb;
       if (reset_kind != "core" && reset_kind != "apb") $fatal(1, "case %s: reset kind %s", folder, reset_kind);
       $fclose(file);
     end
+
+    file = $fopen({folder, "/intake.txt"}, "r");
+    if (file != 0) begin
+      while ($fscanf(file, "%s", name) == 1) begin
+        if (name == "order") begin
+          if ($fscanf(file, "%s", value) != 1 || value != "descriptor_first")
+            $fatal(1, "case %s: intake.txt gives an unknown order", folder);
+          descriptor_first = 1'b1;
+        end else if (name == "status") begin
+          if ($fscanf(file, "%d %d %d", status_tb, status_beats, status_idle) != 3
+              || status_tb < 0 || status_tb >= tb_total || status_beats < 1 || status_beats > tb_desc_count[status_tb])
+            $fatal(1, "case %s: intake.txt is not 'status tb beats idle'", folder);
+        end else begin
+          $fatal(1, "case %s: intake.txt names %s", folder, name);
+        end
+      end
+      $fclose(file);
+    end
+    for (int i = 0; i < LLR_WORDS; i++) llr_wait[i] = 0;
+    if (descriptor_first) begin
+      for (int tb = 0; tb < tb_total; tb++)
+        for (int i = tb_llr_first[tb]; i < tb_llr_first[tb] + tb_llr_count[tb]; i++)
+          llr_wait[i] = tb_desc_first[tb] + tb_desc_count[tb];
+    end
   endtask
 
   // -------------------------------------------------------------------------
@@ -295,6 +344,8 @@ module fields_tb;
   int desc_taken = 0;
   int llr_taken  = 0;
   bit desc_gated = 1'b0;
+  int desc_hold  = NO_HOLD;
+  int llr_hold   = NO_HOLD;
 
   always @(posedge clk) begin
     automatic bit taken = desc_tvalid && desc_tready;
@@ -302,7 +353,7 @@ module fields_tb;
     if (taken) desc_taken <= next;
     if (!desc_tvalid || taken) begin
       if (drivers_on && !stopped && next < desc_total && !(desc_gated && next >= reset_desc_gate)
-          && !chance(desc_state, gap_percent)) begin
+          && next < desc_hold && !chance(desc_state, gap_percent)) begin
         desc_tvalid <= 1'b1;
         desc_tdata  <= desc_word[next];
         desc_tlast  <= desc_last[next];
@@ -317,7 +368,8 @@ module fields_tb;
     automatic int next  = llr_taken + int'(taken);
     if (taken) llr_taken <= next;
     if (!llr_tvalid || taken) begin
-      if (drivers_on && !stopped && next < llr_total && !chance(llr_state, gap_percent)) begin
+      if (drivers_on && !stopped && next < llr_total && next < llr_hold && desc_taken >= llr_wait[next]
+          && !chance(llr_state, gap_percent)) begin
         llr_tvalid <= 1'b1;
         llr_tdata  <= llr_word[next];
         llr_tlast  <= llr_last[next];
@@ -663,6 +715,88 @@ module fields_tb;
   end
 
   // -------------------------------------------------------------------------
+  // STATUS probe
+  // -------------------------------------------------------------------------
+
+  bit status_busy    = 1'b0;
+  bit status_applied = 1'b0;
+
+  function automatic int outputs_before(input int tb);
+    automatic int count = 0;
+    foreach (output_tb[n]) if (output_tb[n] < tb) count++;
+    return count;
+  endfunction
+
+  task automatic status_probe();
+    automatic longint taken_at;
+    automatic longint started;
+    automatic int     reads = 0;
+    automatic int     wrong = 0;
+    automatic int     idle_reads = 0;
+    automatic string  first_wrong = "";
+    logic [31:0] value;
+    bit          good;
+
+    // Idle first. After a core reset the reset probe's accesses go first
+    // instead, and the pool is empty anyway.
+    if (reset_kind == "core") begin
+      wait (stopped || (reset_applied && !reset_busy));
+    end else begin
+      while (!stopped && next_expected < outputs_before(status_tb)) @(posedge clk);
+      value = '0;
+      while (!stopped && value !== 32'h1 && idle_reads < IDLE_READS) begin
+        apb_read(REG_STATUS, value, good);
+        idle_reads++;
+      end
+      if (!stopped && value !== 32'h1)
+        report_end($sformatf("STATUS is %h after TB %0d and before TB %0d's descriptor, expected 1", value,
+                             status_tb - 1, status_tb), KIND_REGISTER);
+    end
+    if (stopped) return;
+
+    // Held beats in, then reads while both streams wait
+    desc_hold = tb_desc_first[status_tb] + status_beats;
+    while (!stopped && desc_taken < desc_hold) @(posedge clk);
+    if (stopped) return;
+    taken_at       = cycle;
+    status_applied = 1'b1;
+    $display("STATUS probe: TB %0d's descriptor taken up to beat %0d at cycle %0d, %0d LLR beats taken", status_tb,
+             status_beats - 1, taken_at, llr_taken);
+    while (cycle < taken_at + STATUS_DELAY) @(posedge clk);
+    do begin
+      started = cycle;
+      apb_read(REG_STATUS, value, good);
+      reads++;
+      $display("STATUS probe: read %0d to %0d cycles after the descriptor beats gives %h%s", started - taken_at,
+               cycle - taken_at, value, good ? "" : " with pslverr or no pready");
+      if (!good || value !== 32'h0) begin
+        if (wrong == 0)
+          first_wrong = $sformatf("the first, %0d to %0d cycles after, gives %h", started - taken_at,
+                                  cycle - taken_at, value);
+        wrong++;
+      end
+    end while (cycle + (cycle - started) < taken_at + status_idle);
+    if (wrong > 0)
+      report_end($sformatf("%0d of %0d STATUS reads are not 0 while the intake holds TB %0d's descriptor up to beat %0d, %s",
+                           wrong, reads, status_tb, status_beats - 1, first_wrong), KIND_REGISTER);
+    while (cycle < taken_at + status_idle) @(posedge clk);
+    desc_hold = NO_HOLD;
+    llr_hold  = NO_HOLD;
+    $display("STATUS probe: %0d reads, streams released at cycle %0d", reads, cycle);
+  endtask
+
+  initial begin
+    wait (drivers_on);
+    if (status_tb >= 0) begin
+      status_busy = 1'b1;
+      status_probe();
+      desc_hold   = NO_HOLD;
+      llr_hold    = NO_HOLD;
+      status_busy = 1'b0;
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Summary
   // -------------------------------------------------------------------------
 
@@ -740,10 +874,15 @@ module fields_tb;
     end
 
     load_case(folder);
+    if (status_tb >= 0) begin
+      desc_hold = tb_desc_first[status_tb];
+      llr_hold  = tb_llr_first[status_tb];
+    end
     cycle_limit = 4 * longint'(estimated_cycles) + 1000000;
     void'($value$plusargs("limit=%d", cycle_limit));
     $display("case %s: %0d TBs, %0d descriptor beats, %0d LLR beats, %0d output beats, gap %0d%%, ready %0d%%, seed %0d",
              folder, tb_total, desc_total, llr_total, out_total, gap_percent, ready_percent, seed);
+    if (descriptor_first) $display("descriptor-first source: each TB's LLR beats wait for its descriptor's tlast beat");
 
     repeat (RESET_CYCLES) @(posedge clk);
     #1;
@@ -758,7 +897,7 @@ module fields_tb;
     // that moves no beat for the stall limit has hung.
     while (ending == "") begin
       @(posedge clk);
-      if (desc_taken >= desc_total && llr_taken >= llr_total && !reset_busy
+      if (desc_taken >= desc_total && llr_taken >= llr_total && !reset_busy && !status_busy
           && (next_expected >= output_tb.size() || out_taken >= out_total))
         ending = "done";
       else if (idle_cycles >= stall_limit)
@@ -770,7 +909,7 @@ module fields_tb;
       repeat (quiet) @(posedge clk);
     end
     stopped = 1'b1;
-    wait (!reset_busy);
+    wait (!reset_busy && !status_busy);
 
     if (ending == "stall")
       report_end($sformatf("hang: no beat moved for %0d cycles, %0d of %0d descriptor beats, %0d of %0d LLR beats and %0d of %0d output beats taken",
@@ -779,6 +918,8 @@ module fields_tb;
       report_end($sformatf("watchdog at cycle %0d, %0d of %0d output beats taken", cycle, out_taken, out_total));
     if (reset_kind != "" && !reset_applied)
       report_end("the reset probe was never applied", KIND_RESET);
+    if (status_tb >= 0 && !status_applied)
+      report_end("the STATUS probe was never applied", KIND_REGISTER);
 
     // Expected TBs not yet seen
     for (int n = next_expected; n < output_tb.size(); n++) pass_over(output_tb[n]);
