@@ -409,6 +409,7 @@ RESET_SIZES     = (1024, 1024)
 HELD_SIZE       = 640
 HELD_IDLE       = 600
 HEADER_IDLE     = 400
+RESYNC_SIZES    = (1024, 512, 512)
 
 
 def opening_tb(count, generator):
@@ -463,6 +464,37 @@ def intake_reset(count):
     return build
 
 
+def resync_tb(generator, reset_at, resume, note):
+    tb = legal(0, list(RESYNC_SIZES), PROBE_BUDGET, generator)
+    tb.note = note
+    tb.extra["reset"] = "core"
+    tb.extra["reset_at"] = reset_at
+    tb.extra["resume"] = resume
+    return tb
+
+
+def intake_resync_desc_older(generator):
+    """A core reset half-way through the first LLR block of a C = 3 TB,
+    after which the source presents that TB's descriptor again while its
+    LLR stream goes on with the rest of the TB.
+
+    The LLR beats up to the next TB start are discarded, then the stored
+    descriptor is found older than that TB and is discarded as well."""
+    lost = resync_tb(generator, "middle", "descriptor_again",
+                     "C = 3, core reset in block 0, descriptor sent again, LLR stream goes on")
+    return descriptor_first(surround([lost, opening_tb(len(OPENING_SIZES), generator)], generator))
+
+
+def intake_resync_llr_older(generator):
+    """A core reset once a C = 3 TB's descriptor is taken and before its
+    first LLR beat, after which the LLR stream starts at that TB and the
+    descriptor stream at the next one, so the LLR TB is older and is
+    discarded."""
+    lost = resync_tb(generator, "start", "next_descriptor",
+                     "C = 3, core reset after its descriptor, LLR stream resumes at its start")
+    return descriptor_first(surround([lost, opening_tb(len(OPENING_SIZES), generator)], generator))
+
+
 def intake_status_header(generator):
     """After one TB has left the pool, the header of a C = 3 descriptor alone
     is taken, and STATUS is read with nothing else sent."""
@@ -512,6 +544,8 @@ PROBE_BUILDERS = {
     "intake_reset_63":    (intake_reset(63),                                  2960),
     "intake_status_header": (intake_status_header,                            2970),
     "intake_status_reset":  (intake_status_reset,                             2980),
+    "intake_resync_desc_older": (intake_resync_desc_older,                    3300),
+    "intake_resync_llr_older":  (intake_resync_llr_older,                     3310),
 }
 
 for number, size in enumerate(SIZE_EDGES):
@@ -727,10 +761,13 @@ def llr_beats(tb, index):
 
 def reset_line(transports, desc_first, llr_first):
     """Reset probe of a case: kind, the LLR beat at which the reset is
-    asserted (half-way through the odd block, or once its last beat is
-    taken), the descriptor beat that is
-    held back until the reset ends (-1 for none) and the first TB decoded
-    after it."""
+    asserted (half-way through the odd TB's first block, once its last beat
+    is taken, or before its first), the descriptor beat that is held back
+    until the reset ends (-1 for none) and the first TB decoded after it.
+
+    A core reset that resumes the streams at different TBs adds the LLR
+    beat held back until the reset ends and the descriptor beat that the
+    source presents again after it, -1 for none."""
     for number, tb in enumerate(transports):
         kind = tb.extra.get("reset")
         if kind is None:
@@ -738,9 +775,16 @@ def reset_line(transports, desc_first, llr_first):
         trigger = llr_first[number] + streams.llr_beat_count(tb.blocks[0].size) // 2
         if tb.extra.get("reset_at") == "end":
             trigger = llr_first[number + 1]
-        if kind == "core":
-            return f"core {trigger} {desc_first[number + 1]} {number + 1}\n"
-        return f"apb {trigger} -1 -1\n"
+        if tb.extra.get("reset_at") == "start":
+            trigger = llr_first[number]
+        if kind != "core":
+            return f"apb {trigger} -1 -1\n"
+        line = f"core {trigger} {desc_first[number + 1]} {number + 1}"
+        if "resume" in tb.extra:
+            llr_gate = trigger if tb.extra["reset_at"] == "start" else -1
+            restart = desc_first[number] if tb.extra["resume"] == "descriptor_again" else -1
+            line += f" {llr_gate} {restart}"
+        return line + "\n"
     return None
 
 

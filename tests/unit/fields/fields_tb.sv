@@ -212,11 +212,15 @@ module fields_tb;
   int          no_dropped = 0;
 
   // Reset probe: kind, the LLR beat whose taking asserts it, the descriptor
-  // beat held back until it ends, and the first TB decoded after a core reset
+  // beat held back until it ends, the first TB decoded after a core reset,
+  // and optionally the LLR beat held back until it ends and the descriptor
+  // beat that the source presents again after it
   string reset_kind       = "";
   int    reset_llr_beat   = -1;
   int    reset_desc_gate  = -1;
   int    resume_tb        = -1;
+  int    reset_llr_gate   = -1;
+  int    desc_restart     = -1;
 
   // Source order and STATUS probe. A descriptor-first source offers the LLR
   // beats of a TB only once the tlast beat of its descriptor is taken. The
@@ -307,8 +311,15 @@ module fields_tb;
     file = $fopen({folder, "/reset.txt"}, "r");
     if (file != 0) begin
       if ($fscanf(file, "%s %d %d %d", reset_kind, reset_llr_beat, reset_desc_gate, resume_tb) != 4)
-        $fatal(1, "case %s: reset.txt is not 'kind llr_beat desc_gate resume_tb'", folder);
+        $fatal(1, "case %s: reset.txt is not 'kind llr_beat desc_gate resume_tb [llr_gate desc_restart]'", folder);
       if (reset_kind != "core" && reset_kind != "apb") $fatal(1, "case %s: reset kind %s", folder, reset_kind);
+      if ($fscanf(file, "%d %d", reset_llr_gate, desc_restart) == 2) begin
+        if (reset_kind != "core" || desc_restart >= desc_total || reset_llr_gate >= llr_total)
+          $fatal(1, "case %s: reset.txt gives llr_gate %0d desc_restart %0d", folder, reset_llr_gate, desc_restart);
+      end else begin
+        reset_llr_gate = -1;
+        desc_restart   = -1;
+      end
       $fclose(file);
     end
 
@@ -341,17 +352,24 @@ module fields_tb;
   // Input drivers
   // -------------------------------------------------------------------------
 
-  int desc_taken = 0;
-  int llr_taken  = 0;
-  bit desc_gated = 1'b0;
-  int desc_hold  = NO_HOLD;
-  int llr_hold   = NO_HOLD;
+  int desc_taken    = 0;
+  int llr_taken     = 0;
+  bit desc_gated    = 1'b0;
+  bit llr_gated     = 1'b0;
+  bit in_core_reset = 1'b0;
+  int desc_hold     = NO_HOLD;
+  int llr_hold      = NO_HOLD;
 
+  // A source that resumes at an earlier descriptor withdraws its beat and
+  // starts again from desc_restart while the core is in reset.
   always @(posedge clk) begin
     automatic bit taken = desc_tvalid && desc_tready;
     automatic int next  = desc_taken + int'(taken);
     if (taken) desc_taken <= next;
-    if (!desc_tvalid || taken) begin
+    if (in_core_reset && desc_restart >= 0) begin
+      desc_taken  <= desc_restart;
+      desc_tvalid <= 1'b0;
+    end else if (!desc_tvalid || taken) begin
       if (drivers_on && !stopped && next < desc_total && !(desc_gated && next >= reset_desc_gate)
           && next < desc_hold && !chance(desc_state, gap_percent)) begin
         desc_tvalid <= 1'b1;
@@ -369,7 +387,7 @@ module fields_tb;
     if (taken) llr_taken <= next;
     if (!llr_tvalid || taken) begin
       if (drivers_on && !stopped && next < llr_total && next < llr_hold && desc_taken >= llr_wait[next]
-          && !chance(llr_state, gap_percent)) begin
+          && !(llr_gated && next >= reset_llr_gate) && !chance(llr_state, gap_percent)) begin
         llr_tvalid <= 1'b1;
         llr_tdata  <= llr_word[next];
         llr_tlast  <= llr_last[next];
@@ -410,7 +428,6 @@ module fields_tb;
   string       extra_groups  [$];
 
   // Reset state seen by the monitor
-  bit in_core_reset   = 1'b0;
   bit in_apb_reset    = 1'b0;
   bit core_reset_done = 1'b0;
 
@@ -647,7 +664,9 @@ module fields_tb;
     rst_n         = 1'b1;
     in_core_reset = 1'b0;
     desc_gated    = 1'b0;
+    llr_gated     = 1'b0;
     $display("core reset released at cycle %0d", cycle);
+    if (desc_restart >= 0) $display("descriptor stream presented again from beat %0d", desc_restart);
     fork
       begin
         for (int n = 1; n <= READY_AFTER_RESET && ready_cycle < 0; n++) begin
@@ -702,6 +721,7 @@ module fields_tb;
     if (reset_kind != "") begin
       reset_busy = 1'b1;
       desc_gated = (reset_desc_gate >= 0);
+      llr_gated  = (reset_llr_gate >= 0);
       do @(posedge clk);
       while (!stopped && !(llr_taken >= reset_llr_beat && (reset_desc_gate < 0 || desc_taken >= reset_desc_gate)));
       if (!stopped) begin
@@ -710,6 +730,7 @@ module fields_tb;
         else apb_reset_probe();
       end
       desc_gated = 1'b0;
+      llr_gated  = 1'b0;
       reset_busy = 1'b0;
     end
   end

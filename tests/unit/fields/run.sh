@@ -29,7 +29,8 @@ probe15="filler_over_one filler_equal_one filler_over_many filler_equal_many fil
   size_6144_first size_6144_middle size_6145_first size_6145_middle size_8128_first size_8128_middle
   size_8129_first size_8129_middle size_pair_tbs size_pair_blocks reset_core reset_apb count_zero_many
   size_40_two_ends size_48_two_ends"
-intake="intake_first_3 intake_first_63 intake_reset_3 intake_reset_63 intake_status_header intake_status_reset"
+intake="intake_first_3 intake_first_63 intake_reset_3 intake_reset_63 intake_status_header intake_status_reset
+  intake_resync_desc_older intake_resync_llr_older"
 
 cases=""
 for word in ${CASES:-findings probe probe15}; do
