@@ -544,7 +544,7 @@ route-top: $(TOP)/routed.odb
 # The routed pool is timed once more in shift, where the APB outputs miss
 # hold, and slew, load and hold are repaired, then output hold in func
 # against the mean of both levels; finish then reads the ECO's database.
-$(TOP)/eco.sum: $(TOP)/routed.odb flow/tdec_pool/eco.tcl constraints/tdec_pool.shift.sdc $(COMMON) FORCE
+$(TOP)/eco.sum: $(TOP)/routed.odb flow/tdec_pool/eco.tcl flow/tdec_pool/routed_limits.tcl constraints/tdec_pool.shift.sdc $(COMMON) FORCE
 	$(content_stamp)
 
 $(TOP)/eco.odb: $(TOP)/eco.sum

@@ -116,6 +116,12 @@ global_connect
 
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
   -output_drc $reports/eco_drc.rpt -verbose 1
+
+# Limits on the routed wires. In the first layout of release 1.6 a scan
+# net from wdata_q[31] reached 2.52 ns of slew at sign-off against a limit
+# of 2.507 ns, after passing the repairs above on estimated wires.
+source [file dirname [info script]]/routed_limits.tcl
+repair_routed_limits $reports eco
 check_antennas -report_file $reports/eco_antenna.rpt
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

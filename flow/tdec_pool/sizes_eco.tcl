@@ -126,60 +126,12 @@ proc drc_nets {path} {
 
 # The limits are checked on parasitics scaled to the maximum RC corner of
 # the views (C x 1.11, R x 1.12) and 2% beyond, because the sign-off
-# extraction differs a little from this one.
-proc scaled_spef {from to c_scale r_scale} {
-  set input [open $from]
-  set text [read $input]
-  close $input
-  set text [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $c_scale PF"]
-  set text [regsub -line {^\*R_UNIT 1 OHM$} $text "*R_UNIT $r_scale OHM"]
-  set output [open $to w]
-  puts -nonewline $output $text
-  close $output
-}
-
-# A net of the clock tree is left to the tree: its buffers set the skew.
-proc clock_net {net {depth 0}} {
-  if {$depth > 24} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { continue }
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return 1 }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [clock_net [$output getNet] [expr {$depth + 1}]]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
+# extraction differs a little from this one. Clock nets are left to the
+# tree.
+source [file dirname [info script]]/routed_limits.tcl
 
 for {set round 1} {$round <= 3} {incr round} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-  write_spef $reports/sizes_eco_check.spef
-  scaled_spef $reports/sizes_eco_check.spef $reports/sizes_eco_check_max.spef 1.13 1.14
-  read_spef -corner slow $reports/sizes_eco_check_max.spef
-  read_spef -corner fast $reports/sizes_eco_check.spef
-  file delete $reports/sizes_eco_check.spef $reports/sizes_eco_check_max.spef
-  with_output_to_variable listing {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-  }
-  set over_nets {}
-  foreach line [split $listing \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-      set pin [get_pins -quiet $pin_name]
-      if {$pin eq ""} { continue }
-      set name [get_full_name [get_nets -of_objects $pin]]
-      if {[clock_net [$block findNet $name]]} {
-        puts "sizes_eco: $name of the clock tree is over a limit and left as it is"
-        continue
-      }
-      lappend over_nets $name
-    }
-  }
-  set over_nets [lsort -unique $over_nets]
+  set over_nets [routed_limit_nets $reports sizes_eco]
   set redo_nets {}
   foreach name [drc_nets $reports/sizes_eco_drc.rpt] {
     set net [$block findNet $name]
