@@ -516,6 +516,9 @@ blocks (interface section 3.2) by an all-layer ECO of the pool. The probes
 of run R31 on release 1.4 found X5 to X7, which the same drop covers, and
 X9, and the read-through of section 3.3 against the smallest legal block
 found X8, which the cases of R31 then showed on both releases.
+Simulation of release 1.5's RTL with a descriptor-first source and with
+``STATUS`` reads while the intake held a descriptor found X10 and X11,
+which release 1.6 fixes in its RTL and a new layout of the pool.
 The cases run with ``make fields``, on a netlist with ``make
 fields-netlist``, and ``make fields-findings`` shows each finding's cases
 failing on the release before its fix and passing on the fixed one.
@@ -623,7 +626,35 @@ failing on the release before its fix and passing on the fixed one.
        are unspecified for such a K (interface section 3.2) and every later
        transport block is exact, on releases 1.4 and 1.5.
      - low
-     - None: the partition is frozen, and a check of K against the 188
-       sizes is more logic than the ECO warrants for a block whose bits are
-       unspecified. Other sizes outside the table were not swept.
+     - None: the sub-decoder lies in the partition, which stays as
+       released, and a check of K against the 188 sizes is more logic than
+       a block whose bits are unspecified warrants. Other sizes outside the
+       table were not swept.
      - Case size_41 (run R31) passes its checks with the assertion logged.
+   * - X10
+     - After power-up or a core reset, a source that presents a transport
+       block's LLR blocks only once its descriptor's ``desc_tlast`` beat has
+       been taken hangs for C from 3 to 63. The intake held descriptor beats
+       in its three-entry skid buffer until an LLR beat with the
+       transport-block start stood at the other head, so ``desc_tready``
+       stayed low after the header and two code-block beats, for good.
+     - high
+     - Release 1.6: from the first header on, descriptors pass to the
+       descriptor store, nothing is dispatched until the LLR head's tag
+       matches the oldest stored descriptor, and the older transport block
+       is discarded from the store or the LLR stream (interface section
+       5.3).
+     - Cases intake_first_3 and intake_first_63 (power-up),
+       intake_reset_3 and intake_reset_63 (core reset in mid-traffic): fail
+       on release 1.5's RTL, pass on release 1.6's RTL and routed netlist.
+   * - X11
+     - ``STATUS[0]`` reads 1 while the intake holds a descriptor: a lone
+       header of a C = 3 descriptor after an idle pool, and a whole
+       descriptor waiting while the intake matches the streams after a core
+       reset, some 350 cycles before its block is delivered.
+     - medium
+     - Release 1.6: the pool's idle state includes the intake's (port
+       registers, skid buffers and descriptor store), which only the BIST
+       start read before.
+     - Cases intake_status_header and intake_status_reset: fail on release
+       1.5's RTL, pass on release 1.6's RTL and routed netlist.
