@@ -18,6 +18,23 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 set_dont_use $dont_use_cells
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# The spare cells stand on free row sites of their groups, and they keep
+# them through the repairs and legalisation below. The spare flops are not
+# held, for the tree builder, and in the first layout of release 1.6 one of
+# them and a tie cell of its group went from the south band to the strip,
+# 1.66 mm from the rest of the group.
+set spare_insts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend spare_insts $inst
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Tie cells
 # -----------------------------------------------------------------------------
 
@@ -58,3 +75,7 @@ repair_tie_fanout -separation 2.0
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
 source [file dirname [info script]]/../common/place_detail.tcl
+
+foreach inst $spare_insts { $inst setPlacementStatus PLACED }
+write_db $::env(RESULTS_DIR)/placed.odb
+write_def $::env(RESULTS_DIR)/placed.def
