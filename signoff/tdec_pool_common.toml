@@ -145,17 +145,17 @@ reason = "held by the sending side from request to acknowledge, and read only af
 # same points to build/tdec_pool/taps.csv.
 [power.sources]
 VDD = [
-  ["TopMetal2",   457.92,  3650.04],
-  ["TopMetal2",  1600.32,  3650.04],
-  ["TopMetal2",  2661.12,  3650.04],
+  ["TopMetal2",   457.92,  3653.82],
+  ["TopMetal2",  1600.32,  3653.82],
+  ["TopMetal2",  2661.12,  3653.82],
   ["TopMetal2",   580.32,     9.00],
   ["TopMetal2",  1641.12,     9.00],
   ["TopMetal2",  2701.92,     9.00],
 ]
 VSS = [
-  ["TopMetal2",   539.52,  3650.04],
-  ["TopMetal2",  1681.92,  3650.04],
-  ["TopMetal2",  2742.72,  3650.04],
+  ["TopMetal2",   539.52,  3653.82],
+  ["TopMetal2",  1681.92,  3653.82],
+  ["TopMetal2",  2742.72,  3653.82],
   ["TopMetal2",   498.72,     9.00],
   ["TopMetal2",  1559.52,     9.00],
   ["TopMetal2",  2620.32,     9.00],
