@@ -988,8 +988,10 @@ and V3 of the later read-through removed the reset synchronizers' test
 bypass, so that synthesis gates the pool's enables, and widened the scan
 ports to 24 chains (section 10). The pool's own logic then synthesizes to
 13,206 cells, and its strip, which the floorplan sizes from that area at
-53%, is 7.56 um lower: the pool's outline is 3,282.24 x 3,659.04 um
-(12.01 mm2) from run R15 on, within the die-area goal of 12.18 mm2. The
+53%, is 7.56 um lower. The pool's logic of release 1.6 synthesizes to
+13,532 cells, which makes the strip one row taller again, so the pool's
+outline is 3,282.24 x 3,662.82 um (12.02 mm2), within the die-area goal of
+12.18 mm2. The
 derivations above, taken with the synthesized cell areas at freeze, give
 the outline in the table.
 
