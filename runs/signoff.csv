@@ -5,19 +5,19 @@ tdec_pool,bench_single_bits_per_kcycle,835.7
 tdec_pool,bench_virus_cycles,19190
 tdec_pool,bench_virus_end_ns,218004
 tdec_pool,bench_virus_start_ns,125534
-tdec_pool,cell_area_um2,436332
+tdec_pool,cell_area_um2,446317
 tdec_pool,core_area_um2,1.18734e+07
 tdec_pool,die_area_um2,1.20223e+07
 tdec_pool,excepted_endpoints,364
 tdec_pool,exceptions,21
-tdec_pool,hold_slack_ns,0.054435
+tdec_pool,hold_slack_ns,0.04991
 tdec_pool,max_delays_ns,51.36
 tdec_pool,period_ns,11.36
-tdec_pool,power_mw,143.052
-tdec_pool,setup_slack_ns,1.75853
+tdec_pool,power_mw,143.346
+tdec_pool,setup_slack_ns,1.8076
 tdec_pool,synth_cells,13525
 tdec_pool,timed_endpoints,29460
-tdec_pool,wire_length_um,2.69995e+06
+tdec_pool,wire_length_um,2.77435e+06
 tdec_pool_eco,bench_decoded_bits_per_kcycle,564.5
 tdec_pool_eco,bench_mixed_bits_per_kcycle,780.5
 tdec_pool_eco,bench_single_bits_per_kcycle,835.7
