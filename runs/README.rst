@@ -647,6 +647,46 @@ that the run did not reach.
      - 0
      - 0 (deck)
      - as R32
+   * - R34
+     - both, 764e893, first layout of release 1.6
+     - sign-off with ``--record``; partition PASS, pool FAIL on one pin's
+       slew (2.52 ns against 2.507 ns); stopped before the own checks
+     - +0.922 (recovery), +1.759
+     - 0
+     - +0.113, +0.054
+     - 0
+     - 0 (deck)
+     - 13,525 synthesized cells
+   * - R35
+     - both, 1a46d74, clean release 1.6
+     - both levels PASS; own checks FAIL on spare reach (161.8 um) and on
+       the supply sources off the moved north taps
+     - +0.922 (recovery), +1.759
+     - 0
+     - +0.113, +0.054
+     - 0
+     - 0 (deck)
+     - as R34
+   * - R36
+     - both, 7828253, clean release 1.6
+     - partition PASS, pool FAIL on the record alone (cell area +2.3%,
+       wire length +2.8%); every own check PASS
+     - +0.922 (recovery), +1.808 (flat +0.964)
+     - 0
+     - +0.113, +0.050 (flat +0.064)
+     - 0
+     - 0 (deck)
+     - 13,525 cells, 804 spares
+   * - R37
+     - both, afabcc5, clean release 1.6
+     - whole sign-off of both levels, PASS; own checks, proof and 68 field
+       cases on RTL and netlist PASS
+     - as R36
+     - 0
+     - as R36
+     - 0
+     - 0 (deck)
+     - as R36
 
 History of closed items
 =======================
@@ -840,4 +880,6 @@ bcca4f2    the checks' shared configuration reader         10 min 55 s
 f6fd709    release 1.5's ECO, before its release run       9 min 54 s
 efbd4a3    release 1.5's release record                    9 min 10 s
 e330f0f    release 1.5's ECO goal restored, its miss open  9 min 35 s
+1a46d74    release 1.6 before R35                          8 min 33 s
+7828253    release 1.6 before R36                          10 min 31 s
 =========  ==============================================  ==============
