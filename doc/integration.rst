@@ -20,27 +20,23 @@ registers are specified in the Glenwood-TDEC interface specification, and
 its floorplan, clock tree and power grid in the Glenwood-TDEC
 specification, sections 7 to 9.
 
-Release 1.5 hands over the partition of release 1.3 and the pool of the
-code-block size ECO (section 11.5), whose layout is that of release 1.4
-with cells added on former fill sites.
+Release 1.6 hands over the partition of release 1.3 and a pool laid out
+from release 1.6's RTL. The partition is built from ``rtl/``, which holds
+release 1.3's RTL. The pool is synthesized, placed and routed by its own
+flow from a copy of ``rtl/`` in ``build/tdec_pool/rtl``, to which ``make
+pool-rtl`` applies the three patches of ``eco/`` in order:
+``descriptor_fields.patch`` (release 1.4), ``code_block_sizes.patch``
+(release 1.5) and ``intake_resync.patch`` (release 1.6). What they change
+at the ports and registers is part of the interface specification.
 
-Figures measured on the layout come from the release run R26 of release
-1.3, a clean ``make signoff SIGNOFF_FLAGS=--release`` of commit a42d3a2,
+Figures measured on the layout come from run R37, the release sign-off of
+release 1.6 (``make signoff SIGNOFF_FLAGS=--release`` of commit afabcc5),
 which laid out both levels from the RTL, wrote the views and ran the
 sign-off of both levels and the own checks (``make views``, ``make
-model-timing`` and ``make flat-timing`` among them). The layout is that of
-release 1.2 (run R24), whose figures R26 repeated, and the outline and pin
-map are those of run R20. The memory BIST time comes from the testbench of
-run R20, whose RTL is unchanged. A table that takes a figure from an
-earlier run names it. The figures of the size ECO and of the pool's scan
-chains in release 1.5 come from the release run R32, a clean build of
-commit ca1c23e (sections 7.2 and 11.5). Release run R33 of commit 8992741
-rebuilt the same final netlist and DEF of the pool (checksums fc32c34f and
-7391c1ef) and repeated every sign-off figure. Release 1.5's pool stays open
-on its ECO goal of rerouted nets (1,612 against 1,200, listed in
-``signoff/pending``). Figures that rest on the kit's SRAM
-models are marked as estimates where those models are abstract (section
-10).
+model-timing`` and ``make flat-timing`` among them). Both levels ended
+SIGNOFF PASS and every own check passed. A table that takes a figure from
+an earlier run names it. Figures that rest on the kit's SRAM models are
+marked as estimates where those models are abstract (section 10).
 
 2. Outline and pins
 ===================
@@ -48,11 +44,11 @@ models are marked as estimates where those models are abstract (section
 2.1 Outline
 -----------
 
-The block is a rectangle of 3,282.24 um by 3,659.04 um (12.01 mm2) in the
-build of commit 627a8fe (run R20), with its origin at the lower left corner.
-The width is fixed by the macros. The height follows the pool's own cell
-area through the height of the strip (Glenwood-TDEC specification,
-section 7.3), so it is 7.56 um lower than the outline at RTL freeze.
+The block is a rectangle of 3,282.24 um by 3,662.82 um (12.02 mm2), with
+its origin at the lower left corner. The width is fixed by the macros. The
+height follows the pool's own cell area through the height of the strip
+(Glenwood-TDEC specification, section 7.3), so it is 3.78 um lower than
+the outline at RTL freeze.
 Signals use Metal1 to TopMetal1, and TopMetal2 carries only the supply. The
 LEF obstructs every layer from Metal1 to TopMetal2 over the whole outline,
 so no chip wire may cross the block, and the chip grid connects only at the
@@ -64,8 +60,8 @@ twelve taps of section 5.
 Every signal pin is a rectangle 0.20 um wide and 0.72 um deep at the die
 edge, and the pins of one interface are spread over the layers given. The
 table gives the span of each interface along its edge, as x for the south
-edge and y for the west and east edges, from the LEF and DEF of run R20
-(build of commit 627a8fe). The exact position of each pin is in the LEF.
+edge and y for the west and east edges, from the LEF and DEF of run R37.
+The exact position of each pin is in the LEF.
 A Metal2 pin and a Metal4 pin of the south edge often share one x.
 
 .. list-table::
@@ -81,38 +77,38 @@ A Metal2 pin and a Metal4 pin of the south edge often share one x.
      - 67
      - west
      - Metal3, Metal5
-     - y 1,753.92 to 1,900.08
+     - y 1,766.52 to 1,907.64
    * - ``llr_tdata``, ``llr_tvalid``, ``llr_tlast``, ``llr_tready``
      - 67
      - west
      - Metal3, Metal5
-     - y 1,695.96 to 1,898.40
+     - y 1,695.96 to 1,903.44
    * - ``dec_tdata``, ``dec_tvalid``, ``dec_tlast``, ``dec_tuser``,
        ``dec_tready``
      - 44
      - east
      - Metal3, Metal5
-     - y 1,707.72 to 1,764.00
+     - y 1,710.24 to 1,833.72
    * - ``apb_paddr``, ``apb_pwdata``, ``apb_pwrite``
      - 45
      - south
      - Metal2, Metal4
-     - x 1,067.52 to 2,143.68
+     - x 1,041.60 to 2,106.24
    * - ``apb_prdata``
      - 32
      - south
      - Metal2, Metal4
-     - x 1,533.12 to 1,851.84
+     - x 1,547.52 to 1,933.44
    * - ``apb_psel``, ``apb_penable``, ``apb_pready``, ``apb_pslverr``
      - 4
      - south
      - Metal2
-     - x 1,884.48 to 1,909.44
+     - x 2,040.00 to 2,085.12
    * - ``scan_in``, ``scan_out``
      - 24 + 24
      - south
      - Metal2, Metal4
-     - x 1,041.60 to 1,818.24
+     - x 1,044.48 to 1,818.24
    * - ``clk``
      - 1
      - south
@@ -121,20 +117,20 @@ A Metal2 pin and a Metal4 pin of the south edge often share one x.
    * - ``pclk``
      - 1
      - south
-     - Metal4
-     - x 1,663.68
+     - Metal2
+     - x 1,661.76
    * - ``scan_en``, ``test_mode``
      - 2
      - south
      - Metal2
-     - x 1,620.48 and 1,663.68
+     - x 1,619.52 and 1,662.72
    * - ``presetn``, ``rst_n``
      - 2
      - south
      - Metal2
-     - x 1,864.32 and 2,019.84
+     - x 1,713.60 and 2,180.16
 
-The south pins lie between x 1,041.60 and 2,143.68, within 600 um of the
+The south pins lie between x 1,041.60 and 2,180.16, within 600 um of the
 centre, and the nearest to ``clk`` are 20.64 um from it on either side.
 
 3. Clock
@@ -166,12 +162,11 @@ midpoint between early and late of each register. The port budgets count
 from that mean over all of the pool's own registers on ``clk``, which is
 the first row of each corner, and the HARQ combiner and the MAC interface
 balance their trees to it. The mean of each group of stream registers lies
-between 54 ps before it and 1 ps after it, the furthest at the ``desc_*``
+between 10 ps before it and 6 ps after it, the furthest at the ``dec_*``
 registers at the slow corner. Each corner is timed flat with its own RC
 corner (section 8.2), and the arrival includes the delay of the
 ``sg13g2_buf_2`` that the constraints put on ``clk``. The figures come from
-the release run R26 (``make model-timing``, the lines starting with
-``arrival``).
+run R37 (``make model-timing``, the lines starting with ``arrival``).
 
 .. list-table::
    :header-rows: 1
@@ -185,80 +180,80 @@ the release run R26 (``make model-timing``, the lines starting with
      - Late (ns)
    * - all pool registers on ``clk``
      - slow
-     - 3,467
-     - 3.148
-     - 3.624
-     - 3.990
+     - 3,526
+     - 3.034
+     - 3.553
+     - 4.007
    * - ``desc_*`` registers
      - slow
      - 67
-     - 3.345
-     - 3.570
-     - 3.814
+     - 3.303
+     - 3.544
+     - 3.758
    * - ``llr_*`` registers
      - slow
      - 66
-     - 3.345
-     - 3.614
-     - 3.862
+     - 3.307
+     - 3.559
+     - 3.787
    * - ``dec_*`` registers
      - slow
      - 44
-     - 3.353
-     - 3.603
-     - 3.990
+     - 3.318
+     - 3.543
+     - 3.785
    * - all pool registers on ``clk``
      - typical
-     - 3,467
-     - 1.965
-     - 2.262
-     - 2.506
+     - 3,526
+     - 1.851
+     - 2.169
+     - 2.446
    * - ``desc_*`` registers
      - typical
      - 67
-     - 2.086
-     - 2.231
-     - 2.386
+     - 2.010
+     - 2.163
+     - 2.297
    * - ``llr_*`` registers
      - typical
      - 66
-     - 2.086
-     - 2.254
-     - 2.412
+     - 2.012
+     - 2.172
+     - 2.316
    * - ``dec_*`` registers
      - typical
      - 44
-     - 2.094
-     - 2.254
-     - 2.506
+     - 2.019
+     - 2.160
+     - 2.315
    * - all pool registers on ``clk``
      - fast
-     - 3,467
-     - 1.286
-     - 1.487
-     - 1.656
+     - 3,526
+     - 1.174
+     - 1.377
+     - 1.553
    * - ``desc_*`` registers
      - fast
      - 67
-     - 1.375
-     - 1.472
-     - 1.574
+     - 1.276
+     - 1.377
+     - 1.464
    * - ``llr_*`` registers
      - fast
      - 66
-     - 1.375
-     - 1.483
-     - 1.588
+     - 1.277
+     - 1.378
+     - 1.471
    * - ``dec_*`` registers
      - fast
      - 44
-     - 1.381
-     - 1.488
-     - 1.656
+     - 1.277
+     - 1.368
+     - 1.469
 
-The ``dec_*`` registers do not share one arrival: at the slow corner of run
-R24 it runs from 3.353 ns, early, to 3.990 ns, late, over the 44
-registers. The output budget of section 4 counts from the pool's mean and
+The ``dec_*`` registers do not share one arrival: at the slow corner it
+runs from 3.318 ns, early, to 3.785 ns, late, over the 44 registers. The
+output budget of section 4 counts from the pool's mean and
 not from theirs.
 
 3.3 Insertion cap and droop allowance
@@ -274,21 +269,21 @@ cells, within the budget of section 5.3. Drop of the chip grid ahead of the
 taps is not part of it, and it stretches this block's tree as much as the
 chip's own.
 
-The table gives the figures of the release run R26 at the slow corner,
-from the flat timing of both levels with the maximum RC extraction that the
-slow corner is signed off with (``make flat-timing``, with ``IR_TOP`` and
-``IR_SUB`` naming the ``ir`` folders of that run's sign-off of each level).
-The largest insertion lies at a register of the pool's own logic
-(``u_output_reassembly.dec_tdata[15]``), and the latest arrival of the skew
-at a register inside ``u_subdecoder_2`` (``command_sequence[3]``). The skew
-is 0.220 ns at the typical corner and 0.150 ns at the fast one, each with
+The table gives the figures of run R37 at the slow corner, from the flat
+timing of both levels with the maximum RC extraction that the slow corner
+is signed off with (``make flat-timing``, with ``IR_TOP`` and ``IR_SUB``
+naming the ``ir`` folders of that run's sign-off of each level). The
+largest insertion lies at a register of the pool's own logic
+(``u_hd_collector.pending_addr[38]``), and the latest arrival of the skew
+at a register inside ``u_subdecoder_3`` (``command_sequence[3]``). The skew
+is 0.220 ns at the typical corner and 0.148 ns at the fast one, each with
 its own RC extraction (section 8.2).
 
 The droop figure scales the delay of each clock cell by its local drop on
 both rails at 1.25 times the virus power, from the IR dumps of the same
 run's sign-off of both levels (section 5.3), and is an estimate (section
-10). The worst of the 9,317 clock cells sees 7.82 mV on the two rails
-together at 1.25 times, and the droop adds 22 ps to the largest insertion.
+10). The worst of the 9,211 clock cells sees 7.62 mV on the two rails
+together at 1.25 times, and the droop adds 23 ps to the largest insertion.
 
 .. list-table::
    :header-rows: 1
@@ -298,13 +293,13 @@ together at 1.25 times, and the droop adds 22 ps to the largest insertion.
      - Measured (ns)
      - Limit (ns)
    * - Largest insertion, nominal supply
-     - 3.990
+     - 4.007
      - 5.0
    * - Largest insertion, each clock cell at its drop
-     - 4.012
+     - 4.030
      - 5.1
    * - Skew over the registers and SRAM clock pins of the four partitions
-     - 0.327
+     - 0.329
      - 0.8
 
 4. Port budgets
@@ -381,19 +376,20 @@ the outline, and it must connect to all twelve.
 
 Over the window of the testbench's power-virus run, in which all four
 engines are mid-block and the next blocks fill the other banks, the block
-draws 143.40 mW at the slow corner in the release run R26: 14.48 mW in the
-pool's own logic and 32.23 mW in each partition copy. That copy's figure is the most of the partition's power runs on the four
-instances' activity, which the build derives and the pool's sign-off
-includes. That is 132.8 mA per rail at 1.0 times the virus power and
-166.0 mA at the 1.25 times that the IR limit is set at. These are
-estimates (section 10), from sign-off's ``power`` and ``ir`` checks of both
-levels and ``scripts/tap_currents.py`` on the pool's IR dump.
+draws 143.35 mW at the slow corner in run R37: 14.43 mW in the pool's
+own logic and 32.23 mW in each partition copy. That copy's figure is the
+most of the partition's power runs on the four instances' activity, which
+the build derives and the pool's sign-off includes. That is 132.7 mA per
+rail at 1.0 times the virus power and 165.9 mA at the 1.25 times that the
+IR limit is set at. These are estimates (section 10), from sign-off's
+``power`` and ``ir`` checks of both levels and ``scripts/tap_currents.py``
+on the pool's IR dump.
 
 The table gives the centre of each tap and the current through it in run
-R24, from the static solution of the pool's grid with the chip grid taken as
+R37, from the static solution of the pool's grid with the chip grid taken as
 ideal at the taps. The taps of a rail do not share its current evenly, and
-the north VSS taps carry 27 to 31 mA at 1.0 times against 15 to 16 mA at
-the south ones.
+the north VSS taps carry 27.7 to 33.0 mA at 1.0 times against 14.0 to
+14.6 mA at the south ones.
 
 .. list-table::
    :header-rows: 1
@@ -408,87 +404,87 @@ the south ones.
    * - N1
      - VDD
      - 457.92
-     - 3,650.04
-     - 22.09
-     - 27.62
+     - 3,653.82
+     - 22.05
+     - 27.57
    * - N2
      - VSS
      - 539.52
-     - 3,650.04
-     - 31.32
-     - 39.14
+     - 3,653.82
+     - 32.96
+     - 41.21
    * - N3
      - VDD
      - 1,600.32
-     - 3,650.04
-     - 21.94
-     - 27.42
+     - 3,653.82
+     - 21.89
+     - 27.37
    * - N4
      - VSS
      - 1,681.92
-     - 3,650.04
-     - 27.96
-     - 34.95
+     - 3,653.82
+     - 29.08
+     - 36.36
    * - N5
      - VDD
      - 2,661.12
-     - 3,650.04
-     - 24.41
-     - 30.51
+     - 3,653.82
+     - 24.43
+     - 30.54
    * - N6
      - VSS
      - 2,742.72
-     - 3,650.04
-     - 26.79
-     - 33.49
+     - 3,653.82
+     - 27.69
+     - 34.62
    * - S1
      - VSS
      - 498.72
      - 9.00
-     - 15.66
-     - 19.57
+     - 14.40
+     - 18.00
    * - S2
      - VDD
      - 580.32
      - 9.00
-     - 21.81
-     - 27.26
+     - 21.83
+     - 27.29
    * - S3
      - VSS
      - 1,559.52
      - 9.00
-     - 15.81
-     - 19.77
+     - 14.56
+     - 18.20
    * - S4
      - VDD
      - 1,641.12
      - 9.00
-     - 20.63
+     - 20.62
      - 25.78
    * - S5
      - VSS
      - 2,620.32
      - 9.00
-     - 15.25
-     - 19.06
+     - 14.02
+     - 17.52
    * - S6
      - VDD
      - 2,701.92
      - 9.00
-     - 21.91
+     - 21.90
      - 27.38
    * - all six
      - VDD
      -
      -
-     - 132.78
-     - 165.97
+     - 132.73
+     - 165.91
    * - all six
      - VSS
      -
      -
-     - 132.79
-     - 165.99
+     - 132.72
+     - 165.91
 
 5.3 IR budget
 -------------
@@ -502,10 +498,12 @@ part of it and comes on top, so the chip must budget its grid to the taps
 separately and add both when it sets the supply at the cells.
 
 The table gives the worst static drop of each level at 1.0 times the virus
-power, from sign-off's ``ir`` checks of the release run R26: the pool's,
+power, from sign-off's ``ir`` checks of run R37: the pool's,
 with each partition copy counted at the derived entry of section 5.2, and
 the worst of the partition's runs on the four instances' activity. These
-are estimates (section 10).
+are estimates (section 10). The pool's check feeds each rail at the centres
+of its six taps (section 5.2), and the own check of the pool's IR sources
+against its taps passes in run R37.
 
 .. list-table::
    :header-rows: 1
@@ -516,16 +514,16 @@ are estimates (section 10).
      - VSS
      - Limit
    * - ``tdec_pool``, taps to cells and partition pins
-     - 3.62 mV, 0.34%
-     - 2.29 mV, 0.21%
+     - 3.63 mV, 0.34%
+     - 2.11 mV, 0.20%
      - 0.8%
    * - ``tdec_subdecoder``, pins to cells
      - 0.36 mV, 0.03%
      - 0.34 mV, 0.03%
      - 0.8%
    * - Sum at 1.25 times
-     - 4.97 mV, 0.46%
-     - 3.29 mV, 0.30%
+     - 4.99 mV, 0.46%
+     - 3.07 mV, 0.28%
      - 2.0%
 
 6. Resets and start-up
@@ -556,9 +554,10 @@ reset.
        ``desc_tready`` and ``llr_tready`` rise within four ``clk`` cycles,
        and ``dec_tvalid`` stays low until a decoded block is ready. The
        intake realigns the two input streams to one transport block by
-       itself (interface specification, section 5.3), so the HARQ
-       combiner needs no reset of its own. A core reset during memory
-       BIST stops the test and clears its results.
+       itself, whichever stream the source presents first (interface
+       specification, section 5.3), so the HARQ combiner needs no reset of
+       its own. A core reset during memory BIST stops the test and clears
+       its results.
    * - ``pclk``, ``presetn``
      - After the release the slave holds the first access with
        ``apb_pready`` low until the core's acknowledge has been low for 32
@@ -608,24 +607,14 @@ The table gives the test ports and how each mode sets them.
 ---------------
 
 Every register but the reset synchronizers' flops is a scan flop in full
-scan and lies on a chain. In release 1.5 that includes the pool's discard
-flop (section 11.4) and the 37 flops that the size ECO adds (section 11.5),
-while the unused spare flops (section 11.1) stay off the chains.
-The block brings out 24 chains on ``scan_in[23:0]`` and
+scan and lies on a chain, and the spare flops (section 11.1) stay off the
+chains. The block brings out 24 chains on ``scan_in[23:0]`` and
 ``scan_out[23:0]``: bits 5k to 5k + 4 carry the five chains of
 ``u_subdecoder_k``, and bits 20 to 23 the four chains of the pool's own
-logic. The partition chains hold 1,117 flops each (run R26). The pool's own
-chains hold 905, 903, 935 and 900 flops in release 1.5, counted along the
-scan path of the final netlist of run R32, against 902, 902, 902 and 899 in
-release 1.4. All are within the plan's 1,200. Chain 22 holds the discard
-flop, and chain 23 also holds one lock-up latch. A full load at 25 MHz
-takes the longest chain times 40 ns, about 45 us.
-
-In run R32 the chain file that the size ECO's patch step writes
-(``scan_chains.tsv``) listed only 2 of the 38 flops that the patch stitches
-in, because the script compared names with escaped brackets on one side
-only. Commit 854df94 mends the script without changing the patch, and the
-file then gives 905, 903, 935 and 900 flops, as the netlist does.
+logic. The partition chains hold 1,117 flops each and the pool's own
+chains 916 each, counted along the scan path of the final netlists of run
+R37, all within the plan's 1,200. Chain 23 also holds one lock-up latch. A
+full load at 25 MHz takes the longest chain times 40 ns, about 45 us.
 
 7.3 Memory BIST
 ---------------
@@ -634,7 +623,7 @@ Memory BIST needs no test port. It is started by writing 1 to
 ``BIST_CTRL[0]`` (0x008) over APB while the pool is idle, and the start is
 refused with ``apb_pslverr`` otherwise. The march runs at the core clock
 and takes about 143,400 ``clk`` cycles, 1.63 ms at 88 MHz. In the
-testbench's ``bist`` run of the pool's sign-off of run R20 the test ended
+testbench's ``bist`` run of the pool's sign-off of run R37 the test ended
 143,264 to 143,413 cycles after its start. ``STATUS[1]`` (0x004) is high
 while it runs and ``STATUS[2]`` is set at its end, when ``BIST_PASS``
 (0x00C) and ``BIST_FAIL`` (0x010) hold one bit per macro.
@@ -650,10 +639,9 @@ specification, section 6.
 ``make views`` builds the views of both levels from a clean checkout,
 running the flow as far as it needs to, and copies them to
 ``build/views/``. It stops with a message naming any IR map that is
-missing. Release 1.5 hands over the partition of release 1.3 and the pool
-of the code-block size ECO (section 11.5), whose layout is that of release
-1.4 with cells added on former fill sites. The table lists the files, where
-LEVEL is ``tdec_subdecoder`` or ``tdec_pool``.
+missing. The pool's views are those of its layout in ``build/tdec_pool``.
+The table lists the files, where LEVEL is ``tdec_subdecoder`` or
+``tdec_pool``.
 
 .. list-table::
    :header-rows: 1
@@ -693,16 +681,17 @@ LEVEL is ``tdec_subdecoder`` or ``tdec_pool``.
        level's own coordinates and orientation (section 11)
 
 The IR maps are drawn by ``make ir-maps`` and kept in the repository, so
-``make views`` copies them as they are. Both are drawn on the layout of
-release 1.3 (run R26). The maps after the hot-spot work come from the IR
-checks of the release sign-off. The maps before it come from sign-off's
-power and IR checks on the same layout with each level's local straps
-taken out of the grid and the spread clock buffers put back where the tree
-builder placed them (``make ir-before``), on the same virus workload and,
-at the pool, with each partition copy at the same 32.23 mW. Those buffers
-keep their routed nets through Metal1 bridges to their old places, which
-adds 0.03 mW to the partition and to the pool's own logic. The table gives
-the worst drop of each rail at 1.0 times the virus power.
+``make views`` copies them as they are. The maps after the hot-spot work
+come from the IR checks of a release sign-off. The maps before it come from
+sign-off's power and IR checks on the same layout with the level's local
+straps taken out of the grid and the spread clock buffers put back where
+the tree builder placed them (``make ir-before``), on the same virus
+workload. Those buffers keep their routed nets through Metal1 bridges to
+their old places, which adds 0.03 mW to the partition.
+
+The partition's maps are drawn on its layout in run R26, whose IR figures
+run R37 repeats. The table gives the worst drop of each rail at 1.0 times
+the virus power.
 
 .. list-table::
    :header-rows: 1
@@ -717,20 +706,17 @@ the worst drop of each rail at 1.0 times the virus power.
    * - Partition, VSS
      - 0.730 mV (0.068%)
      - 0.341 mV (0.032%)
-   * - Pool, VDD
-     - 3.91 mV (0.362%)
-     - 3.62 mV (0.335%)
-   * - Pool, VSS
-     - 2.66 mV (0.246%)
-     - 2.29 mV (0.212%)
 
 The work took out 9 TopMetal1 and 13 Metal5 strap pieces with 2,515 vias
-from the partition's dock and 160 TopMetal1 and 21 Metal5 pieces with
-20,385 vias from the pool's strip, and put back 44 clock buffers of the
-partition's dock fence (up to 102.1 um) and 427 of the pool's spread
-buffers (up to 39.8 um). Where a buffer's old place now holds a cell of
-its own net, it stands on the nearest free site instead (22 in the
-partition, 16 in the pool, within 19.6 um).
+from the partition's dock and put back 44 clock buffers of its dock fence
+(up to 102.1 um). Where a buffer's old place now holds a cell of its own
+net, it stands on the nearest free site instead (22 buffers, within
+17.2 um).
+
+The pool's two maps, which ``make views`` hands over with the others, are
+drawn on release 1.3's pool layout (run R26) and not on the layout of
+release 1.6, for which neither map has been drawn. The pool's drop as
+released is given in section 5.3.
 
 The maps show each rail at 1.25 times the virus power, the worst supply
 pin in each bin, on one colour scale for both states of a level, so their
@@ -750,20 +736,6 @@ peaks are 1.25 times the table's.
    ``tdec_subdecoder`` as released, run R26 (release sign-off): peaks
    0.45 mV on VDD at a clock leaf buffer (368, 416 um) and 0.43 mV on VSS
    (568, 768 um); the dock's hot spot is gone.
-
-.. figure:: images/tdec_pool_ir_before.png
-   :width: 100%
-
-   ``tdec_pool`` before the hot-spot work, run R26 (``make ir-before``),
-   each partition at 32.23 mW: peaks 4.89 mV on VDD (949, 1940 um) and
-   3.33 mV on VSS (1643, 1701 um), both in the strip.
-
-.. figure:: images/tdec_pool_ir_after.png
-   :width: 100%
-
-   ``tdec_pool`` as released, run R26 (release sign-off): peaks 4.53 mV on
-   VDD (2535, 1750 um) and 2.86 mV on VSS at the strip's west end (4,
-   1776 um).
 
 8.2 Corners
 -----------
@@ -804,11 +776,11 @@ The views of both levels are written with ideal input edges and no driving
 cell, since the level above drives the pins with its own cells. The views
 are taken with ``scan_en`` free, so they hold the scan paths too, and a
 timer warns where the level above ties ``scan_en``. The clock-to-output of
-each fast view is the fast one. In the guarded views of run R26 (section
+each fast view is the fast one. In the guarded views of run R37 (section
 9), at the smallest load and the sharpest clock edge, the early
 clock-to-output is 1.47 ns at the partition's ``hd_valid`` against 3.93 ns
-in the slow view, and 2.01 ns at the pool's ``dec_tvalid`` against
-5.01 ns.
+in the slow view, and 1.87 ns at the pool's ``dec_tvalid`` against
+4.94 ns.
 
 9. Timing views against flat timing
 ===================================
@@ -851,9 +823,8 @@ a guard band, added to each view as the timer wrote it
 
 Each check then moves away from the layout towards pessimism. The margins
 are a little under twice the largest transition error and over ten times
-the largest arrival error found on R21's layout; they were set from those
-figures, and the tables below are taken on the same layout, so no layout
-other than the one that they were set on has been checked against them.
+the largest arrival error found on R21's layout, and were set from those
+figures. The tables of section 9.2 check them on the layout of run R37.
 The clock latency groups, pulse widths and minimum period are left as the
 timer wrote them, since the top's tree is balanced to that latency. The
 guard band stops the build, and writes no view, where the timer's view has
@@ -869,11 +840,11 @@ of 50 ps.
 9.2 Results
 -----------
 
-The first table gives the partition's result on the layout of the release
-run R26, in the ``func`` mode. Paths counts pins over
-the four instances, the slack columns give the worst boundary slack of each
-session, and the last two columns the range of the view's slack less the
-flat slack over all pins, in ps. A positive difference would be optimism.
+The first table gives the partition's result on the layout of run R37, in
+the ``func`` mode. Paths counts pins over the four instances, the slack
+columns give the worst boundary slack of each session, and the last two
+columns the range of the view's slack less the flat slack over all pins,
+in ps. A positive difference would be optimism.
 
 .. list-table::
    :header-rows: 1
@@ -891,98 +862,98 @@ flat slack over all pins, in ps. A positive difference would be optimism.
      - inputs
      - setup
      - 392
-     - 2.879
-     - 2.884
-     - -5.03
-     - -4.90
+     - 2.535
+     - 2.540
+     - -5.07
+     - -4.91
    * - slow
      - inputs
      - hold
      - 392
-     - 0.940
-     - 0.945
-     - -5.12
-     - -4.97
+     - 0.851
+     - 0.856
+     - -5.10
+     - -4.93
    * - slow
      - outputs
      - setup
      - 368
-     - 3.003
-     - 3.015
-     - -20.26
-     - -6.22
+     - 2.921
+     - 2.933
+     - -15.73
+     - -6.20
    * - slow
      - outputs
      - hold
      - 368
-     - 0.984
-     - 0.992
-     - -15.62
-     - -6.44
+     - 0.920
+     - 0.928
+     - -14.31
+     - -6.47
    * - typical
      - inputs
      - setup
      - 392
-     - 5.949
-     - 5.954
-     - -5.01
+     - 5.824
+     - 5.829
+     - -5.40
      - -4.92
    * - typical
      - inputs
      - hold
      - 392
-     - 0.544
-     - 0.549
-     - -5.09
-     - -4.97
+     - 0.453
+     - 0.458
+     - -5.11
+     - -4.93
    * - typical
      - outputs
      - setup
      - 368
-     - 6.192
-     - 6.200
-     - -13.34
-     - -5.75
+     - 6.258
+     - 6.267
+     - -11.09
+     - -5.66
    * - typical
      - outputs
      - hold
      - 368
-     - 0.544
-     - 0.551
-     - -10.93
-     - -5.76
+     - 0.561
+     - 0.567
+     - -9.80
+     - -5.73
    * - fast
      - inputs
      - setup
      - 392
+     - 7.714
      - 7.719
-     - 7.724
-     - -5.01
+     - -5.02
      - -4.93
    * - fast
      - inputs
      - hold
      - 392
-     - 0.324
-     - 0.329
+     - 0.240
+     - 0.245
      - -5.08
-     - -4.98
+     - -4.96
    * - fast
      - outputs
      - setup
      - 368
-     - 7.992
-     - 7.999
-     - -9.63
-     - -5.56
+     - 8.005
+     - 8.013
+     - -8.45
+     - -5.52
    * - fast
      - outputs
      - hold
      - 368
-     - 0.310
-     - 0.316
-     - -8.37
-     - -5.24
+     - 0.369
+     - 0.375
+     - -7.84
+     - -5.21
 
 Every partition path reads 4.9 ps or more worse in the view than flat. The
 24 pins of each partition that the table leaves out have no path to or from
@@ -1001,7 +972,7 @@ same plain constraints, every port delay 0 ns from the edge at its clock
 pin, because the port budgets' reference register exists only in the flat
 netlist. The slack figures of this table therefore compare the two sessions
 and are not the block's margins. The input ``llr_tdata[54]`` is not read
-and has no path. The table gives the result of run R26, in which every
+and has no path. The table gives the result of run R37, in which every
 port reads 3.1 ps or more worse in the view than flat.
 
 .. list-table::
@@ -1020,98 +991,98 @@ port reads 3.1 ps or more worse in the view than flat.
      - inputs
      - setup
      - 179
-     - 11.816
-     - 11.820
-     - -5.39
+     - 12.149
+     - 12.152
+     - -5.59
      - -3.45
    * - slow
      - inputs
      - hold
      - 179
-     - -2.958
-     - -2.951
-     - -6.74
-     - -5.39
+     - -2.830
+     - -2.824
+     - -6.75
+     - -4.91
    * - slow
      - outputs
      - setup
      - 79
-     - 5.495
-     - 5.511
-     - -15.49
-     - -7.08
+     - 5.804
+     - 5.813
+     - -16.74
+     - -7.64
    * - slow
      - outputs
      - hold
      - 79
-     - 2.971
-     - 2.975
-     - -7.56
-     - -3.16
+     - 2.522
+     - 2.526
+     - -7.59
+     - -3.13
    * - typical
      - inputs
      - setup
      - 179
-     - 11.685
-     - 11.690
-     - -5.57
-     - -4.00
+     - 11.874
+     - 11.878
+     - -5.56
+     - -3.98
    * - typical
      - inputs
      - hold
      - 179
-     - -1.859
-     - -1.853
-     - -6.16
-     - -5.14
+     - -1.727
+     - -1.721
+     - -6.18
+     - -4.73
    * - typical
      - outputs
      - setup
      - 79
-     - 7.768
-     - 7.776
-     - -8.49
-     - -6.45
+     - 7.991
+     - 7.999
+     - -8.56
+     - -6.48
    * - typical
      - outputs
      - hold
      - 79
-     - 1.887
-     - 1.890
-     - -6.43
-     - -3.73
+     - 1.575
+     - 1.579
+     - -6.42
+     - -3.71
    * - fast
      - inputs
      - setup
      - 179
-     - 11.614
-     - 11.619
-     - -5.45
-     - -4.37
+     - 11.708
+     - 11.713
+     - -5.38
+     - -4.36
    * - fast
      - inputs
      - hold
      - 179
-     - -1.223
-     - -1.218
-     - -5.77
-     - -4.94
+     - -1.086
+     - -1.080
+     - -5.78
+     - -4.80
    * - fast
      - outputs
      - setup
      - 79
-     - 9.059
-     - 9.066
-     - -7.51
-     - -6.03
+     - 9.233
+     - 9.240
+     - -7.45
+     - -6.04
    * - fast
      - outputs
      - hold
      - 79
-     - 1.254
-     - 1.258
-     - -5.91
-     - -4.09
+     - 1.035
+     - 1.039
+     - -5.86
+     - -4.10
 
 10. Figures on the kit's SRAM models
 ====================================
@@ -1202,9 +1173,10 @@ moves each group to the centre of the rows nearest to it, and each is then
 placed at the nearest free site. The floorplan check fails a placed level
 without groups, or with a free row point more than 100 um from the nearest
 group. The pool needs more groups than its share, because its strip and
-south band are long and narrow. The table gives the figures of the placed
-databases of the release run R26; the spread of the groups is drawn in
-``doc/images/LEVEL_spares.png``.
+south band are long and narrow. In the pool the spare cells keep their row
+sites through the repairs and legalization of detailed placement. The table
+gives the figures of the placed databases of run R37, and
+``doc/images/LEVEL_spares.png`` draws the groups of each level's layout.
 
 .. list-table::
    :header-rows: 1
@@ -1215,22 +1187,26 @@ databases of the release run R26; the spread of the groups is drawn in
      - Pool
    * - Cell area at global placement (um2)
      - 548,852
-     - 349,109
+     - 355,506
    * - Groups (by the share alone)
      - 80 (73)
-     - 60 (46)
+     - 67 (47)
    * - Spare cells and their area
      - 960, 12,193 um2 (2.22%)
-     - 720, 9,145 um2 (2.62%)
+     - 804, 10,211 um2 (2.87%)
    * - Farthest free row point from a group
      - 84.6 um
-     - 91.5 um
-   * - Placed utilization (R22 without spares)
-     - 58.4% (57.2%)
-     - 60.5% (58.9%)
+     - 87.8 um
+   * - Placed utilization
+     - 58.4% (57.2% without spares, run R22)
+     - 60.7%
 
-A fix in the partition changes all four copies, since the pool places one
-layout four times.
+Both levels pass the floorplan check in run R37. The pool's farthest free
+row point lies in the strip at (1566, 1695 um).
+
+No spare cell of either level is used, so each spare list holds every cell
+of its groups. A fix in the partition changes all four copies, since the
+pool places one layout four times.
 
 11.3 Metal-only fix
 -------------------
@@ -1255,190 +1231,14 @@ layers stay as they are. It goes as follows.
    the check confirms a metal-only change. Then write the spare list again,
    since the used cells are no longer spare.
 
-11.4 The descriptor-field ECO of release 1.4
---------------------------------------------
+11.4 Releases 1.4 and 1.5
+-------------------------
 
-Release 1.4 fixes findings X1 and X2 of the Glenwood-TDEC design review
-(section 7) in the pool alone, by the steps of section 11.3 on the routed
-pool of release 1.3. The RTL change is ``eco/descriptor_fields.patch``,
-which ``make`` applies to a copy of the RTL in ``build/tdec_pool_eco/rtl``.
-``flow/tdec_pool/fields_eco.tcl`` finds the nets that the change needs
-from the registers that the RTL names (``entry_budget``,
-``header_count``, ``write_valid``, ``write_last`` and
-``expect_header``), checks each against the structure that synthesis gave
-it, takes for each gate of the fix the nearest free spare of its kind, and
-stops if any net or spare is missing. The discard state is the spare flop
-of the group next to the descriptor store. It takes its clock, reset and
-scan enable from the branches of those trees that reach the store's
-registers, each from the branch with the fewest loads, which keeps every
-buffer within the fanout limit of 8. In release 1.4 it joins no scan
-chain, and the size ECO of release 1.5 stitches it into chain 22 (section
-11.5).
-
-The following table gives the change, from the ECO stage's log and the
-sign-off of the ECO's layout (run R28).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Figure
-     - ECO of release 1.4
-   * - Spare cells used
-     - 22: 14 NOR2, 4 inverters, 2 NAND2, 1 MUX2 and 1 flop
-   * - Groups used, farthest cell from its anchor
-     - 8, 201 um
-   * - Nets routed again
-     - 53 of the fix (22 new, 21 of the release, 10 tie nets) and 5
-       neighbours that the router moved
-   * - Cells added, removed, moved or resized
-     - none
-   * - Worst setup slack through the fix, slow corner
-     - +3.605 ns (the FIFO's read pointer to ``fill_bank``)
-   * - Worst hold slack through the fix, fast corner
-     - +0.322 ns (the discard flop to itself)
-
-The spare list (``tdec_pool_spares.csv``) and the floorplan check leave out
-every spare whose output drives a net, so 698 spare cells remain, and the
-check still finds every free row point within 91.2 um of a group. The ECO
-of release 1.5 uses no further spare cell, and its spare list in run R32
-again holds 698 cells, with 22 used by fixes.
-
-11.5 The code-block size ECO of release 1.5
--------------------------------------------
-
-Release 1.5 fixes findings X3 to X7 of the Glenwood-TDEC design review
-(section 7) by an ECO of the pool on all layers, made on the routed pool of
-release 1.4, with the sign-off configuration ``tdec_pool_eco2``. A
-descriptor is dropped with its LLR blocks when a code block has K outside
-40 to 6144, when the filler reaches past code block 0, when a code-block
-beat carries the header flag, or when ``desc_tlast`` contradicts the block
-count. The new register ``DESC_DROPPED`` (0x02C, 32 bits, wrapping) counts
-such descriptors. The rules are given in the Glenwood-TDEC interface
-specification, sections 3 and 4.2.
-
-The RTL change is ``eco/code_block_sizes.patch``, which ``make`` applies
-after ``eco/descriptor_fields.patch`` to a copy of the RTL in
-``build/tdec_pool_eco2/rtl`` and then synthesizes. A formal comparison of
-the new netlist with release 1.4's routed pool lists, register by register,
-the registers whose next state changes. It cannot compare in full a point
-that rests on a new register (48 points in run R32), so
-``scripts/eco_patch.py`` also compares the next-state functions of both
-netlists by random signatures, and a register counts as changed where
-either comparison finds a difference. The script then maps the changed
-logic onto the routed pool. A cone of up to eight
-sources reuses an existing net of equal signature, and every other cone is
-built from copied gates. Each new cell is placed on a former fill site at
-the median of the pins that it connects. A new flop takes the nearest clock
-leaf within 60 um that has fewer than eight sinks, or a copy of the nearest
-leaf buffer where no leaf has room, and it takes its reset through a new
-buffer on a branch of the reset tree, which the repairs may resize, replace
-or remove. The new flops and release 1.4's discard flop
-(``spare_g06_flop_0``) are stitched into the nearest scan chain, and logic
-left without a load is removed.
-
-``flow/tdec_pool/sizes_eco.tcl`` applies the patch to release 1.4's final
-database with every old cell held and locked, so the repairs can only size
-the new cells and buffer the patch's nets. Global and detailed routing are
-incremental. A post-route stage then runs for up to three rounds. It checks
-slew, load and fanout on parasitics of the maximum RC corner plus 2%, puts
-a buffer after the driver of each net over a limit except on clock nets,
-and routes again every patch net that the router left in a violation.
-``make equivalence-eco2`` proves the patched pool equal to the new netlist
-in the strict mode, and that netlist equal to release 1.5's RTL.
-
-The following table gives the change in the build of the release run R32.
-The patch report is written by the patch script, and the ECO stage log by
-``sizes_eco.tcl``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 42 24
-
-   * - Figure
-     - ECO of release 1.5
-     - Source
-   * - Registers changed
-     - 63, of which 2 found by the formal comparison alone
-     - patch report
-   * - Registers added
-     - 37
-     - patch report
-   * - Clock gates with a new enable
-     - 1, the gate of ``expect_header`` and ``write_index``
-     - patch report
-   * - Cells added by the patch
-     - 390, of which 37 flops, 6 clock leaf buffers and 12 reset buffers
-     - patch report
-   * - Cells removed as dead logic
-     - 58
-     - patch report
-   * - Buffers added by the repairs
-     - 164: 113 by the design repair, 48 by the timing repair, 3 after
-       routing
-     - ECO stage log
-   * - Buffers removed by the repairs
-     - 46, by the timing repair
-     - ECO stage log
-   * - Nets touched, all routed again
-     - 680
-     - patch report
-   * - Farthest move of a new cell from its median point
-     - 849.9 um (``u_descriptor_store.bank_bad[0]``), and 325 cells more
-       than 50 um
-     - patch report
-   * - Utilization of the 52 bins of 100 um that received cells
-     - 69.0% before, 70.9% after (509 new cells), the fullest bin 96.9%
-       before and 97.3% after
-     - ``make eco-region``
-   * - Post-route rounds
-     - 3: 3 nets buffered and 13 patch nets routed again in round 1, 13
-       patch nets routed again in round 2, none in round 3
-     - ECO stage log
-   * - Router and antenna violations at the end
-     - 0 and 0
-     - ECO stage log
-   * - Spare cells used
-     - 22, those of release 1.4, and none more
-     - spare list
-
-The repairs removed 10 of the 12 reset buffers that the patch added. In the
-final netlist of R32, 7 new flops take their reset through the two that
-remain, 24 through buffers that the repairs added, and 6 straight from
-buffers of release 1.4's reset tree. The ECO stage's own timing of the
-whole pool gives a worst setup slack of 1.02 ns and a worst hold slack of
-0.06 ns. Its antenna check passed over 61 nets that have routing guides
-but no wire. On the final database every signal net without a wire has one
-pin or none (the nets of the removed gates and of unused outputs), so no
-connection is left unrouted.
-
-The next table gives the worst slack at the registers that the ECO changes
-and adds, in release 1.4's pool and in release 1.5's, from ``make
-sizes-paths`` on the build of R32. Both pools are timed with the flow's own
-extraction, not sign-off's, setup at the slow corner and hold at the fast
-one. The added registers do not exist in release 1.4.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 35 35
-
-   * - Registers
-     - Check
-     - Release 1.4 (ns)
-     - Release 1.5 (ns)
-   * - 63 changed
-     - setup
-     - +3.062 (``u_scheduler.block_index[3]``)
-     - +1.016 (``u_control_registers.link_rdata[16]``)
-   * - 63 changed
-     - hold
-     - +0.209 (``u_control_registers.link_rdata[19]``)
-     - +0.261 (``u_descriptor_store.write_index[0]``)
-   * - 37 added
-     - setup
-     - none
-     - +1.501 (``u_control_registers.dropped_count[31]``)
-   * - 37 added
-     - hold
-     - none
-     - +0.377 (``u_control_registers.dropped_count[0]``)
+Releases 1.4 and 1.5 were made as ECOs of the routed pool, release 1.4 on
+22 spare cells of release 1.3's layout (``tdec_pool_eco``) and release 1.5
+on all layers of release 1.4's (``tdec_pool_eco2``). Their scripts stay in
+the repository (``flow/tdec_pool/fields_eco.tcl``,
+``flow/tdec_pool/sizes_eco.tcl`` and ``scripts/eco_patch.py``), and commit
+346beaf builds both layouts and runs their sign-off, in which release 1.5's
+pool stays open on its goal of rerouted nets. Runs R28 and R32 record
+them.
