@@ -66,35 +66,25 @@ endef
 POOL_PATCHES := eco/descriptor_fields.patch eco/code_block_sizes.patch eco/intake_resync.patch
 POOL_RTL     := $(patsubst rtl/%,$(TOP)/rtl/%,$(RTL))
 
-$(TOP)/rtl.sum: $(RTL) $(POOL_PATCHES) FORCE
+# The RTL of releases 1.4 and 1.5 is built the same way, for the cases of
+# findings that they fail.
+PATCHES_tdec_pool   := $(POOL_PATCHES)
+PATCHES_release_1v4 := $(word 1,$(POOL_PATCHES))
+PATCHES_release_1v5 := $(wordlist 1,2,$(POOL_PATCHES))
+
+$(BUILD)/%/rtl.sum: $(RTL) $(POOL_PATCHES) FORCE
 	$(content_stamp)
 
-$(TOP)/rtl/tdec_pool.sv: $(TOP)/rtl.sum
-	rm -rf $(TOP)/rtl
-	cp -r rtl $(TOP)/rtl
-	for patch in $(POOL_PATCHES); do patch -p1 -s -d $(TOP) < $$patch; done
+$(BUILD)/%/rtl/tdec_pool.sv: $(BUILD)/%/rtl.sum
+	rm -rf $(BUILD)/$*/rtl
+	cp -r rtl $(BUILD)/$*/rtl
+	for patch in $(PATCHES_$*); do patch -p1 -s -d $(BUILD)/$* < $$patch; done
 
 $(filter-out $(TOP)/rtl/tdec_pool.sv,$(POOL_RTL)): $(TOP)/rtl/tdec_pool.sv
 
 .PHONY: pool-rtl
 
 pool-rtl: $(TOP)/rtl/tdec_pool.sv
-
-# The RTL of releases 1.4 and 1.5, for the cases of findings that they fail
-PATCHES_1v4 := $(word 1,$(POOL_PATCHES))
-PATCHES_1v5 := $(wordlist 1,2,$(POOL_PATCHES))
-
-$(BUILD)/release_%/rtl.sum: $(RTL) $(POOL_PATCHES) FORCE
-	$(content_stamp)
-
-$(BUILD)/release_%/rtl/tdec_pool.sv: $(BUILD)/release_%/rtl.sum
-	rm -rf $(BUILD)/release_$*/rtl
-	cp -r rtl $(BUILD)/release_$*/rtl
-	for patch in $(PATCHES_$*); do patch -p1 -s -d $(BUILD)/release_$* < $$patch; done
-
-# =============================================================================
-# Synthesis
-# =============================================================================
 
 SOURCES_tdec_subdecoder := $(RTL)
 SOURCES_tdec_pool       := $(POOL_RTL)
