@@ -641,10 +641,11 @@ An APB access whose setup phase starts while ``rst_n`` is asserted, two or
 more ``pclk`` cycles before its release, ends with ``apb_pslverr`` and has
 no effect. An access in progress when ``rst_n`` is asserted, or whose setup
 phase starts less than two ``pclk`` cycles before the release or less than
-four after it, may end either way, and a write among them may be lost with
-the reset or take effect after it. An access whose setup phase starts four
-or more ``pclk`` cycles after the release never ends with ``apb_pslverr``
-for this reason.
+four after it, may end either way. A write in progress when ``rst_n`` is
+asserted may be lost with the reset or take effect after it, and any other
+write that ends without ``apb_pslverr`` takes effect. An access whose setup
+phase starts four or more ``pclk`` cycles after the release never ends with
+``apb_pslverr`` for this reason.
 
 5.2 APB reset alone
 -------------------
