@@ -86,6 +86,10 @@ $(filter-out $(TOP)/rtl/tdec_pool.sv,$(POOL_RTL)): $(TOP)/rtl/tdec_pool.sv
 
 pool-rtl: $(TOP)/rtl/tdec_pool.sv
 
+# =============================================================================
+# Synthesis
+# =============================================================================
+
 SOURCES_tdec_subdecoder := $(RTL)
 SOURCES_tdec_pool       := $(POOL_RTL)
 
