@@ -884,4 +884,5 @@ e330f0f    release 1.5's ECO goal restored, its miss open  9 min 35 s
 7828253    release 1.6 before R36                          10 min 31 s
 212072c    release 1.6's README after R37                  9 min 57 s
 5a97383    one rule for the patched RTL copies             9 min 31 s
+c2a62b7    interface 5.1, the synthesis heading            9 min 33 s
 =========  ==============================================  ==============
